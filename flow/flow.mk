@@ -4,7 +4,7 @@ LZMF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export LZMF_ROOT
 
 # One thread count for every run, so that runs repeat exactly
-FLOW_CORES = 4
+FLOW_CORES = 8
 
 # RTL: the file lists that sign-off reads
 FLOW_PYTHON ?= python3
@@ -35,7 +35,7 @@ ENGINE_FLOORPLAN_INPUTS = $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_synt
 	flow/lzmf_engine/pins.tcl flow/lzmf_engine/pdn.tcl flow/lzmf_engine/floorplan.tcl flow/scan_replace.tcl
 ENGINE_PLACE_INPUTS = $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_engine/config.mk
 # The abstract is taken from the latest stage that this flow reaches
-ENGINE_ABSTRACT_SOURCE ?= 3_place
+ENGINE_ABSTRACT_SOURCE ?= 6_final
 ENGINE_ABSTRACT_INPUTS = $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb flow/lzmf_engine/abstract.tcl
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(FLOW_COMMON) flow/lzmf_top/config.mk constraints/lzmf_top.sdc \
 	constraints/lzmf_top/clocks.sdc constraints/lzmf_top/ports.sdc $(VIEWS)/lzmf_engine.lef \
@@ -160,3 +160,39 @@ $(ENGINE_CHAINS): $(ENGINE_RESULTS)/3_place.odb scripts/scan_chains.tcl
 
 $(TOP_CHAINS): $(TOP_RESULTS)/3_place.odb $(ENGINE_CHAINS) scripts/scan_chains.tcl
 	cd $(LZMF_ROOT) && CHAINS_ODB=$< CHAINS_BLOCK=$(ENGINE_CHAINS) CHAINS_FILE=$@ openroad -no_splash -exit -log $(TOP_WORK)/scan_chains.log scripts/scan_chains.tcl > /dev/null
+
+# Clock tree, routing and finishing, the same stages at both levels. A stage's stamp holds the
+# previous stage's stamp and the hash of its own settings, so a changed placement or a changed
+# setting reruns it and everything after it. $(1): ENGINE or TOP, $(2): engine or top
+BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/fastroute.tcl
+define backend_stages
+$(1)_BACKEND_INPUTS = $$(BACKEND_INPUTS) flow/lzmf_$(2)/config.mk $$($(1)_BACKEND_EXTRA)
+
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final
+$(2)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(2)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(2)-route: $$($(1)_RESULTS)/5_route.odb
+$(2)-final: $$($(1)_RESULTS)/6_final.gds
+
+$$($(1)_STAMPS)/cts.hash: FORCE | $$($(1)_RESULTS)/3_place.odb
+	$$(call update_stamp,$$($(1)_STAMPS)/place.hash $$($(1)_BACKEND_INPUTS))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.hash
+	$$($(1)_ORFS) do-4_1_cts do-4_cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_ORFS) do-gds
+endef
+
+TOP_BACKEND_EXTRA = flow/lzmf_top/antennas.tcl
+$(eval $(call backend_stages,ENGINE,engine))
+$(eval $(call backend_stages,TOP,top))
