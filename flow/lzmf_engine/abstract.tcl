@@ -22,8 +22,17 @@ source $platform/setRC.tcl
 # Constraints without the clock port's driver, which write_timing_model would count into every arc
 set clock_port_driver 0
 source constraints/lzmf_engine.sdc
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+
+# A routed engine is timed on its extracted parasitics and its built tree, so that the view
+# carries the internal clock insertion that the top balances against
+set spef [file rootname $::env(ABSTRACT_ODB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name lzmf_engine_$corner $views/lzmf_engine_$corner.lib
 
 if {$corner ne "slow"} {

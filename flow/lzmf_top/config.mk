@@ -42,3 +42,6 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lzmf_top/pins.tcl
 # Reports: lzmf_test_clock_mux selects a clock ahead of its reference pin, where
 # report_checks -from does not end
 export SKIP_REPORT_METRICS = 1
+
+# Global routing: diodes at the engines' pins first
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl

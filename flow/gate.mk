@@ -1,0 +1,111 @@
+# Scan shift and the TAP-started memory test on the final netlists, included by the top Makefile
+#
+#   make scan-shift      every chain of the engine and of the top
+#   make mbist-gate      memory test of all 18 macros through the TAP
+#   GATE_FAULT=1         the same runs on a planted fault, which must fail
+
+ENGINE_NETLIST ?= build/flow/lzmf_engine/results/ihp-sg13g2/lzmf_engine/base/6_final.v
+TOP_NETLIST ?= build/flow/lzmf_top/results/ihp-sg13g2/lzmf_top/base/6_final.v
+ENGINE_CHAIN_FILE ?= build/flow/lzmf_engine/chains.txt
+TOP_CHAIN_FILE ?= build/flow/lzmf_top/chains.txt
+
+GATE_FAULT ?= 0
+GATE_BUILD = build/gate
+GATE_WORK = $(GATE_BUILD)/$(if $(filter 1,$(GATE_FAULT)),fault,pass)
+GATE_THREADS = 3
+
+# Cells from the Liberty functions, with our own clock gates in place of the state tables that
+# the reader skips. Delays play no part: Verilator evaluates every clock net of a time step
+# before any flop takes its new value, so the clock tree causes no race.
+GATE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+GATE_CELLS = $(GATE_BUILD)/cells.v scripts/gate/clock_gates.v
+GATE_MEMORIES_2P = tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+GATE_MEMORIES = $(GATE_MEMORIES_2P) tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+GATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS)
+
+# Runs a bench and passes only on its own pass line. $(1): binary and arguments, $(2): log,
+# $(3): pass line
+define gate_run
+	@mkdir -p $(dir $(2))
+	@start=$$(date +%s); $(1) > $(2) 2>&1; status=$$?; \
+	grep -v '^- ' $(2); echo "$(notdir $(2)): $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && tail -n 20 $(2) | grep -q '^$(3)'
+endef
+
+.PHONY: scan-shift scan-shift-engine scan-shift-top mbist-gate
+
+$(GATE_BUILD)/cells.v: $(GATE_LIBERTY) flow/gate.mk
+	@mkdir -p $(@D)
+	yosys -q -l $(GATE_BUILD)/cells.log -p "read_liberty -ignore_miss_func $(GATE_LIBERTY); write_verilog -noattr $@"
+
+# Planted faults: a flop skipped on engine chain 3 and on top chain 29, and bit 5 of the heads
+# macros' port A read data stuck at 1
+ifeq ($(GATE_FAULT),1)
+GATE_ENGINE_SCAN_NETLIST = $(GATE_WORK)/lzmf_engine_fault.v
+GATE_TOP_SCAN_NETLIST = $(GATE_WORK)/lzmf_top_fault.v
+GATE_HEADS_MODEL = $(GATE_WORK)/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+
+$(GATE_WORK)/lzmf_engine_fault.v: $(ENGINE_NETLIST) $(ENGINE_CHAIN_FILE) scripts/gate/plant_fault.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/gate/plant_fault.tcl $(ENGINE_NETLIST) $(ENGINE_CHAIN_FILE) 3 $@
+
+$(GATE_WORK)/lzmf_top_fault.v: $(TOP_NETLIST) $(TOP_CHAIN_FILE) scripts/gate/plant_fault.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/gate/plant_fault.tcl $(TOP_NETLIST) $(TOP_CHAIN_FILE) 29 $@
+
+$(GATE_HEADS_MODEL): tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+	@mkdir -p $(@D)
+	sed 's/assign A_DOUT = a_dout;/assign A_DOUT = a_dout | 16'"'"'h0020;/' $< > $@
+	grep -q "a_dout | 16'h0020" $@
+else
+GATE_ENGINE_SCAN_NETLIST = $(ENGINE_NETLIST)
+GATE_TOP_SCAN_NETLIST = $(TOP_NETLIST)
+GATE_HEADS_MODEL = tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+endif
+
+# Scan shift of the engine alone, then of the top with all four engines
+GATE_SCAN_ENGINE_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES_2P) $(GATE_ENGINE_SCAN_NETLIST) \
+	scripts/gate/scan_shift.sv scripts/gate/scan_engine_tb.sv
+GATE_SCAN_TOP_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES) $(ENGINE_NETLIST) $(GATE_TOP_SCAN_NETLIST) \
+	scripts/gate/scan_shift.sv scripts/gate/scan_top_tb.sv
+GATE_MBIST_SOURCES = $(GATE_CELLS) $(filter-out tb/models/RM_IHPSG13_2P_512x16%,$(GATE_MEMORIES)) $(GATE_HEADS_MODEL) \
+	$(ENGINE_NETLIST) $(TOP_NETLIST) scripts/gate/mbist_tb.sv
+
+$(GATE_WORK)/scan_engine/sources.hash: FORCE $(GATE_SCAN_ENGINE_SOURCES)
+	$(call update_stamp,$(GATE_SCAN_ENGINE_SOURCES),$(GATE_SCAN_ENGINE_SOURCES))
+
+$(GATE_WORK)/scan_engine/scan: $(GATE_WORK)/scan_engine/sources.hash
+	@mkdir -p $(@D)
+	$(GATE_VERILATOR) --top-module scan_engine_tb --Mdir $(@D) -o scan $(GATE_SCAN_ENGINE_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { tail -20 $(@D)/build.log; exit 1; }
+
+$(GATE_WORK)/scan_top/sources.hash: FORCE $(GATE_SCAN_TOP_SOURCES)
+	$(call update_stamp,$(GATE_SCAN_TOP_SOURCES),$(GATE_SCAN_TOP_SOURCES))
+
+$(GATE_WORK)/scan_top/scan: $(GATE_WORK)/scan_top/sources.hash
+	@mkdir -p $(@D)
+	$(GATE_VERILATOR) --top-module scan_top_tb --Mdir $(@D) -o scan $(GATE_SCAN_TOP_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { tail -20 $(@D)/build.log; exit 1; }
+
+$(GATE_WORK)/mbist/sources.hash: FORCE $(GATE_MBIST_SOURCES)
+	$(call update_stamp,$(GATE_MBIST_SOURCES),$(GATE_MBIST_SOURCES))
+
+$(GATE_WORK)/mbist/mbist: $(GATE_WORK)/mbist/sources.hash
+	@mkdir -p $(@D)
+	$(GATE_VERILATOR) --top-module mbist_tb --Mdir $(@D) -o mbist $(GATE_MBIST_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { tail -20 $(@D)/build.log; exit 1; }
+
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine: $(GATE_WORK)/scan_engine/scan $(ENGINE_CHAIN_FILE)
+	@echo "scan shift of $(GATE_ENGINE_SCAN_NETLIST) against $(ENGINE_CHAIN_FILE)"
+	$(call gate_run,$< +chains=$(ENGINE_CHAIN_FILE),$(GATE_WORK)/scan_engine.log,SCAN PASS)
+
+scan-shift-top: $(GATE_WORK)/scan_top/scan $(TOP_CHAIN_FILE)
+	@echo "scan shift of $(GATE_TOP_SCAN_NETLIST) with $(ENGINE_NETLIST) against $(TOP_CHAIN_FILE)"
+	$(call gate_run,$< +chains=$(TOP_CHAIN_FILE),$(GATE_WORK)/scan_top.log,SCAN PASS)
+
+mbist-gate: $(GATE_WORK)/mbist/mbist
+	@echo "memory test of $(TOP_NETLIST) with $(ENGINE_NETLIST), heads model $(GATE_HEADS_MODEL)"
+	$(call gate_run,$<,$(GATE_WORK)/mbist.log,MBIST PASS)
