@@ -8,3 +8,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+
+# Repair leaves room for the 1.12 times capacitance of the sign-off slow corner
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20

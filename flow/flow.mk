@@ -168,10 +168,11 @@ BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/fastroute
 define backend_stages
 $(1)_BACKEND_INPUTS = $$(BACKEND_INPUTS) flow/lzmf_$(2)/config.mk $$($(1)_BACKEND_EXTRA)
 
-.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final
 $(2)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(2)-grt: $$($(1)_RESULTS)/5_1_grt.odb
 $(2)-route: $$($(1)_RESULTS)/5_route.odb
+$(2)-eco: $$($(1)_RESULTS)/5_route.odb
 $(2)-final: $$($(1)_RESULTS)/6_final.gds
 
 $$($(1)_STAMPS)/cts.hash: FORCE | $$($(1)_RESULTS)/3_place.odb
@@ -183,8 +184,17 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.hash
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 	$$($(1)_ORFS) do-5_1_grt
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair on the routed database with extracted parasitics, then the router again on what changed
+$$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fillcell.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$@
+	$$($(1)_ORFS) do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -1,28 +1,29 @@
-# Scan shift and the TAP-started memory test on the final netlists, included by the top Makefile
-#
-#   make scan-shift      every chain of the engine and of the top
-#   make mbist-gate      memory test of all 18 macros through the TAP
-#   GATE_FAULT=1         the same runs on a planted fault, which must fail
+# Scan shift and TAP-started memory test on the final netlists, included by the top Makefile
 
-ENGINE_NETLIST ?= build/flow/lzmf_engine/results/ihp-sg13g2/lzmf_engine/base/6_final.v
-TOP_NETLIST ?= build/flow/lzmf_top/results/ihp-sg13g2/lzmf_top/base/6_final.v
-ENGINE_CHAIN_FILE ?= build/flow/lzmf_engine/chains.txt
-TOP_CHAIN_FILE ?= build/flow/lzmf_top/chains.txt
+ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+ENGINE_CHAIN_FILE ?= $(ENGINE_CHAINS)
+TOP_CHAIN_FILE ?= $(TOP_CHAINS)
 
+# GATE_FAULT=1 runs the same benches on planted faults, and every run must then fail
 GATE_FAULT ?= 0
 GATE_BUILD = build/gate
 GATE_WORK = $(GATE_BUILD)/$(if $(filter 1,$(GATE_FAULT)),fault,pass)
 GATE_THREADS = 3
 
-# Cells from the Liberty functions, with our own clock gates in place of the state tables that
-# the reader skips. Delays play no part: Verilator evaluates every clock net of a time step
-# before any flop takes its new value, so the clock tree causes no race.
+# Cells come from the Liberty functions, with our own clock gates in place of the state tables
+# that the reader skips. The cells have no delays. Verilator settles every clock net of a time
+# step before any flop takes its new value, so the clock tree causes no race.
 GATE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 GATE_CELLS = $(GATE_BUILD)/cells.v scripts/gate/clock_gates.v
 GATE_MEMORIES_2P = tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
 GATE_MEMORIES = $(GATE_MEMORIES_2P) tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
-GATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS)
+# Flops and memories start from random values, so that nothing rests on an all-zero start
+GATE_SEED ?= 1
+GATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	-Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS)
+GATE_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(GATE_SEED)
 
 # Runs a bench and passes only on its own pass line. $(1): binary and arguments, $(2): log,
 # $(3): pass line
@@ -33,7 +34,16 @@ define gate_run
 	test $$status -eq 0 && tail -n 20 $(2) | grep -q '^$(3)'
 endef
 
-.PHONY: scan-shift scan-shift-engine scan-shift-top mbist-gate
+.PHONY: scan-shift scan-shift-engine scan-shift-top mbist-gate gate-netlist
+
+# Netlist of any database, for a level that has no final netlist yet. The database is no
+# prerequisite, so that this never starts the flow.
+#   make gate-netlist GATE_ODB=X.odb GATE_NETLIST=build/gate/netlists/X.v
+gate-netlist:
+	@test -n "$(GATE_ODB)" -a -n "$(GATE_NETLIST)" || { echo "gate-netlist: set GATE_ODB and GATE_NETLIST"; exit 1; }
+	@mkdir -p $(dir $(GATE_NETLIST))
+	GATE_ODB=$(GATE_ODB) GATE_NETLIST=$(GATE_NETLIST) openroad -no_splash -exit -log $(GATE_NETLIST:.v=.log) \
+		scripts/gate/write_netlist.tcl > /dev/null
 
 $(GATE_BUILD)/cells.v: $(GATE_LIBERTY) flow/gate.mk
 	@mkdir -p $(@D)
@@ -73,7 +83,7 @@ GATE_MBIST_SOURCES = $(GATE_CELLS) $(filter-out tb/models/RM_IHPSG13_2P_512x16%,
 	$(ENGINE_NETLIST) $(TOP_NETLIST) scripts/gate/mbist_tb.sv
 
 $(GATE_WORK)/scan_engine/sources.hash: FORCE $(GATE_SCAN_ENGINE_SOURCES)
-	$(call update_stamp,$(GATE_SCAN_ENGINE_SOURCES),$(GATE_SCAN_ENGINE_SOURCES))
+	$(call update_stamp,$(GATE_SCAN_ENGINE_SOURCES),$(GATE_SCAN_ENGINE_SOURCES) $(GATE_VERILATOR))
 
 $(GATE_WORK)/scan_engine/scan: $(GATE_WORK)/scan_engine/sources.hash
 	@mkdir -p $(@D)
@@ -81,7 +91,7 @@ $(GATE_WORK)/scan_engine/scan: $(GATE_WORK)/scan_engine/sources.hash
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
 $(GATE_WORK)/scan_top/sources.hash: FORCE $(GATE_SCAN_TOP_SOURCES)
-	$(call update_stamp,$(GATE_SCAN_TOP_SOURCES),$(GATE_SCAN_TOP_SOURCES))
+	$(call update_stamp,$(GATE_SCAN_TOP_SOURCES),$(GATE_SCAN_TOP_SOURCES) $(GATE_VERILATOR))
 
 $(GATE_WORK)/scan_top/scan: $(GATE_WORK)/scan_top/sources.hash
 	@mkdir -p $(@D)
@@ -89,7 +99,7 @@ $(GATE_WORK)/scan_top/scan: $(GATE_WORK)/scan_top/sources.hash
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
 $(GATE_WORK)/mbist/sources.hash: FORCE $(GATE_MBIST_SOURCES)
-	$(call update_stamp,$(GATE_MBIST_SOURCES),$(GATE_MBIST_SOURCES))
+	$(call update_stamp,$(GATE_MBIST_SOURCES),$(GATE_MBIST_SOURCES) $(GATE_VERILATOR))
 
 $(GATE_WORK)/mbist/mbist: $(GATE_WORK)/mbist/sources.hash
 	@mkdir -p $(@D)
@@ -100,12 +110,12 @@ scan-shift: scan-shift-engine scan-shift-top
 
 scan-shift-engine: $(GATE_WORK)/scan_engine/scan $(ENGINE_CHAIN_FILE)
 	@echo "scan shift of $(GATE_ENGINE_SCAN_NETLIST) against $(ENGINE_CHAIN_FILE)"
-	$(call gate_run,$< +chains=$(ENGINE_CHAIN_FILE),$(GATE_WORK)/scan_engine.log,SCAN PASS)
+	$(call gate_run,$< $(GATE_RANDOM) +chains=$(ENGINE_CHAIN_FILE),$(GATE_WORK)/scan_engine.log,SCAN PASS)
 
 scan-shift-top: $(GATE_WORK)/scan_top/scan $(TOP_CHAIN_FILE)
 	@echo "scan shift of $(GATE_TOP_SCAN_NETLIST) with $(ENGINE_NETLIST) against $(TOP_CHAIN_FILE)"
-	$(call gate_run,$< +chains=$(TOP_CHAIN_FILE),$(GATE_WORK)/scan_top.log,SCAN PASS)
+	$(call gate_run,$< $(GATE_RANDOM) +chains=$(TOP_CHAIN_FILE),$(GATE_WORK)/scan_top.log,SCAN PASS)
 
 mbist-gate: $(GATE_WORK)/mbist/mbist
 	@echo "memory test of $(TOP_NETLIST) with $(ENGINE_NETLIST), heads model $(GATE_HEADS_MODEL)"
-	$(call gate_run,$<,$(GATE_WORK)/mbist.log,MBIST PASS)
+	$(call gate_run,$< $(GATE_RANDOM),$(GATE_WORK)/mbist.log,MBIST PASS)

@@ -1,0 +1,78 @@
+# Timing and electrical repair on the routed database, with extracted parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Sign-off extracts with the kit's nominal rules and times the slow corner with 1.12 times their
+# capacitance, so the repair sees that too
+proc extract_for_repair {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $spef
+    read_spef $spef
+}
+extract_for_repair $::env(RESULTS_DIR)/5_4_eco_before.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Nets and cells as routed, to find what the repair touches
+proc net_terms {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $terms]
+}
+set routed_terms [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set routed_terms [$net getName] [net_terms $net]
+    }
+}
+
+# Repair, with margins for what the new wires add
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+detailed_placement
+check_placement
+
+# Wires of every net whose cells or pins changed go, so the router takes them afresh
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $routed_terms $name] && [dict get $routed_terms $name] eq [net_terms $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+utl::info FLW 920 "$rerouted nets changed by the repair are routed again."
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# The figures after the repair, on the new wires
+extract_for_repair $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
