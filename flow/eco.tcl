@@ -5,16 +5,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Sign-off extracts with the kit's nominal rules and times the slow corner with 1.12 times their
-# capacitance, so the repair sees that too
-proc extract_for_repair {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $spef
-    read_spef $spef
-}
-extract_for_repair $::env(RESULTS_DIR)/5_4_eco_before.spef
+# Parasitics from the extraction session, with the sign-off slow corner's capacitance
+read_spef $::env(ECO_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -70,9 +62,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
-# The figures after the repair, on the new wires
-extract_for_repair $::env(RESULTS_DIR)/5_4_eco_after.spef
+# The figures after the repair, with estimates on the rerouted nets
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators

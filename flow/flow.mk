@@ -189,10 +189,13 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 
 # Repair on the routed database with extracted parasitics, then the router again on what changed
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl)
+	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fillcell.odb
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco.spef
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco.spef
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
