@@ -38,6 +38,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lzmf_top/pins.tcl
+# Lockup latches and long-wire buffers land at engine pins in the blocked channels; the nearest
+# free rows can be the band, up to 950 um away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 
 # Reports: lzmf_test_clock_mux selects a clock ahead of its reference pin, where
 # report_checks -from does not end
