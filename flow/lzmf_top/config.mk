@@ -41,6 +41,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lzmf_top/pins.tcl
 # Lockup latches and long-wire buffers land at engine pins in the blocked channels; the nearest
 # free rows can be the band, up to 950 um away
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lzmf_top/place.tcl
 
 # Reports: lzmf_test_clock_mux selects a clock ahead of its reference pin, where
 # report_checks -from does not end
