@@ -3,6 +3,7 @@
 #   make test        what CI runs (see README)
 #   make cases       regenerate tests/cases from the reference model
 #   make model       Murphi models of the replay protocol (outside CI)
+#   make signoff     every level from RTL to GDS, the sign-off runs and the project's own checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -10,6 +11,8 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/gate.mk
+include flow/checks.mk
 include model/model.mk
 
 .PHONY: test ci designs cases check-cases model-test function-engine function-top early-engine early-top
@@ -37,8 +40,8 @@ check-cases:
 model-test:
 	$(PYTHON) model/lzmf_model.py --self-test
 
-# sign-off of the sources: lock, design description, bench and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# sign-off of the sources: lock, design description, bench, coverage and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-top:
 	signoff run signoff/lzmf_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/lzmf_top.function
@@ -51,3 +54,38 @@ early-engine: $(ENGINE_RESULTS)/3_3_place_gp.odb
 
 early-top: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/lzmf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
+
+# Every level to GDS, engine first, then the sign-off command at each level and our own checks.
+# A failing step does not stop the others; the summary lists each step's result.
+SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
+	floorplan-checks flat-timing scan-shift mbist-gate four-state
+.PHONY: signoff signoff-engine signoff-top floorplan-checks
+
+signoff:
+	@mkdir -p build
+	@rm -f build/signoff.summary
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+		echo "$$step $$result $$(( $$(date +%s) - start )) s" >> build/signoff.summary; \
+	done
+	@cat build/signoff.summary
+	@! grep -q ' FAIL ' build/signoff.summary
+
+signoff-engine:
+	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES)
+
+# Utilization, macros, keep-outs, pins, channels and chains of the routed levels
+floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	CHECK_LEVEL=lzmf_engine CHECK_ODB=$(ENGINE_RESULTS)/6_final.odb \
+		openroad -no_splash -exit -log $(ENGINE_WORK)/check_final.log scripts/check_floorplan.tcl > /dev/null; \
+	engine=$$?; \
+	CHECK_LEVEL=lzmf_top CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+		openroad -no_splash -exit -log $(TOP_WORK)/check_final.log scripts/check_floorplan.tcl > /dev/null; \
+	top=$$?; \
+	grep -h -E '^(FLOORPLAN |Error)' $(ENGINE_WORK)/check_final.log $(TOP_WORK)/check_final.log; \
+	test $$engine -eq 0 -a $$top -eq 0
