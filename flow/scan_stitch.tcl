@@ -459,4 +459,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: [llength $flops] flops on $chain_count chains, $latches lockup latches, rings of [format %.1f [expr {$width / [$block getDbUnitsPerMicron]}]] um"
 
+# Port buffers. The RTL ties the scan_out ports low, so the flow's port buffering left them
+# bare, and a chain's last flop would drive the port directly.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set buffered 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$bterm getNet]
+    set driver [scan_chains::driver $port_net]
+    if {$driver ne "" && [llength [$port_net getITerms]] == 1
+        && [[[$driver getInst] getMaster] getName] eq [$port_buffer getName]} {
+        continue
+    }
+    set chain_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $chain_net
+    }
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_${chain}_buffer"]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm X] connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+puts "scan: $buffered scan_out ports buffered"
+
 global_connect
