@@ -8,15 +8,19 @@
 # At 52%, 340,903 um2 of cells need 655,583 um2 of core beside the macros, so the core is
 # 1,196,015 um2.
 #
+# Routed, the cells grew to 368,586 um2 (run R09: repair after routing, hold and port buffers),
+# which filled this outline's first width of 1,396.4 um to 55.9%. At 52% they need 708,800 um2
+# beside the macros, so 1,249,200 um2 of core, or 1,449.5 um at the core height below.
 # Width: the chain-link row is 2 x 685.49 um with a 9.6 um junction, 1,380.58 um. The TopMetal1
 # straps (pitch 75.6 um) must line up between the two columns of the top, so two engines and the
-# 40 um channel span whole pitches: 19 x 75.6 - 40 = 1,396.4 um. The core is 2,899 sites of
-# 0.48 um (1,391.52 um) from x = 2.4 um.
-# Height: 1,196,015 / 1,391.52 = 859.5 um, rounded up to 228 rows of 3.78 um (861.84 um) between
-# margins of one row, so the band between the macro rows is about 422 um tall.
-ENGINE_WIDTH = 1396.4
+# 40 um channel span whole pitches: 20 x 75.6 - 40 = 1,472.0 um, the next such width above
+# 1,449.5 um. The core is 3,056 sites of 0.48 um (1,466.88 um) from x = 2.4 um, and R09's cells
+# fill it to 50.9%.
+# Height: 228 rows of 3.78 um (861.84 um) between margins of one row, so the band between the
+# macro rows is about 422 um tall.
+ENGINE_WIDTH = 1472.0
 ENGINE_HEIGHT = 869.4
 ENGINE_CORE_X = 2.4
 ENGINE_CORE_Y = 3.78
-ENGINE_CORE_X2 = 1393.92
+ENGINE_CORE_X2 = 1469.28
 ENGINE_CORE_Y2 = 865.62
