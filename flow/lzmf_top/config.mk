@@ -48,4 +48,5 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lzmf_top/place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Global routing: diodes at the engines' pins first
+export FASTROUTE_TCL = $(FLOW_DIR)/lzmf_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
