@@ -81,6 +81,26 @@ of band left beside the two block buffers. Its height follows from the block
 buffer (191.34 um) and a region of rows below it, where the hub takes about 100
 signals from each engine.
 
+Routed outline
+--------------
+
+The estimates above gave the first outline. The routed engine of run R09 held
+368,586 um2 of cells, because the repair after routing, the hold buffers and
+the port buffers came on top of the tree and the scan flops. That filled the
+1,396.4 um wide engine to 55.9%. At 52% those cells need 708,800 um2 beside
+the macros, or a core 1,449.5 um wide at the same height. The width must stay
+a whole number of strap pitches less the channel, so the engine is now
+20 x 75.6 - 40 = 1,472.0 um wide and 869.4 um tall, and R09's cells would fill
+it to 50.9%. The top keeps its band and margins, and its die is
+3,065.76 x 2,218.86 um (1.38:1).
+
+The placer filled the channels with stagger flops and their buffers, whose
+wires then took the tracks that the checkers' nets need between TopMetal1 and
+the checkers' pins (run R08). The channels are therefore kept free of logic
+during placement, with windows at the array centre and beside each engine's
+clock pin, and the keep-outs turn soft once placement is done, so that clock
+and repair buffers can still use the channels' rows.
+
 Engine
 ======
 

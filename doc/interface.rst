@@ -149,7 +149,8 @@ port                        dir  function
 ``cfg_inject_parity[3:0]``  in   one-cycle pulse: invert the parity of the next write to a memory
 ``sweep_busy``              out  sweep under way
 ``par_err``                 out  one-cycle pulse on a parity error
-``mbist_start``             in   one-cycle pulse: start the memory test
+``mbist_start``             in   one-cycle pulse: start the memory test, registered, so the
+                                  test and the hold on functional access begin a cycle later
 ``mbist_done``              out  memory test finished, held until the next start or reset
 ``mbist_fail[3:0]``         out  history, heads, link 0, link 1 failed
 ==========================  ===  ================================================================

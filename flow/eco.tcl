@@ -31,7 +31,7 @@ foreach net [$block getNets] {
 # Repair, with margins for what the new wires add
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement

@@ -49,19 +49,24 @@ module lzmf_engine (
   logic [3:0]  bist_select;
   logic [127:0] bist_rdata;
   logic        bist_enable_q;
+  logic        mbist_start_q;
   logic        func_ok;
 
+  // The start pulse is registered at the port, because it gates the walk's
+  // decision and came in too late for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_enable_q <= 1'b0;
+      mbist_start_q <= 1'b0;
     end else begin
       bist_enable_q <= bist_enable;
+      mbist_start_q <= mbist_start;
     end
   end
 
   // No functional access while the macros change to or from their test pins,
   // and none in scan modes, where the flops hold arbitrary patterns.
-  assign func_ok = !test_mode && !mbist_start && !bist_enable && !bist_enable_q;
+  assign func_ok = !test_mode && !mbist_start_q && !bist_enable && !bist_enable_q;
 
   // Sweep and generation
   logic       sweeping;
@@ -573,7 +578,7 @@ module lzmf_engine (
   ) u_mbist (
     .clk(clk),
     .rst_n(rst_n),
-    .start(mbist_start),
+    .start(mbist_start_q),
     .running(),
     .done(mbist_done),
     .fail(mbist_fail),
