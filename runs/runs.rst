@@ -4,7 +4,11 @@ Runs
 
 Runs that decided something, failed ones included. Times are at the slow
 corner unless stated; hold is the worse of slow and fast. Placed figures use
-ideal clocks and placement parasitics.
+ideal clocks and placement parasitics. Routed figures are the sign-off
+command's (``signoff run --only timing``), with the slow corner at 1.12 times
+the extracted capacitance. Overflow is the global placer's final overflow for a
+placed run and gcells over capacity for global routing. DRC counts the
+router's violations. Area is the standard-cell area.
 
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
 run    level        stage      WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)      record
@@ -18,4 +22,9 @@ R05    lzmf_top     placed     +0.569      0           -0.627    0.193     \-   
 R06    lzmf_engine  placed     -0.545      -34.2       -0.282    0.194     \-     328,419         r06_outline.rst
 R06    lzmf_top     placed     +0.563      0           -0.638    0.194     \-     282,500         r06_outline.rst
 R07    lzmf_engine  placed     -0.416      -8.76       -0.300    \-        \-     334,546         r07_engine_timing.rst
+R08    lzmf_engine  routed     -1.124      -441.7      -0.064    \-        0      368,190         r08_first_route.rst
+R08    lzmf_top     glob. rt.  \-          \-          \-        14,117    \-     \-              r08_first_route.rst
+R09    lzmf_engine  routed     -0.292      -3.30       +0.025    \-        0      368,586         r08_first_route.rst
+R09    lzmf_top     glob. rt.  \-          \-          \-        16        \-     \-              r08_first_route.rst
+R10    lzmf_engine  routed     -0.417      -3.30       +0.032    \-        0      \-              r10_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

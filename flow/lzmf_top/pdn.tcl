@@ -31,14 +31,17 @@ foreach inst [$block getInsts] {
 set strap_offset [expr {fmod($first_vdd + $strap_width / 2.0 - $core_x0, $strap_pitch)}]
 
 # Core grid: ring, Metal1 rails, TopMetal1 straps that continue the engines' straps through the
-# south margin, channels and band, and TopMetal2 straps across the die. TopMetal2 is horizontal,
+# south margin, channels and band, and TopMetal2 straps across the die. The ring and the TopMetal2
+# straps are 12 um and 20 um wide, since the south bar carries all the current from the five taps
+# along the edge (first IR estimate of R12: 218 mA a rail). TopMetal2 is horizontal,
 # so current from the south taps can only travel north on TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 -core_offsets 4.5
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -offset $strap_offset -starts_with POWER -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch $strap_pitch -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2.0 - 20.0}] \
+    -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

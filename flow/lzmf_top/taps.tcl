@@ -1,5 +1,7 @@
 # Supply taps: five TopMetal2 pins per rail, 20 um long, on the south side of the core ring
 
+source $::env(FLOW_DIR)/lzmf_top/straps.tcl
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]

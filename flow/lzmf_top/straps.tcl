@@ -1,0 +1,80 @@
+# TopMetal1 from every engine strap to the ring and across the gaps that the grid leaves
+# pdngen stops the core straps short of each engine's edge and makes none between the south
+# engines and the ring, so the south taps reached the grid only at the ring's corners. Each
+# engine strap gets TopMetal1 down to its rail's south ring bar (south row), across the channel
+# (south row to north row) and into the band (north row), with TopVia2 cuts onto the ring bar.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set metal [$tech findLayer TopMetal1]
+set bar_layer [$tech findLayer TopMetal2]
+set cut [$tech findVia TopVia2EWNS]
+set overlap [expr {2 * $dbu}]
+set band_reach [expr {12 * $dbu}]
+set cut_pitch [expr {round(1.96 * $dbu)}]
+set cut_margin [expr {round(0.95 * $dbu)}]
+
+proc strap_boxes {inst pin layer} {
+    set boxes {}
+    foreach shape [[$inst findITerm $pin] getGeometries] {
+        lassign $shape shape_layer rect
+        if {$shape_layer eq $layer && [$rect dy] > [$rect dx]} {
+            lappend boxes $rect
+        }
+    }
+    return $boxes
+}
+
+set engines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lzmf_engine"} {
+        lappend engines $inst
+    }
+}
+set added 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    # South ring bar of this rail: its lowest TopMetal2 wire below the core
+    set bar {}
+    foreach old [$net getSWires] {
+        foreach box [$old getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $bar_layer || [$box yMax] > [$core yMin]} continue
+            if {$bar eq "" || [$box yMin] < [lindex $bar 0]} {
+                set bar [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    if {$bar eq ""} {
+        utl::error FLW 912 "no south ring bar on TopMetal2 for $net_name"
+    }
+    lassign $bar bar_y0 bar_y1
+
+    foreach engine $engines {
+        set box [$engine getBBox]
+        set south_row [expr {[$box yMin] == [$core yMin]}]
+        foreach rect [strap_boxes $engine $net_name $metal] {
+            set x0 [$rect xMin]
+            set x1 [$rect xMax]
+            if {$south_row} {
+                # Down to the ring bar, with cuts where they overlap
+                odb::dbSBox_create $swire $metal $x0 $bar_y0 $x1 [expr {[$rect yMin] + $overlap}] STRIPE
+                for {set y [expr {$bar_y0 + $cut_margin}]} {$y <= $bar_y1 - $cut_margin} {incr y $cut_pitch} {
+                    for {set x [expr {$x0 + $cut_margin}]} {$x <= $x1 - $cut_margin} {incr x $cut_pitch} {
+                        odb::dbSBox_create $swire $cut $x $y STRIPE
+                    }
+                }
+                # Across the channel to the north engine's strap
+                set north_y [expr {[$rect yMax] + round($::env(TOP_CHANNEL) * $dbu)}]
+                odb::dbSBox_create $swire $metal $x0 [expr {[$rect yMax] - $overlap}] $x1 [expr {$north_y + $overlap}] STRIPE
+            } else {
+                # Into the band, over the start of the band's own strap
+                odb::dbSBox_create $swire $metal $x0 [expr {[$rect yMax] - $overlap}] $x1 [expr {[$rect yMax] + $band_reach}] STRIPE
+            }
+            incr added
+        }
+    }
+}
+utl::info FLW 913 "TopMetal1 continued at $added engine straps."
