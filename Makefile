@@ -13,6 +13,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/gate.mk
 include flow/checks.mk
+include flow/ir.mk
 include model/model.mk
 
 .PHONY: test ci designs cases check-cases model-test function-engine function-top early-engine early-top
@@ -58,7 +59,7 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # Every level to GDS, engine first, then the sign-off command at each level and our own checks.
 # A failing step does not stop the others; the summary lists each step's result.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
-	floorplan-checks flat-timing scan-shift mbist-gate four-state
+	floorplan-checks flat-timing scan-shift mbist-gate four-state ir-drop
 .PHONY: signoff signoff-engine signoff-top floorplan-checks
 
 signoff:

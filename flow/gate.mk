@@ -8,7 +8,7 @@ TOP_CHAIN_FILE ?= $(TOP_CHAINS)
 # GATE_FAULT=1 runs the same benches on planted faults, and every run must then fail
 GATE_FAULT ?= 0
 GATE_BUILD = build/gate
-GATE_WORK = $(GATE_BUILD)/$(if $(filter 1,$(GATE_FAULT)),fault,pass)
+GATE_WORK = $(GATE_BUILD)/$(if $(filter 1,$(GATE_FAULT)),fault,$(if $(filter 1,$(GATE_DUMP)),dump,pass))
 GATE_THREADS = 3
 
 # Cells come from the Liberty functions, with our own clock gates in place of the state tables
@@ -82,6 +82,24 @@ GATE_SCAN_TOP_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES) $(ENGINE_NETLIST) $(GATE_
 GATE_MBIST_SOURCES = $(GATE_CELLS) $(filter-out tb/models/RM_IHPSG13_2P_512x16%,$(GATE_MEMORIES)) $(GATE_HEADS_MODEL) \
 	$(ENGINE_NETLIST) $(TOP_NETLIST) scripts/gate/mbist_tb.sv
 
+# GATE_DUMP=1 writes a VCD of GATE_DUMP_CYCLES clk cycles from cycle GATE_DUMP_START for the
+# IR-drop load. The test runs from about cycle 1,500 to 12,000, so the default window lies in its
+# middle. That run ends with the window and so does not judge the test.
+GATE_DUMP ?= 0
+GATE_DUMP_START ?= 5000
+GATE_DUMP_CYCLES ?= 2000
+GATE_DUMP_VCD ?= $(GATE_BUILD)/dump/mbist.vcd
+ifeq ($(GATE_DUMP),1)
+GATE_MBIST_SOURCES += scripts/ir/mbist_dump.sv
+GATE_MBIST_TOP = mbist_dump
+GATE_MBIST_TRACE = --trace --trace-underscore
+GATE_MBIST_ARGS = +dump_file=$(GATE_DUMP_VCD) +dump_start=$(GATE_DUMP_START) +dump_cycles=$(GATE_DUMP_CYCLES)
+GATE_MBIST_PASS = MBIST DUMP
+else
+GATE_MBIST_TOP = mbist_tb
+GATE_MBIST_PASS = MBIST PASS
+endif
+
 $(GATE_WORK)/scan_engine/sources.hash: FORCE $(GATE_SCAN_ENGINE_SOURCES)
 	$(call update_stamp,$(GATE_SCAN_ENGINE_SOURCES),$(GATE_SCAN_ENGINE_SOURCES) $(GATE_VERILATOR))
 
@@ -99,11 +117,11 @@ $(GATE_WORK)/scan_top/scan: $(GATE_WORK)/scan_top/sources.hash
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
 $(GATE_WORK)/mbist/sources.hash: FORCE $(GATE_MBIST_SOURCES)
-	$(call update_stamp,$(GATE_MBIST_SOURCES),$(GATE_MBIST_SOURCES) $(GATE_VERILATOR))
+	$(call update_stamp,$(GATE_MBIST_SOURCES),$(GATE_MBIST_SOURCES) $(GATE_VERILATOR) $(GATE_MBIST_TRACE))
 
 $(GATE_WORK)/mbist/mbist: $(GATE_WORK)/mbist/sources.hash
 	@mkdir -p $(@D)
-	$(GATE_VERILATOR) --top-module mbist_tb --Mdir $(@D) -o mbist $(GATE_MBIST_SOURCES) > $(@D)/build.log 2>&1 \
+	$(GATE_VERILATOR) $(GATE_MBIST_TRACE) --top-module $(GATE_MBIST_TOP) --Mdir $(@D) -o mbist $(GATE_MBIST_SOURCES) > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
 scan-shift: scan-shift-engine scan-shift-top
@@ -118,4 +136,4 @@ scan-shift-top: $(GATE_WORK)/scan_top/scan $(TOP_CHAIN_FILE)
 
 mbist-gate: $(GATE_WORK)/mbist/mbist
 	@echo "memory test of $(TOP_NETLIST) with $(ENGINE_NETLIST), heads model $(GATE_HEADS_MODEL)"
-	$(call gate_run,$< $(GATE_RANDOM),$(GATE_WORK)/mbist.log,MBIST PASS)
+	$(call gate_run,$< $(GATE_RANDOM) $(GATE_MBIST_ARGS),$(GATE_WORK)/mbist.log,$(GATE_MBIST_PASS))

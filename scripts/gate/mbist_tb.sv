@@ -1,0 +1,221 @@
+// Memory test of lzmf_top started and read through the TAP
+
+module mbist_tb;
+
+  localparam real CLK_PERIOD_NS = 8.695;
+  localparam real REG_PERIOD_NS = 40.0;
+  localparam real TCK_PERIOD_NS = 50.0;
+
+  localparam logic [3:0] IR_MBIST_START = 4'b0010;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14C5_A001;
+
+  // Two passes of ten accesses over 512 words
+  localparam int MIN_CYCLES = 2 * 10 * 512;
+  localparam int TIMEOUT_CYCLES = 3 * MIN_CYCLES;
+
+  localparam int POLL_TCK_CYCLES = 10;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic tck = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire  tdo;
+
+  lzmf_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in0_data    (32'h0),
+    .in0_valid   (1'b0),
+    .in0_ready   (),
+    .in1_data    (32'h0),
+    .in1_valid   (1'b0),
+    .in1_ready   (),
+    .tok0_data   (),
+    .tok0_valid  (),
+    .tok0_ready  (1'b1),
+    .tok0_commit (),
+    .tok0_abort  (),
+    .tok1_data   (),
+    .tok1_valid  (),
+    .tok1_ready  (1'b1),
+    .tok1_commit (),
+    .tok1_abort  (),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (1'b0),
+    .reg_ack     (),
+    .reg_write   (1'b0),
+    .reg_addr    (8'h0),
+    .reg_wdata   (32'h0),
+    .reg_rdata   (),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .scan_in     (30'h0),
+    .scan_out    (),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0)
+  );
+
+  // Clocks with unrelated phases
+  initial forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+  initial begin
+    #(13.1);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+  initial begin
+    #(21.7);
+    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    $display("MBIST FAIL: %s", message);
+    errors++;
+  endtask
+
+  // TAP driver: inputs change on the falling edge of tck, tdo is read on the rising edge
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // From Run-Test/Idle through a scan of the IR or a DR and back, least significant bit first
+  task automatic tap_scan(input bit instruction, input int length, input logic [31:0] data_in,
+                          output logic [31:0] data_out);
+    bit out_bit;
+
+    data_out = '0;
+    tap_step(1'b1, 1'b0, out_bit);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, out_bit);
+    end
+    tap_step(1'b0, 1'b0, out_bit);
+    tap_step(1'b0, 1'b0, out_bit);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+    end
+    tap_step(1'b1, 1'b0, out_bit);
+    tap_step(1'b0, 1'b0, out_bit);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [31:0] captured;
+
+    tap_scan(1'b1, 4, 32'(code), captured);
+    if (captured[3:0] !== 4'b0001) begin
+      fail($sformatf("IR captured %04b, expected 0001", captured[3:0]));
+    end
+  endtask
+
+  task automatic read_status(output logic [19:0] status);
+    logic [31:0] value;
+
+    tap_scan(1'b0, 20, 32'h0, value);
+    status = value[19:0];
+  endtask
+
+  function automatic string failed_macros(logic [17:0] fail_bits);
+    string names [18] = '{"ch0 block buffer", "ch1 block buffer",
+                          "u_ch0_primary history", "u_ch0_primary heads", "u_ch0_primary link 0", "u_ch0_primary link 1",
+                          "u_ch0_checker history", "u_ch0_checker heads", "u_ch0_checker link 0", "u_ch0_checker link 1",
+                          "u_ch1_primary history", "u_ch1_primary heads", "u_ch1_primary link 0", "u_ch1_primary link 1",
+                          "u_ch1_checker history", "u_ch1_checker heads", "u_ch1_checker link 0", "u_ch1_checker link 1"};
+    string text;
+
+    text = "";
+    for (int i = 0; i < 18; i++) begin
+      if (fail_bits[i]) begin
+        text = {text, text.len() > 0 ? ", " : "", names[i]};
+      end
+    end
+    return text;
+  endfunction
+
+  initial begin
+    logic [31:0] value;
+    logic [19:0] status;
+    bit out_bit;
+    longint start;
+    longint duration;
+
+    // Resets: tms stays high across the release of trst_n
+    repeat (4) @(posedge tck);
+    @(negedge clk);
+    trst_n = 1'b1;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+
+    // The engines sweep their heads for 512 cycles after reset
+    repeat (1000) @(posedge clk);
+    tap_step(1'b0, 1'b0, out_bit);
+
+    // IDCODE is selected by the reset
+    tap_scan(1'b0, 32, 32'h0, value);
+    if (value !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %08h, expected %08h", value, IDCODE_VALUE));
+    end
+
+    tap_instruction(IR_MBIST_STATUS);
+    read_status(status);
+    if (status !== 20'h0) begin
+      fail($sformatf("MBIST_STATUS %05h before the start, expected 00000", status));
+    end
+
+    // Start
+    tap_instruction(IR_MBIST_START);
+    tap_scan(1'b0, 1, 32'h1, value);
+    start = cycle;
+
+    tap_instruction(IR_MBIST_STATUS);
+    read_status(status);
+    if (status !== 20'h2) begin
+      fail($sformatf("MBIST_STATUS %05h just after the start, expected running alone (00002)", status));
+    end
+
+    // Poll until done
+    while (status[0] !== 1'b1 && cycle - start < TIMEOUT_CYCLES) begin
+      repeat (POLL_TCK_CYCLES) @(posedge tck);
+      read_status(status);
+    end
+    duration = cycle - start;
+
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("not done %0d cycles after the start, MBIST_STATUS %05h", duration, status));
+    end else begin
+      $display("MBIST done within %0d clk cycles of the start, MBIST_STATUS %05h", duration, status);
+      if (duration < MIN_CYCLES) begin
+        fail($sformatf("done after %0d cycles, fewer than the %0d of two March C- passes", duration, MIN_CYCLES));
+      end
+      if (status[1] !== 1'b0) begin
+        fail("running still set with done");
+      end
+      if (status[19:2] !== 18'h0) begin
+        fail($sformatf("fail bits %05h: %s", status[19:2], failed_macros(status[19:2])));
+      end
+    end
+
+    if (errors == 0) begin
+      $display("MBIST PASS: done, all 18 fail bits clear");
+    end else begin
+      $display("MBIST FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
