@@ -50,3 +50,8 @@ export SKIP_REPORT_METRICS = 1
 # Global routing: diodes at the engines' pins first
 export FASTROUTE_TCL = $(FLOW_DIR)/lzmf_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
+# Global routing still leaves a few dozen gcells over where the horizontal channel meets the ring
+# margins (R12: 69), which detailed routing resolves. Repair waits for the routed database, where
+# the repair after routing works on extracted parasitics.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
