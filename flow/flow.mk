@@ -212,6 +212,6 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$($(1)_ORFS) do-gds
 endef
 
-TOP_BACKEND_EXTRA = flow/lzmf_top/antennas.tcl flow/lzmf_top/fastroute.tcl
+TOP_BACKEND_EXTRA = flow/lzmf_top/antennas.tcl flow/lzmf_top/fastroute.tcl flow/lzmf_top/platform.tcl
 $(eval $(call backend_stages,ENGINE,engine))
 $(eval $(call backend_stages,TOP,top))

@@ -55,3 +55,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
 # the repair after routing works on extracted parasitics.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export PLATFORM_TCL = $(FLOW_DIR)/lzmf_top/platform.tcl
