@@ -52,7 +52,8 @@
     "inc": [],
     "data": [
       "tests/cases/*.hex",
-      "tests/cases/cases.txt"
+      "tests/cases/cases.txt",
+      "tb/mbist_faults.txt"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -68,6 +69,7 @@
       "+test=reset_all",
       "+test=registers",
       "+test=mbist",
+      "+test=mbist_fault +faults=tb/mbist_faults.txt",
       "+test=directed"
     ]
   },

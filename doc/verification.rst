@@ -85,7 +85,7 @@ at ``dut.u_ch0_primary``, and its power comes from the workload run.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. Eleven are used and one is spare.
+Each run is selected by ``+test=NAME``. All twelve runs that the sign-off command allows are used.
 
 =========================  ============================================================  ==================================  ============
 run                        stimulus                                                      passes when                         review rows
@@ -113,6 +113,10 @@ run                        stimulus                                             
                            case), reads of every register                                reads as specified
 ``mbist``                  memory test started through the TAP, then ``rst_n`` and       done set, all 18 fail bits clear,   R5, S6
                            traffic                                                       traffic passes
+``mbist_fault``            three memory tests, the first two with the read faults of     each test ends done with exactly    R5, S6
+                           ``tb/mbist_faults.txt`` planted in the memory models,         the fail bits of its faulty
+                           ``rst_n`` before the third                                    macros, ``rst_n`` clears them, the
+                                                                                         third test passes
 ``directed``               constant, pattern and distance cases                          bit-exact tokens, no unknown read   R13, R14, S4
                                                                                          data used
 =========================  ============================================================  ==================================  ============
@@ -123,13 +127,41 @@ resets section.
 Planted faults
 --------------
 
-Some faults cannot be reached from the ports, so the sign-off configuration
-plants them in a copy of the design and requires a run to fail:
+Faults inside the macros cannot be reached from the ports, so the memory
+models in ``tb/models`` plant them on request. A fault is written
+``MACRO:PORT:BIT:VALUE:TEST`` and holds one read data bit of port ``a`` or
+``b`` at 0 or 1 during memory test number TEST, counted from 1 (0 keeps it on
+for the whole run). MACRO is an engine instance with one of its memories
+(``ch0_primary.history``) or a block buffer (``ch0_buffer``), and each model
+matches it against its own instance path. Faults are given as a comma-separated
+list in ``+fault=`` or one a line in the file that ``+faults=`` names.
 
-* a checker held in its sweep, which ``reset_core`` must flag (S2)
-* corrupted port B read data of one history macro, which ``mbist`` must report
-  in that macro's fail bit (S6)
-* a stuck bit in one macro's read data, which ``mbist`` must report (R5)
+The ``mbist_fault`` run reads ``tb/mbist_faults.txt`` and derives the expected
+fail bits from the same list. A port A fault sets the fail bit of its macro. A
+port B fault sets it only on a history macro, because March C- reads port B
+only in the second pass over the history, so the port B fault that the list
+plants on a link macro must stay unseen. Every memory of ``u_ch0_primary``,
+where the engine is signed off, is faulty in one of the two tests and clean in
+the other, and the buffers and the other engines carry faults too, for the
+top's collection of the fail bits.
+
+A fault that the memory test sees makes the plain ``mbist`` run fail. We keep
+this case as the failing input of the memory test check, with the bench that
+the sign-off bench check builds:
+
+.. code-block:: text
+
+   signoff run signoff/lzmf_top.toml --only bench
+   build/signoff/lzmf_top/bench/obj/bench +test=mbist +fault=ch0_primary.heads:a:3:1:1 +period_ns=8.695
+
+   lzmf_tb.dut.u_ch0_primary.u_heads.u_macro: read fault ch0_primary.heads:a:3:1:1
+   BENCH FAIL at 99061.890 ns: first test: MBIST_STATUS 00021 at the end, expected done with fail bits 00000 (read 00008)
+
+``mbist_fault`` passes on the RTL. It has not yet run on the synthesised or
+final netlists.
+
+A checker held in its sweep (S2) cannot be planted from the bench without
+reaching inside an engine, and no run covers it yet.
 
 The upset of an engine's generation counter (S5) is not reachable this way
 without changing the engine, so it rests on the specification's rule that

@@ -54,6 +54,7 @@ RUNS = [
     "+test=reset_all",
     "+test=registers",
     "+test=mbist",
+    "+test=mbist_fault +faults=tb/mbist_faults.txt",
     "+test=directed",
 ]
 
@@ -90,7 +91,7 @@ top = {
         "top": "lzmf_tb",
         "files": MODELS + BENCH,
         "inc": [],
-        "data": ["tests/cases/*.hex", "tests/cases/cases.txt"],
+        "data": ["tests/cases/*.hex", "tests/cases/cases.txt", "tb/mbist_faults.txt"],
         "seconds": 40,
         "timescale": "1ns/1ps",
         "plusargs": RUNS,
@@ -109,7 +110,7 @@ engine = {
         "top": "lzmf_tb",
         "files": TOP + MODELS + BENCH,
         "inc": [],
-        "data": ["tests/cases/*.hex", "tests/cases/cases.txt"],
+        "data": ["tests/cases/*.hex", "tests/cases/cases.txt", "tb/mbist_faults.txt"],
         "seconds": 40,
         "timescale": "1ns/1ps",
         "instance": "dut.u_ch0_primary",
