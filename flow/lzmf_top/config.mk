@@ -56,3 +56,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export PLATFORM_TCL = $(FLOW_DIR)/lzmf_top/platform.tcl
+# Antenna repair at global routing ran for over 15 minutes on six nets with the channel ends still
+# congested (R12), so antennas are repaired after detailed routing only
+export SKIP_ANTENNA_REPAIR = 1
