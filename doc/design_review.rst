@@ -74,7 +74,8 @@ The status column gives the result of the newest run that covers each row. The r
        output is captured by flops at the macro pins, link macros included.
      - ``mbist`` on RTL and on the final netlists, all 18 fail bits clear,
        plus a planted fault that sets one fail bit.
-     - bench run ``mbist`` passes on RTL; the planted fault and the final netlists are not run yet
+     - bench runs ``mbist`` and ``mbist_fault`` pass on RTL (commit 77b99d4), the second with
+       planted read faults and exact fail bits
    * - R6
      - Parity errors of the heads and links cannot be produced from the
        ports, so 12 of the 16 engine parity checks go untested.
@@ -246,7 +247,8 @@ The status column gives the result of the newest run that covers each row. The r
        (specification, section Test access port and memory test).
      - ``mbist`` on RTL and final netlists, plus a planted fault in the port
        B read data that sets the history fail bit.
-     - bench run ``mbist`` passes; the planted port B fault is not run yet
+     - bench run ``mbist_fault`` plants port B read faults on the history macros and sees them,
+       and one on a link macro that port B never reads in the test (commit 77b99d4)
 
 Later changes to the architecture get the same review, and their findings are
 added to this table.
