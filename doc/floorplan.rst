@@ -194,9 +194,19 @@ every TopMetal1 strap they cross, and Metal1 rails with straps of its own in
 the band. The block buffers get Metal5 straps across their Metal4 supply pins
 like the engine's macros.
 
-The first IR run of the top must show current flowing through the engines'
-strap pins. If the analysis treats them as sinks only, the top draws its own
-TopMetal1 over them.
+The grid generator does not make those continuations by itself. It stops the
+top's straps a few microns short of each engine edge and makes none between
+the south engines and the ring, because the engines sit flush with the core's
+south edge. The first IR probe of the top therefore found the south taps
+joined to the grid only at the ring's corners, with 572 mV of drop. A script
+after the grid (``flow/lzmf_top/straps.tcl``) now draws TopMetal1 from every
+engine strap down to its rail's south ring bar, with TopVia2 cuts onto the
+bar, and across the channel and band gaps. The same probe showed current
+flowing along the engines' strap pins. The south ring bar carries the whole
+current of a rail along the edge from the five taps, about 218 mA at 1.25
+times the heavier load by that first estimate, which took a default activity
+for the top's own cells, so the ring is 12 um wide and the TopMetal2 straps
+20 um.
 
 IR drop
 =======

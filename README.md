@@ -9,50 +9,68 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top placed, run R06](runs/pictures/readme_top.png)
+![lzmf_engine routed, run R12](runs/pictures/r12_engine_route.png)
 
-**Status: not signed off.** Both levels are placed on the designed floorplan
-at 115 MHz with scan stitched; clock tree, routing, GDS and the full sign-off
-run have not been run yet. Every known miss stands in `signoff/pending` with
-its figure.
+**Status: not signed off.** TOP_STATUS
+
+**RTL freeze.** The RTL is frozen at commit bab0580. From there on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit message.
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit that made them.
-Placed timing is at the slow corner with placement parasitics and ideal
-clocks.
+Routed timing is the sign-off command's, at the slow corner with 1.12 times
+the extracted capacitance.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | placed WNS: engine -0.416 ns (aim -0.43, 5% of the period), loop +0.178 ns; top +0.563 ns | R07, 010786e; R06, 5ea9b9b |
-| hold | at slow and fast | placed, before hold repair: engine -0.300 / -0.084 ns, top -0.638 / -0.263 ns | R07, 010786e; R06, 5ea9b9b |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | signoff bench, 010786e |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,381 an engine (18,401 without ABC buffers), 10,346 top, 91,870 in all; placed: 25,297 and 13,863, 115,051 in all | R06, 5ea9b9b |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS -0.178 ns (19 endpoints, TNS -1.70 ns) | R12, bab0580 |
+| hold, engine | at every corner | +0.023 ns | R12, bab0580 |
+| core clock and hold, top | 115 MHz | TOP_TIMING | R12, TOP_COMMIT |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | signoff bench, 77b99d4 |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, TOP_CELLS | R12 |
 | `COMPARE_BYTES` | 2 to 4 | 4 | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 50.8% at placement | R07, 010786e |
-| die | rectangle near 1.4:1 | 2,914.56 x 2,218.86 um, 1.31 to 1 | R06, 5ea9b9b |
-| channels | at most 40 um | 40 um between columns and rows | R06, 5ea9b9b |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains of 375 or 376 flops (0.26% over), 29 lockup latches | R06, 5ea9b9b |
-| testbench | every run passes | 11 of 11 runs pass | signoff bench, 010786e |
-| mutants | 85% of 30, 70% of 20 in control | top: pass; engine: 23 of 30 (77%), control draw passes | signoff mutants, 010786e and its bench |
+| partition utilisation | 52% at routing | 50.7% (own measure: cells over core less macros) | R12, bab0580 |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,218.86 um, 1.38 to 1 | R12 |
+| channels | at most 40 um | 40 um between columns and rows | R12 |
+| scan | 30 chains, longest at most 5% over the mean | SCAN_FIGURE | R12 |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | FLAT_FIGURE | R12, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | IR_FIGURE | R12, `make ir-drop` |
+| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: TOP_DECKS | R12 |
+| testbench | every run passes | 12 of 12 runs pass | signoff bench, 77b99d4 |
+| coverage | 90% of lines and branches | passes at both levels | signoff coverage, 77b99d4 |
+| mutants | 85% of 30, 70% of 20 in control | top: pass; engine: 24 of 30 (80%), control draw passes | signoff mutants, 77b99d4 |
+| scan shift, TAP memory test on final netlists | pass | GATE_FIGURE | R12 |
+| four-state reset | no unknown control output after reset | passes on the RTL | `make four-state`, 9a68ad7 |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns | not run (no clock tree yet) | |
-| static IR drop | 2% a rail at 1.25 times power | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| shift through every chain, TAP memory test on final netlists | pass | not run (no final netlists); TAP memory test passes on RTL | signoff bench, e56f8c1 |
+
+Every miss stands in `signoff/pending` with its figure, and the whole sign-off
+runs of run R12 are in `runs/signoff/`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: case and model checks, `signoff` on the sources (lock, design, bench, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
+| `make test` | what CI runs: case and model checks, `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
+| `make signoff` | rebuilds every level from a clean checkout to GDS (engine, its views, then the top), runs `signoff run` in full at both levels and then the project's own checks; it takes about three hours on 15 cores and prints a line for each step |
+| `make engine-final`, `make top-final` | the flow of one level to GDS; `flow/flow.mk` lists every stage (`-place`, `-cts`, `-grt`, `-route`, `-eco`) |
+| `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, with insertion delay and skew of `clk` across the engines and the top |
+| `make scan-shift`, `make mbist-gate` | shift through every chain, and the TAP-started memory test of all 18 macros, on the final netlists (Verilator) |
+| `make four-state` | four-state reset simulation of the top's RTL in Icarus |
+| `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels |
+| `make floorplan-checks` | utilisation, macros, keep-outs, pins, channels and chains of the routed levels |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
-| `make engine-place`, `make top-place` | the flow of each level through placement (`flow/flow.mk` lists every stage) |
-| `make flow-pictures` | layout pictures of the placed levels |
 
-Generated files: `designs/*.json` are written by `scripts/make_designs.py`, and
-`tests/cases/*` by `tests/cases/make_cases.py`; neither is edited by hand.
+Each own check can be shown to fail: `make four-state FOUR_STATE_HOLD_OFF=rst_n`,
+`make scan-shift mbist-gate GATE_FAULT=1`, `make ir-drop IR_SCALE=40`, and
+`make flat-timing FLAT_ENGINE_NETLIST=<the flow's 6_final.v>` (which lacks the
+antenna diodes that the SPEF names).
+
+Generated files: `designs/*.json` are written by `scripts/make_designs.py`,
+`tests/cases/*` by `tests/cases/make_cases.py`, and `runs/signoff.csv` by
+`signoff run --record`; none is edited by hand.
 
 ## Tools
 
