@@ -188,13 +188,15 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database with extracted parasitics, then the router again on what changed.
-# Two rounds: the first repairs on the first routing's wires, the second on the wires of the nets
-# that the first one changed.
+# The engine takes two rounds: the first repairs on the first routing's wires, the second on the
+# wires of the nets that the first one changed. The top, with its slack at placement, takes one.
+ENGINE_ECO_ROUNDS = 1 2
+TOP_ECO_ROUNDS = 1
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fillcell.odb
-	for round in 1 2; do \
+	for round in $$($(1)_ECO_ROUNDS); do \
 		input=$$$$([ $$$$round -eq 1 ] && echo 5_3_fillcell || echo 5_4_eco_$$$$((round - 1))); \
 		$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$${round}_extract \
 			ECO_INPUT=$$$$input ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco_$$$$round.spef && \
@@ -202,7 +204,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 			ECO_INPUT=$$$$input ECO_OUTPUT=5_4_eco_$$$$round ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco_$$$$round.spef \
 			|| exit 1; \
 	done
-	cp $$($(1)_RESULTS)/5_4_eco_2.odb $$@
+	cp $$($(1)_RESULTS)/5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS)).odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
