@@ -23,8 +23,13 @@ VIEWS = build/flow/views
 ORFS = cd $(LZMF_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) LZMF_ROOT=$(LZMF_ROOT)
 ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_engine/config.mk WORK_HOME=$(ENGINE_WORK) \
 	ENGINE_VERILOG_FILES="$(ENGINE_RTL)"
+# The top's detailed routing stalls on a few dozen violations where the horizontal channel meets
+# the ring margins (R12: 18 minutes for its fifth iteration, 77 violations left), so this pass
+# stops it after four iterations and repairs antennas once. Set here rather than in config.mk, so
+# that the stages before routing keep their stamps.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_top/config.mk WORK_HOME=$(TOP_WORK) \
-	TOP_VERILOG_FILES="$(TOP_RTL)" VIEWS=$(LZMF_ROOT)/$(VIEWS)
+	TOP_VERILOG_FILES="$(TOP_RTL)" VIEWS=$(LZMF_ROOT)/$(VIEWS) \
+	DETAILED_ROUTE_END_ITERATION=3 MAX_REPAIR_ANTENNAS_ITER_DRT=1
 
 # Inputs of each stage
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/supplies.tcl \
@@ -189,9 +194,10 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 
 # Repair on the routed database with extracted parasitics, then the router again on what changed.
 # The engine takes two rounds: the first repairs on the first routing's wires, the second on the
-# wires of the nets that the first one changed. The top, with its slack at placement, takes one.
+# wires of the nets that the first one changed. The top takes none in this pass, since its
+# detailed routing is held to four iterations (see TOP_ORFS).
 ENGINE_ECO_ROUNDS = 1 2
-TOP_ECO_ROUNDS = 1
+TOP_ECO_ROUNDS =
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl)
 
@@ -204,7 +210,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 			ECO_INPUT=$$$$input ECO_OUTPUT=5_4_eco_$$$$round ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco_$$$$round.spef \
 			|| exit 1; \
 	done
-	cp $$($(1)_RESULTS)/5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS)).odb $$@
+	cp $$($(1)_RESULTS)/$$(if $$($(1)_ECO_ROUNDS),5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS)),5_3_fillcell).odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
