@@ -29,7 +29,8 @@ ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_engine/config.mk WORK
 # that the stages before routing keep their stamps.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_top/config.mk WORK_HOME=$(TOP_WORK) \
 	TOP_VERILOG_FILES="$(TOP_RTL)" VIEWS=$(LZMF_ROOT)/$(VIEWS) \
-	DETAILED_ROUTE_END_ITERATION=3 MAX_REPAIR_ANTENNAS_ITER_DRT=1
+	DETAILED_ROUTE_END_ITERATION=3 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
+	BLOCK_GDS=$(LZMF_ROOT)/$(ENGINE_RESULTS)/6_final.gds
 
 # Inputs of each stage
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/supplies.tcl \
