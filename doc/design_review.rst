@@ -105,7 +105,10 @@ The status column gives the result of the newest run that covers each row. The r
        engine's width.
      - First global route of the top, with the overflow on TopMetal1 and in
        the centre channel.
-     - open: the global route probe of run R03 found 587 gcells one track over capacity in the centre column
+     - open: run R12 routed the top, but global routing left 99 gcells over at the ends of the
+       horizontal channel, where checker nets go round the die's edge because the centre column and
+       the TopMetal1 tracks above the checkers' pins are full; detailed routing was cut at four
+       iterations with 256 violations (runs/r12_top.rst)
    * - R9
      - With TopMetal2 horizontal the top has no vertical supply path across
        the south margin and the channels. A sheet model gives 12.7 to 13.7 mV
@@ -115,14 +118,17 @@ The status column gives the result of the newest run that covers each row. The r
        channel and the band.
      - First IR run of the top at both workloads, showing current through
        the engines' strap pins. The IR script at 1.25 times.
-     - not run yet
+     - open: the first probe found the south taps joined to the grid only at the ring's corners
+       (572 mV); with the strap continuations of commit 748abb3 current flows through the engines'
+       strap pins, and sign-off reads VDD within 1% and VSS at 1.99% (23.9 mV) on run R12
    * - R10
      - An engine outline of 1,420 x 840 um gives 44.5% utilization instead
        of 52%.
      - minor
      - The outline is derived as macro area plus cell area over 0.52.
      - ``check_floorplan`` on the placed and on the routed engine.
-     - 50.8% at placement in run R07, after the outline was re-derived; the routed figure is not run yet
+     - 50.7% routed (run R12), after the engine was widened by one strap pitch when run R09
+       read 55.9%
    * - R11
      - The loop budget of 2.1 ns used the smallest-slew Liberty entries.
        At real slews it is 1.92 ns, 18 address bits do not fit on the 16
@@ -214,7 +220,8 @@ The status column gives the result of the newest run that covers each row. The r
        notes, section Port timing).
      - Sign-off timing of the routed top (port budgets and port register
        skew), and the latency figures entered in the integration notes.
-     - not run yet
+     - open: the routed top's clocks check passes (run R12); the latency figures are not yet in
+       the integration notes
    * - S4
      - Positions 4k and 4k+1 share a link word. Port B writes link 4k+1 while
        the walk reads link 4k in the same word. A wrapper that serves only the

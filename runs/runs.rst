@@ -27,4 +27,6 @@ R08    lzmf_top     glob. rt.  \-          \-          \-        14,117    \-   
 R09    lzmf_engine  routed     -0.292      -3.30       +0.025    \-        0      368,586         r08_first_route.rst
 R09    lzmf_top     glob. rt.  \-          \-          \-        16        \-     \-              r08_first_route.rst
 R10    lzmf_engine  routed     -0.417      -3.30       +0.032    \-        0      \-              r10_release.rst
+R12    lzmf_engine  routed     -0.178      -1.70       +0.023    \-        0      367,452         r10_release.rst
+R12    lzmf_top     routed     -3.140      -8.47       -1.226    99        256    338,406         r12_top.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
