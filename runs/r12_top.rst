@@ -34,13 +34,15 @@ Whole sign-off run
 ``signoff run signoff/lzmf_top.toml -j 8 --record`` (excerpt in
 ``runs/signoff/r12_lzmf_top.txt``). Lock, size, design, placement, equiv,
 grid, bench, parasitics, corners, power, clocks, constrained, exceptions, sdc,
-coverage, macros, gatesim and rtl pass. The misses:
+coverage, macros, gatesim, rtl, mutants and goals pass (20 in all), and the
+verdict is FAIL. The misses:
 
 ==============  ==============================================================
 check           figure
 ==============  ==============================================================
-routing         router violations left by the shortened detailed routing,
-                Metal2 shorts and spacing to the supply in the band (37 shorts)
+routing         the shortened detailed routing ended with 256 violations;
+                sign-off's checker finds 90 short markers on Metal2 to Metal5
+                and 16 spacing errors, and its trace 74 shorted nets
 antenna         one net at ratio 263 against 200
 electrical      360 pins over the slew limit and 76 over the capacitance limit
                 at the slow corner, on the long nets to the checkers, which no
@@ -53,8 +55,14 @@ ir              VSS 1.99% (23.9 mV) at the east end of the horizontal channel,
 crossings       721 crossings in func with no entry: the register port, the
                 memory test's handshake with the TAP, the reset synchronisers
 structure       24 bits of ``reg_wdata`` that no register stores
-levels          the engine's whole run of R12 failed on gatesim, from a bench
-                model fault fixed in commit 2640376
+drc             52 NW.b1 (well spacing between different nets), 32 TopMetal2
+                tap shapes off the manufacturing grid, 9 Metal2, Metal4 and
+                Metal5 spacing errors at the channel's ends and in the band
+lvs             15 shorts from the routing violations, and one top wire that
+                touches an engine's inner Metal4 beside its pins
+levels          the engine's first whole run of R12 failed on gatesim, from a
+                bench model fault fixed in commit 8f33d24; its second whole
+                run is OPEN, but the top was not run again against it
 ==============  ==============================================================
 
 Flat timing (``make flat-timing``, slow corner, func mode, nominal SPEF of

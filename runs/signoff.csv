@@ -1,0 +1,32 @@
+name,figure,value
+lzmf_engine,bench_cycles,48977
+lzmf_engine,bench_cycles_per_byte,1.9929
+lzmf_engine,bench_workload_end_ns,430578
+lzmf_engine,cell_area_um2,367452
+lzmf_engine,core_area_um2,1.26422e+06
+lzmf_engine,die_area_um2,1.27976e+06
+lzmf_engine,excepted_endpoints,0
+lzmf_engine,exceptions,7
+lzmf_engine,hold_slack_ns,0.023037
+lzmf_engine,period_ns,8.695
+lzmf_engine,power_mw,40.1198
+lzmf_engine,setup_slack_ns,-0.177762
+lzmf_engine,synth_cells,20057
+lzmf_engine,timed_endpoints,19383
+lzmf_engine,wire_length_um,1.34607e+06
+lzmf_top,bench_cycles,48977
+lzmf_top,bench_cycles_per_byte,1.9929
+lzmf_top,bench_workload_end_ns,430578
+lzmf_top,cell_area_um2,340991
+lzmf_top,core_area_um2,6.37532e+06
+lzmf_top,die_area_um2,6.80249e+06
+lzmf_top,excepted_endpoints,6184
+lzmf_top,exceptions,19
+lzmf_top,hold_slack_ns,-1.22612
+lzmf_top,max_delays_ns,8.695
+lzmf_top,period_ns,8.695
+lzmf_top,power_mw,185.188
+lzmf_top,setup_slack_ns,-5.53652
+lzmf_top,synth_cells,10346
+lzmf_top,timed_endpoints,34479
+lzmf_top,wire_length_um,1.74488e+06
