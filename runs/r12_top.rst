@@ -72,5 +72,13 @@ alone. Each engine's own skew is 0.30 to 0.32 ns. The stock tree builder does
 not balance the band's registers against the engines, and the trunk of the
 floorplan notes is not built yet.
 
+After the run, [[crossing]] entries for the register port, the memory test's
+handshake with the TAP, the resets and the TAP reset, and an [[allow]] for
+the unread ``reg_wdata`` bits, went into ``signoff/lzmf_top.toml``.
+``signoff run --only structure,crossings`` on the same database then passed
+both checks (7 and 14 items). The two entries of scheme ``other`` (the TAP
+reset, and the inputs held static in capture) are taken on their reasons and
+are not verified by the tool.
+
 Not run or not met in this pass: the top's repair after routing, a clean
 detailed route, the trunk and balanced branches of the clock plan.

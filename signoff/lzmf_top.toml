@@ -49,3 +49,56 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches where a scan chain crosses from an engine or a clock branch into the top's flops"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register field is eight bits (INJECT_TOKEN), and the register map ignores bits 31:8 of every write"
+
+# Clock and reset crossings (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_request_sync.stage"]
+reason = "the register request enters clk through lzmf_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_sync.q", "u_regs.ack_core", "u_tap.mbist_request"]
+reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the core's acknowledge into reg_clk, each through lzmf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage", "u_reg_reset_sync.release_n", "u_reg_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through lzmf_reset_sync in reg_clk and in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.release_n", "u_core_reset_sync.stage", "u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through lzmf_reset_sync in clk, and it also clears the reg_clk half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+reason = "held stable while reg_req is high, and used only under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits are held with done and captured only under the synchronised done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset, asserted and released directly, with tms held high across the release so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_addr", "reg_rst_n", "reg_write", "rst_n", "trst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronisers and runs the reg_clk registers on clk; the tester holds these inputs static in capture"
