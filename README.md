@@ -18,7 +18,8 @@ SRAM pin slews and the mutant bar. The top's run fails on routing, DRC, LVS,
 antennas, timing, slew and capacitance, IR drop, crossings and unread inputs:
 its detailed routing was cut short at the congested ends of the horizontal
 channel, and it had no repair after routing in this pass
-(`runs/r12_top.rst`). Every miss stands in `signoff/pending` with its figure.
+(`runs/r12_top.rst`). Crossings and unread inputs pass on the same database
+with the configuration entries added after the run. Every miss stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
