@@ -19,7 +19,8 @@ antennas, timing, slew and capacitance, IR drop, crossings and unread inputs:
 its detailed routing was cut short at the congested ends of the horizontal
 channel, and it had no repair after routing in this pass
 (`runs/r12_top.rst`). Crossings and unread inputs pass on the same database
-with the configuration entries added after the run. Every miss stands in `signoff/pending` with its figure.
+with the configuration entries added after the run. Every miss stands in
+`signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. From there on an RTL
 change needs a reason from a report, a review or a failing test, written in
@@ -37,19 +38,19 @@ the extracted capacitance.
 | hold, engine | at every corner | +0.023 ns | R12, bab0580 |
 | core clock and hold, top | 115 MHz | routed, no repair after routing: func setup -3.140 ns, hold -1.226 ns | R12, f91902f |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | signoff bench, 77b99d4 |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R12 |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R12, bab0580 and f91902f |
 | `COMPARE_BYTES` | 2 to 4 | 4 | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 50.7% (own measure: cells over core less macros) | R12, bab0580 |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,218.86 um, 1.38 to 1 | R12 |
-| channels | at most 40 um | 40 um between columns and rows | R12 |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: 9 of 388 flops and 21 of 387 (0.18% over the mean), 29 lockup latches; engine 7 chains of 310 or 311 | R12 |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.878 to 4.073 ns; skew 1.137 ns (the top alone 1.037 ns, each engine 0.30 to 0.32 ns) | R12, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.70 mV (0.06%); top VDD 21.9 mV (1.83%) and VSS 42.1 mV (3.51%) against its 1.25% share; 1.66% summed to the worst engine's pins | R12, `make ir-drop` |
-| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: 256 router violations, 15 LVS shorts, one antenna net, DRC 52 well-spacing, 32 off-grid tap shapes and 9 metal spacing errors | R12 |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,218.86 um, 1.38 to 1 | R12, f91902f |
+| channels | at most 40 um | 40 um between columns and rows | R12, f91902f |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: 9 of 388 flops and 21 of 387 (0.18% over the mean), 29 lockup latches; engine 7 chains of 310 or 311 | R12, f91902f |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.878 to 4.073 ns; skew 1.137 ns (the top alone 1.037 ns, each engine 0.30 to 0.32 ns) | R12, f91902f, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.70 mV (0.06%); top VDD 21.9 mV (1.83%) and VSS 42.1 mV (3.51%) against its 1.25% share; 1.66% summed to the worst engine's pins | R12, f91902f, `make ir-drop` |
+| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: 256 router violations, 15 LVS shorts, one antenna net, DRC 52 well-spacing, 32 off-grid tap shapes and 9 metal spacing errors | R12, bab0580 and f91902f |
 | testbench | every run passes | 12 of 12 runs pass, and on the synthesised and final netlists from random starts | signoff bench and gatesim, 8f33d24 |
 | coverage | 90% of lines and branches | passes at both levels | signoff coverage, 77b99d4 |
 | mutants | 85% of 30, 70% of 20 in control | top: pass; engine: 24 of 30 (80%), control draw passes | signoff mutants, 77b99d4 |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at its chain file's length at both levels; the memory test ends done with all 18 fail bits clear | R12 |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at its chain file's length at both levels; the memory test ends done with all 18 fail bits clear | R12, f91902f, `make scan-shift mbist-gate` |
 | four-state reset | no unknown control output after reset | passes on the RTL | `make four-state`, 9a68ad7 |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
