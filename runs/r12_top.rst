@@ -60,7 +60,7 @@ drc             52 NW.b1 (well spacing between different nets), 32 TopMetal2
                 Metal5 spacing errors at the channel's ends and in the band
 lvs             15 shorts from the routing violations, and one top wire that
                 touches an engine's inner Metal4 beside its pins
-levels          the engine's first whole run of R12 failed on gatesim, from a
+levels          an earlier whole run of the R12 engine failed on gatesim, from a
                 bench model fault fixed in commit 8f33d24; its second whole
                 run is OPEN, but the top was not run again against it
 ==============  ==============================================================
