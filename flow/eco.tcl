@@ -28,12 +28,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair, with margins for what the new wires add
+# Repair, with margins for what the new wires add. Cells may change footprint: the placer
+# legalises what grows, and every net whose cells moved is routed again below. Held to the
+# footprint, run R12 left two SRAM data pins at 0.81 ns of slew behind a buf_1 it could not resize.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30 -match_cell_footprint
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
 

@@ -79,16 +79,33 @@ foreach bterm [$block getBTerms] {
     puts $lef "  END [$bterm getName]"
 }
 
-# Obstruction: the whole block on Metal1 to Metal5, less a window 1 um round each signal pin
-# on its own layer
+# Obstruction: the whole block on Metal1 to Metal5, less an opening at each signal pin on its own
+# layer. The opening widens the pin by the layer's spacing along the edge and leaves the block
+# outward, but never reaches inward, where the engine's own wire joins the pin: with a window all
+# round, a top wire was routed onto that wire (run R12, LVS).
+proc pin_opening {box die spacing} {
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$y1 == [$die yMax] || $y0 == [$die yMin]} {
+        set x0 [expr {$x0 - $spacing}]
+        set x1 [expr {$x1 + $spacing}]
+    } else {
+        set y0 [expr {$y0 - $spacing}]
+        set y1 [expr {$y1 + $spacing}]
+    }
+    return [odb::newSetFromRect $x0 $y0 $x1 $y1]
+}
+
 puts $lef "  OBS"
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     puts $lef "    LAYER $layer ;"
+    set spacing [[[ord::get_db_tech] findLayer $layer] getSpacing]
     set shapes [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     foreach {pin_layer box} $openings {
         if {$pin_layer eq $layer} {
-            set window [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            set shapes [odb::subtractSet $shapes [odb::bloatSet $window [expr {int($dbu)}]]]
+            set shapes [odb::subtractSet $shapes [pin_opening $box $die $spacing]]
         }
     }
     foreach rect [odb::getRectangles $shapes] {

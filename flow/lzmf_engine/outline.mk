@@ -13,14 +13,17 @@
 # beside the macros, so 1,249,200 um2 of core, or 1,449.5 um at the core height below.
 # Width: the chain-link row is 2 x 685.49 um with a 9.6 um junction, 1,380.58 um. The TopMetal1
 # straps (pitch 75.6 um) must line up between the two columns of the top, so two engines and the
-# 40 um channel span whole pitches: 20 x 75.6 - 40 = 1,472.0 um, the next such width above
-# 1,449.5 um. The core is 3,056 sites of 0.48 um (1,466.88 um) from x = 2.4 um, and R09's cells
-# fill it to 50.9%.
-# Height: 228 rows of 3.78 um (861.84 um) between margins of one row, so the band between the
-# macro rows is about 422 um tall.
-ENGINE_WIDTH = 1472.0
-ENGINE_HEIGHT = 869.4
+# vertical channel span whole pitches: 20 x 75.6 = 1,512 um. The east column is mirrored in Y, so
+# its pins land on the top's 0.48 um Metal4 tracks only if the engine width is a whole number of
+# tracks: 1,472.16 um (3,067 tracks) with a channel of 39.84 um. The core is 3,056 sites of
+# 0.48 um (1,466.88 um) from x = 2.4 um.
+# Height: R12's routed cells (367,450 um2) filled 228 rows to 50.7%. At 226 rows (854.28 um)
+# between margins of one row they fill 51.6%, and the port drivers and repair of the next pass
+# add about half a point, so 226 rows is the height nearest 52%. The band between the macro rows
+# is then 414.7 um tall, and the outline is 1,472.16 x 861.84 um (1,268,766 um2).
+ENGINE_WIDTH = 1472.16
+ENGINE_HEIGHT = 861.84
 ENGINE_CORE_X = 2.4
 ENGINE_CORE_Y = 3.78
 ENGINE_CORE_X2 = 1469.28
-ENGINE_CORE_Y2 = 865.62
+ENGINE_CORE_Y2 = 858.06
