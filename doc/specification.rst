@@ -492,8 +492,14 @@ mode         clk                         settings
 ``func``     115 MHz                     ``test_mode = 0``, ``scan_en = 0``; clock gates by enable
 ``shift``    25 MHz from the tester      ``test_mode = 1``, ``scan_en = 1``; gates open
 ``capture``  25 MHz from the tester      ``test_mode = 1``, ``scan_en = 0``
-``bist``     115 MHz                     ``test_mode = 0``; memory test running
+``bist``     115 MHz                     ``test_mode = 0``, ``scan_en = 0``; memory test running
 ===========  ==========================  ============================================================
+
+The tester lowers ``scan_en`` between the last shift cycle and the capture
+pulse. The capture mode's constraints leave ``scan_en`` free, so that this
+change is timed against the tester's clock with the 45% input budget. The
+memory test is started and read through the TAP, and the tester holds
+``scan_en`` low throughout.
 
 Scan
 ====

@@ -5,7 +5,8 @@ source constraints/lzmf_engine/clocks.sdc
 
 # Scan capture: test mode held by the tester
 set_case_analysis 1 [get_ports test_mode]
-# Scan capture: flops take their functional inputs
-set_case_analysis 0 [get_ports scan_en]
+# The tester lowers scan_en between the last shift and the capture pulse, and no other mode times
+# that change, so scan_en stays free here under its input delay from the tester's clock. The scan
+# paths it then opens are the shift paths, at the same 25 MHz as in shift mode.
 
 source constraints/lzmf_engine/ports.sdc
