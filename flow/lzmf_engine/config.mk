@@ -23,7 +23,7 @@ export PDN_TCL = $(FLOW_DIR)/lzmf_engine/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-# Signal pins at least 3 um apart, so that they fill the open end of the north edge and the top
+# Signal pins at least six Metal4 tracks apart, so that they fill the open end of the north edge and the top
 # can take each checker net straight up on TopMetal1 (doc/floorplan.rst, Top routing budget)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lzmf_engine/pins.tcl
-export PLACE_PINS_ARGS = -min_distance 3.0
+export PLACE_PINS_ARGS = -min_distance 2.88
