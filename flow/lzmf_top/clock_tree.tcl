@@ -1,0 +1,161 @@
+# Top clock: trunk from the clk port to the array centre, branches to the engines and the band
+
+# The flow sources this file inside a procedure, so the values that the procedures below share
+# are global
+global block dbu buffer_master
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Buffer at a point in microns between two nets. The detailed placement after the tree
+# legalises it into the nearest free row.
+proc place_buffer {name x y input output} {
+    global block dbu buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    set width [expr {[$buffer_master getWidth] / $dbu}]
+    $inst setLocation [expr {round(($x - $width / 2.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc centre {box} {
+    global dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Clock port and its loads
+set clk_port [$block findBTerm clk]
+set clk [$clk_port getNet]
+set loads [lsearch -all -inline -not -exact [$clk getITerms] {}]
+if {[llength $loads] == 0} {
+    utl::error FLW 930 "clk drives nothing"
+}
+
+# Engines: the partitions on clk. The array's outline sets the centre column and the tap.
+set engine_pins {}
+foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] eq "lzmf_engine"} {
+        lappend engine_pins $iterm
+    }
+}
+if {[llength $engine_pins] != 4} {
+    utl::error FLW 931 "expected four engine clock pins on clk, found [llength $engine_pins]"
+}
+set array_x0 Inf
+set array_y0 Inf
+set array_x1 -Inf
+set array_y1 -Inf
+foreach iterm $engine_pins {
+    set box [[$iterm getInst] getBBox]
+    set array_x0 [expr {min($array_x0, [$box xMin] / $dbu)}]
+    set array_y0 [expr {min($array_y0, [$box yMin] / $dbu)}]
+    set array_x1 [expr {max($array_x1, [$box xMax] / $dbu)}]
+    set array_y1 [expr {max($array_y1, [$box yMax] / $dbu)}]
+}
+set centre_x [expr {($array_x0 + $array_x1) / 2.0}]
+set centre_y [expr {($array_y0 + $array_y1) / 2.0}]
+
+# The other loads: the band above the array, and the lockup latches between the engines' chains
+# at the array centre
+set band_sinks {}
+set centre_sinks {}
+foreach iterm $loads {
+    if {$iterm in $engine_pins} {
+        continue
+    }
+    if {[[[$iterm getInst] getBBox] yMin] / $dbu >= $array_y1} {
+        lappend band_sinks $iterm
+    } else {
+        lappend centre_sinks $iterm
+    }
+}
+set band_y0 Inf
+foreach iterm $band_sinks {
+    set band_y0 [expr {min($band_y0, [[[$iterm getInst] getBBox] yMin] / $dbu)}]
+}
+utl::info FLW 932 "clk: [llength $engine_pins] engine pins, [llength $band_sinks] band sinks, [llength $centre_sinks] sinks at the array centre."
+
+# Trunk: east along the south margin to the foot of the centre channel, north to the tap.
+# No row lies along the margin, so the port drives the first buffer across the whole width.
+foreach iterm $loads {
+    $iterm disconnect
+}
+set core_y0 [expr {[[$block getCoreArea] yMin] / $dbu}]
+set south_pin_y [lindex [lsort -real [lmap iterm $engine_pins {lindex [centre [$iterm getBBox]] 1}]] 0]
+set trunk_0 [clock_net clk_trunk_0]
+set trunk_1 [clock_net clk_trunk_1]
+set tap [clock_net clk_tap]
+place_buffer clk_trunk_0 $centre_x $core_y0 $clk $trunk_0
+place_buffer clk_trunk_1 $centre_x $south_pin_y $trunk_0 $trunk_1
+place_buffer clk_tap $centre_x $centre_y $trunk_1 $tap
+
+# Engine branches: one buffer beside each engine's clock pin, all four driven by the tap
+foreach iterm $engine_pins {
+    lassign [centre [$iterm getBBox]] x y
+    set name clk_branch_[[$iterm getInst] getName]
+    set branch [clock_net $name]
+    set side [expr {$x < $centre_x ? 1 : -1}]
+    set width [expr {[$buffer_master getWidth] / $dbu}]
+    place_buffer $name [expr {$x + $side * ($width / 2.0 + 1.0)}] $y $tap $branch
+    move_sinks [list $iterm] $branch
+}
+
+# Band branch: north up the centre channel to the band's lowest row, where its tree starts
+set north_pin_y [lindex [lsort -real -decreasing [lmap iterm $engine_pins {lindex [centre [$iterm getBBox]] 1}]] 0]
+set band_0 [clock_net clk_band_0]
+set band_1 [clock_net clk_band_1]
+set band [clock_net clk_band]
+place_buffer clk_band_0 $centre_x $centre_y $tap $band_0
+place_buffer clk_band_1 $centre_x $north_pin_y $band_0 $band_1
+place_buffer clk_band $centre_x $band_y0 $band_1 $band
+move_sinks $band_sinks $band
+
+# Centre branch: the lockup latches at the tap
+set centre_net [clock_net clk_centre]
+place_buffer clk_centre $centre_x $centre_y $tap $centre_net
+move_sinks $centre_sinks $centre_net
+
+# Clock nets behind gates and the test clock mux get their trees only when listed
+set tree_nets [list clk_band clk_centre]
+foreach iterm $band_sinks {
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [get_property [sta::find_pin [$iterm getName]] is_register_clock]} {
+        continue
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [get_property [sta::find_pin [$load getName]] is_register_clock]} {
+                lappend tree_nets [[$output getNet] getName]
+                break
+            }
+        }
+    }
+}
+
+# Other clocks
+lappend tree_nets [[[$block findBTerm tck] getNet] getName]
+
+# The flow's own settings must be repeated here, since CTS_ARGS replaces them. IHP's fanout limit
+# of 8 binds the tree's leaves.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+utl::info FLW 933 "Clock trees on [llength $tree_nets] nets."
