@@ -2,7 +2,7 @@
 
 # The flow sources this file inside a procedure, so the values that the procedures below share
 # are global
-global block dbu buffer_master
+global block dbu buffer_master internal tap band band_sinks
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -151,11 +151,194 @@ foreach iterm $band_sinks {
     }
 }
 
-# Other clocks
-lappend tree_nets [[[$block findBTerm tck] getNet] getName]
+# Balance
+# The tree builder balances nothing here: with listed nets its latency balancer looks for paths
+# that start at each listed net, finds none (CTS-0179) and inserts no delay. Every group of
+# sinks is therefore padded to the latest one, with delay cells just ahead of the group's root.
+# An engine's flops count at its pin's arrival plus the middle of the view's internal insertion.
+set engine_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *lzmf_engine_slow.lib]
+set stream [open $engine_view]
+regexp {pin\("clk"\) \{(.*?)\n    \}} [read $stream] -> clk_pin
+close $stream
+set internal 0.0
+foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $clk_pin -> delay]} {
+        utl::error FLW 934 "$engine_view: no ${side}_clock_tree_path on clk"
+    }
+    set internal [expr {$internal + $delay / 2.0}]
+}
 
-# The flow's own settings must be repeated here, since CTS_ARGS replaces them. IHP's fanout limit
-# of 8 binds the tree's leaves.
+# Late arrival of the rising edge of clk at a pin in ns; with both corners loaded, the slow one's
+proc late_arrival {iterm} {
+    set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+    set edge [[sta::find_clock clk] time rise]
+    set late ""
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} {
+                set time [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+                if {$late eq "" || $time > $late} {
+                    set late $time
+                }
+            }
+        }
+        $paths finish
+    }
+    if {$late eq ""} {
+        utl::error FLW 935 "no clk arrival at [$iterm getName]"
+    }
+    return $late
+}
+
+# Register clock pins below a root, through clock nets only, down to the next root
+proc group_sinks {iterm roots} {
+    if {[get_property [sta::find_pin [$iterm getName]] is_register_clock]} {
+        return [list $iterm]
+    }
+    set sinks {}
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && $load ni $roots} {
+                lappend sinks {*}[group_sinks $load $roots]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Roots that lie below a root
+proc nested_roots {iterm roots} {
+    set nested {}
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {$load in $roots} {
+                lappend nested $load
+            } elseif {![get_property [sta::find_pin [$load getName]] is_register_clock]} {
+                lappend nested {*}[nested_roots $load $roots]
+            }
+        }
+    }
+    return $nested
+}
+
+# Middle of the late arrivals of a group
+proc group_arrival {sinks} {
+    global internal
+    set arrivals {}
+    foreach sink $sinks {
+        set arrival [late_arrival $sink]
+        if {[[$sink getInst] isBlock] && [[[$sink getInst] getMaster] getName] eq "lzmf_engine"} {
+            set arrival [expr {$arrival + $internal}]
+        }
+        lappend arrivals $arrival
+    }
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+# Delay cells ahead of a pin, at the pin
+proc pad {iterm master count} {
+    global block dbu
+    set net [$iterm getNet]
+    lassign [centre [$iterm getBBox]] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set name clk_pad_[incr ::clock_pads]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set output [clock_net $name]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                $pin connect $net
+            } elseif {[$pin isOutputSignal]} {
+                $pin connect $output
+            }
+        }
+        $iterm disconnect
+        $iterm connect $output
+        set net $output
+    }
+}
+
+# Roots: each engine branch, the centre branch, each tree that the band net drives, and each
+# block buffer's clock pin. Delay cells go in coarse steps first, then buffers, each step short
+# of the need so that the next measurement decides the rest. A root below one that was padded
+# waits for the next measurement.
+proc balance_clock_groups {} {
+    global tap band band_sinks clock_pads
+    set roots {}
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_band_0"} {
+            lappend roots $iterm
+        }
+    }
+    foreach iterm [$band getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend roots $iterm
+        }
+    }
+    foreach iterm $band_sinks {
+        if {[[$iterm getInst] isBlock]} {
+            lappend roots $iterm
+        }
+    }
+
+    set clock_pads 0
+    set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set fine [[ord::get_db] findMaster sg13g2_buf_2]
+    foreach {master step} [list $coarse 0.75 $coarse 0.75 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12] {
+        estimate_parasitics -placement
+        sta::find_timing_cmd 1
+        set groups {}
+        foreach root $roots {
+            set sinks [group_sinks $root $roots]
+            if {[llength $sinks]} {
+                lappend groups $root [group_arrival $sinks]
+            }
+        }
+        set target [tcl::mathfunc::max {*}[dict values $groups]]
+        set added 0
+        set moved {}
+        dict for {root arrival} $groups {
+            set count [expr {int(($target - $arrival) / $step)}]
+            if {$count > 0 && $root ni $moved} {
+                pad $root $master $count
+                incr added $count
+                lappend moved {*}[nested_roots $root $roots]
+            }
+        }
+        utl::info FLW 936 [format "Clock groups at %.3f to %.3f ns: %d %s added." \
+            [tcl::mathfunc::min {*}[dict values $groups]] $target $added [$master getName]]
+    }
+    estimate_parasitics -placement
+}
+
+# Tree builder
+# The flow's own settings are repeated, since IHP's fanout limit of 8 binds the leaves. The long
+# wire from the port to the first trunk buffer crosses the south margin, where no row lies, so
+# -repair_clock_nets is left out: its repeater for that wire was legalised 708 um away.
+lappend tree_nets [[[$block findBTerm tck] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
-utl::info FLW 933 "Clock trees on [llength $tree_nets] nets."
+utl::info FLW 933 "Clock trees on [llength $tree_nets] nets below the trunk."
+
+# The groups can be measured only once their trees are built, so the balancing follows the flow's
+# own call of the tree builder
+if {[info commands lzmf_clock_tree_synthesis] eq ""} {
+    rename clock_tree_synthesis lzmf_clock_tree_synthesis
+    proc clock_tree_synthesis {args} {
+        lzmf_clock_tree_synthesis {*}$args
+        balance_clock_groups
+    }
+}
