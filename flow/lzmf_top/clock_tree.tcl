@@ -320,6 +320,9 @@ proc balance_clock_groups {} {
         }
         utl::info FLW 936 [format "Clock groups at %.3f to %.3f ns: %d %s added." \
             [tcl::mathfunc::min {*}[dict values $groups]] $target $added [$master getName]]
+        if {$added == 0 && $master eq $fine} {
+            break
+        }
     }
     estimate_parasitics -placement
 }
