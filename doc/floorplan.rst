@@ -177,6 +177,37 @@ The stream ports are timed from the mean clock arrival at their registers,
 which lie at the west and east ends of the band. That arrival is the latency
 that chip integration must match (Integration notes, section Port timing).
 
+As built
+--------
+
+The trunk and branches are placed by ``flow/lzmf_top/clock_tree.tcl`` ahead of
+the tree builder. The port drives the first trunk buffer at the foot of the
+centre channel over 1.55 mm of wire, because no row lies along the south
+margin, so that buffer sees 0.86 ns of slew at the slow corner. A repeater
+beside the south engines' clock pins feeds the tap buffer at the array centre.
+The tap drives one buffer beside each engine's clock pin, one that runs north
+to the band, and one for the 14 lockup latches that sit at the centre between
+the engines' chains. The tree builder then builds only the trees below these.
+
+On R12's placement the band turned out to be the late side, not the engines.
+Its register tree spans the whole band in 13 to 14 levels, so every other
+group is padded up to it instead: the engine branches, the centre latches,
+the band's clock-gate tree and the block buffers' clock pins get delay cells
+ahead of their roots. With placement parasitics the tree then measures as
+below (run record Clock tree of the top on R12's placement, section Results).
+
+=======  ==============================  ==============================
+corner   R12 stock tree                  own trunk, padded
+=======  ==============================  ==============================
+slow     insertion 3.647 to 5.184 ns,    insertion 3.364 to 4.026 ns,
+         skew 1.433 ns                   skew 0.468 ns
+fast     insertion 2.056 to 3.049 ns,    insertion 1.749 to 2.251 ns,
+         skew 0.926 ns                   skew 0.417 ns
+=======  ==============================  ==============================
+
+The trunk reaches the tap 1.21 ns after the port at the slow corner, against
+the 2.2 ns budget above. Routed figures of this tree do not exist yet.
+
 Power grid
 ==========
 

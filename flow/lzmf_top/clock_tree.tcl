@@ -42,7 +42,7 @@ proc centre {box} {
 # Clock port and its loads
 set clk_port [$block findBTerm clk]
 set clk [$clk_port getNet]
-set loads [lsearch -all -inline -not -exact [$clk getITerms] {}]
+set loads [$clk getITerms]
 if {[llength $loads] == 0} {
     utl::error FLW 930 "clk drives nothing"
 }
@@ -157,9 +157,15 @@ foreach iterm $band_sinks {
 # sinks is therefore padded to the latest one, with delay cells just ahead of the group's root.
 # An engine's flops count at its pin's arrival plus the middle of the view's internal insertion.
 set engine_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *lzmf_engine_slow.lib]
+if {$engine_view eq ""} {
+    utl::error FLW 937 "no slow view of lzmf_engine among the slow libraries"
+}
 set stream [open $engine_view]
-regexp {pin\("clk"\) \{(.*?)\n    \}} [read $stream] -> clk_pin
+set text [read $stream]
 close $stream
+if {![regexp {pin\("clk"\) \{(.*?)\n    \}} $text -> clk_pin]} {
+    utl::error FLW 938 "$engine_view: no clk pin"
+}
 set internal 0.0
 foreach side {min max} {
     set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
@@ -330,7 +336,8 @@ proc balance_clock_groups {} {
 # Tree builder
 # The flow's own settings are repeated, since IHP's fanout limit of 8 binds the leaves. The long
 # wire from the port to the first trunk buffer crosses the south margin, where no row lies, so
-# -repair_clock_nets is left out: its repeater for that wire was legalised 708 um away.
+# -repair_clock_nets is left out. Its only repair was a repeater on that wire, and a cell then
+# moved 708.6 um in the detailed placement.
 lappend tree_nets [[[$block findBTerm tck] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
