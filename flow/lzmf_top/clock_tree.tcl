@@ -1,0 +1,354 @@
+# Top clock: trunk from the clk port to the array centre, branches to the engines and the band
+
+# The flow sources this file inside a procedure, so the values that the procedures below share
+# are global
+global block dbu buffer_master internal tap band band_sinks
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Buffer at a point in microns between two nets. The detailed placement after the tree
+# legalises it into the nearest free row.
+proc place_buffer {name x y input output} {
+    global block dbu buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    set width [expr {[$buffer_master getWidth] / $dbu}]
+    $inst setLocation [expr {round(($x - $width / 2.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc move_sinks {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc centre {box} {
+    global dbu
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Clock port and its loads
+set clk_port [$block findBTerm clk]
+set clk [$clk_port getNet]
+set loads [$clk getITerms]
+if {[llength $loads] == 0} {
+    utl::error FLW 930 "clk drives nothing"
+}
+
+# Engines: the partitions on clk. The array's outline sets the centre column and the tap.
+set engine_pins {}
+foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] eq "lzmf_engine"} {
+        lappend engine_pins $iterm
+    }
+}
+if {[llength $engine_pins] != 4} {
+    utl::error FLW 931 "expected four engine clock pins on clk, found [llength $engine_pins]"
+}
+set array_x0 Inf
+set array_y0 Inf
+set array_x1 -Inf
+set array_y1 -Inf
+foreach iterm $engine_pins {
+    set box [[$iterm getInst] getBBox]
+    set array_x0 [expr {min($array_x0, [$box xMin] / $dbu)}]
+    set array_y0 [expr {min($array_y0, [$box yMin] / $dbu)}]
+    set array_x1 [expr {max($array_x1, [$box xMax] / $dbu)}]
+    set array_y1 [expr {max($array_y1, [$box yMax] / $dbu)}]
+}
+set centre_x [expr {($array_x0 + $array_x1) / 2.0}]
+set centre_y [expr {($array_y0 + $array_y1) / 2.0}]
+
+# The other loads: the band above the array, and the lockup latches between the engines' chains
+# at the array centre
+set band_sinks {}
+set centre_sinks {}
+foreach iterm $loads {
+    if {$iterm in $engine_pins} {
+        continue
+    }
+    if {[[[$iterm getInst] getBBox] yMin] / $dbu >= $array_y1} {
+        lappend band_sinks $iterm
+    } else {
+        lappend centre_sinks $iterm
+    }
+}
+set band_y0 Inf
+foreach iterm $band_sinks {
+    set band_y0 [expr {min($band_y0, [[[$iterm getInst] getBBox] yMin] / $dbu)}]
+}
+utl::info FLW 932 "clk: [llength $engine_pins] engine pins, [llength $band_sinks] band sinks, [llength $centre_sinks] sinks at the array centre."
+
+# Trunk: east along the south margin to the foot of the centre channel, north to the tap.
+# No row lies along the margin, so the port drives the first buffer across the whole width.
+foreach iterm $loads {
+    $iterm disconnect
+}
+set core_y0 [expr {[[$block getCoreArea] yMin] / $dbu}]
+set south_pin_y [lindex [lsort -real [lmap iterm $engine_pins {lindex [centre [$iterm getBBox]] 1}]] 0]
+set trunk_0 [clock_net clk_trunk_0]
+set trunk_1 [clock_net clk_trunk_1]
+set tap [clock_net clk_tap]
+place_buffer clk_trunk_0 $centre_x $core_y0 $clk $trunk_0
+place_buffer clk_trunk_1 $centre_x $south_pin_y $trunk_0 $trunk_1
+place_buffer clk_tap $centre_x $centre_y $trunk_1 $tap
+
+# Engine branches: one buffer beside each engine's clock pin, all four driven by the tap
+foreach iterm $engine_pins {
+    lassign [centre [$iterm getBBox]] x y
+    set name clk_branch_[[$iterm getInst] getName]
+    set branch [clock_net $name]
+    set side [expr {$x < $centre_x ? 1 : -1}]
+    set width [expr {[$buffer_master getWidth] / $dbu}]
+    place_buffer $name [expr {$x + $side * ($width / 2.0 + 1.0)}] $y $tap $branch
+    move_sinks [list $iterm] $branch
+}
+
+# Band branch: north up the centre channel to the band's lowest row, where its tree starts
+set north_pin_y [lindex [lsort -real -decreasing [lmap iterm $engine_pins {lindex [centre [$iterm getBBox]] 1}]] 0]
+set band_0 [clock_net clk_band_0]
+set band_1 [clock_net clk_band_1]
+set band [clock_net clk_band]
+place_buffer clk_band_0 $centre_x $centre_y $tap $band_0
+place_buffer clk_band_1 $centre_x $north_pin_y $band_0 $band_1
+place_buffer clk_band $centre_x $band_y0 $band_1 $band
+move_sinks $band_sinks $band
+
+# Centre branch: the lockup latches at the tap
+set centre_net [clock_net clk_centre]
+place_buffer clk_centre $centre_x $centre_y $tap $centre_net
+move_sinks $centre_sinks $centre_net
+
+# Clock nets behind gates and the test clock mux get their trees only when listed
+set tree_nets [list clk_band clk_centre]
+foreach iterm $band_sinks {
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [get_property [sta::find_pin [$iterm getName]] is_register_clock]} {
+        continue
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [get_property [sta::find_pin [$load getName]] is_register_clock]} {
+                lappend tree_nets [[$output getNet] getName]
+                break
+            }
+        }
+    }
+}
+
+# Balance
+# The tree builder balances nothing here: with listed nets its latency balancer looks for paths
+# that start at each listed net, finds none (CTS-0179) and inserts no delay. Every group of
+# sinks is therefore padded to the latest one, with delay cells just ahead of the group's root.
+# An engine's flops count at its pin's arrival plus the middle of the view's internal insertion.
+set engine_view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *lzmf_engine_slow.lib]
+if {$engine_view eq ""} {
+    utl::error FLW 937 "no slow view of lzmf_engine among the slow libraries"
+}
+set stream [open $engine_view]
+set text [read $stream]
+close $stream
+if {![regexp {pin\("clk"\) \{(.*?)\n    \}} $text -> clk_pin]} {
+    utl::error FLW 938 "$engine_view: no clk pin"
+}
+set internal 0.0
+foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $clk_pin -> delay]} {
+        utl::error FLW 934 "$engine_view: no ${side}_clock_tree_path on clk"
+    }
+    set internal [expr {$internal + $delay / 2.0}]
+}
+
+# Late arrival of the rising edge of clk at a pin in ns; with both corners loaded, the slow one's
+proc late_arrival {iterm} {
+    set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
+    set edge [[sta::find_clock clk] time rise]
+    set late ""
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} {
+                set time [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+                if {$late eq "" || $time > $late} {
+                    set late $time
+                }
+            }
+        }
+        $paths finish
+    }
+    if {$late eq ""} {
+        utl::error FLW 935 "no clk arrival at [$iterm getName]"
+    }
+    return $late
+}
+
+# Register clock pins below a root, through clock nets only, down to the next root
+proc group_sinks {iterm roots} {
+    if {[get_property [sta::find_pin [$iterm getName]] is_register_clock]} {
+        return [list $iterm]
+    }
+    set sinks {}
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && $load ni $roots} {
+                lappend sinks {*}[group_sinks $load $roots]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Roots that lie below a root
+proc nested_roots {iterm roots} {
+    set nested {}
+    foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {$load in $roots} {
+                lappend nested $load
+            } elseif {![get_property [sta::find_pin [$load getName]] is_register_clock]} {
+                lappend nested {*}[nested_roots $load $roots]
+            }
+        }
+    }
+    return $nested
+}
+
+# Middle of the late arrivals of a group
+proc group_arrival {sinks} {
+    global internal
+    set arrivals {}
+    foreach sink $sinks {
+        set arrival [late_arrival $sink]
+        if {[[$sink getInst] isBlock] && [[[$sink getInst] getMaster] getName] eq "lzmf_engine"} {
+            set arrival [expr {$arrival + $internal}]
+        }
+        lappend arrivals $arrival
+    }
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+# Delay cells ahead of a pin, at the pin
+proc pad {iterm master count} {
+    global block dbu
+    set net [$iterm getNet]
+    lassign [centre [$iterm getBBox]] x y
+    for {set step 0} {$step < $count} {incr step} {
+        set name clk_pad_[incr ::clock_pads]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set output [clock_net $name]
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                $pin connect $net
+            } elseif {[$pin isOutputSignal]} {
+                $pin connect $output
+            }
+        }
+        $iterm disconnect
+        $iterm connect $output
+        set net $output
+    }
+}
+
+# Roots: each engine branch, the centre branch, each tree that the band net drives, and each
+# block buffer's clock pin. Delay cells go in coarse steps first, then buffers, each step short
+# of the need so that the next measurement decides the rest. A root below one that was padded
+# waits for the next measurement.
+proc balance_clock_groups {} {
+    global tap band band_sinks clock_pads
+    set roots {}
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_band_0"} {
+            lappend roots $iterm
+        }
+    }
+    foreach iterm [$band getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend roots $iterm
+        }
+    }
+    foreach iterm $band_sinks {
+        if {[[$iterm getInst] isBlock]} {
+            lappend roots $iterm
+        }
+    }
+
+    set clock_pads 0
+    set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+    set fine [[ord::get_db] findMaster sg13g2_buf_2]
+    foreach {master step} [list $coarse 0.75 $coarse 0.75 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12] {
+        estimate_parasitics -placement
+        sta::find_timing_cmd 1
+        set groups {}
+        foreach root $roots {
+            set sinks [group_sinks $root $roots]
+            if {[llength $sinks]} {
+                lappend groups $root [group_arrival $sinks]
+            }
+        }
+        set target [tcl::mathfunc::max {*}[dict values $groups]]
+        set added 0
+        set moved {}
+        dict for {root arrival} $groups {
+            set count [expr {int(($target - $arrival) / $step)}]
+            if {$count > 0 && $root ni $moved} {
+                pad $root $master $count
+                incr added $count
+                lappend moved {*}[nested_roots $root $roots]
+            }
+        }
+        utl::info FLW 936 [format "Clock groups at %.3f to %.3f ns: %d %s added." \
+            [tcl::mathfunc::min {*}[dict values $groups]] $target $added [$master getName]]
+        if {$added == 0 && $master eq $fine} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Tree builder
+# The flow's own settings are repeated, since IHP's fanout limit of 8 binds the leaves. The long
+# wire from the port to the first trunk buffer crosses the south margin, where no row lies, so
+# -repair_clock_nets is left out. Its only repair was a repeater on that wire, and a cell then
+# moved 708.6 um in the detailed placement.
+lappend tree_nets [[[$block findBTerm tck] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+utl::info FLW 933 "Clock trees on [llength $tree_nets] nets below the trunk."
+
+# The groups can be measured only once their trees are built, so the balancing follows the flow's
+# own call of the tree builder
+if {[info commands lzmf_clock_tree_synthesis] eq ""} {
+    rename clock_tree_synthesis lzmf_clock_tree_synthesis
+    proc clock_tree_synthesis {args} {
+        lzmf_clock_tree_synthesis {*}$args
+        balance_clock_groups
+    }
+}
