@@ -87,12 +87,25 @@ Routed outline
 The estimates above gave the first outline. The routed engine of run R09 held
 368,586 um2 of cells, because the repair after routing, the hold buffers and
 the port buffers came on top of the tree and the scan flops. That filled the
-1,396.4 um wide engine to 55.9%. At 52% those cells need 708,800 um2 beside
-the macros, or a core 1,449.5 um wide at the same height. The width must stay
-a whole number of strap pitches less the channel, so the engine is now
-20 x 75.6 - 40 = 1,472.0 um wide and 869.4 um tall, and R09's cells would fill
-it to 50.9%. The top keeps its band and margins, and its die is
-3,065.76 x 2,218.86 um (1.38:1).
+first 1,396.4 um wide engine to 55.9%, so the engine was widened to
+20 x 75.6 - 40 = 1,472.0 um at 869.4 um (228 rows), where run R12 measured
+50.7%.
+
+Two things set the outline of run R13. The east column of the top is mirrored
+in Y, and a mirrored pin lands on the top's 0.48 um Metal4 tracks only if the
+engine is a whole number of tracks wide. In R12 it was not (1,472.0 um is
+3,066.67 tracks), and the router found no track through the centre of any pin
+of the two mirrored engines. Two engines and the vertical channel must still
+span 20 strap pitches (1,512 um), so the engine is 1,472.16 um (3,067 tracks)
+wide and the vertical channel 39.84 um. R12 was also 1.3 points under the 52%
+target, so the engine lost two rows: at 226 rows (861.84 um tall) R12's cells
+fill 51.6%, and the larger port drivers of the boundary budget below add about
+half a point. The engine is 1,268,766 um2 against the goal of 1.29e6 um2.
+
+The top keeps its band and margins. The horizontal channel is 39.9 um, a whole
+number of 0.42 um Metal3 tracks, so that the north row's clock pins also sit on
+tracks. The die is 3,065.76 x 2,203.74 um (1.39:1, 6,756,138 um2 against the
+goal of 6.86e6 um2).
 
 The placer filled the channels with stagger flops and their buffers, whose
 wires then took the tracks that the checkers' nets need between TopMetal1 and
@@ -121,15 +134,64 @@ all of these toward the centre column of the die.
 Top routing
 ===========
 
-About 100 signals run from each checker north to the band, over the primary
-above it, on TopMetal1. TopMetal1 is vertical with a 2.28 um pitch, and we
-count every other track (4.56 um). The stock abstract would block all of
-TopMetal1 over an engine, so we write the engine's LEF ourselves, with one
-obstruction on Metal1 to Metal5 over the block and on TopMetal1 only the
-straps, which are the supply pins. The straps take at most a quarter of the
-width, which leaves at least 1,042 um and 228 tracks over each engine for the
-100 signals of the checker below it. Horizontal top signals use the band and
-the channels.
+Each checker has 103 signal pins, and every one of its nets runs to the band,
+past the primary above it. The primaries' nets enter the band directly from
+their north edges. The engine's pins are spread at least six Metal4 tracks
+apart over the open end of its north edge (1,120 to 1,452 um in the R0 frame),
+so a checker's nets leave it over 332 um of the horizontal channel.
+
+A checker net can reach the band over TopMetal1 above the primary, up the
+centre column, or round the die's edge. TopMetal1 has a 2.28 um track pitch,
+but a minimum wire and its spacing take 3.28 um, so we count every other
+track (4.56 um). The engine's TopMetal1 straps (6 um, one every 37.8 um) take
+two of those tracks each. We plan every segment at 70% of its usable tracks.
+
+=====================================  ==============  ==========  =========
+segment (one checker)                  usable tracks   at 70%      nets
+=====================================  ==============  ==========  =========
+TopMetal1 above the 332 um pin span    54              38          38
+TopMetal1 above the primary beyond     190             133         44
+the span, reached along the channel
+horizontal channel, Metal3 and Metal5  190             133         44
+(39.9 um, 0.42 um pitch)
+centre column, Metal2 and Metal4       83 of 166       58          21
+(39.84 um, half for each checker)
+band (357 um, all layers)              over 1,000      over 700    206
+=====================================  ==============  ==========  =========
+
+About 38 nets go straight up over the pin span, 44 run along the channel to
+TopMetal1 tracks farther out (up to 380 um from the span, at about nine nets
+per strap pitch), and 21 take the centre column. No segment is above 70%, and
+the die's edges carry none.
+
+The engine's abstract leaves TopMetal1 free between the straps, which are its
+supply pins. It blocks Metal1 to Metal5 over the whole block except an opening
+at each signal pin, which widens the pin by the layer's spacing along the edge
+and never reaches inward. In R12 the openings were a 1 um window all round, and
+the top's router joined a wire to the engine's own wire beside a pin (LVS).
+
+The global router closes TopMetal1 over an engine when Metal5 below it is
+blocked and no routing layer lies above it. In trials of run R13 on R12's
+placement, TopMetal1 as the top layer left 0.8% of TopMetal1 in use and
+99 gcells over capacity, with checker nets going round the die's edge. With
+TopMetal2 in range the same placement routed with no gcell over and 15% of
+TopMetal1 in use, and 9 nets took a short piece of TopMetal2. The top therefore
+routes with TopMetal2 in range, and the last repair stage routes those few nets
+again with TopMetal1 as the top layer (``flow/eco_layers.tcl``), so that no
+signal wire stays on TopMetal2.
+
+Engine boundary
+---------------
+
+A checker's port nets are the longest of the top: up to 1.8 mm through the
+channel, TopMetal1 and the band. At the platform's 0.15 fF/um for the wire and
+sign-off's 1.12 times capacitance that is about 0.3 pF. R12 sized the engine's
+port drivers for 10 fF, and an engine output reached 6.9 ns of slew at the top
+against 2.5 ns. The engine's outputs are now constrained with a load of 0.3 pF
+and its inputs with a 1.0 ns transition (``constraints/lzmf_engine/ports.sdc``),
+so each port driver is sized for the net it will see. The engine's timing
+views carry tables over input slew and load, so the top times each boundary
+with the real figures.
 
 The checkers' tokens travel about 1 mm to the compare in the hub. The input
 stream of channel 1 and the token stream of channel 0 cross the band in

@@ -23,13 +23,8 @@ VIEWS = build/flow/views
 ORFS = cd $(LZMF_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) LZMF_ROOT=$(LZMF_ROOT)
 ENGINE_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_engine/config.mk WORK_HOME=$(ENGINE_WORK) \
 	ENGINE_VERILOG_FILES="$(ENGINE_RTL)"
-# The top's detailed routing stalls on a few dozen violations where the horizontal channel meets
-# the ring margins (R12: 18 minutes for its fifth iteration, 77 violations left), so this pass
-# stops it after four iterations and repairs antennas once. Set here rather than in config.mk, so
-# that the stages before routing keep their stamps.
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_top/config.mk WORK_HOME=$(TOP_WORK) \
 	TOP_VERILOG_FILES="$(TOP_RTL)" VIEWS=$(LZMF_ROOT)/$(VIEWS) \
-	DETAILED_ROUTE_END_ITERATION=3 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
 	BLOCK_GDS=$(LZMF_ROOT)/$(ENGINE_RESULTS)/6_final.gds
 
 # Inputs of each stage
@@ -46,7 +41,7 @@ ENGINE_ABSTRACT_INPUTS = $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb flow/lz
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(FLOW_COMMON) flow/lzmf_top/config.mk constraints/lzmf_top.sdc \
 	constraints/lzmf_top/clocks.sdc constraints/lzmf_top/ports.sdc $(VIEWS)/lzmf_engine.lef \
 	$(VIEWS)/lzmf_engine_slow.lib $(VIEWS)/lzmf_engine_typ.lib $(VIEWS)/lzmf_engine_fast.lib
-TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/outline.mk flow/lzmf_top/macros.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/outline.mk flow/lzmf_top/macros.tcl flow/lzmf_top/fastroute.tcl \
 	flow/lzmf_top/pins.tcl flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk
 
@@ -194,13 +189,15 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on the routed database with extracted parasitics, then the router again on what changed.
-# The engine takes two rounds: the first repairs on the first routing's wires, the second on the
-# wires of the nets that the first one changed. The top takes none in this pass, since its
-# detailed routing is held to four iterations (see TOP_ORFS).
+# Each level takes two rounds: the first repairs on the first routing's wires, the second on the
+# wires of the nets that the first one changed. The top then routes again the nets that the
+# router left on TopMetal2 (flow/lzmf_top/fastroute.tcl).
 ENGINE_ECO_ROUNDS = 1 2
-TOP_ECO_ROUNDS =
+TOP_ECO_ROUNDS = 1 2
+ENGINE_ECO_LAYERS =
+TOP_ECO_LAYERS = TopMetal1
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl)
+	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl $$(if $$($(1)_ECO_LAYERS),flow/eco_layers.tcl),$$(if $$($(1)_ECO_LAYERS),$$($(1)_ECO_ROUNDS) $$($(1)_ECO_LAYERS)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fillcell.odb
 	for round in $$($(1)_ECO_ROUNDS); do \
@@ -211,7 +208,9 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 			ECO_INPUT=$$$$input ECO_OUTPUT=5_4_eco_$$$$round ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco_$$$$round.spef \
 			|| exit 1; \
 	done
-	cp $$($(1)_RESULTS)/$$(if $$($(1)_ECO_ROUNDS),5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS)),5_3_fillcell).odb $$@
+	$$(if $$($(1)_ECO_LAYERS),$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_layers.tcl RUN_LOG_NAME_STEM=5_5_eco_layers \
+		ECO_INPUT=5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS)) ECO_OUTPUT=5_5_eco_layers SIGNAL_TOP_LAYER=$$($(1)_ECO_LAYERS))
+	cp $$($(1)_RESULTS)/$$(if $$($(1)_ECO_LAYERS),5_5_eco_layers,5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS))).odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
@@ -221,6 +220,6 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$($(1)_ORFS) do-gds
 endef
 
-TOP_BACKEND_EXTRA = flow/lzmf_top/antennas.tcl flow/lzmf_top/fastroute.tcl flow/lzmf_top/platform.tcl
+TOP_BACKEND_EXTRA = flow/lzmf_top/backend.mk flow/lzmf_top/antennas.tcl flow/lzmf_top/clock_tree.tcl
 $(eval $(call backend_stages,ENGINE,engine))
 $(eval $(call backend_stages,TOP,top))

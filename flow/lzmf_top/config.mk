@@ -35,6 +35,8 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/lzmf_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/lzmf_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/lzmf_top/taps.tcl
 export MAX_ROUTING_LAYER = TopMetal1
+# Routing layers and their adjustments are set here, at the floorplan, and kept in the database
+export FASTROUTE_TCL = $(FLOW_DIR)/lzmf_top/fastroute.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lzmf_top/pins.tcl
@@ -47,15 +49,5 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lzmf_top/place.tcl
 # report_checks -from does not end
 export SKIP_REPORT_METRICS = 1
 
-# Global routing: diodes at the engines' pins first
-export FASTROUTE_TCL = $(FLOW_DIR)/lzmf_top/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
-# Global routing still leaves a few dozen gcells over where the horizontal channel meets the ring
-# margins (R12: 69), which detailed routing resolves. Repair waits for the routed database, where
-# the repair after routing works on extracted parasitics.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export PLATFORM_TCL = $(FLOW_DIR)/lzmf_top/platform.tcl
-# Antenna repair at global routing ran for over 15 minutes on six nets with the channel ends still
-# congested (R12), so antennas are repaired after detailed routing only
-export SKIP_ANTENNA_REPAIR = 1
+# Clock tree, routing and repair: flow/lzmf_top/backend.mk
+include $(LZMF_ROOT)/flow/lzmf_top/backend.mk

@@ -7,7 +7,6 @@ set core_x0 [expr {[$core xMin] / $dbu}]
 set core_y0 [expr {[$core yMin] / $dbu}]
 set core_x1 [expr {[$core xMax] / $dbu}]
 set core_y1 [expr {[$core yMax] / $dbu}]
-set channel $::env(TOP_CHANNEL)
 
 proc find_macro {master instance} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -23,8 +22,8 @@ proc find_macro {master instance} {
 set engine [find_macro lzmf_engine u_ch0_primary]
 set engine_width [expr {[[$engine getMaster] getWidth] / $dbu}]
 set engine_height [expr {[[$engine getMaster] getHeight] / $dbu}]
-set east_x [expr {$core_x0 + $engine_width + $channel}]
-set north_y [expr {$core_y0 + $engine_height + $channel}]
+set east_x [expr {$core_x0 + $engine_width + $::env(TOP_CHANNEL_X)}]
+set north_y [expr {$core_y0 + $engine_height + $::env(TOP_CHANNEL_Y)}]
 set engines [list \
     u_ch0_primary $core_x0 $north_y R0 \
     u_ch1_primary $east_x $north_y MY \
@@ -50,13 +49,17 @@ $buffer0 setPlacementStatus LOCKED
 $buffer1 setPlacementStatus LOCKED
 
 # Keep-outs
-# Band cells start 20 um above the engines, and stay 6 um clear of each buffer's pin edge
+# Band cells start 20 um above the engines, and stay 6 um clear of each buffer's pin edge.
+# Beside a buffer they keep 2.4 um off, because the buffer's own N-well runs close to its side
+# edges and a cell well that abuts it breaks the well spacing between nets (run R12: 52 NW.b1
+# at both buffers' inner sides).
 set array_top [expr {$north_y + $engine_height}]
 create_blockage -region [list $core_x0 $array_top $core_x1 [expr {$array_top + 20.0}]]
+set well_clearance 2.4
 foreach buffer [list $buffer0 $buffer1] {
     set box [$buffer getBBox]
-    create_blockage -region [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu - 6.0}] \
-        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    create_blockage -region [list [expr {[$box xMin] / $dbu - $well_clearance}] [expr {[$box yMin] / $dbu - 6.0}] \
+        [expr {[$box xMax] / $dbu + $well_clearance}] [expr {[$box yMax] / $dbu}]]
 }
 
 # Channels between the engines stay free of logic, so that their tracks carry the jogs of the
@@ -73,3 +76,11 @@ foreach {y0 y1} [list $core_y0 $south_y1 $north_y $array_top] {
     create_blockage -region [list $west_x1 $y0 $east_x [expr {$clock_y - $clock_window}]]
     create_blockage -region [list $west_x1 [expr {$clock_y + $clock_window}] $east_x $y1]
 }
+
+# The channel rows next to an engine edge take no cells at all: pdngen puts no via stack onto
+# their outer rail that close to the engine's obstruction, so that rail is fed only from the
+# ring, 1.5 mm away (run R12: VSS at 1.99% under a clock buffer in that row).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+create_blockage -region [list $core_x0 $south_y1 $core_x1 [expr {$south_y1 + $row_height}]]
+create_blockage -region [list $core_x0 [expr {$north_y - $row_height}] $core_x1 $north_y]
+

@@ -1,11 +1,13 @@
 # After placement the channel keep-outs become soft, so that clock and repair buffers may still be
 # legalised there; the placer's logic is already out
 set block [ord::get_db_block]
-set channel [expr {round($::env(TOP_CHANNEL) * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set channel_x [expr {round($::env(TOP_CHANNEL_X) * $dbu)}]
+set channel_y [expr {round($::env(TOP_CHANNEL_Y) * $dbu)}]
 set released 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {abs([$box getDX] - $channel) <= 1 || abs([$box getDY] - $channel) <= 1} {
+    if {abs([$box getDX] - $channel_x) <= 1 || abs([$box getDY] - $channel_y) <= 1} {
         $blockage setSoft
         incr released
     }

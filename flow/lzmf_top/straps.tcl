@@ -67,7 +67,7 @@ foreach net_name {VDD VSS} {
                     }
                 }
                 # Across the channel to the north engine's strap
-                set north_y [expr {[$rect yMax] + round($::env(TOP_CHANNEL) * $dbu)}]
+                set north_y [expr {[$rect yMax] + round($::env(TOP_CHANNEL_Y) * $dbu)}]
                 odb::dbSBox_create $swire $metal $x0 [expr {[$rect yMax] - $overlap}] $x1 [expr {$north_y + $overlap}] STRIPE
             } else {
                 # Into the band, over the start of the band's own strap

@@ -7,6 +7,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set tap_length [expr {int(20.0 * $dbu)}]
+# Tap shapes on the 5 nm manufacturing grid (run R12 had them at a fifth of the core width)
+set grid [expr {int(0.005 * $dbu)}]
 
 foreach {name type} {VDD POWER VSS GROUND} {
     set net [$block findNet $name]
@@ -36,6 +38,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
     set span [expr {[$core dx] / 5}]
     for {set tap 0} {$tap < 5} {incr tap} {
         set x [expr {[$core xMin] + $tap * $span + $span / 2 - $tap_length / 2}]
+        set x [expr {$x / $grid * $grid}]
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer $x [$south yMin] [expr {$x + $tap_length}] [$south yMax]
         $bpin setPlacementStatus FIRM

@@ -1,0 +1,69 @@
+# Nets that the router left on a layer above the signal top layer are routed again below it
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set top_layer $::env(SIGNAL_TOP_LAYER)
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+
+proc above_top {net level} {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $level} {
+            return 1
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $level} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [above_top $net $top_level]} {
+        lappend nets $net
+    }
+}
+utl::info FLW 940 "[llength $nets] nets above $top_layer are routed again."
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
+global_route -start_incremental
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    grt::add_net_to_route $net
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+
+set left 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [above_top $net $top_level]} {
+        incr left
+    }
+}
+if {$left > 0} {
+    utl::error FLW 941 "$left nets still have guides or wires above $top_layer"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

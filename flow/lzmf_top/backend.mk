@@ -1,0 +1,11 @@
+# lzmf_top settings of the clock tree, routing and repair stages. Listed as inputs of those
+# stages only, so that a change here does not rerun synthesis or placement.
+
+# Clock tree: own trunk and branches, then the tree builder on the leaf nets
+export PRE_CTS_TCL = $(FLOW_DIR)/lzmf_top/clock_tree.tcl
+
+# Global routing: diodes at the engines' pins first. Repair waits for the routed database,
+# where the repair stage works on extracted parasitics.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
