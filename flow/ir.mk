@@ -80,4 +80,8 @@ ir-drop:
 	for level in lzmf_engine lzmf_top; do \
 		cat $(IR_BUILD)/$$level/report.txt 2>/dev/null || { tail -5 $(IR_BUILD)/$$level/ir.log; echo "$$level: no report"; }; \
 	done; \
+	for level in lzmf_engine lzmf_top; do for net in VDD VSS; do \
+		python3 scripts/ir/drop_map.py $(IR_BUILD)/$$level/$$net.voltage.csv $(IR_SUPPLY_V) $$net \
+			$(IR_BUILD)/$$level/$${net}_drop.png $$([ $$level = lzmf_top ] && echo 10 || echo 5) || exit 1; \
+	done; done; \
 	test $$engine -eq 0 -a $$top -eq 0 -a $$(cat $(IR_BUILD)/*/report.txt | grep -c '^IR DROP PASS') -eq 6
