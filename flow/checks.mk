@@ -24,9 +24,9 @@ four-state:
 		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_DIR)/simulation.log
 	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_DIR)/simulation.log
 
-# Flat timing of the final netlists of both levels in OpenSTA, one session a corner. The netlists
-# are written from the final databases with their antenna diodes, which the flow's 6_final.v
-# leaves out although the SPEF names them.
+# Flat timing of the final netlists of both levels in OpenSTA, one session for each mode and
+# corner and two sessions at a time. The netlists are written from the final databases with their
+# antenna diodes, which the flow's 6_final.v leaves out although the SPEF names them.
 #   make flat-timing FLAT_ENGINE_NETLIST=$(ENGINE_RESULTS)/6_final.v
 # reads the flow's engine netlist instead and must fail on the SPEF lines that find no diode.
 FLAT_DIR = build/flat_timing
@@ -36,24 +36,48 @@ FLAT_TOP_NETLIST ?= $(FLAT_DIR)/lzmf_top.v
 FLAT_ENGINE_NETLIST ?= $(FLAT_DIR)/lzmf_engine.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
-FLAT_CORNERS = slow fast
+FLAT_MODES ?= func shift capture bist
+FLAT_CORNERS ?= slow fast
+FLAT_JOBS ?= 2
+FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(addsuffix .$(corner),$(FLAT_MODES)))
 WRITE_NETLIST = openroad -no_init -exit -threads 1 scripts/flat_timing/write_netlist.tcl
+
+# Sign-off's parasitics carry the extracted capacitance times 1.12 at the slow corner and 0.88 at
+# the fast one, with resistance unchanged. The flow's SPEF is copied with that capacitance unit.
+FLAT_CAP_SCALE_slow = 1.12
+FLAT_CAP_SCALE_typ = 1
+FLAT_CAP_SCALE_fast = 0.88
+
+.PHONY: flat-sessions
 
 flat-timing:
 	mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/lzmf_top.v $(FLAT_DIR)/lzmf_engine.v $(FLAT_DIR)/*.log $(FLAT_DIR)/*.txt
+	rm -f $(FLAT_DIR)/lzmf_top.v $(FLAT_DIR)/lzmf_engine.v $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log $(FLAT_DIR)/*.txt
 	$(if $(filter $(FLAT_DIR)/lzmf_engine.v,$(FLAT_ENGINE_NETLIST)),FLAT_ODB=$(FLAT_ENGINE_ODB) FLAT_NETLIST=$(FLAT_ENGINE_NETLIST) \
 		$(WRITE_NETLIST) > $(FLAT_DIR)/lzmf_engine_netlist.log 2>&1 || { cat $(FLAT_DIR)/lzmf_engine_netlist.log; exit 1; })
 	$(if $(filter $(FLAT_DIR)/lzmf_top.v,$(FLAT_TOP_NETLIST)),FLAT_ODB=$(FLAT_TOP_ODB) FLAT_NETLIST=$(FLAT_TOP_NETLIST) \
 		$(WRITE_NETLIST) > $(FLAT_DIR)/lzmf_top_netlist.log 2>&1 || { cat $(FLAT_DIR)/lzmf_top_netlist.log; exit 1; })
+	$(foreach corner,$(FLAT_CORNERS), \
+		sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(FLAT_CAP_SCALE_$(corner)) PF/' $(FLAT_TOP_SPEF) > $(FLAT_DIR)/lzmf_top.$(corner).spef; \
+		sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(FLAT_CAP_SCALE_$(corner)) PF/' $(FLAT_ENGINE_SPEF) > $(FLAT_DIR)/lzmf_engine.$(corner).spef;)
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-sessions
 	status=0; \
-	for corner in $(FLAT_CORNERS); do \
-		FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/report_$$corner.txt \
-		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-		FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
-		sta -no_init -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$$corner.log 2>&1 || status=1; \
-		grep -qx "FLAT TIMING PASS ($$corner)" $(FLAT_DIR)/report_$$corner.txt || status=1; \
-		cat $(FLAT_DIR)/report_$$corner.txt >> $(FLAT_DIR)/report.txt || tail -5 $(FLAT_DIR)/sta_$$corner.log; \
+	for session in $(FLAT_SESSIONS); do \
+		report=$(FLAT_DIR)/report_$$session.txt; \
+		test -f $$report || echo "MISS: $$session wrote no report, see $(FLAT_DIR)/sta_$$session.log" > $$report; \
+		grep -q '^FLAT TIMING PASS' $$report || status=1; \
+		cat $$report >> $(FLAT_DIR)/report.txt; \
 	done; \
-	grep -h "^FLAT TIMING\|^MISS" $(FLAT_DIR)/report.txt; \
+	sed -n '/^Port timing/,/^outside clock may arrive earlier/p' $(FLAT_DIR)/report.txt > $(FLAT_DIR)/port_timing.txt; \
+	cat $(FLAT_DIR)/port_timing.txt; \
+	grep -h "^FIGURES\|^FLAT TIMING\|^MISS" $(FLAT_DIR)/report.txt; \
 	exit $$status
+
+flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_DIR)/report_%.txt)
+
+# A session that stops early writes no report, which the summary above counts as a miss
+$(FLAT_DIR)/report_%.txt:
+	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_CAP_SCALE=$(FLAT_CAP_SCALE_$(subst .,,$(suffix $*))) \
+		FLAT_REPORT=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+		FLAT_TOP_SPEF=$(FLAT_DIR)/lzmf_top$(suffix $*).spef FLAT_ENGINE_SPEF=$(FLAT_DIR)/lzmf_engine$(suffix $*).spef \
+		sta -no_init -exit -threads 1 scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$*.log 2>&1 || true

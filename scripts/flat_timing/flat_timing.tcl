@@ -1,6 +1,8 @@
-# Flat timing of lzmf_top and its four lzmf_engine instances at one corner
+# Flat timing of lzmf_top and its four lzmf_engine instances in one mode at one corner
 
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set cap_scale $::env(FLAT_CAP_SCALE)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set engine_netlist $::env(FLAT_ENGINE_NETLIST)
@@ -26,9 +28,9 @@ proc miss {text} {
 
 proc finish {} {
     if {[llength $::misses]} {
-        note "FLAT TIMING FAIL ($::corner), misses: [llength $::misses]"
+        note "FLAT TIMING FAIL ($::mode, $::corner), misses: [llength $::misses]"
     } else {
-        note "FLAT TIMING PASS ($::corner)"
+        note "FLAT TIMING PASS ($::mode, $::corner)"
     }
     set stream [open $::report_file w]
     puts $stream [join $::lines \n]
@@ -64,13 +66,14 @@ proc ns {seconds} {
     return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
-note "Flat timing of lzmf_top, $corner corner"
+note "Flat timing of lzmf_top, $mode mode, $corner corner"
 note "top: $top_netlist, $top_spef"
 note "engine: $engine_netlist, $engine_spef"
 note ""
 
 # Inputs
-foreach file [list $top_netlist $top_spef $engine_netlist $engine_spef] {
+set sdc_file constraints/lzmf_top/$mode.sdc
+foreach file [list $top_netlist $top_spef $engine_netlist $engine_spef $sdc_file] {
     if {![file readable $file]} {
         miss "missing $file"
     }
@@ -84,6 +87,10 @@ switch $corner {
     slow {
         set cell_corner slow_1p08V_125C
         set macro_corner slow_1p08V_125C
+    }
+    typ {
+        set cell_corner typ_1p20V_25C
+        set macro_corner typ_1p20V_25C
     }
     fast {
         set cell_corner fast_1p32V_m40C
@@ -126,12 +133,28 @@ if {[llength $misses]} {
     finish
 }
 
-# Parasitics. Every SPEF line must find its instance and net.
-set spef_warnings [captured [list read_spef $top_spef]]
-foreach engine $engines {
-    lappend spef_warnings {*}[captured [list read_spef -path $engine $engine_spef]]
+# Capacitance scaling. The SPEF files are the flow's with only the capacitance unit changed to
+# the factor that sign-off applies at this corner, so a file without that unit is a miss.
+foreach file [list $top_spef $engine_spef] {
+    set stream [open $file]
+    set header [read $stream 2000]
+    close $stream
+    if {![regexp -line {^\*C_UNIT (\S+) PF$} $header -> unit] || ![string is double -strict $unit]
+        || abs($unit - $cap_scale) > 1e-9} {
+        miss "$file does not carry the $corner capacitance unit $cap_scale PF"
+    }
 }
-set spef_warnings [lsearch -all -inline -regexp $spef_warnings {^(Warning|Error)}]
+note "capacitance: the flow's extraction times $cap_scale"
+
+# Parasitics. Every SPEF line must find its instance and net.
+proc read_parasitics {} {
+    set warnings [captured [list read_spef $::top_spef]]
+    foreach engine $::engines {
+        lappend warnings {*}[captured [list read_spef -path $engine $::engine_spef]]
+    }
+    return [lsearch -all -inline -regexp $warnings {^(Warning|Error)}]
+}
+set spef_warnings [read_parasitics]
 note "SPEF warnings: [llength $spef_warnings]"
 foreach warning [lrange $spef_warnings 0 9] {
     note "  $warning"
@@ -142,30 +165,61 @@ if {[llength $spef_warnings]} {
 
 # Constraints. The port budgets refer to the mean arrival of the propagated tree.
 set ::clock_tree_built 1
-set sdc_warnings [lsearch -all -inline -regexp [captured {read_sdc constraints/lzmf_top/func.sdc}] {^(Warning|Error)}]
+set sdc_warnings [lsearch -all -inline -regexp [captured [list read_sdc $sdc_file]] {^(Warning|Error)}]
 foreach warning $sdc_warnings {
     miss "SDC: $warning"
 }
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The SDC asked for clock arrivals before its output loads were set, and the timer keeps the
+# reduced nets of that first pass. Reading the parasitics again times the loads.
+if {[llength [read_parasitics]]} {
+    miss "second SPEF read not annotated"
+}
+
+# Start of a path: the clock pin of the launching register, or the input port
+proc path_start {path} {
+    set pins [lreverse [$path pins]]
+    if {![sta::is_clock [lindex $pins 0]]} {
+        return [get_full_name [lindex $pins 0]]
+    }
+    set start [lindex $pins 0]
+    foreach pin $pins {
+        if {![sta::is_clock $pin]} {
+            break
+        }
+        set start $pin
+    }
+    return [get_full_name $start]
+}
+
+# Worst path of one side as {slack start end}, empty without a constrained path
+proc worst_path {side args} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $ends]} {
+        return {}
+    }
+    set end [lindex $ends 0]
+    return [list [ns [$end slack]] [path_start [$end path]] [get_full_name [$end pin]]]
+}
 
 # Slack
-foreach side {max min} name {setup hold} {
-    set text [captured [list report_worst_slack -$side -digits 3]]
-    if {![regexp {worst slack \S+ (\S+)} [lindex $text end] -> slack] || ![string is double -strict $slack]} {
-        miss "unreadable worst $name slack: $text"
-        continue
-    }
-    set $name $slack
-}
 note ""
-note [format "%-12s %9s %7s" "slack (ns)" worst limit]
-foreach name {setup hold} {
-    if {![info exists $name]} {
+note [format "%-8s %9s %7s  %s" "slack" "worst" limit "worst path"]
+foreach side {max min} name {setup hold} {
+    set worst [worst_path $side]
+    if {![llength $worst]} {
+        miss "no constrained $name path"
         continue
     }
-    note [format "%-12s %9.3f %7.3f" $name [set $name] 0.0]
-    if {[set $name] < 0.0} {
-        miss "$name slack [set $name] ns"
+    lassign $worst slack start end
+    set $name $slack
+    note [format "%-8s %9.3f %7.3f  %s -> %s" $name $slack 0.0 $start $end]
+    if {$slack < 0.0} {
+        miss "$name slack $slack ns"
     }
 }
 
@@ -308,8 +362,9 @@ proc skew {sinks} {
     return $worst
 }
 
-# Register clock pins that clk reaches. The reg_clk registers behind lzmf_test_clock_mux see clk
-# only in test mode, so the func mode's case analysis leaves them without a clk arrival.
+# Register clock pins that clk reaches. In func and bist the reg_clk registers behind
+# lzmf_test_clock_mux see clk only in test mode, so the case analysis leaves them without a clk
+# arrival; shift and capture put them on clk.
 set edge_time [[sta::find_clock clk] time rise]
 set blocked {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -320,6 +375,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
         lappend blocked $name
         continue
     }
+    set arrival([get_full_name [$pin instance]]) [list $early $late]
     set route [lmap node [lreverse [lrange [$path pins] 1 end]] {get_full_name $node}]
     set group top
     foreach engine $engines {
@@ -357,13 +413,100 @@ foreach group [list all top {*}$engines] {
     if {$group_skew > $skew_limit} {
         miss "$group skew $group_skew ns over $skew_limit ns"
     }
+    if {$group eq "all"} {
+        set insertion [list $early $late]
+        set all_skew $group_skew
+    }
 }
 note "spread: latest late arrival less earliest early arrival"
 note "skew: the same between two sinks, less the early to late spread of the clock path they share"
 note "limits: insertion $insertion_limit ns, skew $skew_limit ns"
-note "earliest: [lindex $earliest(all) 1]"
-note "latest: [lindex $latest(all) 1]"
-note "register clock pins without a clk arrival in func mode: [llength $blocked], first [lrange $blocked 0 4]"
+if {[info exists earliest(all)]} {
+    note "earliest: [lindex $earliest(all) 1]"
+    note "latest: [lindex $latest(all) 1]"
+}
+note "register clock pins without a clk arrival in $mode mode: [llength $blocked], first [lrange $blocked 0 4]"
+
+# Port timing. The stream and token ports are timed from the mean clk arrival at the block's
+# registers, which chip integration must give the DMA and the flash write path. Each interface
+# lists the arrival at its own port registers and the slack that a later or earlier outside
+# clock would use up. Antenna diodes on the port nets are endpoints too, and are skipped.
+if {$mode eq "func"} {
+    set mean [mean_clock_arrival clk]
+    foreach register [all_registers -cells] {
+        set is_register([get_full_name $register]) 1
+    }
+    note ""
+    note "Port timing, $corner corner: outside clock latency L = [format %.3f $mean] ns (mean clk arrival at the registers)"
+    note [format "%-9s %-4s %5s %7s %7s %7s %7s %7s" "interface" "dir" "regs" "early" "late" "mean" "setup" "hold"]
+    set later {}
+    set earlier {}
+    foreach interface {in0 in1 tok0 tok1} {
+        if {[string match in* $interface]} {
+            set inputs [get_ports [list ${interface}_data[*] ${interface}_valid]]
+            set outputs [get_ports ${interface}_ready]
+        } else {
+            set inputs [get_ports ${interface}_ready]
+            set outputs [get_ports [list ${interface}_data[*] ${interface}_valid ${interface}_commit ${interface}_abort]]
+        }
+        foreach direction {in out} ports [list $inputs $outputs] {
+            if {$direction eq "in"} {
+                set registers [get_fanout -from $ports -flat -only_cells -endpoints_only]
+                set through [list -from $ports]
+            } else {
+                set registers [get_fanin -to $ports -flat -only_cells -startpoints_only]
+                set through [list -to $ports]
+            }
+            set times {}
+            foreach register $registers {
+                set name [get_full_name $register]
+                if {![info exists is_register($name)]} {
+                    continue
+                }
+                if {[info exists arrival($name)]} {
+                    lappend times $arrival($name)
+                } else {
+                    miss "$interface $direction: port register $name has no clk arrival"
+                }
+            }
+            if {![llength $times]} {
+                miss "$interface $direction: no port register found"
+                continue
+            }
+            set early [tcl::mathfunc::min {*}[lmap time $times {lindex $time 0}]]
+            set late [tcl::mathfunc::max {*}[lmap time $times {lindex $time 1}]]
+            set middle [expr {[tcl::mathop::+ {*}[lmap time $times {expr {([lindex $time 0] + [lindex $time 1]) / 2}}]] / [llength $times]}]
+            set setup_path [worst_path max {*}$through]
+            set hold_path [worst_path min {*}$through]
+            if {![llength $setup_path] || ![llength $hold_path]} {
+                miss "$interface $direction: no constrained port path"
+                continue
+            }
+            set setup_slack [lindex $setup_path 0]
+            set hold_slack [lindex $hold_path 0]
+            note [format "%-9s %-4s %5d %7.3f %7.3f %7.3f %7.3f %7.3f" $interface $direction [llength $times] \
+                [ns $early] [ns $late] [ns $middle] $setup_slack $hold_slack]
+            if {$direction eq "in"} {
+                lappend later $setup_slack
+                lappend earlier $hold_slack
+            } else {
+                lappend later $hold_slack
+                lappend earlier $setup_slack
+            }
+        }
+    }
+    if {[llength $later]} {
+        note "outside clock may arrive later than L by [format %.3f [tcl::mathfunc::min {*}$later]] ns (input setup, output hold)"
+        note "outside clock may arrive earlier than L by [format %.3f [tcl::mathfunc::min {*}$earlier]] ns (input hold, output setup)"
+    }
+}
+
+# Figures of this mode and corner on one line, for the summary
+if {[info exists setup] && [info exists hold] && [info exists insertion]} {
+    note ""
+    note [format "FIGURES %-8s %-5s setup %7.3f  hold %7.3f  clk insertion %6.3f to %6.3f  skew %6.3f" \
+        $mode $corner $setup $hold {*}$insertion $all_skew]
+}
 
 # Worst endpoints and the worst setup and hold paths, for the record
 note ""
