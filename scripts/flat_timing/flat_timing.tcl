@@ -427,6 +427,30 @@ if {[info exists earliest(all)]} {
 }
 note "register clock pins without a clk arrival in $mode mode: [llength $blocked], first [lrange $blocked 0 4]"
 
+# Shift opens every clock gate and puts every register but the TAP's on clk, so a register that
+# no clock reaches in shift mode is one whose chain goes untimed. In capture, gates whose
+# enable the case analysis holds low stop their clock, as they do in silicon.
+set unclocked {}
+foreach name $blocked {
+    set clocked 0
+    foreach transition {rise fall} {
+        set paths [[lindex [[sta::find_pin $name] vertices] 0] path_iterator $transition max]
+        while {[$paths has_next]} {
+            if {[string match "*(clock prop)*" [[$paths next] tag]]} {
+                set clocked 1
+            }
+        }
+        $paths finish
+    }
+    if {!$clocked} {
+        lappend unclocked $name
+    }
+}
+note "register clock pins that no clock reaches in $mode mode: [llength $unclocked], first [lrange $unclocked 0 4]"
+if {$mode eq "shift" && [llength $unclocked]} {
+    miss "[llength $unclocked] registers receive no clock in shift mode"
+}
+
 # Port timing. The stream and token ports are timed from the mean clk arrival at the block's
 # registers, which chip integration must give the DMA and the flash write path. Each interface
 # lists the arrival at its own port registers and the slack that a later or earlier outside
@@ -438,7 +462,7 @@ if {$mode eq "func"} {
     }
     note ""
     note "Port timing, $corner corner: outside clock latency L = [format %.3f $mean] ns (mean clk arrival at the registers)"
-    note [format "%-9s %-4s %5s %7s %7s %7s %7s %7s" "interface" "dir" "regs" "early" "late" "mean" "setup" "hold"]
+    note [format "%-9s %-4s %5s %7s %7s %7s %7s %-14s %7s %s" "interface" "dir" "regs" "early" "late" "mean" "setup" "at" "hold" "at"]
     set later {}
     set earlier {}
     foreach interface {in0 in1 tok0 tok1} {
@@ -482,10 +506,12 @@ if {$mode eq "func"} {
                 miss "$interface $direction: no constrained port path"
                 continue
             }
-            set setup_slack [lindex $setup_path 0]
-            set hold_slack [lindex $hold_path 0]
-            note [format "%-9s %-4s %5d %7.3f %7.3f %7.3f %7.3f %7.3f" $interface $direction [llength $times] \
-                [ns $early] [ns $late] [ns $middle] $setup_slack $hold_slack]
+            set port_end [expr {$direction eq "in" ? 1 : 2}]
+            lassign $setup_path setup_slack
+            lassign $hold_path hold_slack
+            note [format "%-9s %-4s %5d %7.3f %7.3f %7.3f %7.3f %-14s %7.3f %s" $interface $direction [llength $times] \
+                [ns $early] [ns $late] [ns $middle] $setup_slack [lindex $setup_path $port_end] \
+                $hold_slack [lindex $hold_path $port_end]]
             if {$direction eq "in"} {
                 lappend later $setup_slack
                 lappend earlier $hold_slack
