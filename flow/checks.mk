@@ -1,6 +1,6 @@
 # Checks outside sign-off: four-state reset simulation and flat timing, included by the top Makefile
 
-.PHONY: four-state flat-timing
+.PHONY: four-state four-state-netlist flat-timing
 
 # Four-state reset simulation of the top's RTL in Icarus. The kit's cell models are read in
 # place for the clock gate and the test clock mux.
@@ -23,6 +23,32 @@ four-state:
 	set -o pipefail; vvp -n $(FOUR_STATE_DIR)/lzmf_four_state.vvp +hold_off=$(FOUR_STATE_HOLD_OFF) \
 		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_DIR)/simulation.log
 	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_DIR)/simulation.log
+
+# The same bench on the top's final netlist with the engines' final netlists. The netlists are
+# no prerequisites, so that this never starts the flow.
+#   make four-state-netlist FOUR_STATE_HOLD_OFF=rst_n
+# must fail as well. In Icarus the kit's flop models have no delay, so a flop behind a deeper
+# branch of the clock tree can take its neighbour's new value in the same time step. The models
+# are therefore copied with 0.1 ns on every flop and latch output.
+FOUR_STATE_NETLIST_DIR ?= build/four_state_netlist
+FOUR_STATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FOUR_STATE_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+FOUR_STATE_CELLS = $(FOUR_STATE_NETLIST_DIR)/sg13g2_stdcell.v
+FOUR_STATE_NETLIST_SOURCES = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(STDCELL_VERILOG)/sg13g2_udp.v $(FOUR_STATE_CELLS) $(FOUR_STATE_ENGINE_NETLIST) $(FOUR_STATE_TOP_NETLIST) \
+	scripts/four_state/lzmf_four_state_tb.sv
+
+four-state-netlist:
+	rm -rf $(FOUR_STATE_NETLIST_DIR)
+	mkdir -p $(FOUR_STATE_NETLIST_DIR)
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $(STDCELL_VERILOG)/sg13g2_stdcell.v > $(FOUR_STATE_CELLS)
+	grep -q 'buf #0.1 (Q, ' $(FOUR_STATE_CELLS) && ! grep -q '^\s*buf (Q' $(FOUR_STATE_CELLS)
+	iverilog -g2012 -s lzmf_four_state_tb -o $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp \
+		$(FOUR_STATE_NETLIST_SOURCES) 2> $(FOUR_STATE_NETLIST_DIR)/compile.log || { cat $(FOUR_STATE_NETLIST_DIR)/compile.log; exit 1; }
+	set -o pipefail; vvp -n $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp +hold_off=$(FOUR_STATE_HOLD_OFF) \
+		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_NETLIST_DIR)/simulation.log
+	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_NETLIST_DIR)/simulation.log
 
 # Flat timing of the final netlists of both levels in OpenSTA, one session for each mode and
 # corner and two sessions at a time. The netlists are written from the final databases with their
