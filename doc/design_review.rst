@@ -219,9 +219,11 @@ The status column gives the result of the newest run that covers each row. The r
        and the flash write path with that latency, per corner (Integration
        notes, section Port timing).
      - Sign-off timing of the routed top (port budgets and port register
-       skew), and the latency figures entered in the integration notes.
-     - open: the routed top's clocks check passes (run R12); the latency figures are not yet in
-       the integration notes
+       skew), and the port timing report of ``make flat-timing``, whose
+       latency figures are entered in the integration notes.
+     - entered for run R12: the clocks check passes, and the integration notes give L (3.463 ns
+       slow, 1.557 ns fast) with a positive window at every corner, 0.31 ns wide at the fast
+       corner; R12 is not signed off, so the figures are taken again from the next routed top
    * - S4
      - Positions 4k and 4k+1 share a link word. Port B writes link 4k+1 while
        the walk reads link 4k in the same word. A wrapper that serves only the

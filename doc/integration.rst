@@ -88,29 +88,61 @@ so ``clk`` must be at 115 MHz while it runs.
 Port timing
 ===========
 
-The stream ports are timed from the mean arrival of ``clk`` at their port
-registers, not from the ``clk`` pin. The SDC gives the outside clock that
-latency with the sign-off command's ``at_mean_arrival``, at each corner.
+The stream and token ports are timed from the mean arrival of ``clk`` at the
+block's registers, not from the ``clk`` pin. The SDC gives the outside clock
+that latency with the sign-off command's ``at_mean_arrival``, at each corner.
 Counted from the pin, ``tok0_data`` would have 8.695 - 0.261 - 4.3 = 4.13 ns
 for up to 5.1 ns of insertion, clock-to-output and the output buffer, which
 cannot close.
 
 This puts a requirement on the chip. The registers of the DMA and of the flash
 write path that face these ports must receive ``clk`` a time L after it
-reaches the ``clk`` pin of ``lzmf_top``, where L is the mean arrival at our
-port registers. A later outside clock (by d) takes d from the input setup slack and
-the output hold slack, and an earlier one takes d from the input hold slack and
-the output setup slack. The allowed window is therefore the smaller slack of
-each pair, taken at sign-off.
+reaches the ``clk`` pin of ``lzmf_top``, where L is that mean arrival. A later
+outside clock (by d) takes d from the input setup slack and the output hold
+slack, and an earlier one takes d from the input hold slack and the output
+setup slack. The allowed window is therefore the smaller slack of each pair.
 
-=========================  ===========================  ===========================  ===========================
-figure                     slow, 1.08 V, 125 C          typical, 1.20 V, 25 C        fast, 1.32 V, -40 C
-=========================  ===========================  ===========================  ===========================
-L, mean arrival at the     **to be measured** from the  **to be measured**           **to be measured**
-stream port registers      routed clock tree
-allowed later by           **to be measured**           **to be measured**           **to be measured**
-allowed earlier by         **to be measured**           **to be measured**           **to be measured**
-=========================  ===========================  ===========================  ===========================
+The table gives the figures of run R12. They come from ``make flat-timing``
+on the final netlists of both levels in ``func`` mode, with the sign-off
+capacitance factor of each corner (the typical column from a run with
+``FLAT_CORNERS=typ FLAT_MODES=func``). The port registers are the flops that
+capture ``inN_data``, ``inN_valid`` and ``tokN_ready``, and those that launch
+``inN_ready`` and the token outputs. R12 is not signed off, so the figures
+will move with the next routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - figure
+     - slow, 1.08 V, 125 C
+     - typical, 1.20 V, 25 C
+     - fast, 1.32 V, -40 C
+   * - L, mean arrival at the registers
+     - 3.463 ns
+     - 2.235 ns
+     - 1.557 ns
+   * - ``clk`` at the port registers, earliest to latest
+     - 3.227 to 3.712 ns
+     - 2.065 to 2.380 ns
+     - 1.433 to 1.655 ns
+   * - allowed later by
+     - 0.157 ns (``tok0_ready`` setup)
+     - 0.261 ns (``tok1_data`` hold)
+     - 0.151 ns (``tok1_data`` hold)
+   * - allowed earlier by
+     - 0.474 ns (``in1_valid`` hold)
+     - 0.281 ns (``in1_valid`` hold)
+     - 0.160 ns (``in1_valid`` hold)
+
+The port registers' own mean arrival is within 0.06 ns of L at every corner
+(3.51 ns at the slow corner). The sign-off run of the top alone, which sees
+the engines through their Liberty views and so counts only the top's
+registers, puts L at 3.473, 2.236 and 1.554 ns, within 0.01 ns of these
+figures. The chip must therefore deliver ``clk`` to its registers at these
+ports between 2.989 and 3.620 ns after our ``clk`` pin at the slow corner,
+between 1.954 and 2.496 ns at the typical corner and between 1.397 and
+1.708 ns at the fast corner. The fast window is the narrowest, at 0.31 ns.
 
 The first estimate of the insertion is about 4 ns at the slow corner (Floorplan
 and clocking, section Clock). It is only a planning figure for the chip's
