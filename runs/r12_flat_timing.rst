@@ -113,7 +113,10 @@ Four-state simulation of the final netlist
 final netlist with the engines' final netlists, the kit's cell models and the
 bench's memory models (commit a07b8e0). The kit's flop and latch models have
 no delay in Icarus, so each output gets 0.1 ns in a copy made at build time.
-The run takes 7 min 52 s.
+Without it, a short run (``+beats=64 +idle=20``) took 208 tokens on channel 0
+instead of 364 and aborted three blocks instead of the one injected: flops
+behind deeper branches of the clock tree took their neighbours' new values,
+and the primary and checker diverged. The full run takes 7 min 52 s.
 
 Every control output is known from the first sample on, and the traffic is
 cycle for cycle that of the RTL run (5,785 and 3,100 tokens, the same counts
