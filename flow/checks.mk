@@ -1,6 +1,6 @@
 # Checks outside sign-off: four-state reset simulation and flat timing, included by the top Makefile
 
-.PHONY: four-state flat-timing
+.PHONY: four-state four-state-netlist flat-timing
 
 # Four-state reset simulation of the top's RTL in Icarus. The kit's cell models are read in
 # place for the clock gate and the test clock mux.
@@ -24,9 +24,35 @@ four-state:
 		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_DIR)/simulation.log
 	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_DIR)/simulation.log
 
-# Flat timing of the final netlists of both levels in OpenSTA, one session a corner. The netlists
-# are written from the final databases with their antenna diodes, which the flow's 6_final.v
-# leaves out although the SPEF names them.
+# The same bench on the top's final netlist with the engines' final netlists. The netlists are
+# no prerequisites, so that this never starts the flow.
+#   make four-state-netlist FOUR_STATE_HOLD_OFF=rst_n
+# must fail as well. In Icarus the kit's flop models have no delay, so a flop behind a deeper
+# branch of the clock tree can take its neighbour's new value in the same time step. The models
+# are therefore copied with 0.1 ns on every flop and latch output.
+FOUR_STATE_NETLIST_DIR ?= build/four_state_netlist
+FOUR_STATE_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FOUR_STATE_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+FOUR_STATE_CELLS = $(FOUR_STATE_NETLIST_DIR)/sg13g2_stdcell.v
+FOUR_STATE_NETLIST_SOURCES = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(STDCELL_VERILOG)/sg13g2_udp.v $(FOUR_STATE_CELLS) $(FOUR_STATE_ENGINE_NETLIST) $(FOUR_STATE_TOP_NETLIST) \
+	scripts/four_state/lzmf_four_state_tb.sv
+
+four-state-netlist:
+	rm -rf $(FOUR_STATE_NETLIST_DIR)
+	mkdir -p $(FOUR_STATE_NETLIST_DIR)
+	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $(STDCELL_VERILOG)/sg13g2_stdcell.v > $(FOUR_STATE_CELLS)
+	grep -q 'buf #0.1 (Q, ' $(FOUR_STATE_CELLS) && ! grep -q '^\s*buf (Q' $(FOUR_STATE_CELLS)
+	iverilog -g2012 -s lzmf_four_state_tb -o $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp \
+		$(FOUR_STATE_NETLIST_SOURCES) 2> $(FOUR_STATE_NETLIST_DIR)/compile.log || { cat $(FOUR_STATE_NETLIST_DIR)/compile.log; exit 1; }
+	set -o pipefail; vvp -n $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp +hold_off=$(FOUR_STATE_HOLD_OFF) \
+		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_NETLIST_DIR)/simulation.log
+	grep -q '^FOUR-STATE PASS$$' $(FOUR_STATE_NETLIST_DIR)/simulation.log
+
+# Flat timing of the final netlists of both levels in OpenSTA, one session for each mode and
+# corner and two sessions at a time. The netlists are written from the final databases with their
+# antenna diodes, which the flow's 6_final.v leaves out although the SPEF names them.
 #   make flat-timing FLAT_ENGINE_NETLIST=$(ENGINE_RESULTS)/6_final.v
 # reads the flow's engine netlist instead and must fail on the SPEF lines that find no diode.
 FLAT_DIR = build/flat_timing
@@ -36,24 +62,48 @@ FLAT_TOP_NETLIST ?= $(FLAT_DIR)/lzmf_top.v
 FLAT_ENGINE_NETLIST ?= $(FLAT_DIR)/lzmf_engine.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
-FLAT_CORNERS = slow fast
+FLAT_MODES ?= func shift capture bist
+FLAT_CORNERS ?= slow fast
+FLAT_JOBS ?= 2
+FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(addsuffix .$(corner),$(FLAT_MODES)))
 WRITE_NETLIST = openroad -no_init -exit -threads 1 scripts/flat_timing/write_netlist.tcl
+
+# Sign-off's parasitics carry the extracted capacitance times 1.12 at the slow corner and 0.88 at
+# the fast one, with resistance unchanged. The flow's SPEF is copied with that capacitance unit.
+FLAT_CAP_SCALE_slow = 1.12
+FLAT_CAP_SCALE_typ = 1
+FLAT_CAP_SCALE_fast = 0.88
+
+.PHONY: flat-sessions
 
 flat-timing:
 	mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/lzmf_top.v $(FLAT_DIR)/lzmf_engine.v $(FLAT_DIR)/*.log $(FLAT_DIR)/*.txt
+	rm -f $(FLAT_DIR)/lzmf_top.v $(FLAT_DIR)/lzmf_engine.v $(FLAT_DIR)/*.spef $(FLAT_DIR)/*.log $(FLAT_DIR)/*.txt
 	$(if $(filter $(FLAT_DIR)/lzmf_engine.v,$(FLAT_ENGINE_NETLIST)),FLAT_ODB=$(FLAT_ENGINE_ODB) FLAT_NETLIST=$(FLAT_ENGINE_NETLIST) \
 		$(WRITE_NETLIST) > $(FLAT_DIR)/lzmf_engine_netlist.log 2>&1 || { cat $(FLAT_DIR)/lzmf_engine_netlist.log; exit 1; })
 	$(if $(filter $(FLAT_DIR)/lzmf_top.v,$(FLAT_TOP_NETLIST)),FLAT_ODB=$(FLAT_TOP_ODB) FLAT_NETLIST=$(FLAT_TOP_NETLIST) \
 		$(WRITE_NETLIST) > $(FLAT_DIR)/lzmf_top_netlist.log 2>&1 || { cat $(FLAT_DIR)/lzmf_top_netlist.log; exit 1; })
+	$(foreach corner,$(FLAT_CORNERS), \
+		sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(FLAT_CAP_SCALE_$(corner)) PF/' $(FLAT_TOP_SPEF) > $(FLAT_DIR)/lzmf_top.$(corner).spef; \
+		sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(FLAT_CAP_SCALE_$(corner)) PF/' $(FLAT_ENGINE_SPEF) > $(FLAT_DIR)/lzmf_engine.$(corner).spef;)
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) flat-sessions
 	status=0; \
-	for corner in $(FLAT_CORNERS); do \
-		FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_DIR)/report_$$corner.txt \
-		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-		FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
-		sta -no_init -exit scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$$corner.log 2>&1 || status=1; \
-		grep -qx "FLAT TIMING PASS ($$corner)" $(FLAT_DIR)/report_$$corner.txt || status=1; \
-		cat $(FLAT_DIR)/report_$$corner.txt >> $(FLAT_DIR)/report.txt || tail -5 $(FLAT_DIR)/sta_$$corner.log; \
+	for session in $(FLAT_SESSIONS); do \
+		report=$(FLAT_DIR)/report_$$session.txt; \
+		test -f $$report || echo "MISS: $$session wrote no report, see $(FLAT_DIR)/sta_$$session.log" > $$report; \
+		grep -q '^FLAT TIMING PASS' $$report || status=1; \
+		cat $$report >> $(FLAT_DIR)/report.txt; \
 	done; \
-	grep -h "^FLAT TIMING\|^MISS" $(FLAT_DIR)/report.txt; \
+	sed -n '/^Port timing/,/^outside clock may arrive earlier/p' $(FLAT_DIR)/report.txt > $(FLAT_DIR)/port_timing.txt; \
+	cat $(FLAT_DIR)/port_timing.txt; \
+	grep -h "^FIGURES\|^FLAT TIMING\|^MISS" $(FLAT_DIR)/report.txt; \
 	exit $$status
+
+flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_DIR)/report_%.txt)
+
+# A session that stops early writes no report, which the summary above counts as a miss
+$(FLAT_DIR)/report_%.txt:
+	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_CAP_SCALE=$(FLAT_CAP_SCALE_$(subst .,,$(suffix $*))) \
+		FLAT_REPORT=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
+		FLAT_TOP_SPEF=$(FLAT_DIR)/lzmf_top$(suffix $*).spef FLAT_ENGINE_SPEF=$(FLAT_DIR)/lzmf_engine$(suffix $*).spef \
+		sta -no_init -exit -threads 1 scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$*.log 2>&1 || true
