@@ -15,12 +15,15 @@ proc above_top {net level} {
     if {$wire eq "NULL"} {
         return 0
     }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $level} {
-            return 1
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            if {[[odb::dbWirePathShape_layer_get $shape] getRoutingLevel] > $level} {
+                return 1
+            }
         }
     }
     return 0
