@@ -59,7 +59,7 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # Every level to GDS, engine first, then the sign-off command at each level and our own checks.
 # A failing step does not stop the others; the summary lists each step's result.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
-	floorplan-checks flat-timing scan-shift mbist-gate four-state ir-drop
+	floorplan-checks flat-timing scan-shift mbist-gate four-state four-state-netlist ir-drop
 .PHONY: signoff signoff-engine signoff-top floorplan-checks
 
 signoff:
