@@ -12,6 +12,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/gate.mk
+include flow/handoff.mk
 include flow/checks.mk
 include flow/ir.mk
 include model/model.mk
