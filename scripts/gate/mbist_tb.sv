@@ -24,45 +24,23 @@ module mbist_tb;
   logic trst_n = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
-  wire  tdo;
 
-  lzmf_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in0_data    (32'h0),
-    .in0_valid   (1'b0),
-    .in0_ready   (),
-    .in1_data    (32'h0),
-    .in1_valid   (1'b0),
-    .in1_ready   (),
-    .tok0_data   (),
-    .tok0_valid  (),
-    .tok0_ready  (1'b1),
-    .tok0_commit (),
-    .tok0_abort  (),
-    .tok1_data   (),
-    .tok1_valid  (),
-    .tok1_ready  (1'b1),
-    .tok1_commit (),
-    .tok1_abort  (),
-    .reg_clk     (reg_clk),
-    .reg_rst_n   (reg_rst_n),
-    .reg_req     (1'b0),
-    .reg_ack     (),
-    .reg_write   (1'b0),
-    .reg_addr    (8'h0),
-    .reg_wdata   (32'h0),
-    .reg_rdata   (),
-    .tck         (tck),
-    .trst_n      (trst_n),
-    .tms         (tms),
-    .tdi         (tdi),
-    .tdo         (tdo),
-    .scan_in     (30'h0),
-    .scan_out    (),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0)
-  );
+  // Streams, register port and scan idle
+  wire [31:0] in0_data = 32'h0;
+  wire        in0_valid = 1'b0;
+  wire [31:0] in1_data = 32'h0;
+  wire        in1_valid = 1'b0;
+  wire        tok0_ready = 1'b1;
+  wire        tok1_ready = 1'b1;
+  wire        reg_req = 1'b0;
+  wire        reg_write = 1'b0;
+  wire [7:0]  reg_addr = 8'h0;
+  wire [31:0] reg_wdata = 32'h0;
+  wire [29:0] scan_in = 30'h0;
+  wire        scan_en = 1'b0;
+  wire        test_mode = 1'b0;
+
+`include "lzmf_top_dut.svh"
 
   // Clocks with unrelated phases
   initial forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
@@ -153,6 +131,12 @@ module mbist_tb;
     bit out_bit;
     longint start;
     longint duration;
+    logic [17:0] expected_fail;
+
+    // Fail bits that the planted memory faults must set, none without them
+    if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
+      expected_fail = '0;
+    end
 
     // Resets: tms stays high across the release of trst_n
     repeat (4) @(posedge tck);
@@ -205,13 +189,16 @@ module mbist_tb;
       if (status[1] !== 1'b0) begin
         fail("running still set with done");
       end
-      if (status[19:2] !== 18'h0) begin
-        fail($sformatf("fail bits %05h: %s", status[19:2], failed_macros(status[19:2])));
+      if (status[19:2] !== expected_fail) begin
+        fail($sformatf("fail bits %05h (%s), expected %05h (%s)", status[19:2], failed_macros(status[19:2]),
+                       expected_fail, failed_macros(expected_fail)));
       end
     end
 
-    if (errors == 0) begin
+    if (errors == 0 && expected_fail == '0) begin
       $display("MBIST PASS: done, all 18 fail bits clear");
+    end else if (errors == 0) begin
+      $display("MBIST PASS: done, fail bits %05h as planted (%s)", expected_fail, failed_macros(expected_fail));
     end else begin
       $display("MBIST FAIL: %0d errors", errors);
     end
