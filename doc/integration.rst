@@ -177,6 +177,12 @@ scan chains     ``lzmf_top``                                 30 chains, flops in
 The engine's LEF is our own abstract, with TopMetal1 blocked only at its
 straps, and its views are those used to build the top.
 
+The SPEF files come from one OpenRCX extraction of the final database with the
+flow's IHP SG13G2 rules. The slow and fast files scale every capacitance by
+1.12 and 0.88, as the sign-off command does for its maximum and minimum RC
+corners, and keep the extracted resistance, so the typical file is the
+extraction itself.
+
 Scan
 ====
 
@@ -198,8 +204,28 @@ need not toggle. In run R12 chains 0 to 8 hold 388 flops and chains 9 to 29
 hold 387 (0.18% over the mean), and ``make scan-shift`` measured exactly those
 lengths through the final netlists. The longest chain is at most 5% over the
 mean, and a pattern needs as many shift cycles as the longest chain has
-flops. The chain file is ``build/flow/lzmf_top/chains.txt``, written by
-``make scan-chains``.
+flops.
+
+Chain file
+----------
+
+``make views`` hands the chains over as ``lzmf_top_chains.txt``, and those of
+one partition alone as ``lzmf_engine_chains.txt``. Both come from the placed
+database (``make scan-chains``), and ``make scan-shift`` shifts through every
+chain of the final netlists at the length that the file gives. Each chain
+begins with a header line, for example::
+
+    chain 9 scan_in[9] scan_out[9] 387
+
+which gives the chain's index, its input and output ports and its length in
+flops. The length is the number of shift cycles from ``scan_in`` to
+``scan_out``. The elements follow in shift order, from ``scan_in`` on, one to
+a line and indented by two spaces. Each is an instance of the final netlist,
+with ``/`` between the levels of hierarchy and the name spelled as in the
+netlist without its Verilog escape (``u_ch0_primary/u_mbist.address[5]$_SDFFE_PP0P_``).
+A lockup latch is marked ``lockup`` after its name and adds no shift cycle. An
+element marked ``inverted`` receives the complement of the bit before it (run
+R12 has none). Lines that begin with ``#`` are comments.
 
 Memory test
 ===========
@@ -218,6 +244,16 @@ read through the TAP. The instruction register is 4 bits.
    the 20-bit data register. A pass reads done (bit 0) high, running (bit 1)
    low and all 18 fail bits (bits 19:2) low.
 5. Apply ``rst_n`` before traffic.
+
+``make views`` writes this sequence as ``lzmf_top_mbist.svf`` in Serial Vector
+Format, with the instruction codes taken from the TAP's RTL. It resets the TAP
+through Test-Logic-Reset rather than ``trst_n``, compares IDCODE, starts the
+test and then waits 2,100 ``tck`` cycles and at least 105 us, which is 12,000
+``clk`` cycles at 115 MHz. The status read that follows must give done alone
+(``0x00001``), and a fail bit shows as a mismatch in the tester's log. In run
+R12 the gate simulation of the final netlists saw done 10,464 ``clk`` cycles
+after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
+HDR and TDR, which are 0 for the block alone.
 
 =========  ===========================================================
 fail bit   macro

@@ -66,6 +66,7 @@ runs of run R12 are in `runs/signoff/`.
 | `make engine-final`, `make top-final` | the flow of one level to GDS; `flow/flow.mk` lists every stage (`-place`, `-cts`, `-grt`, `-route`, `-eco`) |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, with insertion delay and skew of `clk` across the engines and the top |
 | `make scan-shift`, `make mbist-gate` | shift through every chain, and the TAP-started memory test of all 18 macros, on the final netlists (Verilator) |
+| `make views` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains and the memory test's SVF) in `build/handoff`, with a manifest |
 | `make four-state` | four-state reset simulation of the top's RTL in Icarus |
 | `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels |
 | `make floorplan-checks` | utilisation, macros, keep-outs, pins, channels and chains of the routed levels |
