@@ -44,7 +44,7 @@ define gate_run
 endef
 
 .PHONY: acceptance scan-shift scan-shift-engine scan-shift-top scan-shift-top-engines scan-breaks \
-	mbist-gate mbist-faults gate-netlist
+	mbist-gate mbist-svf mbist-faults gate-netlist
 
 # Netlist of any database, for a level that has no final netlist yet. The database is no
 # prerequisite, so that this never starts the flow.
@@ -149,6 +149,15 @@ mbist-gate: $(GATE_WORK)/mbist/mbist
 	@echo "memory test of $(TOP_NETLIST) with $(ENGINE_NETLIST)$(if $(GATE_MBIST_FAULTS), and $(GATE_MBIST_FAULTS))"
 	$(call gate_run,$< $(GATE_RANDOM) $(GATE_MBIST_ARGS),$(GATE_WORK)/mbist.log,$(GATE_MBIST_PASS))
 
+# The hand-off SVF sequence played on the final netlists. With GATE_FAULT=1 its status read must
+# mismatch.
+GATE_SVF = $(GATE_WORK)/lzmf_top_mbist.svf
+
+mbist-svf: $(GATE_WORK)/mbist/mbist
+	@mkdir -p $(GATE_WORK)
+	tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv $(GATE_SVF)
+	$(call gate_run,$< $(GATE_RANDOM) $(GATE_MBIST_FAULTS) +svf=$(GATE_SVF),$(GATE_WORK)/mbist_svf.log,MBIST PASS)
+
 # Every planted break must be seen. The three fault runs fail by design, so their exit status is
 # ignored and their logs are judged instead: each broken chain must measure exactly one flop short
 # for each break on it, and every other chain its full length. Old logs are removed first, so
@@ -193,5 +202,6 @@ mbist-faults: $(GATE_WORK)/mbist/mbist
 	done; \
 	exit $$status
 
-# Acceptance on the final netlists: shift and memory test, and every planted fault seen
-acceptance: scan-shift mbist-gate scan-breaks mbist-faults
+# Acceptance on the final netlists: shift, memory test by the bench's steps and by the hand-off
+# SVF, and every planted fault seen
+acceptance: scan-shift mbist-gate mbist-svf scan-breaks mbist-faults

@@ -108,6 +108,149 @@ module mbist_tb;
     status = value[19:0];
   endtask
 
+  // SVF player for the statements of the hand-off sequence: SIR and SDR of up to 32 bits that
+  // start and end in Run-Test/Idle, RUNTEST in Run-Test/Idle, STATE RESET and then IDLE, TRST,
+  // and headers and trailers of length 0
+  int svf_compares = 0;
+
+  function automatic void svf_words(input string statement, ref string words[$]);
+    string word;
+
+    word = "";
+    for (int i = 0; i <= statement.len(); i++) begin
+      if (i == statement.len() || statement[i] inside {" ", "\t", "\n", "\r", "(", ")"}) begin
+        if (word.len() > 0) begin
+          words.push_back(word.toupper());
+        end
+        word = "";
+      end else begin
+        word = {word, statement.substr(i, i)};
+      end
+    end
+  endfunction
+
+  task automatic svf_statement(input string statement);
+    string words[$];
+    bit out_bit;
+    int length;
+    logic [31:0] data_in;
+    logic [31:0] data_out;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit compare;
+    realtime start;
+    real seconds;
+
+    svf_words(statement, words);
+    if (words.size() == 0) begin
+      return;
+    end
+    case (words[0])
+      "FREQUENCY": begin
+      end
+      "HIR", "TIR", "HDR", "TDR": begin
+        if (words.size() < 2 || words[1] != "0") begin
+          fail($sformatf("SVF: %s with a length other than 0", words[0]));
+        end
+      end
+      "ENDIR", "ENDDR": begin
+        if (words.size() < 2 || words[1] != "IDLE") begin
+          fail($sformatf("SVF: %s to a state other than IDLE", words[0]));
+        end
+      end
+      "TRST": begin
+        trst_n = words.size() > 1 && words[1] inside {"OFF", "ABSENT", "Z"};
+      end
+      "STATE": begin
+        for (int i = 1; i < words.size(); i++) begin
+          if (words[i] == "RESET") begin
+            repeat (5) tap_step(1'b1, 1'b0, out_bit);
+          end else if (words[i] == "IDLE") begin
+            tap_step(1'b0, 1'b0, out_bit);
+          end else begin
+            fail($sformatf("SVF: STATE %s", words[i]));
+          end
+        end
+      end
+      "SIR", "SDR": begin
+        length = words[1].atoi();
+        data_in = '0;
+        expected = '0;
+        mask = '1;
+        compare = 1'b0;
+        for (int i = 2; i + 1 < words.size(); i += 2) begin
+          case (words[i])
+            "TDI": data_in = words[i + 1].atohex();
+            "TDO": begin
+              expected = words[i + 1].atohex();
+              compare = 1'b1;
+            end
+            "MASK": mask = words[i + 1].atohex();
+            default: fail($sformatf("SVF: %s field %s", words[0], words[i]));
+          endcase
+        end
+        if (length < 1 || length > 32) begin
+          fail($sformatf("SVF: %s of %0d bits", words[0], length));
+        end else begin
+          tap_scan(words[0] == "SIR", length, data_in, data_out);
+          if (length < 32) begin
+            mask &= (32'd1 << length) - 1;
+          end
+          if (compare) begin
+            svf_compares++;
+            if ((data_out & mask) !== (expected & mask)) begin
+              fail($sformatf("SVF: %s %0d read %h, expected %h under mask %h", words[0], length, data_out & mask,
+                             expected & mask, mask));
+            end
+          end
+        end
+      end
+      "RUNTEST": begin
+        start = $realtime;
+        seconds = 0.0;
+        for (int i = 1; i < words.size(); i++) begin
+          if (words[i] == "TCK") begin
+            repeat (words[i - 1].atoi()) tap_step(1'b0, 1'b0, out_bit);
+          end else if (words[i] == "SEC") begin
+            seconds = words[i - 1].atoreal();
+          end
+        end
+        if ($realtime - start < seconds * 1.0e9) begin
+          #(seconds * 1.0e9 - ($realtime - start));
+        end
+      end
+      default: fail($sformatf("SVF: statement %s", words[0]));
+    endcase
+  endtask
+
+  task automatic svf_play(input string file_name);
+    int handle;
+    string line;
+    string statement;
+
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      fail($sformatf("SVF: cannot open %s", file_name));
+      return;
+    end
+    statement = "";
+    while ($fgets(line, handle) > 0) begin
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "!" || (line[i] == "/" && i + 1 < line.len() && line[i + 1] == "/")) begin
+          break;
+        end
+        if (line[i] == ";") begin
+          svf_statement(statement);
+          statement = "";
+        end else begin
+          statement = {statement, line.substr(i, i)};
+        end
+      end
+      statement = {statement, " "};
+    end
+    $fclose(handle);
+  endtask
+
   function automatic string failed_macros(logic [17:0] fail_bits);
     string names [18] = '{"ch0 block buffer", "ch1 block buffer",
                           "u_ch0_primary history", "u_ch0_primary heads", "u_ch0_primary link 0", "u_ch0_primary link 1",
@@ -132,6 +275,7 @@ module mbist_tb;
     longint start;
     longint duration;
     logic [17:0] expected_fail;
+    string svf_file;
 
     // Fail bits that the planted memory faults must set, none without them
     if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
@@ -147,6 +291,21 @@ module mbist_tb;
 
     // The engines sweep their heads for 512 cycles after reset
     repeat (1000) @(posedge clk);
+
+    // +svf=FILE plays the hand-off sequence in place of the steps below
+    if ($value$plusargs("svf=%s", svf_file)) begin
+      svf_play(svf_file);
+      if (svf_compares == 0) begin
+        fail($sformatf("SVF: %s compares nothing", svf_file));
+      end
+      if (errors == 0) begin
+        $display("MBIST PASS: %s played, all %0d compares matched", svf_file, svf_compares);
+      end else begin
+        $display("MBIST FAIL: %0d errors in %s", errors, svf_file);
+      end
+      $finish;
+    end
+
     tap_step(1'b0, 1'b0, out_bit);
 
     // IDCODE is selected by the reset
