@@ -1,9 +1,5 @@
-# Judges a scan shift run on a netlist with planted breaks: every chain that holds a skipped flop
-# must measure one flop short for each, and every other chain its full length
+# Scan shift run on planted breaks: each break must show as one flop missing from its chain
 #   tclsh scripts/gate/breaks_seen.tcl CHAIN_FILE SHIFT_LOG PLANT_LOG ...
-#
-# A plant log of the engine names flops without their instance, and then the break shows in each
-# top chain that holds that flop of any engine.
 
 set plant_logs [lassign $argv chain_file shift_log]
 
@@ -23,7 +19,8 @@ if {[llength $skipped] == 0} {
     exit 1
 }
 
-# Expected lengths
+# Expected lengths. An engine's plant log names its flops without the instance, so its breaks
+# count on every top chain that holds that flop of any engine.
 set handle [open $chain_file]
 set full [dict create]
 set expected [dict create]

@@ -1,11 +1,5 @@
 # Planted memory faults of one memory-test run and the fail bits that they must set
 #   tclsh scripts/gate/mbist_faults.tcl RUN    prints +fault=... +expect_fail=HEX
-#
-# Runs 0 to 4 put a read fault on port A of every macro whose fail-bit index plus one has bit RUN
-# set. Each macro is then faulty in a set of runs that no other macro shares, so a fail bit that
-# answers for the wrong macro, or for none, reads wrong in some run. Run 5 puts read faults on
-# port B of every engine macro: March C- reads port B only on the history macros, in their second
-# pass, so exactly the four history bits must set.
 
 set run [lindex $argv 0]
 
@@ -15,6 +9,10 @@ foreach engine {ch0_primary ch0_checker ch1_primary ch1_checker} {
     lappend macros $engine.history 32 $engine.heads 16 $engine.link0 32 $engine.link1 32
 }
 
+# Runs 0 to 4 fault port A of each macro whose fail-bit index plus one has bit RUN set, so that
+# every macro is faulty in a set of runs of its own and a fail bit wired to the wrong macro reads
+# wrong in some run. Run 5 faults port B of every engine macro, which March C- reads only on the
+# history macros.
 set faults {}
 set expected 0
 set index 0
