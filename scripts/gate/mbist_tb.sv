@@ -24,45 +24,23 @@ module mbist_tb;
   logic trst_n = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
-  wire  tdo;
 
-  lzmf_top dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .in0_data    (32'h0),
-    .in0_valid   (1'b0),
-    .in0_ready   (),
-    .in1_data    (32'h0),
-    .in1_valid   (1'b0),
-    .in1_ready   (),
-    .tok0_data   (),
-    .tok0_valid  (),
-    .tok0_ready  (1'b1),
-    .tok0_commit (),
-    .tok0_abort  (),
-    .tok1_data   (),
-    .tok1_valid  (),
-    .tok1_ready  (1'b1),
-    .tok1_commit (),
-    .tok1_abort  (),
-    .reg_clk     (reg_clk),
-    .reg_rst_n   (reg_rst_n),
-    .reg_req     (1'b0),
-    .reg_ack     (),
-    .reg_write   (1'b0),
-    .reg_addr    (8'h0),
-    .reg_wdata   (32'h0),
-    .reg_rdata   (),
-    .tck         (tck),
-    .trst_n      (trst_n),
-    .tms         (tms),
-    .tdi         (tdi),
-    .tdo         (tdo),
-    .scan_in     (30'h0),
-    .scan_out    (),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0)
-  );
+  // Streams, register port and scan idle
+  wire [31:0] in0_data = 32'h0;
+  wire        in0_valid = 1'b0;
+  wire [31:0] in1_data = 32'h0;
+  wire        in1_valid = 1'b0;
+  wire        tok0_ready = 1'b1;
+  wire        tok1_ready = 1'b1;
+  wire        reg_req = 1'b0;
+  wire        reg_write = 1'b0;
+  wire [7:0]  reg_addr = 8'h0;
+  wire [31:0] reg_wdata = 32'h0;
+  wire [29:0] scan_in = 30'h0;
+  wire        scan_en = 1'b0;
+  wire        test_mode = 1'b0;
+
+`include "lzmf_top_dut.svh"
 
   // Clocks with unrelated phases
   initial forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
@@ -130,6 +108,149 @@ module mbist_tb;
     status = value[19:0];
   endtask
 
+  // SVF player for the statements of the hand-off sequence: SIR and SDR of up to 32 bits that
+  // start and end in Run-Test/Idle, RUNTEST in Run-Test/Idle, STATE RESET and then IDLE, TRST,
+  // and headers and trailers of length 0
+  int svf_compares = 0;
+
+  function automatic void svf_words(input string statement, ref string words[$]);
+    string word;
+
+    word = "";
+    for (int i = 0; i <= statement.len(); i++) begin
+      if (i == statement.len() || statement[i] inside {" ", "\t", "\n", "\r", "(", ")"}) begin
+        if (word.len() > 0) begin
+          words.push_back(word.toupper());
+        end
+        word = "";
+      end else begin
+        word = {word, statement.substr(i, i)};
+      end
+    end
+  endfunction
+
+  task automatic svf_statement(input string statement);
+    string words[$];
+    bit out_bit;
+    int length;
+    logic [31:0] data_in;
+    logic [31:0] data_out;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit compare;
+    realtime start;
+    real seconds;
+
+    svf_words(statement, words);
+    if (words.size() == 0) begin
+      return;
+    end
+    case (words[0])
+      "FREQUENCY": begin
+      end
+      "HIR", "TIR", "HDR", "TDR": begin
+        if (words.size() < 2 || words[1] != "0") begin
+          fail($sformatf("SVF: %s with a length other than 0", words[0]));
+        end
+      end
+      "ENDIR", "ENDDR": begin
+        if (words.size() < 2 || words[1] != "IDLE") begin
+          fail($sformatf("SVF: %s to a state other than IDLE", words[0]));
+        end
+      end
+      "TRST": begin
+        trst_n = words.size() > 1 && words[1] inside {"OFF", "ABSENT", "Z"};
+      end
+      "STATE": begin
+        for (int i = 1; i < words.size(); i++) begin
+          if (words[i] == "RESET") begin
+            repeat (5) tap_step(1'b1, 1'b0, out_bit);
+          end else if (words[i] == "IDLE") begin
+            tap_step(1'b0, 1'b0, out_bit);
+          end else begin
+            fail($sformatf("SVF: STATE %s", words[i]));
+          end
+        end
+      end
+      "SIR", "SDR": begin
+        length = words[1].atoi();
+        data_in = '0;
+        expected = '0;
+        mask = '1;
+        compare = 1'b0;
+        for (int i = 2; i + 1 < words.size(); i += 2) begin
+          case (words[i])
+            "TDI": data_in = words[i + 1].atohex();
+            "TDO": begin
+              expected = words[i + 1].atohex();
+              compare = 1'b1;
+            end
+            "MASK": mask = words[i + 1].atohex();
+            default: fail($sformatf("SVF: %s field %s", words[0], words[i]));
+          endcase
+        end
+        if (length < 1 || length > 32) begin
+          fail($sformatf("SVF: %s of %0d bits", words[0], length));
+        end else begin
+          tap_scan(words[0] == "SIR", length, data_in, data_out);
+          if (length < 32) begin
+            mask &= (32'd1 << length) - 1;
+          end
+          if (compare) begin
+            svf_compares++;
+            if ((data_out & mask) !== (expected & mask)) begin
+              fail($sformatf("SVF: %s %0d read %h, expected %h under mask %h", words[0], length, data_out & mask,
+                             expected & mask, mask));
+            end
+          end
+        end
+      end
+      "RUNTEST": begin
+        start = $realtime;
+        seconds = 0.0;
+        for (int i = 1; i < words.size(); i++) begin
+          if (words[i] == "TCK") begin
+            repeat (words[i - 1].atoi()) tap_step(1'b0, 1'b0, out_bit);
+          end else if (words[i] == "SEC") begin
+            seconds = words[i - 1].atoreal();
+          end
+        end
+        if ($realtime - start < seconds * 1.0e9) begin
+          #(seconds * 1.0e9 - ($realtime - start));
+        end
+      end
+      default: fail($sformatf("SVF: statement %s", words[0]));
+    endcase
+  endtask
+
+  task automatic svf_play(input string file_name);
+    int handle;
+    string line;
+    string statement;
+
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      fail($sformatf("SVF: cannot open %s", file_name));
+      return;
+    end
+    statement = "";
+    while ($fgets(line, handle) > 0) begin
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "!" || (line[i] == "/" && i + 1 < line.len() && line[i + 1] == "/")) begin
+          break;
+        end
+        if (line[i] == ";") begin
+          svf_statement(statement);
+          statement = "";
+        end else begin
+          statement = {statement, line.substr(i, i)};
+        end
+      end
+      statement = {statement, " "};
+    end
+    $fclose(handle);
+  endtask
+
   function automatic string failed_macros(logic [17:0] fail_bits);
     string names [18] = '{"ch0 block buffer", "ch1 block buffer",
                           "u_ch0_primary history", "u_ch0_primary heads", "u_ch0_primary link 0", "u_ch0_primary link 1",
@@ -153,6 +274,13 @@ module mbist_tb;
     bit out_bit;
     longint start;
     longint duration;
+    logic [17:0] expected_fail;
+    string svf_file;
+
+    // Fail bits that the planted memory faults must set, none without them
+    if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
+      expected_fail = '0;
+    end
 
     // Resets: tms stays high across the release of trst_n
     repeat (4) @(posedge tck);
@@ -163,6 +291,21 @@ module mbist_tb;
 
     // The engines sweep their heads for 512 cycles after reset
     repeat (1000) @(posedge clk);
+
+    // +svf=FILE plays the hand-off sequence in place of the steps below
+    if ($value$plusargs("svf=%s", svf_file)) begin
+      svf_play(svf_file);
+      if (svf_compares == 0) begin
+        fail($sformatf("SVF: %s compares nothing", svf_file));
+      end
+      if (errors == 0) begin
+        $display("MBIST PASS: %s played, all %0d compares matched", svf_file, svf_compares);
+      end else begin
+        $display("MBIST FAIL: %0d errors in %s", errors, svf_file);
+      end
+      $finish;
+    end
+
     tap_step(1'b0, 1'b0, out_bit);
 
     // IDCODE is selected by the reset
@@ -205,13 +348,16 @@ module mbist_tb;
       if (status[1] !== 1'b0) begin
         fail("running still set with done");
       end
-      if (status[19:2] !== 18'h0) begin
-        fail($sformatf("fail bits %05h: %s", status[19:2], failed_macros(status[19:2])));
+      if (status[19:2] !== expected_fail) begin
+        fail($sformatf("fail bits %05h (%s), expected %05h (%s)", status[19:2], failed_macros(status[19:2]),
+                       expected_fail, failed_macros(expected_fail)));
       end
     end
 
-    if (errors == 0) begin
+    if (errors == 0 && expected_fail == '0) begin
       $display("MBIST PASS: done, all 18 fail bits clear");
+    end else if (errors == 0) begin
+      $display("MBIST PASS: done, fail bits %05h as planted (%s)", expected_fail, failed_macros(expected_fail));
     end else begin
       $display("MBIST FAIL: %0d errors", errors);
     end
