@@ -31,10 +31,12 @@ foreach net [$block getNets] {
 # Repair, with margins for what the new wires add. Cells may change footprint: the placer
 # legalises what grows, and every net whose cells moved is routed again below. Held to the
 # footprint, run R12 left two SRAM data pins at 0.81 ns of slew behind a buf_1 it could not resize.
+# Buffers are never removed: without the footprint rule, run R13's engine lost the buffers of
+# seven scan inputs, which sign-off requires at every port.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement
