@@ -262,6 +262,42 @@ functional cycle for the same reason. The 18 word-address bits of a link word
 sit on the data pins between the junction of the two link macros and their
 address pins.
 
+Walk timing
+-----------
+
+The hash unit inserts one position a cycle, and the walk at a position starts
+only once that position's link entry and the eight bytes from it are written,
+so no block takes less than one cycle a byte. Above that floor the walk sets the pace. A walk checks one
+candidate a cycle from the cycle after it starts. A probe that ends in the
+candidate's first history word is decided in the next cycle, and one that
+needs the second word a cycle later. Once the walk has issued its last
+candidate, the walk at the predicted position is started ahead as soon as
+that position is ready in the same sense, and it is kept when the decision
+lands there. It starts from a copy of the next positions' links taken a cycle
+earlier, so nothing is started ahead in the first cycle after the position
+moves.
+
+Two steady patterns give figures that the testbench checks on the timing
+case, with the input always valid and the output always ready, as the cycles
+between the tokens that start at bytes 1024 and 3072:
+
+* At depth 1, groups of eight bytes: a match of three whose copy is
+  word-aligned, then five literals, each with a single candidate that differs
+  in its first byte. A walk starts from idle in cycle 0, checks its candidate
+  and starts the next position's walk ahead in cycle 1, decides the literal
+  and keeps that walk in cycle 2, when the kept walk checks its candidate,
+  and decides the second token in cycle 3. The position has just moved, so
+  the next walk starts from idle in cycle 4. Two tokens take four cycles, and
+  a group of six tokens takes 12 cycles (1.5 cycles a byte).
+* At depth 4, groups of sixteen bytes: a match of five (A) whose four
+  candidates all probe five bytes, then a full probe of seven bytes that is
+  extended to eleven (B). A's walk takes seven cycles: its start, four checks
+  and two cycles for the second word of the last probe. A's best length is
+  known by then, so B's walk is started ahead and kept. B takes seven more
+  cycles, three checks until its first candidate's full probe is known and
+  four of extension. These 14 cycles fit in the 16 in which the hash unit
+  inserts the group, so the group takes 16 cycles (one cycle a byte).
+
 Parity
 ------
 

@@ -299,6 +299,134 @@ def distance_block(seed, channel):
     return bytes(block)
 
 
+# Timing blocks. Each repeats one group of tokens after a warm-up, so that
+# the engine settles into the schedule that the specification derives for it
+# (section Walk timing). Word copies are planted from small dictionaries, and
+# every other byte is chosen so that its three-byte hash never meets a word's.
+
+def triple_hash(triple):
+    return ((triple[0] << 1) ^ triple[1] ^ (triple[2] << 5) ^ (triple[2] >> 3)) & 0x1FF
+
+
+TIMING_WARM_UP = 128
+
+
+def literal_timing_block(seed):
+    # Groups of eight bytes for depth 1: a three-byte word, then five bytes.
+    # The word's previous copy is word-aligned and followed by another byte,
+    # so the word is a match of three. Each of the five bytes has exactly one
+    # visited candidate, which differs from it in the first byte.
+    rng = random.Random(seed)
+    words = []
+    while len(words) < 16:
+        word = tuple(rng.getrandbits(8) for _ in range(3))
+        if triple_hash(word) not in {triple_hash(w) for w in words}:
+            words.append(word)
+    word_hashes = {triple_hash(w) for w in words}
+    # Each word once in every round of sixteen groups, so that its previous copy is near
+    order = []
+    while len(order) * 8 < N + 8:
+        round_order = rng.sample(range(len(words)), len(words))
+        if order and round_order[0] == order[-1]:
+            round_order.reverse()
+        order += round_order
+
+    block = []
+    newest = {}
+    byte_after = {}
+
+    def fits(trial, first, start):
+        added = {}
+        for p in range(first, len(trial) - 2):
+            triple = tuple(trial[p:p + 3])
+            value = triple_hash(triple)
+            if value in word_hashes:
+                return False
+            if p >= start + 3 and start >= TIMING_WARM_UP:
+                candidate = added.get(value, newest.get(value))
+                if candidate is None or p - candidate > model.MAX_DISTANCE or trial[candidate] == triple[0]:
+                    return False
+            added[value] = p
+        return True
+
+    def group(k):
+        start = len(block)
+        following = words[order[k + 1]]
+        block.extend(words[order[k]])
+        for j in range(5):
+            ending = list(following[:2]) if j == 4 else []
+            for byte in rng.sample(range(256), 256):
+                if j == 0 and byte_after.get(order[k]) == byte:
+                    continue
+                if fits(block + [byte] + ending, len(block) - 2, start):
+                    break
+            else:
+                return False
+            block.append(byte)
+            newest[triple_hash(block[-3:])] = len(block) - 3
+        newest[triple_hash((block[-2], block[-1], following[0]))] = len(block) - 2
+        newest[triple_hash((block[-1], following[0], following[1]))] = len(block) - 1
+        byte_after[order[k]] = block[start + 3]
+        return True
+
+    # A group that finds no bytes is drawn again, then with another word after it
+    for k in range(N // 8):
+        kept = dict(newest)
+        for attempt in range(64):
+            if group(k):
+                break
+            del block[8 * k:]
+            newest = dict(kept)
+            if attempt % 8 == 7:
+                swap = rng.randrange(k + 2, min(k + 16, len(order)))
+                order[k + 1], order[swap] = order[swap], order[k + 1]
+        else:
+            raise RuntimeError("literal timing block: no bytes for the group at %d" % (8 * k))
+    return bytes(block)
+
+
+def word_timing_block(seed):
+    # Groups of sixteen bytes for depth 4: a five-byte word A and an
+    # eleven-byte word B, from six of each. A's four previous copies are each
+    # followed by another B, so A is a match of five with four candidates and
+    # no full probe. B's previous copy is a full probe that extends to eleven
+    # bytes, because another A follows it.
+    rng = random.Random(seed)
+    a_words = [[rng.getrandbits(8) for _ in range(5)] for _ in range(6)]
+    b_words = [[rng.getrandbits(8) for _ in range(11)] for _ in range(6)]
+    for words in (a_words, b_words):
+        for word, first in zip(words, rng.sample(range(256), len(words))):
+            word[0] = first
+
+    pairs = []
+    successors = {}
+    a_after_b = {}
+    for k in range(N // 16):
+        a = k % 6
+        following = (k + 1) % 6
+        used = successors.setdefault(a, [])
+        options = [b for b in range(6) if b not in used[-4:] and a_after_b.get(b) != following]
+        options.sort(key=lambda b: max([i for i, x in enumerate(used) if x == b], default=-1))
+        used.append(options[0])
+        a_after_b[options[0]] = following
+        pairs.append((a, options[0]))
+
+    # Change word bytes until no other three bytes share a hash with a word's first three
+    for _ in range(20000):
+        block = []
+        for a, b in pairs:
+            block += a_words[a] + b_words[b]
+        owners = {}
+        for p in range(N - 2):
+            owners.setdefault(triple_hash(block[p:p + 3]), set()).add(tuple(block[p:p + 3]))
+        clashing = [word for word in a_words + b_words if len(owners[triple_hash(word[:3])]) > 1]
+        if not clashing:
+            return bytes(block)
+        word = rng.choice(clashing)
+        word[rng.randrange(1, len(word))] = rng.getrandbits(8)
+    raise RuntimeError("word timing block: hashes still clash")
+
+
 # Checks that each directed case covers what it is for
 
 def matches(block, depth, **options):
@@ -327,6 +455,26 @@ def check_distance(block, channel):
 def check_depths_differ(block, depths):
     tokens = [tuple(model.compress(block, depth)) for depth in depths]
     assert len(set(tokens)) == len(depths), "depths %s give equal tokens" % (depths,)
+
+
+def check_literal_timing(block):
+    for step in model.parse(block, 1):
+        if not 2 * TIMING_WARM_UP <= step.position < N - 16:
+            continue
+        if step.position % 8 == 0:
+            kind = (step.length, len(step.candidates), (step.position - step.distance) % 4)
+            assert kind == (3, 1, 0), "word at %d: %s" % (step.position, kind)
+        else:
+            kind = (step.length, len(step.candidates), step.candidates[0].probe if step.candidates else None)
+            assert step.position % 8 >= 3 and kind == (0, 1, 0), "byte at %d: %s" % (step.position, kind)
+
+
+def check_word_timing(block):
+    for step in model.parse(block, 4):
+        if not 4 * TIMING_WARM_UP <= step.position < N - 32:
+            continue
+        kind = (step.position % 16, step.length, len(step.candidates), step.full)
+        assert kind in ((0, 5, 4, False), (5, 11, 1, True)), "token at %d: %s" % (step.position, kind)
 
 
 # Cases
@@ -370,6 +518,13 @@ def build_cases():
         for block in blocks:
             check_depths_differ(block, (8, 2, 15))
     add("depthmix", mixed, [8, 2, 15])
+
+    # timing: the cycle counts of the specification's section Walk timing
+    timing = [[literal_timing_block(0x71A + channel), word_timing_block(0x71C + channel)] for channel in (0, 1)]
+    for blocks in timing:
+        check_literal_timing(blocks[0])
+        check_word_timing(blocks[1])
+    add("timing", timing, [1, 4])
     return cases
 
 
