@@ -39,6 +39,15 @@ sdc = ["constraints/lzmf_top/capture.sdc"]
 name = "bist"
 sdc = ["constraints/lzmf_top/bist.sdc"]
 
+# A checker held in its sweep (design review S2). No port can stop a sweep and
+# the bench may not reach inside the design, so the fault is planted in a copy
+# of the top. The workload run fails when channel 1's first block is committed
+# stored after two aborts, the outcome of the specification's replay rules.
+[[fault]]
+name = "stuck_checker_sweep"
+patch = "tests/faults/stuck_checker_sweep.patch"
+fails = "bench:run/test=workload"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
