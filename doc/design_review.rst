@@ -204,9 +204,13 @@ The status column gives the result of the newest run that covers each row. The r
        divergence, and the second one sends the block stored
        (specification, section Channel data flow).
      - ``reset_core`` and ``reset_all`` (sweeps compared with zero false
-       divergences), and a planted fault that holds one checker in its
-       sweep. Model ``replay_pipeline`` with a fault during the sweep.
-     - reset runs pass (commit e56f8c1); the planted stuck-sweep fault is not run yet; model passes
+       divergences), and the fault ``stuck_checker_sweep`` of the top's
+       sign-off configuration, which holds one checker in its sweep for the
+       ``workload`` run. Model ``replay_pipeline`` with a fault during the
+       sweep.
+     - reset runs pass (commit e56f8c1); with the checker held in its sweep, channel 1's first block
+       is committed stored after two aborts (signoff faults check of the top, commit 457968e); model
+       passes
    * - S3
      - Port delays measured from the ``clk`` pin leave 4.13 ns on
        ``tok0_data`` for up to 5.1 ns of insertion, clock-to-output and the

@@ -267,8 +267,8 @@ Walk timing
 
 The hash unit inserts one position a cycle, and the walk at a position starts
 only once that position's link entry and the eight bytes from it are written,
-so no block takes less than one cycle a byte. Above that floor the walk sets the pace. A walk checks one
-candidate a cycle from the cycle after it starts. A probe that ends in the
+so no block takes less than one cycle a byte. Above that floor the walk sets
+the pace. A walk checks one candidate a cycle from the cycle after it starts. A probe that ends in the
 candidate's first history word is decided in the next cycle, and one that
 needs the second word a cycle later. Once the walk has issued its last
 candidate, the walk at the predicted position is started ahead as soon as

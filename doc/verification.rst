@@ -9,8 +9,8 @@ likely to be wrong in ways that a few simulations miss, so they are also
 model-checked in Murphi. Sign-off is the ``signoff`` command at each level, and
 a few scripts of ours cover the targets that it does not measure.
 
-Nothing in this plan has run yet. The results go into the run table in
-``runs/`` and into the status column of the Design review.
+Results go into the run table in ``runs/`` and into the status column of the
+Design review.
 
 Reference model
 ===============
@@ -51,6 +51,9 @@ case           blocks   content
                         match) and another at 2033 (must not)
 ``depth``      3        one data set at depths 8, 2 and 15, plus cases at depth 1, 8
                         and 15 alone
+``timing``     2        the two steady patterns of the specification's section Walk
+                        timing, a literal pattern at depth 1 and a word pattern at
+                        depth 4, each repeated after a warm-up of 128 bytes
 =============  =======  ==================================================================
 
 Testbench
@@ -117,8 +120,11 @@ run                        stimulus                                             
                            ``tb/mbist_faults.txt`` planted in the memory models,         the fail bits of its faulty
                            ``rst_n`` before the third                                    macros, ``rst_n`` clears them, the
                                                                                          third test passes
-``directed``               constant, pattern and distance cases                          bit-exact tokens, no unknown read   R13, R14, S4
-                                                                                         data used
+``directed``               constant, pattern and distance cases, then the timing case    bit-exact tokens, no unknown read   R13, R14, S4
+                           with the input always valid and the output always ready       data used; the cycles between the
+                                                                                         tokens at bytes 1024 and 3072 of
+                                                                                         each timing block are those of
+                                                                                         the section Walk timing
 =========================  ============================================================  ==================================  ============
 
 Resets are applied at the minimum lengths of the specification's Clocks and
@@ -160,12 +166,66 @@ the sign-off bench check builds:
 ``mbist_fault`` passes on the RTL. It has not yet run on the synthesised or
 final netlists.
 
-A checker held in its sweep (S2) cannot be planted from the bench without
-reaching inside an engine, and no run covers it yet.
+A checker held in its sweep (S2) cannot be planted from the ports, and the
+sign-off command's design check fails a bench that reaches inside the design.
+The fault ``stuck_checker_sweep`` of ``signoff/lzmf_top.toml`` therefore
+patches a copy of the top, so that ``u_ch1_checker`` looks to the compare and
+the replay sequencer like a sweep that never ends (``sweep_busy`` high,
+``in_ready`` and ``tok_valid`` low). The sign-off faults check builds the bench
+on that copy and requires the ``workload`` run to fail where it passes on the
+clean design. The workload run takes no injection, so it fails on the first
+block that commits after an abort, and the log shows the outcome that the
+replay rules give: two aborts before the block's first beat, then the stored
+form.
+
+.. code-block:: text
+
+   signoff run signoff/lzmf_top.toml --only design,bench,faults
+
+   channel 1 block workload_ch1[0]: abort after 0 words of attempt 1
+   channel 1 block workload_ch1[0]: abort after 0 words of attempt 2
+   BENCH FAIL at 32979.580 ns: channel 1 block workload_ch1[0] committed stored after 2 aborts, in a run that injects no fault
 
 The upset of an engine's generation counter (S5) is not reachable this way
 without changing the engine, so it rests on the specification's rule that
 ``in_restart`` resets every engine flop and on the ``inject_token`` run.
+
+Mutants
+-------
+
+The bench catches 26 of the engine's 30 drawn mutants (86.7%, bar 85%) and 16
+of its 20 in control logic (80%, bar 70%), in the sign-off mutants check at
+commit 457968e. The four survivors of the first draw are beyond any legal
+stimulus, so no test is written for them:
+
+=====  =========================================  ===============================================================
+no.    mutant                                     reason
+=====  =========================================  ===============================================================
+9      ``u_heads`` held read data, bit 3 stuck    The held word is selected only in a cycle whose previous cycle
+       at 0                                       read no head. The hash unit uses the captured head two cycles
+                                                  after its read, and that capture always follows a read cycle,
+                                                  so no output depends on the held word.
+23     ``u_chain_walk.spec_total[3]`` stuck at 0  A walk is started ahead only once the current walk has issued
+                                                  its last candidate, and the current walk is decided at most two
+                                                  cycles later. The walk started ahead has then issued at most two
+                                                  candidates, so its count never reaches eight.
+25     ``u_link1`` bypass data select stuck on    A walk reads only the link entries of positions below its own,
+       the held word                              and it starts after its own position's link word is written, so
+                                                  every link read that the loop uses is of a word written at least
+                                                  a cycle earlier. Same-word hits occur only on addresses that the
+                                                  loop issues ahead of their check and then drops.
+31     ``func_ok`` stuck at 1 in the link 0       It lets a pending link write through in the cycle of the
+       write enable                               registered memory-test start, or in a scan mode. March C- writes
+                                                  every word before reading it, and ``rst_n`` must follow a test
+                                                  or a scan, and its sweep rewrites the macro.
+=====  =========================================  ===============================================================
+
+For 25 a scratch bench with a monitor on the wrappers counted 24 to 505
+same-word hits a run on each link macro of ``u_ch0_primary`` and none whose
+data the loop used, over the ``directed``, ``workload``, ``random_backpressure``,
+``registers``, ``inject_parity`` and ``inject_token`` runs. The two speculation
+mutants that only cost cycles (26, 27) are caught by the timing check of the
+``directed`` run.
 
 Murphi models
 =============
