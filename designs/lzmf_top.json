@@ -71,7 +71,9 @@
       "tb/lzmf_tb_model.sv",
       "tb/lzmf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/models"
+    ],
     "data": [
       "tests/cases/*.hex",
       "tests/cases/cases.txt",

@@ -18,7 +18,7 @@ FOUR_STATE_SOURCES = $(TOP_RTL) tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 four-state:
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)
-	iverilog -g2012 -s lzmf_four_state_tb -o $(FOUR_STATE_DIR)/lzmf_four_state.vvp \
+	iverilog -g2012 -I tb/models -s lzmf_four_state_tb -o $(FOUR_STATE_DIR)/lzmf_four_state.vvp \
 		$(FOUR_STATE_SOURCES) 2> $(FOUR_STATE_DIR)/compile.log || { cat $(FOUR_STATE_DIR)/compile.log; exit 1; }
 	set -o pipefail; vvp -n $(FOUR_STATE_DIR)/lzmf_four_state.vvp +hold_off=$(FOUR_STATE_HOLD_OFF) \
 		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_DIR)/simulation.log

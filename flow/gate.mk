@@ -18,11 +18,12 @@ GATE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 GATE_CELLS = $(GATE_BUILD)/cells.v scripts/gate/clock_gates.v
 GATE_MEMORIES_2P = tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
 GATE_MEMORIES = $(GATE_MEMORIES_2P) tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+GATE_MEMORY_INCLUDE = tb/models/lzmf_fault.svh
 
 # Flops and memories start from random values, so that nothing rests on an all-zero start
 GATE_SEED ?= 1
 GATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique \
-	-Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS)
+	-Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS) -I$(dir $(GATE_MEMORY_INCLUDE))
 GATE_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(GATE_SEED)
 
 # Runs a bench and passes only on its own pass line. $(1): binary and arguments, $(2): log,
@@ -100,24 +101,24 @@ GATE_MBIST_TOP = mbist_tb
 GATE_MBIST_PASS = MBIST PASS
 endif
 
-$(GATE_WORK)/scan_engine/sources.hash: FORCE $(GATE_SCAN_ENGINE_SOURCES)
-	$(call update_stamp,$(GATE_SCAN_ENGINE_SOURCES),$(GATE_SCAN_ENGINE_SOURCES) $(GATE_VERILATOR))
+$(GATE_WORK)/scan_engine/sources.hash: FORCE $(GATE_SCAN_ENGINE_SOURCES) $(GATE_MEMORY_INCLUDE)
+	$(call update_stamp,$(GATE_SCAN_ENGINE_SOURCES) $(GATE_MEMORY_INCLUDE),$(GATE_SCAN_ENGINE_SOURCES) $(GATE_VERILATOR))
 
 $(GATE_WORK)/scan_engine/scan: $(GATE_WORK)/scan_engine/sources.hash
 	@mkdir -p $(@D)
 	$(GATE_VERILATOR) --top-module scan_engine_tb --Mdir $(@D) -o scan $(GATE_SCAN_ENGINE_SOURCES) > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
-$(GATE_WORK)/scan_top/sources.hash: FORCE $(GATE_SCAN_TOP_SOURCES)
-	$(call update_stamp,$(GATE_SCAN_TOP_SOURCES),$(GATE_SCAN_TOP_SOURCES) $(GATE_VERILATOR))
+$(GATE_WORK)/scan_top/sources.hash: FORCE $(GATE_SCAN_TOP_SOURCES) $(GATE_MEMORY_INCLUDE)
+	$(call update_stamp,$(GATE_SCAN_TOP_SOURCES) $(GATE_MEMORY_INCLUDE),$(GATE_SCAN_TOP_SOURCES) $(GATE_VERILATOR))
 
 $(GATE_WORK)/scan_top/scan: $(GATE_WORK)/scan_top/sources.hash
 	@mkdir -p $(@D)
 	$(GATE_VERILATOR) --top-module scan_top_tb --Mdir $(@D) -o scan $(GATE_SCAN_TOP_SOURCES) > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
-$(GATE_WORK)/mbist/sources.hash: FORCE $(GATE_MBIST_SOURCES)
-	$(call update_stamp,$(GATE_MBIST_SOURCES),$(GATE_MBIST_SOURCES) $(GATE_VERILATOR) $(GATE_MBIST_TRACE))
+$(GATE_WORK)/mbist/sources.hash: FORCE $(GATE_MBIST_SOURCES) $(GATE_MEMORY_INCLUDE)
+	$(call update_stamp,$(GATE_MBIST_SOURCES) $(GATE_MEMORY_INCLUDE),$(GATE_MBIST_SOURCES) $(GATE_VERILATOR) $(GATE_MBIST_TRACE))
 
 $(GATE_WORK)/mbist/mbist: $(GATE_WORK)/mbist/sources.hash
 	@mkdir -p $(@D)

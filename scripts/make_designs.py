@@ -43,6 +43,9 @@ MACROS = [
 
 MODELS = [f"tb/models/{name}.v" for name in MACROS]
 
+# The memory models and the bench include tb/models/lzmf_fault.svh
+BENCH_INCLUDE = ["tb/models"]
+
 RUNS = [
     "+test=workload",
     "+test=random_backpressure",
@@ -90,7 +93,7 @@ top = {
     "bench": {
         "top": "lzmf_tb",
         "files": MODELS + BENCH,
-        "inc": [],
+        "inc": BENCH_INCLUDE,
         "data": ["tests/cases/*.hex", "tests/cases/cases.txt", "tb/mbist_faults.txt"],
         "seconds": 40,
         "timescale": "1ns/1ps",
@@ -109,7 +112,7 @@ engine = {
     "bench": {
         "top": "lzmf_tb",
         "files": TOP + MODELS + BENCH,
-        "inc": [],
+        "inc": BENCH_INCLUDE,
         "data": ["tests/cases/*.hex", "tests/cases/cases.txt", "tb/mbist_faults.txt"],
         "seconds": 40,
         "timescale": "1ns/1ps",
