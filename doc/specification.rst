@@ -31,7 +31,6 @@ engine instances                          ``u_ch0_primary``, ``u_ch0_checker``, 
 clocks (SDC name equals the port)         ``clk`` core, ``reg_clk`` register port, ``tck`` TAP
 resets, active low                        ``rst_n``, ``reg_rst_n``, ``trst_n``
 modes                                     ``func``, ``shift``, ``capture``, ``bist``
-sizing parameter                          ``COMPARE_BYTES`` in package ``lzmf_pkg``
 ========================================  ==========================================================
 
 Compression
@@ -39,8 +38,8 @@ Compression
 
 This section defines the token stream exactly. The RTL, the reference model in
 ``model/`` and the testbench all follow it, and the tokens of a block depend
-only on its bytes and on the walk depth in force at the block's start. Timing,
-backpressure and ``COMPARE_BYTES`` change cycle counts, never tokens.
+only on its bytes and on the walk depth in force at the block's start. Timing
+and backpressure change cycle counts, never tokens.
 
 Blocks
 ------
@@ -115,8 +114,8 @@ Throughput and walk depth
 -------------------------
 
 Each channel must average at most two cycles per input byte on the sustained
-workload at ``COMPARE_BYTES`` = 4. Nearly all of an engine's time goes to the
-walk, one candidate a cycle, so the reset depth is set from the cycle model
+workload. Nearly all of an engine's time goes to the walk, one candidate a
+cycle, so the reset depth is set from the cycle model
 (``python3 model/lzmf_model.py --workload --depth D``, an estimate) on the
 sensor-log workload of ``tests/cases``:
 
@@ -248,9 +247,10 @@ derated), so everything else that the loop uses comes from flops. The history
 word of candidate ``c`` arrives together with its link entry. The next history
 word (``c[10:2] + 1``) is read through port B in the following cycle. These
 reads have priority over input writes, which wait in the lookahead ring. The
-comparator checks up to ``COMPARE_BYTES`` bytes of a candidate a cycle
-against the lookahead, and after a full probe extends the match one history
-word a cycle through port A.
+comparator checks up to 4 bytes of a candidate a cycle against the lookahead,
+and after a full probe extends the match one history word a cycle through
+port A. The compare width is fixed at 4 bytes, one history word, and is not a
+parameter. It is the widest of the 2 to 4 bytes that the requirements allow.
 
 A wrapper serves a read of the word that its port B writes in the same cycle
 from the written data, one cycle later, as the macro's own output is undefined

@@ -1,8 +1,6 @@
 // Block, match and token constants shared by the engine and the top
 package lzmf_pkg;
 
-  parameter int COMPARE_BYTES = 4;
-
   parameter int BLOCK_BYTES = 4096;
   parameter int BLOCK_BEATS = 1024;
   parameter int MIN_LENGTH = 3;
