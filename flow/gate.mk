@@ -18,12 +18,12 @@ GATE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 GATE_CELLS = $(GATE_BUILD)/cells.v scripts/gate/clock_gates.v
 GATE_MEMORIES_2P = tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
 GATE_MEMORIES = $(GATE_MEMORIES_2P) tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-GATE_INCLUDES = scripts/gate/lzmf_top_dut.svh
+GATE_INCLUDES = scripts/gate/lzmf_top_dut.svh tb/models/lzmf_fault.svh
 
 # Flops and memories start from random values, so that nothing rests on an all-zero start
 GATE_SEED ?= 1
 GATE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps --x-assign unique --x-initial unique \
-	-Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS) -Iscripts/gate
+	-Wno-fatal -Wno-lint -Wno-style -j $(GATE_THREADS) -Iscripts/gate -Itb/models
 GATE_RANDOM = +verilator+rand+reset+2 +verilator+seed+$(GATE_SEED)
 
 # The chain files and netlists come from the flow. They are checked here rather than named as
