@@ -188,10 +188,12 @@ channel, TopMetal1 and the band. At the platform's 0.15 fF/um for the wire and
 sign-off's 1.12 times capacitance that is about 0.3 pF. R12 sized the engine's
 port drivers for 10 fF, and an engine output reached 6.9 ns of slew at the top
 against 2.5 ns. The engine's outputs are now constrained with a load of 0.3 pF
-and its inputs with a 1.0 ns transition (``constraints/lzmf_engine/ports.sdc``),
-so each port driver is sized for the net it will see. The engine's timing
-views carry tables over input slew and load, so the top times each boundary
-with the real figures.
+(``constraints/lzmf_engine/ports.sdc``), so each port driver is sized for the
+net it will see. On the input side the top's repair keeps the edge at each
+engine input within the library's limit, and the engine's timing views carry
+tables over input slew and load, so the top times each boundary with its
+routed figures. Run R13 gave the inputs a 1.0 ns transition instead of a
+driving cell, which the sign-off command does not accept.
 
 The checkers' tokens travel about 1 mm to the compare in the hub. The input
 stream of channel 1 and the token stream of channel 0 cross the band in

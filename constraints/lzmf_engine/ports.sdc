@@ -4,11 +4,11 @@
 if {![info exists clock_port_driver] || $clock_port_driver} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 }
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+
 # A checker's port nets run up to 1.8 mm through the top's channel, TopMetal1 and band, about
 # 0.3 pF with sign-off's capacitance scaling (doc/floorplan.rst, Engine boundary), so every
-# output is sized for that load. The top drives each input through a net of that length, so
-# inputs see a slow edge.
-set_input_transition 1.0 [all_inputs -no_clocks]
+# output is sized for that load
 set_load 0.30 [all_outputs]
 
 # A checker's ports reach the hub in the band over about 1.1 mm of channel and TopMetal1.
