@@ -60,7 +60,7 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # Every level to GDS, engine first, then the sign-off command at each level and our own checks.
 # A failing step does not stop the others; the summary lists each step's result.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
-	floorplan-checks flat-timing scan-shift mbist-gate four-state four-state-netlist ir-drop
+	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
 .PHONY: signoff signoff-engine signoff-top floorplan-checks
 
 signoff:
@@ -75,11 +75,12 @@ signoff:
 	@cat build/signoff.summary
 	@! grep -q ' FAIL ' build/signoff.summary
 
+# Each whole run writes its figures into runs/signoff.csv
 signoff-engine:
-	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES) --record
 
 signoff-top:
-	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --record
 
 # Utilization, macros, keep-outs, pins, channels and chains of the routed levels
 floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
