@@ -263,5 +263,101 @@ The status column gives the result of the newest run that covers each row. The r
      - bench run ``mbist_fault`` plants port B read faults on the history macros and sees them,
        and one on a link macro that port B never reads in the test (commit 77b99d4)
 
+Closure findings
+================
+
+The first full pass (run R12) was read class by class, and each finding below
+was fixed at its cause in run R13. The status gives the newest run's result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 26 10
+
+   * - No.
+     - Finding
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - About 104 nets of each checker leave it on 91 um of its north edge,
+       and the global router sees no TopMetal1 over the primaries, so nets go
+       round the die's edge (99 gcells over, 256 router violations).
+     - Pins spread over the open end of the edge. TopMetal2 stays in the
+       global router's range, which opens TopMetal1 over the engines, and a
+       last stage routes again every net left on TopMetal2. Routing budget in
+       the floorplan document.
+     - Global and detailed routing of the top, sign-off routing check.
+     - @C1@
+   * - C2
+     - The engine's outputs were sized for 10 fF, and a checker's port net
+       carries about 0.3 pF (6.9 ns of slew at the top).
+     - The engine's outputs are constrained with 0.3 pF.
+     - Sign-off electrical check at both levels.
+     - @C2@
+   * - C3
+     - The stock tree leaves 1.137 ns of skew across the levels.
+     - Own trunk, branches and padding as a tree hook
+       (``flow/lzmf_top/clock_tree.tcl``).
+     - ``make flat-timing``.
+     - @C3@
+   * - C4
+     - Flat timing covered func mode only, on nominal parasitics.
+     - Every mode at slow and fast with sign-off's capacitance factors.
+     - ``make flat-timing``.
+     - @C4@
+   * - C5
+     - ``scan_en`` was free in the memory test and timed at 115 MHz (bist
+       setup -5.54 ns), and its change between shift and capture was timed in
+       no mode.
+     - The specification holds ``scan_en`` low in the memory test, and the
+       capture mode leaves it free against the tester's clock.
+     - Sign-off slack and sdc checks.
+     - @C5@
+   * - C6
+     - The top had no repair after routing, and the engine's repair was held
+       to footprints.
+     - Two repair rounds on the routed top; footprints free and no buffer
+       removal at both levels.
+     - Sign-off slack and electrical checks.
+     - @C6@
+   * - C7
+     - VSS read 1.99% at a clock buffer in the horizontal channel, whose outer
+       rail no via stack reached, and the tap shapes were off the grid.
+     - No cells in the channel rows beside an engine, taps on the 5 nm grid,
+       drop maps from ``make ir-drop``.
+     - Sign-off IR and DRC checks, ``make ir-drop``.
+     - @C7@
+   * - C8
+     - Well spacing at the block buffers' sides, a top wire on an engine's
+       inner Metal4, one antenna net.
+     - Keep-outs of 2.4 um beside the buffers, abstract openings that stop at
+       the pin, antenna repair at global routing.
+     - Sign-off DRC, LVS and antenna checks.
+     - @C8@
+   * - C9
+     - Engine setup -0.178 ns, and two SRAM data pins at 0.81 ns of slew
+       behind a buf_1 that the repair could not resize.
+     - Repair after routing free to change footprints.
+     - Sign-off slack and electrical checks of the engine.
+     - @C9@
+   * - C10
+     - Engine mutants 24 of 30 against a bar of 26.
+     - A timing case whose cycle counts the specification derives, and the
+       survivors that no legal stimulus reaches listed with reasons.
+     - Sign-off mutants check of the engine.
+     - @C10@
+   * - C11
+     - Review rows S2, S3, the four-state run on the final netlist, R8 and R9
+       were open.
+     - The stuck-sweep fault, the port timing table, ``make
+       four-state-netlist``, and the runs of C1 and C7.
+     - As in those rows.
+     - @C11@
+   * - C12
+     - The engine read 50.7% against 52%.
+     - Two rows fewer, and whole Metal4 tracks across.
+     - ``make floorplan-checks``.
+     - @C12@
+
 Later changes to the architecture get the same review, and their findings are
 added to this table.

@@ -39,6 +39,8 @@ utl::info FLW 940 "[llength $nets] nets above $top_layer are routed again."
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
+# The incremental router takes only nets whose pins change, so one pin of each net is
+# disconnected and connected again after its wire and guides are gone
 global_route -start_incremental
 foreach net $nets {
     set wire [$net getWire]
@@ -46,7 +48,9 @@ foreach net $nets {
         odb::dbWire_destroy $wire
     }
     $net clearGuides
-    grt::add_net_to_route $net
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
 }
 global_route -end_incremental
 
@@ -66,6 +70,15 @@ foreach net [$block getNets] {
 }
 if {$left > 0} {
     utl::error FLW 941 "$left nets still have guides or wires above $top_layer"
+}
+set unrouted {}
+foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    utl::error FLW 942 "[llength $unrouted] nets routed again have no wire: [lrange $unrouted 0 4]"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -191,26 +191,31 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 # Repair on the routed database with extracted parasitics, then the router again on what changed.
 # Each level takes two rounds: the first repairs on the first routing's wires, the second on the
 # wires of the nets that the first one changed. The top then routes again the nets that the
-# router left on TopMetal2 (flow/lzmf_top/fastroute.tcl).
-ENGINE_ECO_ROUNDS = 1 2
-TOP_ECO_ROUNDS = 1 2
-ENGINE_ECO_LAYERS =
-TOP_ECO_LAYERS = TopMetal1
+# router left on TopMetal2 (step layers, flow/lzmf_top/fastroute.tcl), which also sets TopMetal1
+# as the top layer in the database, and repairs once more below it.
+ENGINE_ECO_STEPS = 1 2
+TOP_ECO_STEPS = 1 2 layers 3
+TOP_SIGNAL_TOP_LAYER = TopMetal1
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl $$(if $$($(1)_ECO_LAYERS),flow/eco_layers.tcl),$$(if $$($(1)_ECO_LAYERS),$$($(1)_ECO_ROUNDS) $$($(1)_ECO_LAYERS)))
+	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl $$(if $$(filter layers,$$($(1)_ECO_STEPS)),flow/eco_layers.tcl),$$(if $$(filter layers,$$($(1)_ECO_STEPS)),$$($(1)_ECO_STEPS) $$($(1)_SIGNAL_TOP_LAYER)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fillcell.odb
-	for round in $$($(1)_ECO_ROUNDS); do \
-		input=$$$$([ $$$$round -eq 1 ] && echo 5_3_fillcell || echo 5_4_eco_$$$$((round - 1))); \
-		$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$${round}_extract \
-			ECO_INPUT=$$$$input ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco_$$$$round.spef && \
-		$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$$$round \
-			ECO_INPUT=$$$$input ECO_OUTPUT=5_4_eco_$$$$round ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_eco_$$$$round.spef \
-			|| exit 1; \
-	done
-	$$(if $$($(1)_ECO_LAYERS),$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_layers.tcl RUN_LOG_NAME_STEM=5_5_eco_layers \
-		ECO_INPUT=5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS)) ECO_OUTPUT=5_5_eco_layers SIGNAL_TOP_LAYER=$$($(1)_ECO_LAYERS))
-	cp $$($(1)_RESULTS)/$$(if $$($(1)_ECO_LAYERS),5_5_eco_layers,5_4_eco_$$(lastword $$($(1)_ECO_ROUNDS))).odb $$@
+	input=5_3_fillcell; \
+	for step in $$($(1)_ECO_STEPS); do \
+		output=5_4_eco_$$$$step; \
+		if [ $$$$step = layers ]; then \
+			$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_layers.tcl RUN_LOG_NAME_STEM=$$$$output \
+				ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output SIGNAL_TOP_LAYER=$$($(1)_SIGNAL_TOP_LAYER) || exit 1; \
+		else \
+			$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$$$${output}_extract \
+				ECO_INPUT=$$$$input ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/$$$$output.spef && \
+			$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$$$output \
+				ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/$$$$output.spef \
+				|| exit 1; \
+		fi; \
+		input=$$$$output; \
+	done; \
+	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb

@@ -9,9 +9,12 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # Buffer at a point in microns between two nets. The detailed placement after the tree
 # legalises it into the nearest free row.
+# Buffers are named after the net they drive, with a suffix: a netlist reader such as Yosys
+# takes cells and nets from one name space (run R13 stopped sign-off's power and IR checks on a
+# buffer and a net both named clk_band).
 proc place_buffer {name x y input output} {
     global block dbu buffer_master
-    set inst [odb::dbInst_create $block $buffer_master $name]
+    set inst [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set width [expr {[$buffer_master getWidth] / $dbu}]
     $inst setLocation [expr {round(($x - $width / 2.0) * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
@@ -260,7 +263,7 @@ proc pad {iterm master count} {
     lassign [centre [$iterm getBBox]] x y
     for {set step 0} {$step < $count} {incr step} {
         set name clk_pad_[incr ::clock_pads]
-        set inst [odb::dbInst_create $block $master $name]
+        set inst [odb::dbInst_create $block $master ${name}_buffer]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus PLACED
         set output [clock_net $name]
@@ -285,7 +288,7 @@ proc balance_clock_groups {} {
     global tap band band_sinks clock_pads
     set roots {}
     foreach iterm [$tap getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_band_0"} {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_band_0_buffer"} {
             lappend roots $iterm
         }
     }
