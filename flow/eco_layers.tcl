@@ -39,20 +39,17 @@ utl::info FLW 940 "[llength $nets] nets above $top_layer are routed again."
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
-# The incremental router takes only nets whose pins change, so one pin of each net is
-# disconnected and connected again after its wire and guides are gone
-global_route -start_incremental
+# Their wires and guides go, and a full global route then routes just these nets, since every
+# other net is routed and counts as an obstruction. The incremental router takes only nets whose
+# pins change and does not store its guides, which left them unrouted.
 foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     $net clearGuides
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
 }
-global_route -end_incremental
+global_route -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
