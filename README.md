@@ -64,19 +64,21 @@ runs of run R12 are in `runs/signoff/`.
 | `make test` | what CI runs: case and model checks, `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
 | `make signoff` | rebuilds every level from a clean checkout to GDS (engine, its views, then the top), runs `signoff run` in full at both levels and then the project's own checks; it takes hours and prints a line for each step |
 | `make engine-final`, `make top-final` | the flow of one level to GDS; `flow/flow.mk` lists every stage (`-place`, `-cts`, `-grt`, `-route`, `-eco`) |
-| `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, with insertion delay and skew of `clk` across the engines and the top |
-| `make scan-shift`, `make mbist-gate` | shift through every chain, and the TAP-started memory test of all 18 macros, on the final netlists (Verilator) |
+| `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, every mode at the slow and fast corners with sign-off's capacitance factors, with insertion delay and skew of `clk` across the engines and the top, and the port timing table |
+| `make acceptance` | on the final netlists (Verilator): shift through every chain at both levels, the TAP-started memory test of all 18 macros, the same test played from the handed-off SVF, and each chain and each macro seen to fail on a planted break or fault |
 | `make views` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains and the memory test's SVF) in `build/handoff`, with a manifest |
-| `make four-state` | four-state reset simulation of the top's RTL in Icarus |
-| `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels |
+| `make four-state`, `make four-state-netlist` | four-state reset simulation of the top in Icarus, on the RTL and on the final netlists |
+| `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels, with a drop map of each rail |
 | `make floorplan-checks` | utilisation, macros, keep-outs, pins, channels and chains of the routed levels |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
 
-Each own check can be shown to fail: `make four-state FOUR_STATE_HOLD_OFF=rst_n`,
-`make scan-shift mbist-gate GATE_FAULT=1`, `make ir-drop IR_SCALE=40`, and
-`make flat-timing FLAT_ENGINE_NETLIST=<the flow's 6_final.v>` (which lacks the
-antenna diodes that the SPEF names).
+Each own check can be shown to fail: `make four-state FOUR_STATE_HOLD_OFF=rst_n`
+(and the same for `four-state-netlist`), `make scan-shift mbist-gate mbist-svf
+GATE_FAULT=1` (`scan-breaks` and `mbist-faults` plant their faults
+themselves), `make ir-drop IR_SCALE=40`, and `make flat-timing
+FLAT_ENGINE_NETLIST=<the flow's 6_final.v>` (which lacks the antenna diodes
+that the SPEF names).
 
 Generated files: `designs/*.json` are written by `scripts/make_designs.py`,
 `tests/cases/*` by `tests/cases/make_cases.py`, and `runs/signoff.csv` by
