@@ -303,6 +303,14 @@ times the heavier load by that first estimate, which took a default activity
 for the top's own cells, so the ring is 12 um wide and the TopMetal2 straps
 20 um.
 
+The channel rows next to an engine's edge take no cells. The grid generator
+puts no via stack onto a rail that close to the engine's obstruction, so the
+outer rail of those rows was fed only along Metal1 from the ring, 1.5 mm away.
+In run R12 a clock buffer in the top row of the horizontal channel was the
+worst VSS point (1.99% at sign-off). Every other channel row has its rails
+joined to the TopMetal1 straps that cross the channel. The tap shapes are
+placed on the 5 nm manufacturing grid.
+
 IR drop
 =======
 
