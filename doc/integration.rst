@@ -102,51 +102,43 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R12. They come from ``make flat-timing``
+The table gives the figures of run R14. They come from ``make flat-timing``
 on the final netlists of both levels in ``func`` mode, with the sign-off
-capacitance factor of each corner (the typical column from a run with
-``FLAT_CORNERS=typ FLAT_MODES=func``). The port registers are the flops that
-capture ``inN_data``, ``inN_valid`` and ``tokN_ready``, and those that launch
-``inN_ready`` and the token outputs. R12 is not signed off, so the figures
-will move with the next routed top.
+capacitance factor of each corner. The typical corner was not run for R14.
+The port registers are the flops that capture ``inN_data``, ``inN_valid`` and
+``tokN_ready``, and those that launch ``inN_ready`` and the token outputs. R14
+is not signed off, so the figures can still move.
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 40 30 30
 
    * - figure
      - slow, 1.08 V, 125 C
-     - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.463 ns
-     - 2.235 ns
-     - 1.557 ns
+     - 3.117 ns
+     - 1.379 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 3.227 to 3.712 ns
-     - 2.065 to 2.380 ns
-     - 1.433 to 1.655 ns
+     - 2.842 to 3.217 ns
+     - 1.249 to 1.435 ns
    * - allowed later by
-     - 0.157 ns (``tok0_ready`` setup)
-     - 0.261 ns (``tok1_data`` hold)
-     - 0.151 ns (``tok1_data`` hold)
+     - 0.193 ns (``tok0_ready`` setup)
+     - 0.114 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.474 ns (``in1_valid`` hold)
-     - 0.281 ns (``in1_valid`` hold)
-     - 0.160 ns (``in1_valid`` hold)
+     - 0.418 ns (``in0_data`` hold)
+     - 0.129 ns (``in0_data`` hold)
 
-The port registers' own mean arrival is within 0.06 ns of L at every corner
-(3.51 ns at the slow corner). The sign-off run of the top alone, which sees
-the engines through their Liberty views and so counts only the top's
-registers, puts L at 3.473, 2.236 and 1.554 ns, within 0.01 ns of these
-figures. The chip must therefore deliver ``clk`` to its registers at these
-ports between 2.989 and 3.620 ns after our ``clk`` pin at the slow corner,
-between 1.954 and 2.496 ns at the typical corner and between 1.397 and
-1.708 ns at the fast corner. The fast window is the narrowest, at 0.31 ns.
+The chip must therefore deliver ``clk`` to its registers at these ports
+between 2.699 and 3.310 ns after our ``clk`` pin at the slow corner and
+between 1.250 and 1.493 ns at the fast corner. The fast window is the
+narrowest, at 0.24 ns.
 
-The first estimate of the insertion is about 4 ns at the slow corner (Floorplan
-and clocking, section Clock). It is only a planning figure for the chip's
-clock tree, and the table above is what binds.
+The insertion of ``clk`` from our pin to any register of the block, engines
+included, is 2.649 to 3.426 ns at the slow corner and 1.161 to 1.525 ns at the
+fast corner, with a skew of 0.705 and 0.334 ns (run R14, ``make
+flat-timing``). The clock pin is on the west edge 60 um above the south-west
+corner, on Metal3. The table above is what binds the chip's tree.
 
 Resets
 ======
