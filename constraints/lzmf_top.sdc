@@ -17,10 +17,3 @@ set_false_path -from [get_clocks clk] -to [get_ports reg_ack]
 # scan_en changes only between shift and capture, at least one 40 ns tester cycle ahead of the
 # next edge, so the flow gives it four core periods.
 set_max_delay [expr {4 * $clk_period}] -from [get_ports scan_en]
-
-# With scan_en free, the scan path out of the reg_clk flops through their lockup latch reaches a
-# clk scan input. Shift and capture put both on clk, and in the other modes that input carries
-# no data, so the flow bounds it like the other crossings.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
-# reg_clk to clk: hold is meaningless between asynchronous clocks
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -30,7 +30,7 @@ set_timing_derate -late -net_delay 1.05
 # The three clocks are asynchronous. Every crossing passes lzmf_sync or is held stable under a
 # synchronized qualifier, so each direction keeps a bound of one core period and no hold check.
 # The register port's inputs cross from their pins (ports.sdc), and no reg_clk register feeds a
-# clk register outside the scan path (see the flow SDC).
+# clk register outside the scan path (below).
 set crossing_bound 8.695
 
 # reg_ack back through lzmf_sync
@@ -47,3 +47,11 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks tck]
 # clk to tck: hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# The scan path out of the reg_clk flops reaches a clk scan input through its lockup latch.
+# Shift and capture put both on clk. In func and bist that input carries no data, but the timer
+# still checks it with scan_en held low (run R14: hold -0.509 ns at the slow corner), so it is
+# bounded like the other crossings.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk to clk: hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
