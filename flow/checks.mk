@@ -44,7 +44,7 @@ four-state-netlist:
 	mkdir -p $(FOUR_STATE_NETLIST_DIR)
 	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $(STDCELL_VERILOG)/sg13g2_stdcell.v > $(FOUR_STATE_CELLS)
 	grep -q 'buf #0.1 (Q, ' $(FOUR_STATE_CELLS) && ! grep -q '^\s*buf (Q' $(FOUR_STATE_CELLS)
-	iverilog -g2012 -s lzmf_four_state_tb -o $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp \
+	iverilog -g2012 -I tb/models -s lzmf_four_state_tb -o $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp \
 		$(FOUR_STATE_NETLIST_SOURCES) 2> $(FOUR_STATE_NETLIST_DIR)/compile.log || { cat $(FOUR_STATE_NETLIST_DIR)/compile.log; exit 1; }
 	set -o pipefail; vvp -n $(FOUR_STATE_NETLIST_DIR)/lzmf_four_state.vvp +hold_off=$(FOUR_STATE_HOLD_OFF) \
 		$(FOUR_STATE_ARGS) | tee $(FOUR_STATE_NETLIST_DIR)/simulation.log
