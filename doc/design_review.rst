@@ -105,10 +105,8 @@ The status column gives the result of the newest run that covers each row. The r
        engine's width.
      - First global route of the top, with the overflow on TopMetal1 and in
        the centre channel.
-     - open: run R12 routed the top, but global routing left 99 gcells over at the ends of the
-       horizontal channel, where checker nets go round the die's edge because the centre column and
-       the TopMetal1 tracks above the checkers' pins are full; detailed routing was cut at four
-       iterations with 256 violations (runs/r12_top.rst)
+     - closed: run R14 routes the checkers' nets over the primaries on TopMetal1, with no gcell
+       over capacity and no router violation (row C1)
    * - R9
      - With TopMetal2 horizontal the top has no vertical supply path across
        the south margin and the channels. A sheet model gives 12.7 to 13.7 mV
@@ -127,8 +125,8 @@ The status column gives the result of the newest run that covers each row. The r
      - minor
      - The outline is derived as macro area plus cell area over 0.52.
      - ``check_floorplan`` on the placed and on the routed engine.
-     - 50.7% routed (run R12), after the engine was widened by one strap pitch when run R09
-       read 55.9%
+     - 52.0% routed (run R14), after the engine was widened by one strap pitch when run R09
+       read 55.9% and lost two rows when run R12 read 50.7%
    * - R11
      - The loop budget of 2.1 ns used the smallest-slew Liberty entries.
        At real slews it is 1.92 ns, 18 address bits do not fit on the 16
@@ -287,24 +285,24 @@ was fixed at its cause in run R13. The status gives the newest run's result.
        last stage routes again every net left on TopMetal2. Routing budget in
        the floorplan document.
      - Global and detailed routing of the top, sign-off routing check.
-     - @C1@
+     - closed: run R14, global routing with no gcell over and no allowance, 0 router violations, sign-off routing and LVS pass
    * - C2
      - The engine's outputs were sized for 10 fF, and a checker's port net
        carries about 0.3 pF (6.9 ns of slew at the top).
      - The engine's outputs are constrained with 0.3 pF.
      - Sign-off electrical check at both levels.
-     - @C2@
+     - open: run R14, the engine passes its electrical check; at the top three pins on nets from the band to checker inputs are over the slew limit (2.744 ns against 2.507 ns) and one driver over its load
    * - C3
      - The stock tree leaves 1.137 ns of skew across the levels.
      - Own trunk, branches and padding as a tree hook
        (``flow/lzmf_top/clock_tree.tcl``).
      - ``make flat-timing``.
-     - @C3@
+     - open: run R14, insertion 2.649 to 3.426 ns and skew 0.705 ns at slow (limit 0.7), 0.334 ns at fast
    * - C4
      - Flat timing covered func mode only, on nominal parasitics.
      - Every mode at slow and fast with sign-off's capacitance factors.
      - ``make flat-timing``.
-     - @C4@
+     - closed: ``make flat-timing`` times every mode at slow and fast (run R14)
    * - C5
      - ``scan_en`` was free in the memory test and timed at 115 MHz (bist
        setup -5.54 ns), and its change between shift and capture was timed in
@@ -312,52 +310,52 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - The specification holds ``scan_en`` low in the memory test, and the
        capture mode leaves it free against the tester's clock.
      - Sign-off slack and sdc checks.
-     - @C5@
+     - closed: run R14, bist setup met; capture times ``scan_en`` against the tester clock
    * - C6
      - The top had no repair after routing, and the engine's repair was held
        to footprints.
      - Two repair rounds on the routed top; footprints free and no buffer
        removal at both levels.
      - Sign-off slack and electrical checks.
-     - @C6@
+     - open: run R14, top setup met and one hold path left, which the constraints now bound as a crossing; electrical as in C2
    * - C7
      - VSS read 1.99% at a clock buffer in the horizontal channel, whose outer
        rail no via stack reached, and the tap shapes were off the grid.
      - No cells in the channel rows beside an engine, taps on the 5 nm grid,
        drop maps from ``make ir-drop``.
      - Sign-off IR and DRC checks, ``make ir-drop``.
-     - @C7@
+     - @C7STAT@
    * - C8
      - Well spacing at the block buffers' sides, a top wire on an engine's
        inner Metal4, one antenna net.
      - Keep-outs of 2.4 um beside the buffers, abstract openings that stop at
        the pin, antenna repair at global routing.
      - Sign-off DRC, LVS and antenna checks.
-     - @C8@
+     - @C8STAT@
    * - C9
      - Engine setup -0.178 ns, and two SRAM data pins at 0.81 ns of slew
        behind a buf_1 that the repair could not resize.
      - Repair after routing free to change footprints.
      - Sign-off slack and electrical checks of the engine.
-     - @C9@
+     - open: run R14, both SRAM pin slews pass; setup -0.194 ns on another path of the walk (R13 passed at +0.097 ns)
    * - C10
      - Engine mutants 24 of 30 against a bar of 26.
      - A timing case whose cycle counts the specification derives, and the
        survivors that no legal stimulus reaches listed with reasons.
      - Sign-off mutants check of the engine.
-     - @C10@
+     - closed: run R14, 26 of 30 (86.7%), the four survivors listed with reasons in the verification plan
    * - C11
      - Review rows S2, S3, the four-state run on the final netlist, R8 and R9
        were open.
      - The stuck-sweep fault, the port timing table, ``make
        four-state-netlist``, and the runs of C1 and C7.
      - As in those rows.
-     - @C11@
+     - S2 and S3 closed (stuck-sweep fault, port timing table of run R14); four-state on the final netlists: @FSN@; R8 and R9 closed by C1 and C7
    * - C12
      - The engine read 50.7% against 52%.
      - Two rows fewer, and whole Metal4 tracks across.
      - ``make floorplan-checks``.
-     - @C12@
+     - closed: 52.0% routed (run R14)
 
 Later changes to the architecture get the same review, and their findings are
 added to this table.

@@ -9,53 +9,55 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_engine routed, run R12](runs/pictures/r12_engine_route.png)
+![lzmf_top routed, run R14: the band with both block buffers across the north, the four engines below](runs/pictures/r14_top_route.png)
 
-**Status: not signed off.** Run R12 is the first full pass: both levels are
-routed to GDS and a whole `signoff run` has finished at each level (excerpts in
-`runs/signoff/`). The engine's run is open on its setup slack (-0.178 ns), two
-SRAM pin slews and the mutant bar. The top's run fails on routing, DRC, LVS,
-antennas, timing, slew and capacitance, IR drop, crossings and unread inputs:
-its detailed routing was cut short at the congested ends of the horizontal
-channel, and it had no repair after routing in this pass
-(`runs/r12_top.rst`). Crossings and unread inputs pass on the same database
-with the configuration entries added after the run. Every miss stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** Run R14 routes both levels clean: no gcell over
+capacity, no router violation, and LVS, DRC @DRCSTAT@, antenna, IR and
+parasitics checks pass at both levels (`runs/r14_signoff.rst`). The engine's
+sign-off is open on one setup path (-0.194 ns, 11 endpoints in the chain
+walker's window update), and the top's on three pin slews and one driver load
+on the long checker nets @TOPOPEN@. Every open item stands in
+`signoff/pending` with its figure. R14 is not the one-command release run:
+the top was built after the engine at a later commit of the same clone (see
+its record).
 
-**RTL freeze.** The RTL is frozen at commit bab0580. From there on an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit message.
+**RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
+with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
+removed from the package (the synthesised engine is identical before and
+after, and R14 was built after it).
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
-the extracted capacitance.
+the extracted capacitance. The engine was built at commit 8fa9024 and the top
+at 7e5240e (run R14).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS -0.178 ns (19 endpoints, TNS -1.70 ns) | R12, bab0580 |
-| hold, engine | at every corner | +0.023 ns | R12, bab0580 |
-| core clock and hold, top | 115 MHz | routed, no repair after routing: func setup -3.140 ns, hold -1.226 ns | R12, f91902f |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS -0.194 ns (11 endpoints, TNS -1.005 ns) | R14, 8fa9024 |
+| hold, engine | at every corner | +0.012 ns | R14, 8fa9024 |
+| core clock, top | 115 MHz | setup met in every mode and corner (WNS @TWNS@ ns) | R14, 7e5240e |
+| hold, top | at every corner | @THOLD@ | R14, 7e5240e and @SIGNCOMMIT@ |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | signoff bench, 77b99d4 |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R12, bab0580 and f91902f |
-| `COMPARE_BYTES` | 2 to 4 | 4 | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 50.7% (own measure: cells over core less macros) | R12, bab0580 |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,218.86 um, 1.38 to 1 | R12, f91902f |
-| channels | at most 40 um | 40 um between columns and rows | R12, f91902f |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: 9 of 388 flops and 21 of 387 (0.18% over the mean), 29 lockup latches; engine 7 chains of 310 or 311 | R12, f91902f |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.878 to 4.073 ns; skew 1.137 ns (the top alone 1.037 ns, each engine 0.30 to 0.32 ns) | R12, f91902f, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.70 mV (0.06%); top VDD 21.9 mV (1.83%) and VSS 42.1 mV (3.51%) against its 1.25% share; 1.66% summed to the worst engine's pins | R12, f91902f, `make ir-drop` |
-| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: 256 router violations, 15 LVS shorts, one antenna net, DRC 52 well-spacing, 32 off-grid tap shapes and 9 metal spacing errors | R12, bab0580 and f91902f |
-| testbench | every run passes | 12 of 12 runs pass, and on the synthesised and final netlists from random starts | signoff bench and gatesim, 8f33d24 |
-| coverage | 90% of lines and branches | passes at both levels | signoff coverage, 77b99d4 |
-| mutants | 85% of 30, 70% of 20 in control | top: pass; engine: 24 of 30 (80%), control draw passes | signoff mutants, 77b99d4 |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at its chain file's length at both levels; the memory test ends done with all 18 fail bits clear | R12, f91902f, `make scan-shift mbist-gate` |
-| four-state reset | no unknown control output after reset | passes on the RTL | `make four-state`, 9a68ad7 |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R14 |
+| compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
+| partition utilisation | 52% at routing | 52.0% (own measure: cells over core less macros) | R14, `make floorplan-checks` |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R14 |
+| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R14 |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R14 |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.649 to 3.426 ns at slow, 1.161 to 1.525 ns at fast; skew 0.705 ns at slow, 0.334 ns at fast | R14, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | @IRDROP@ | R14, `make ir-drop` |
+| DRC, LVS, antennas | clean | @DRCLINE@ | R14 |
+| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R14 sign-off bench and gatesim |
+| coverage | 90% of lines and branches | passes at both levels | R14 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | engine 26 of 30 (86.7%), control 16 of 20; top passes | R14 sign-off |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done with all 18 fail bits clear, and every planted break and fault is seen | R14, `make acceptance` |
+| four-state reset | no unknown control output after reset | RTL passes; final netlists: @FSN@ | R14, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
-Every miss stands in `signoff/pending` with its figure, and the whole sign-off
-runs of run R12 are in `runs/signoff/`.
+Every miss stands in `signoff/pending` with its figure, and the sign-off
+excerpts of the runs are in `runs/signoff/`.
 
 ## Using the repository
 
