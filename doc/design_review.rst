@@ -116,9 +116,8 @@ The status column gives the result of the newest run that covers each row. The r
        channel and the band.
      - First IR run of the top at both workloads, showing current through
        the engines' strap pins. The IR script at 1.25 times.
-     - open: the first probe found the south taps joined to the grid only at the ring's corners
-       (572 mV); with the strap continuations of commit 748abb3 current flows through the engines'
-       strap pins, and sign-off reads VDD within 1% and VSS at 1.99% (23.9 mV) on run R12
+     - closed for sign-off: run R14's top passes the sign-off IR check on both rails; ``make
+       ir-drop`` at 1.25 times reads 1.79% and 1.71% at the top against its 1.25% share (row C7)
    * - R10
      - An engine outline of 1,420 x 840 um gives 44.5% utilization instead
        of 52%.
@@ -324,7 +323,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - No cells in the channel rows beside an engine, taps on the 5 nm grid,
        drop maps from ``make ir-drop``.
      - Sign-off IR and DRC checks, ``make ir-drop``.
-     - @C7STAT@
+     - open: run R14, sign-off IR passes and VSS now matches VDD; ``make ir-drop`` at 1.25 times reads the top at 1.79% (VDD) and 1.71% (VSS) against its 1.25% share, with the sums at 1.64% and 1.58% against 2%; drop maps in ``runs/pictures``
    * - C8
      - Well spacing at the block buffers' sides, a top wire on an engine's
        inner Metal4, one antenna net.
@@ -350,7 +349,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - The stuck-sweep fault, the port timing table, ``make
        four-state-netlist``, and the runs of C1 and C7.
      - As in those rows.
-     - S2 and S3 closed (stuck-sweep fault, port timing table of run R14); four-state on the final netlists: @FSN@; R8 and R9 closed by C1 and C7
+     - S2 and S3 closed (stuck-sweep fault, port timing table of run R14); four-state on the final netlists runs (``make four-state-netlist``) and misses only on ``scan_out`` in func mode; R8 and R9 closed by C1 and C7
    * - C12
      - The engine read 50.7% against 52%.
      - Two rows fewer, and whole Metal4 tracks across.

@@ -53,7 +53,7 @@ at 7e5240e (run R14).
 | coverage | 90% of lines and branches | passes at both levels | R14 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | engine 26 of 30 (86.7%), control 16 of 20; top passes | R14 sign-off |
 | scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done with all 18 fail bits clear, and every planted break and fault is seen | R14, `make acceptance` |
-| four-state reset | no unknown control output after reset | RTL passes; final netlists: @FSN@ | R14, `make four-state four-state-netlist` |
+| four-state reset | no unknown control output after reset | RTL passes; final netlists: every control output known after each reset, but `scan_out` unknown in func mode (a listed miss) | R14, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
 Every miss stands in `signoff/pending` with its figure, and the sign-off
