@@ -169,12 +169,16 @@ Power
 ``VDD`` and ``VSS`` enter through five TopMetal2 taps per rail on the south
 edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
-corners. Each rail draws about 90 to 95 mA on the sustained workload and during
-the memory test. That figure is an estimate from the SRAM Liberty energies and
-an estimate of the logic, and the routed power run replaces it.
+corners. In run R14 the block draws 183 mW on the sustained workload (the
+top's own cells 21.1 mW and each engine 40.5 mW) and 141 mW during the memory
+test (31.8 mW and 27.3 mW an engine), from the sign-off power check and ``make
+ir-drop`` at the typical corner with the bench's activity. The heavier of the
+two for each cell gives 200 mW, or 167 mA a rail at 1.20 V.
 
 The block's static drop limit is 2% per rail at 1.25 times that current, from
-the taps to every cell inside. The chip's own drop up to the taps is not part of
+the taps to every cell inside. Run R14 reads 1.64% on VDD and 1.58% on VSS at
+1.25 times (``make ir-drop``), worst in the band, which is the farthest part of
+the die from the south taps. The chip's own drop up to the taps is not part of
 it and must be budgeted by the chip.
 
 Signals are routed up to TopMetal1 inside the block, and TopMetal2 carries its
@@ -224,7 +228,7 @@ mode                      settings                              clocks
 ========================  ====================================  =================================
 
 With ``test_mode`` high the ``reg_clk`` registers run on ``clk``, so ``reg_clk``
-need not toggle. In run R12 chains 0 to 8 hold 388 flops and chains 9 to 29
+need not toggle. In runs R12 and R14 chains 0 to 8 hold 388 flops and chains 9 to 29
 hold 387 (0.18% over the mean), and ``make scan-shift`` measured exactly those
 lengths through the final netlists. The longest chain is at most 5% over the
 mean, and a pattern needs as many shift cycles as the longest chain has
@@ -249,7 +253,7 @@ with ``/`` between the levels of hierarchy and the name spelled as in the
 netlist without its Verilog escape (``u_ch0_primary/u_mbist.address[5]$_SDFFE_PP0P_``).
 A lockup latch is marked ``lockup`` after its name and adds no shift cycle. An
 element marked ``inverted`` receives the complement of the bit before it (run
-R12 has none). Lines that begin with ``#`` are comments.
+R14 has none). Lines that begin with ``#`` are comments.
 
 Memory test
 ===========
@@ -274,9 +278,9 @@ Format, with the instruction codes taken from the TAP's RTL. It resets the TAP
 through Test-Logic-Reset rather than ``trst_n``, compares IDCODE, starts the
 test and then waits 2,100 ``tck`` cycles and at least 105 us, which is 12,000
 ``clk`` cycles at 115 MHz. The status read that follows must give done alone
-(``0x00001``), and a fail bit shows as a mismatch in the tester's log. In run
-R12 the gate simulation of the final netlists saw done 10,464 ``clk`` cycles
-after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
+(``0x00001``), and a fail bit shows as a mismatch in the tester's log. In runs
+R12 and R14 the gate simulation of the final netlists saw done 10,464 ``clk``
+cycles after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
 HDR and TDR, which are 0 for the block alone.
 
 =========  ===========================================================

@@ -47,7 +47,7 @@ at 7e5240e (run R14).
 | channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R14 |
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R14 |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.649 to 3.426 ns at slow, 1.161 to 1.525 ns at fast; skew 0.705 ns at slow, 0.334 ns at fast | R14, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | @IRDROP@ | R14, `make ir-drop` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%); top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share; 1.64% and 1.58% summed to the worst engine pins, against 2% | R14, `make ir-drop` |
 | DRC, LVS, antennas | clean | @DRCLINE@ | R14 |
 | testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R14 sign-off bench and gatesim |
 | coverage | 90% of lines and branches | passes at both levels | R14 sign-off |
