@@ -296,3 +296,35 @@ fail bit   macro
 Fail bits count from bit 2 of the status register. A tester that cannot wait a
 fixed time reads the status until done is high. Starting the test again while
 it runs has no effect.
+
+Open items
+==========
+
+The block is not signed off. These items stand open in run R14, each in the
+pending list of the sign-off configuration with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - figure and what it means for integration
+   * - engine setup
+     - -0.194 ns on 11 endpoints inside each engine, on a path of the chain
+       walker. The block needs about 2% more period at the slow corner until
+       it closes.
+   * - top slew and load
+     - three pins at 2.744 ns against 2.507 ns, and one driver at 424 fF
+       against 300 fF, on nets from the band to checker inputs.
+   * - top DRC
+     - one TopMetal2 spacing error (4.48 um against 5.0 um) between two
+       supply straps in the horizontal channel.
+   * - clock skew
+     - 0.705 ns across the engines and the top at the slow corner, against
+       0.7 ns.
+   * - IR drop at 1.25 times
+     - the top's share reads 1.79% against 1.25%, and the total 1.64% against
+       2%, so the chip can count on the total.
+   * - ``scan_out`` after reset
+     - unknown in func mode on the chains that end on a data flop without
+       reset. The chip must not use ``scan_out`` outside the scan modes.
