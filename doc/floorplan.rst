@@ -270,7 +270,14 @@ fast     insertion 2.056 to 3.049 ns,    insertion 1.749 to 2.251 ns,
 =======  ==============================  ==============================
 
 The trunk reaches the tap 1.21 ns after the port at the slow corner, against
-the 2.2 ns budget above. Routed figures of this tree do not exist yet.
+the 2.2 ns budget above. Routed in run R14 and timed flat with the engines
+(``make flat-timing``), the tree gives an insertion of 2.649 to 3.426 ns and a
+skew of 0.705 ns at the slow corner, and 1.161 to 1.525 ns and 0.334 ns at the
+fast corner. The slow skew is 5 ps over its limit, and the last buffer step's
+0.10 ns between group middles is where it can be taken back. The picture
+``runs/pictures/r14_top_clock.png`` shows the nets of ``clk`` as flight lines:
+the trunk along the south margin and up the centre column, the tap at the array
+centre, and the branch up to the band.
 
 Power grid
 ==========
