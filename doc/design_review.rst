@@ -330,7 +330,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - Keep-outs of 2.4 um beside the buffers, abstract openings that stop at
        the pin, antenna repair at global routing.
      - Sign-off DRC, LVS and antenna checks.
-     - @C8STAT@
+     - open: run R14, no well-spacing error, the taps on the grid, LVS and antennas clean; one TopMetal2 spacing error (4.48 um against 5.0 um) between a regular supply strap and a 5 um strap that the grid generator adds in the horizontal channel
    * - C9
      - Engine setup -0.178 ns, and two SRAM data pins at 0.81 ns of slew
        behind a buf_1 that the repair could not resize.

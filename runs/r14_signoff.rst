@@ -48,7 +48,7 @@ LVS                              15 shorts, a wire on an    clean
 antennas                         one net (263)              clean
 IR                               VSS 1.99%                  passes
 slew and capacitance             360 and 76 pins            3 pins and 1 driver
-DRC                              93                         @DRC@
+DRC                              93                         1, TopMetal2 spacing
 ===============================  =========================  ===========================
 
 The one hold miss is the scan path from the register port's lockup latch

@@ -12,11 +12,12 @@ and a TAP-started March C- memory test.
 ![lzmf_top routed, run R14: the band with both block buffers across the north, the four engines below](runs/pictures/r14_top_route.png)
 
 **Status: not signed off.** Run R14 routes both levels clean: no gcell over
-capacity, no router violation, and LVS, DRC @DRCSTAT@, antenna, IR and
-parasitics checks pass at both levels (`runs/r14_signoff.rst`). The engine's
+capacity, no router violation, and the LVS, antenna, IR and parasitics
+checks pass at both levels, with one DRC error left at the top (`runs/r14_signoff.rst`). The engine's
 sign-off is open on one setup path (-0.194 ns, 11 endpoints in the chain
 walker's window update), and the top's on three pin slews and one driver load
-on the long checker nets @TOPOPEN@. Every open item stands in
+on the long checker nets, one spacing error between two TopMetal2 supply
+straps, and its levels check, which reads the engine's open run. Every open item stands in
 `signoff/pending` with its figure. R14 is not the one-command release run:
 the top was built after the engine at a later commit of the same clone (see
 its record).
@@ -48,7 +49,7 @@ at 7e5240e (run R14).
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R14 |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.649 to 3.426 ns at slow, 1.161 to 1.525 ns at fast; skew 0.705 ns at slow, 0.334 ns at fast | R14, `make flat-timing` |
 | static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%); top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share; 1.64% and 1.58% summed to the worst engine pins, against 2% | R14, `make ir-drop` |
-| DRC, LVS, antennas | clean | @DRCLINE@ | R14 |
+| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: LVS and antenna checks pass, one DRC error (TopMetal2 wide-line spacing, 4.48 um against 5.0 um, between two supply straps) | R14 |
 | testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R14 sign-off bench and gatesim |
 | coverage | 90% of lines and branches | passes at both levels | R14 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | engine 26 of 30 (86.7%), control 16 of 20; top passes | R14 sign-off |
