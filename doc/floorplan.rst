@@ -176,9 +176,10 @@ placement, TopMetal1 as the top layer left 0.8% of TopMetal1 in use and
 99 gcells over capacity, with checker nets going round the die's edge. With
 TopMetal2 in range the same placement routed with no gcell over and 15% of
 TopMetal1 in use, and 9 nets took a short piece of TopMetal2. The top therefore
-routes with TopMetal2 in range, and the last repair stage routes those few nets
-again with TopMetal1 as the top layer (``flow/eco_layers.tcl``), so that no
-signal wire stays on TopMetal2.
+routes with TopMetal2 in range. After the repair rounds a stage routes those
+few nets again with TopMetal1 as the top layer (``flow/eco_layers.tcl``), so
+that no signal wire stays on TopMetal2, and a last repair round follows with
+TopMetal1 as the top layer. In run R14 that stage routed 14 nets again.
 
 Engine boundary
 ---------------

@@ -8,6 +8,6 @@ set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
 # Metal5 below is blocked (run R13 trials on R12's placement: with TopMetal1 as the top layer,
 # 0.8% of it in use and 99 gcells over, the checker nets going round the die's edge; with
 # TopMetal2 in range, 15% in use and none over). TopMetal2 therefore stays in range for global and
-# detailed routing, and the last repair stage routes every net that still has a TopMetal2 guide
-# or wire again with TopMetal1 as the top layer (flow/eco_layers.tcl).
+# detailed routing and the first repair rounds, and a later stage routes every net that still has
+# a TopMetal2 guide or wire again with TopMetal1 as the top layer (flow/eco_layers.tcl).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal2
