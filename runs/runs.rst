@@ -32,5 +32,5 @@ R12    lzmf_top     routed     -3.140      -8.47       -1.226    99        256  
 R13    lzmf_engine  routed     +0.097      0           +0.014    \-        0      369,040         r13_closure.rst
 R13    lzmf_top     routed     +0.120      0           -0.105    0         0      332,550         r13_closure.rst
 R14    lzmf_engine  routed     -0.194      -1.005      +0.012    \-        0      370,750         r14_signoff.rst
-R14    lzmf_top     routed     @TWNS@      0           -0.509    0         0      @TAREA@         r14_signoff.rst
+R14    lzmf_top     routed     +0.347      0           -0.509    0         0      332,180         r14_signoff.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
