@@ -316,7 +316,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - Two repair rounds on the routed top; footprints free and no buffer
        removal at both levels.
      - Sign-off slack and electrical checks.
-     - open: run R14, top setup met and one hold path left, which the constraints now bound as a crossing; electrical as in C2
+     - open: run R14, top setup and hold met in every mode and corner (sign-off at commit 5ea05d7, after the lockup-latch scan path was bounded as a crossing); electrical as in C2
    * - C7
      - VSS read 1.99% at a clock buffer in the horizontal channel, whose outer
        rail no via stack reached, and the tap shapes were off the grid.

@@ -82,3 +82,17 @@ seen. ``make views`` builds every hand-off view. ``make four-state`` passes.
 ``make flat-timing`` fails on clk skew 0.705 ns at slow (limit 0.7), the
 engine's setup path and the lockup-latch hold path above; insertion is 2.649
 to 3.426 ns at slow.
+
+Second sign-off
+===============
+
+The sign-off of both levels ran again on R14's databases at commit 5ea05d7,
+whose pending list carries R14's figures and whose top constraints bound the
+lockup-latch scan path (``runs/signoff/r14_lzmf_engine_final.txt``,
+``r14_lzmf_top_final.txt``). The engine's run is OPEN on its setup path alone
+(28 checks pass). The top's two runs were started side by side, and the top's
+LVS check read the engine's folder while the engine's run was rewriting it, so
+it found no record that the engine is clean and stopped with an error. Run
+again alone once the engine's run had ended (``--only lvs,levels``), LVS
+passes and levels is open on the engine's setup path
+(``runs/signoff/r14_lzmf_top_lvs.txt``).

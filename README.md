@@ -39,7 +39,7 @@ at 7e5240e (run R14).
 | core clock, engine | 115 MHz (8.695 ns) | routed setup WNS -0.194 ns (11 endpoints, TNS -1.005 ns) | R14, 8fa9024 |
 | hold, engine | at every corner | +0.012 ns | R14, 8fa9024 |
 | core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.347 ns) | R14, 7e5240e |
-| hold, top | at every corner | @THOLD@ | R14, 7e5240e and @SIGNCOMMIT@ |
+| hold, top | at every corner | met in every mode and corner, once the constraints bound the scan path from the register port's lockup latch as a crossing (first run: -0.509 ns on that path) | R14, 7e5240e, sign-off at 5ea05d7 |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | signoff bench, 77b99d4 |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R14 |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
