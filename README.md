@@ -12,15 +12,16 @@ and a TAP-started March C- memory test.
 ![lzmf_top routed, run R14: the band with both block buffers across the north, the four engines below](runs/pictures/r14_top_route.png)
 
 **Status: not signed off.** Run R14 routes both levels clean: no gcell over
-capacity, no router violation, and the LVS, antenna, IR and parasitics
-checks pass at both levels, with one DRC error left at the top (`runs/r14_signoff.rst`). The engine's
-sign-off is open on one setup path (-0.194 ns, 11 endpoints in the chain
-walker's window update), and the top's on three pin slews and one driver load
-on the long checker nets, one spacing error between two TopMetal2 supply
-straps, and its levels check, which reads the engine's open run. Every open item stands in
-`signoff/pending` with its figure. R14 is not the one-command release run:
-the top was built after the engine at a later commit of the same clone (see
-its record).
+capacity, no router violation, and the LVS, antenna, IR and parasitics checks
+pass at both levels (`runs/r14_signoff.rst`). The engine's sign-off is open on
+one setup path (-0.194 ns on 11 endpoints in the chain walker's window update)
+and passes its 28 other checks. The top meets setup and hold in every mode and
+corner, and is open on three pin slews and one driver load on the long checker
+nets, one spacing error between two TopMetal2 supply straps, and its levels
+check, which reads the engine's open run. Every open item stands in
+`signoff/pending` with its figure. R14 is not the one-command release run: the
+top was built after the engine at a later commit of the same clone (see its
+record).
 
 **RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
 with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
@@ -40,7 +41,7 @@ at 7e5240e (run R14).
 | hold, engine | at every corner | +0.012 ns | R14, 8fa9024 |
 | core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.347 ns) | R14, 7e5240e |
 | hold, top | at every corner | met in every mode and corner, once the constraints bound the scan path from the register port's lockup latch as a crossing (first run: -0.509 ns on that path) | R14, 7e5240e, sign-off at 5ea05d7 |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | signoff bench, 77b99d4 |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R14 sign-off bench |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R14 |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 52.0% (own measure: cells over core less macros) | R14, `make floorplan-checks` |
