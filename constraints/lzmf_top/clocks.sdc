@@ -48,10 +48,13 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [
 # clk to tck: hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# The scan path out of the reg_clk flops reaches a clk scan input through its lockup latch.
-# Shift and capture put both on clk. In func and bist that input carries no data, but the timer
-# still checks it with scan_en held low (run R14: hold -0.509 ns at the slow corner), so it is
-# bounded like the other crossings.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
-# reg_clk to clk: hold is meaningless between asynchronous clocks
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The scan path out of the reg_clk flops reaches a clk scan input through its lockup latch,
+# which the flow inserts with the chains. Shift and capture put both on clk. In func and bist
+# that input carries no data, but the timer still checks it with scan_en held low (run R14: hold
+# -0.509 ns at the slow corner), so it is bounded like the other crossings. Before the chains
+# exist there is no such path, and the bound is left out.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
+    # reg_clk to clk: hold is meaningless between asynchronous clocks
+    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+}
