@@ -96,3 +96,9 @@ it found no record that the engine is clean and stopped with an error. Run
 again alone once the engine's run had ended (``--only lvs,levels``), LVS
 passes and levels is open on the engine's setup path
 (``runs/signoff/r14_lzmf_top_lvs.txt``).
+
+CI's early check of the synthesised top then failed on that bound, which
+matches no path before the chains and their lockup latches exist. The bound
+now applies only when the latches are present (commit 4421d17). The early
+check passes with it, and so do the top's slack, exceptions, sdc, constrained
+and clocks checks on R14's database (``runs/signoff/r14_lzmf_top_sdc.txt``).
