@@ -90,7 +90,10 @@ The sign-off of both levels ran again on R14's databases at commit 5ea05d7,
 whose pending list carries R14's figures and whose top constraints bound the
 lockup-latch scan path (``runs/signoff/r14_lzmf_engine_final.txt``,
 ``r14_lzmf_top_final.txt``). The engine's run is OPEN on its setup path alone
-(28 checks pass). The top's two runs were started side by side, and the top's
+(28 checks pass). The top's run had not finished its DRC check when this record
+was written, so its excerpt ends without a verdict. Every other check of it
+passes except electrical (open, as listed) and LVS (below), and its slack check
+passes 78 of 78 items. The top's two runs were started side by side, and the top's
 LVS check read the engine's folder while the engine's run was rewriting it, so
 it found no record that the engine is clean and stopped with an error. Run
 again alone once the engine's run had ended (``--only lvs,levels``), LVS

@@ -2,18 +2,18 @@ name,figure,value
 lzmf_engine,bench_cycles,48977
 lzmf_engine,bench_cycles_per_byte,1.9929
 lzmf_engine,bench_workload_end_ns,430578
-lzmf_engine,cell_area_um2,367452
-lzmf_engine,core_area_um2,1.26422e+06
-lzmf_engine,die_area_um2,1.27976e+06
+lzmf_engine,cell_area_um2,370754
+lzmf_engine,core_area_um2,1.25313e+06
+lzmf_engine,die_area_um2,1.26877e+06
 lzmf_engine,excepted_endpoints,0
 lzmf_engine,exceptions,7
-lzmf_engine,hold_slack_ns,0.023037
+lzmf_engine,hold_slack_ns,0.011787
 lzmf_engine,period_ns,8.695
-lzmf_engine,power_mw,40.1198
-lzmf_engine,setup_slack_ns,-0.177762
+lzmf_engine,power_mw,40.4664
+lzmf_engine,setup_slack_ns,-0.193856
 lzmf_engine,synth_cells,20057
-lzmf_engine,timed_endpoints,19383
-lzmf_engine,wire_length_um,1.34607e+06
+lzmf_engine,timed_endpoints,18857
+lzmf_engine,wire_length_um,1.31337e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
