@@ -17,16 +17,16 @@ lzmf_engine,wire_length_um,1.31337e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
-lzmf_top,cell_area_um2,340991
-lzmf_top,core_area_um2,6.37532e+06
-lzmf_top,die_area_um2,6.80249e+06
-lzmf_top,excepted_endpoints,6184
+lzmf_top,cell_area_um2,332180
+lzmf_top,core_area_um2,6.33019e+06
+lzmf_top,die_area_um2,6.75614e+06
+lzmf_top,excepted_endpoints,6160
 lzmf_top,exceptions,19
-lzmf_top,hold_slack_ns,-1.22612
+lzmf_top,hold_slack_ns,-0.509047
 lzmf_top,max_delays_ns,8.695
 lzmf_top,period_ns,8.695
-lzmf_top,power_mw,185.188
-lzmf_top,setup_slack_ns,-5.53652
+lzmf_top,power_mw,182.981
+lzmf_top,setup_slack_ns,0.347058
 lzmf_top,synth_cells,10346
-lzmf_top,timed_endpoints,34479
-lzmf_top,wire_length_um,1.74488e+06
+lzmf_top,timed_endpoints,34471
+lzmf_top,wire_length_um,1.38189e+06
