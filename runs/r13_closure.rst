@@ -43,7 +43,16 @@ In R13 the top's global route ended with no gcell over capacity and no
 congestion allowance (TopMetal1 14.8%, TopMetal2 0.28% in use). Detailed
 routing went 6,980, 2,075, 1,727, 23 and 0 violations, and 0 after its antenna
 check. Each repair round routed its changed nets to 0 violations (646 and 220
-nets), and the last stage routed 10 nets again below TopMetal2, also to 0.
+nets). The last stage took 10 nets off TopMetal2 and ended at 0 violations,
+but it had left those 10 nets without wires, which the router does not count.
+
+The top's whole sign-off on R13 (commit 7979fd3) found them as 10 opens
+(routing and LVS), and stopped its power, IR, equivalence, structure,
+crossings and gate-level checks on a clock buffer named like the net it drives
+(``clk_band``). Setup passed (+0.120 ns). Hold missed by 0.105 ns on the scan
+path from the register port's lockup latch, two SRAM pins of a block buffer
+were over their slew limit, two drivers over their load, and DRC found one
+TopMetal2 spacing error. The fixes are in run R14's record.
 
 Engine
 ======

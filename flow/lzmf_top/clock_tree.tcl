@@ -8,10 +8,9 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # Buffer at a point in microns between two nets. The detailed placement after the tree
-# legalises it into the nearest free row.
-# Buffers are named after the net they drive, with a suffix: a netlist reader such as Yosys
-# takes cells and nets from one name space (run R13 stopped sign-off's power and IR checks on a
-# buffer and a net both named clk_band).
+# legalises it into the nearest free row. Each buffer takes the name of the net it drives with a
+# suffix, because Yosys reads cells and nets from one name space (run R13 stopped sign-off's
+# power and IR checks on a buffer and a net both named clk_band).
 proc place_buffer {name x y input output} {
     global block dbu buffer_master
     set inst [odb::dbInst_create $block $buffer_master ${name}_buffer]

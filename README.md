@@ -41,21 +41,21 @@ at 7e5240e (run R14).
 | hold, engine | at every corner | +0.012 ns | R14, 8fa9024 |
 | core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.347 ns) | R14, 7e5240e |
 | hold, top | at every corner | met in every mode and corner, once the constraints bound the scan path from the register port's lockup latch as a crossing (first run: -0.509 ns on that path) | R14, 7e5240e, sign-off at 5ea05d7 |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R14 sign-off bench |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R14 |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R14 sign-off bench, 8fa9024 and 7e5240e |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R14, engine 8fa9024, top 7e5240e |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 52.0% (own measure: cells over core less macros) | R14, `make floorplan-checks` |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R14 |
-| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R14 |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R14 |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.649 to 3.426 ns at slow, 1.161 to 1.525 ns at fast; skew 0.705 ns at slow, 0.334 ns at fast | R14, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%); top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share; 1.64% and 1.58% summed to the worst engine pins, against 2% | R14, `make ir-drop` |
-| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: LVS and antenna checks pass, one DRC error (TopMetal2 wide-line spacing, 4.48 um against 5.0 um, between two supply straps) | R14 |
-| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R14 sign-off bench and gatesim |
-| coverage | 90% of lines and branches | passes at both levels | R14 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | engine 26 of 30 (86.7%), control 16 of 20; top passes | R14 sign-off |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done with all 18 fail bits clear, and every planted break and fault is seen | R14, `make acceptance` |
-| four-state reset | no unknown control output after reset | RTL passes; final netlists: every control output known after each reset, but `scan_out` unknown in func mode (a listed miss) | R14, `make four-state four-state-netlist` |
+| partition utilisation | 52% at routing | 52.0% (own measure: cells over core less macros) | R14, 8fa9024, `make floorplan-checks` |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R14, engine 8fa9024, top 7e5240e |
+| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R14, 7e5240e |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R14, engine 8fa9024, top 7e5240e |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.649 to 3.426 ns at slow, 1.161 to 1.525 ns at fast; skew 0.705 ns at slow, 0.334 ns at fast | R14, engine 8fa9024, top 7e5240e, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%); top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share; 1.64% and 1.58% summed to the worst engine pins, against 2% | R14, engine 8fa9024, top 7e5240e, `make ir-drop` |
+| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: LVS and antenna checks pass, one DRC error (TopMetal2 wide-line spacing, 4.48 um against 5.0 um, between two supply straps) | R14, engine 8fa9024, top 7e5240e |
+| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R14 sign-off bench and gatesim, 8fa9024 and 7e5240e |
+| coverage | 90% of lines and branches | passes at both levels | R14 sign-off, 8fa9024 and 7e5240e |
+| mutants | 85% of 30, 70% of 20 in control | engine 26 of 30 (86.7%), control 16 of 20; top passes | R14 sign-off, 8fa9024 and 7e5240e |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done with all 18 fail bits clear, and every planted break and fault is seen | R14, engine 8fa9024, top 7e5240e, `make acceptance` |
+| four-state reset | no unknown control output after reset | RTL passes; final netlists: every control output known after each reset, but `scan_out` unknown in func mode (a listed miss) | R14, engine 8fa9024, top 7e5240e, `make four-state four-state-netlist` at d2b0e8e |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
 Every miss stands in `signoff/pending` with its figure, and the sign-off
