@@ -225,6 +225,7 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$($(1)_ORFS) do-gds
 endef
 
+ENGINE_BACKEND_EXTRA = flow/lzmf_engine/backend.mk
 TOP_BACKEND_EXTRA = flow/lzmf_top/backend.mk flow/lzmf_top/antennas.tcl flow/lzmf_top/clock_tree.tcl
 $(eval $(call backend_stages,ENGINE,engine))
 $(eval $(call backend_stages,TOP,top))

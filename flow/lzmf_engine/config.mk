@@ -27,3 +27,6 @@ export MAX_ROUTING_LAYER = Metal5
 # can take each checker net straight up on TopMetal1 (doc/floorplan.rst, Top routing budget)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/lzmf_engine/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2.88
+
+# Clock tree, routing and repair: flow/lzmf_engine/backend.mk
+include $(LZMF_ROOT)/flow/lzmf_engine/backend.mk
