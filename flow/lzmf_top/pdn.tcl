@@ -40,8 +40,11 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -offset $strap_offset -starts_with POWER -extend_to_core_ring
+# The TopMetal2 offset puts a VDD and a VSS strap over the horizontal channel, each over about
+# 10 um of it. At an offset of 20 um only VDD crossed it, and the grid generator then added a 5 um
+# VSS strap of its own in the channel, 4.48 um from the VDD strap (TM2.bR wants 5 um, run R14).
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -pitch $strap_pitch -spacing [expr {$strap_pitch / 2.0 - 20.0}] \
-    -offset 20.0 -extend_to_core_ring
+    -offset 30.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
