@@ -58,22 +58,38 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/lzmf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
 # Every level to GDS, engine first, then the sign-off command at each level and our own checks.
-# A failing step does not stop the others; the summary lists each step's result.
+# A failing step does not stop the others, and the summary lists each step's result. Steps run side
+# by side where their inputs allow, SIGNOFF_JOBS at a time: the engine's sign-off beside the top's
+# flow, the own checks beside the top's sign-off. Each step's output comes in one piece when it ends.
+# make release adds signoff run --release at both levels, each in a folder of its own.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
 	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
-.PHONY: signoff signoff-engine signoff-top floorplan-checks
+RELEASE_STEPS = $(SIGNOFF_STEPS) release-engine release-top
+SIGNOFF_JOBS ?= 3
+.PHONY: signoff release signoff-engine signoff-top release-engine release-top floorplan-checks
 
-signoff:
+signoff release:
 	@mkdir -p build
 	@rm -f build/signoff.summary
-	@for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
-		echo "$$step $$result $$(( $$(date +%s) - start )) s" >> build/signoff.summary; \
-	done
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target \
+		$(addprefix step-,$(if $(filter release,$@),$(RELEASE_STEPS),$(SIGNOFF_STEPS)))
 	@cat build/signoff.summary
 	@! grep -q ' FAIL ' build/signoff.summary
+
+step-engine-abstract step-signoff-engine: step-engine-final
+step-top-final: step-engine-abstract
+step-scan-chains: step-top-final
+step-signoff-top step-release-top: step-scan-chains step-signoff-engine
+step-floorplan-checks step-flat-timing step-acceptance step-four-state-netlist step-views: step-scan-chains
+step-ir-drop: step-signoff-top
+step-release-engine: step-signoff-engine
+
+step-%:
+	@echo "== $* from $$(date +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $*; then result=pass; else result=FAIL; fi; \
+	echo "$* $$result $$(( $$(date +%s) - start )) s" >> build/signoff.summary; \
+	echo "== $* $$result at $$(date +%H:%M:%S)"
 
 # Each whole run writes its figures into runs/signoff.csv
 signoff-engine:
@@ -81,6 +97,12 @@ signoff-engine:
 
 signoff-top:
 	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --record
+
+release-engine:
+	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES) --release --out build/signoff/lzmf_engine.release
+
+release-top:
+	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/lzmf_top.release
 
 # Utilization, macros, keep-outs, pins, channels and chains of the routed levels
 floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
