@@ -177,6 +177,13 @@ foreach side {min max} {
     set internal [expr {$internal + $delay / 2.0}]
 }
 
+# Allowance for the band's wires. Run R14 balanced the groups' middles to within 0.11 ns here, yet
+# after routing flat timing put the top's flops at 2.649 to 3.225 ns and the engines' at 2.824 to
+# 3.426 ns (slow), about 0.18 ns apart. We take the placement estimate of the band's own clock
+# wires, which the engines' routed view does not share, to be the cause (not measured group by
+# group), so the engines' insertion counts 0.15 ns less here.
+set internal [expr {$internal - 0.15}]
+
 # Late arrival of the rising edge of clk at a pin in ns; with both corners loaded, the slow one's
 proc late_arrival {iterm} {
     set vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0]
@@ -319,7 +326,13 @@ proc balance_clock_groups {} {
         set added 0
         set moved {}
         dict for {root arrival} $groups {
-            set count [expr {int(($target - $arrival) / $step)}]
+            # Coarse cells stay short of the need and fine ones take the nearest count, which
+            # halves what the last step can leave
+            if {$master eq $coarse} {
+                set count [expr {int(($target - $arrival) / $step)}]
+            } else {
+                set count [expr {int(round(($target - $arrival) / $step))}]
+            }
             if {$count > 0 && $root ni $moved} {
                 pad $root $master $count
                 incr added $count
