@@ -83,14 +83,27 @@ proc scan_stitch::sweep {insts anchor} {
     return [list $start [lsort -real -index 1 $entries]]
 }
 
-# A synchronizer's first stage must not be the last flop before a latch or a scan_out port
+# Flops that synthesis built with a reset, by the cell name it gave them
+proc scan_stitch::has_reset {inst} {
+    return [regexp {\$_(SDFF\w*|DFF_[NP][NP][01]|DFFE_[NP][NP][01][NP])_$} [$inst getName]]
+}
+
+# A synchronizer's first stage must not be the last flop before a latch or a scan_out port. Where
+# chains end on the level's scan_out ports (SCAN_END_RESET), the last flop should also have a
+# reset, because in functional mode the port shows it, and one without a reset leaves the port
+# unknown after reset (make four-state-netlist, run R14).
+set ::scan_stitch::end_reset [expr {[info exists ::env(SCAN_END_RESET)] && $::env(SCAN_END_RESET)}]
+
 proc scan_stitch::settle_end {flops} {
-    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-        if {![scan_chains::first_stage [lindex $flops $index]]} {
-            set last [lindex $flops end]
-            lset flops end [lindex $flops $index]
-            lset flops $index $last
-            return $flops
+    foreach need_reset [expr {$::scan_stitch::end_reset ? {1 0} : {0}}] {
+        for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+            set inst [lindex $flops $index]
+            if {![scan_chains::first_stage $inst] && (!$need_reset || [scan_stitch::has_reset $inst])} {
+                set last [lindex $flops end]
+                lset flops end $inst
+                lset flops $index $last
+                return $flops
+            }
         }
     }
     if {[llength $flops] > 0} {
@@ -398,6 +411,28 @@ dict for {name chains} $groups {
 }
 foreach chain [dict keys $runs] {
     dict set runs $chain [scan_stitch::settle_end [dict get $runs $chain]]
+}
+
+# A run that has no flop with a reset to end on takes one from another run of its group
+dict for {name chains} $groups {
+    foreach chain $chains {
+        set run [dict get $runs $chain]
+        if {!$::scan_stitch::end_reset || [llength $run] == 0 || [scan_stitch::has_reset [lindex $run end]]} continue
+        foreach other $chains {
+            set other_run [dict get $runs $other]
+            if {$other == $chain || [llength $other_run] < 2} continue
+            for {set index [expr {[llength $other_run] - 2}]} {$index >= 0} {incr index -1} {
+                set inst [lindex $other_run $index]
+                if {[scan_stitch::has_reset $inst] && ![scan_chains::first_stage $inst]} break
+            }
+            if {$index < 0} continue
+            lset other_run $index [lindex $run end]
+            lset run end $inst
+            dict set runs $chain $run
+            dict set runs $other $other_run
+            break
+        }
+    }
 }
 
 # Stitching

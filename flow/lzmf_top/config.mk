@@ -23,6 +23,7 @@ export LIB_FILES = $(SLOW_LIB_FILES) \
 # from the engine's chain file.
 export SCAN_CHAINS = 30
 export SCAN_EXCLUDE = *u_tap*
+export SCAN_END_RESET = 1
 export SCAN_BLOCK_CHAINS ?= $(LZMF_ROOT)/build/flow/lzmf_engine/chains.txt
 
 # Floorplan
