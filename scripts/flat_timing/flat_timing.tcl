@@ -171,6 +171,23 @@ foreach warning $sdc_warnings {
 }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
+
+# Clock gates in shift mode. Scan enable holds every gate's test pin (SCE) at 1, which opens it,
+# but OpenSTA passes no clock edge through an sg13g2_slgcp_1 whose SCE is constant 1 (2,048 flops
+# without a clock in run R14). Each such gate is held at GATE 1 and SCE 0 instead, which opens it
+# the same way for the timer (OpenSTA warns, 1521, at each pin it holds).
+if {$mode eq "shift"} {
+    set opened 0
+    foreach cell [get_cells -hierarchical * -filter "ref_name == sg13g2_slgcp_1"] {
+        set test_pin [get_pins -of_objects $cell -filter "lib_pin_name == SCE"]
+        if {[sta::pin_sim_logic_value $test_pin] eq "1"} {
+            set_case_analysis 0 $test_pin
+            set_case_analysis 1 [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+            incr opened
+        }
+    }
+    note "clock gates held open for the timer in shift mode: $opened"
+}
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
