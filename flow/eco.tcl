@@ -35,12 +35,7 @@ foreach net [$block getNets] {
 # seven scan inputs, which sign-off requires at every port.
 remove_fillers
 global_route -start_incremental
-# A level can ask for more room on slew and capacitance (ECO_DESIGN_MARGIN, percent)
-set design_margin 30
-if {[info exists ::env(ECO_DESIGN_MARGIN)]} {
-    set design_margin $::env(ECO_DESIGN_MARGIN)
-}
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -10,7 +10,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Repair after routing. With 30% of room, each round of run R14 left a few long nets from the band to
-# the checkers over the limits once they were routed again (3 diode pins at 2.744 ns against 2.507 ns,
-# one buffer at 424 fF against 300 fF), so the top's rounds keep 50%.
-export ECO_DESIGN_MARGIN = 50
