@@ -60,7 +60,9 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # Every level to GDS, engine first, then the sign-off command at each level and our own checks.
 # A failing step does not stop the others, and the summary lists each step's result. Steps run side
 # by side where their inputs allow, SIGNOFF_JOBS at a time: the engine's sign-off beside the top's
-# flow, the own checks beside the top's sign-off. Each step's output comes in one piece when it ends.
+# flow, the own checks beside the top's sign-off. Each step runs its own commands one at a time (the
+# flow's stage lists must not run side by side), and its output goes to build/steps/STEP.log and
+# comes in one piece when it ends.
 # make release adds signoff run --release at both levels, each in a folder of its own.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
 	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
@@ -70,7 +72,8 @@ SIGNOFF_JOBS ?= 3
 
 signoff release:
 	@mkdir -p build
-	@rm -f build/signoff.summary
+	@rm -rf build/signoff.summary build/steps
+	@mkdir -p build/steps
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target \
 		$(addprefix step-,$(if $(filter release,$@),$(RELEASE_STEPS),$(SIGNOFF_STEPS)))
 	@cat build/signoff.summary
@@ -87,7 +90,8 @@ step-release-engine: step-signoff-engine
 step-%:
 	@echo "== $* from $$(date +%H:%M:%S)"
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $*; then result=pass; else result=FAIL; fi; \
+	if $(MAKE) -j1 --no-print-directory $* > build/steps/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	cat build/steps/$*.log; \
 	echo "$* $$result $$(( $$(date +%s) - start )) s" >> build/signoff.summary; \
 	echo "== $* $$result at $$(date +%H:%M:%S)"
 
