@@ -43,7 +43,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(FLOW_COMMON) flow/lzmf_top/config.mk constraints
 	$(VIEWS)/lzmf_engine_slow.lib $(VIEWS)/lzmf_engine_typ.lib $(VIEWS)/lzmf_engine_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/outline.mk flow/lzmf_top/macros.tcl flow/lzmf_top/fastroute.tcl \
 	flow/lzmf_top/pins.tcl flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/place.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds a hash
 # of the input files and of the variables that select them, and is rewritten only when it differs.

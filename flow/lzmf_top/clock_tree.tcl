@@ -177,12 +177,12 @@ foreach side {min max} {
     set internal [expr {$internal + $delay / 2.0}]
 }
 
-# Allowance for the band's wires. Run R14 balanced the groups' middles to within 0.11 ns here, yet
+# Allowance between the engines and the band. Run R14 balanced the groups' middles to within 0.11 ns here, yet
 # after routing flat timing put the top's flops at 2.649 to 3.225 ns and the engines' at 2.824 to
-# 3.426 ns (slow), about 0.18 ns apart. We take the placement estimate of the band's own clock
-# wires, which the engines' routed view does not share, to be the cause (not measured group by
-# group), so the engines' insertion counts 0.15 ns less here.
-set internal [expr {$internal - 0.15}]
+# 3.426 ns (slow), the engines about 0.18 ns late against the band. The engines' insertion
+# therefore counts 0.15 ns more here, which pads the band's groups further. Trial R15d counted it
+# 0.15 ns less and moved the engines later still (skew 0.872 ns).
+set internal [expr {$internal + 0.15}]
 
 # Late arrival of the rising edge of clk at a pin in ns; with both corners loaded, the slow one's
 proc late_arrival {iterm} {
