@@ -319,6 +319,13 @@ worst VSS point (1.99% at sign-off). Every other channel row has its rails
 joined to the TopMetal1 straps that cross the channel. The tap shapes are
 placed on the 5 nm manufacturing grid.
 
+The grid generator also adds a strap of its own where a supply shape has
+nothing above it. With the TopMetal2 straps at an offset of 20 um only a VDD
+strap crossed the horizontal channel, so it added a 5 um VSS strap there,
+4.48 um from the VDD strap, where wide lines need 5.0 um (the one DRC error of
+runs R13 and R14). At an offset of 30 um a VSS and a VDD strap each cross about
+10 um of the channel and no strap is added (trial R15a).
+
 IR drop
 =======
 
@@ -346,6 +353,27 @@ engine draws a fifth of the rail (19 mA, *estimate*), its 7.2 mV allows about
 Sign-off holds each level to its share at the power of the workload run. Our
 IR script takes the heavier of the workload and the memory test, scales it by
 1.25 and adds the drops of the two levels along the worst path.
+
+Timing repair
+=============
+
+The flow's estimates of wire run ahead of what the routed engine shows. In run
+R14 the walk's window update (about 40 cells and 1.6 mm of wire across the
+core) read +0.005 ns after the repair that follows the clock tree, -0.534 ns
+at global routing, and -0.194 ns at sign-off. So the engine's repair after the
+clock tree, where the placer can still make room, aims 0.5 ns above the setup
+limit, and the repair at global routing 0.15 ns above it, which is about the
+gap between the global route's estimate and sign-off on R14's final netlist
+(``flow/lzmf_engine/backend.mk``). In trial R15e that path was met at
++0.107 ns.
+
+The repair rounds after routing work on extracted parasitics. They resize and
+buffer what those show, and the router then takes every net whose pins changed
+afresh. The top runs four such rounds, with the layer stage between the second
+and the third. Each round clears the long checker nets it sees, and routing the
+changed nets again leaves a few over. More room per round made it worse: at
+50% the first round changed 1,428 nets and sign-off found 7 pins and 5 drivers
+over (trial R15a), against 3 and 1 at 30% in R14.
 
 Loop timing
 ===========

@@ -98,3 +98,34 @@ The flat timing script now holds each such gate at GATE 1 and SCE 0 in shift
 mode, which opens it as scan enable does. On R14's netlists at the slow corner,
 114 gates were held, no register was left without a clock, and shift setup and
 hold were +0.436 and +0.104 ns.
+
+Top with four repair rounds (R15d)
+==================================
+
+R15d took R15b's clock tree (the allowance counted with the wrong sign, 0.15 ns
+less) and ran four repair rounds at 30%. Sign-off on it (``--only
+electrical,slack``): setup +0.217 ns and hold +0.027 ns; no checker net over
+any limit; two block-buffer SRAM pins at 0.81 and 0.70 ns of slew against
+0.595 ns; ``scan_in[28]`` meets its first flop without a port buffer (the
+top-only chains start at ports that the RTL leaves unread). Flat timing (func
+mode only, slow): skew 0.872 ns, the engines 3.006 to 3.658 ns against the
+top's 2.715 to 3.326 ns, so the allowance moved the engines the wrong way. The
+sign was turned and the scan_in ports are buffered after placement (commit
+18aad14); neither was run.
+
+R15a's DRC run ended without a verdict: one deck stopped with exit -9 after
+three hours beside the other runs.
+
+R16: first release run
+======================
+
+``make release`` ran in a clean clone at commit acd2bec. The engine passed its
+whole sign-off (SIGNOFF PASS, 29 checks, setup +0.107 ns, hold +0.023 ns, 40.6
+mW) and ``signoff run --release`` (SIGNOFF PASS, 30 checks)
+(``runs/signoff/r16_lzmf_engine*.txt``). The top's global routing failed
+(GRT-0116, 66 gcells over) with only 0.4% of TopMetal1 in use, the failure
+that R13's trials had seen with TopMetal2 out of range, although it was in
+range here and the same settings routed R15d with 15% of TopMetal1. Every step
+after the top's flow failed for want of its database
+(``runs/signoff/r16_summary.txt``). A second invocation at 18aad14 was stopped
+at the session's end before the top's routing.

@@ -11,17 +11,16 @@ and a TAP-started March C- memory test.
 
 ![lzmf_top routed, run R14: the band with both block buffers across the north, the four engines below](runs/pictures/r14_top_route.png)
 
-**Status: not signed off.** Run R14 routes both levels clean: no gcell over
-capacity, no router violation, and the LVS, antenna, IR and parasitics checks
-pass at both levels (`runs/r14_signoff.rst`). The engine's sign-off is open on
-one setup path (-0.194 ns on 11 endpoints in the chain walker's window update)
-and passes its 28 other checks. The top meets setup and hold in every mode and
-corner, and is open on three pin slews and one driver load on the long checker
-nets, one spacing error between two TopMetal2 supply straps, and its levels
-check, which reads the engine's open run. Every open item stands in
-`signoff/pending` with its figure. R14 is not the one-command release run: the
-top was built after the engine at a later commit of the same clone (see its
-record).
+**Status: not signed off.** The engine is signed off: run R16 (`make release`
+at commit acd2bec, from a clean clone) gave SIGNOFF PASS in its whole run and in
+`signoff run --release` (`runs/r15_trials.rst`, `runs/signoff/r16_*`). The
+top's flow in that run failed at global routing (66 gcells over, TopMetal1
+left almost unused), so the top has no run at the current commit. Its last
+full sign-off is R14's, open on slew and load of the long checker nets, one
+TopMetal2 spacing error and its levels check; trials in R15 moved the supply
+straps, added a fourth repair round and changed the clock balancing, and the
+last two changes (commit 18aad14) were not run. Every open item stands in
+`signoff/pending` with its figure. Release 1.0 has not been made.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
 with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
@@ -37,8 +36,8 @@ at 7e5240e (run R14).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS -0.194 ns (11 endpoints, TNS -1.005 ns) | R14, 8fa9024 |
-| hold, engine | at every corner | +0.012 ns | R14, 8fa9024 |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.107 ns (sign-off PASS) | R16, acd2bec |
+| hold, engine | at every corner | +0.023 ns | R16, acd2bec |
 | core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.347 ns) | R14, 7e5240e |
 | hold, top | at every corner | met in every mode and corner, once the constraints bound the scan path from the register port's lockup latch as a crossing (first run: -0.509 ns on that path) | R14, 7e5240e, sign-off at 5ea05d7 |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R14 sign-off bench, 8fa9024 and 7e5240e |
