@@ -296,7 +296,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - Own trunk, branches and padding as a tree hook
        (``flow/lzmf_top/clock_tree.tcl``).
      - ``make flat-timing``.
-     - open: run R14, insertion 2.649 to 3.426 ns and skew 0.705 ns at slow (limit 0.7), 0.334 ns at fast
+     - open: run R14, insertion 2.649 to 3.426 ns and skew 0.705 ns at slow (limit 0.7), 0.334 ns at fast; trial R15d with an allowance of the wrong sign read 0.872 ns, and the turned allowance (commit 18aad14) was not run
    * - C4
      - Flat timing covered func mode only, on nominal parasitics.
      - Every mode at slow and fast with sign-off's capacitance factors.
@@ -336,7 +336,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
        behind a buf_1 that the repair could not resize.
      - Repair after routing free to change footprints.
      - Sign-off slack and electrical checks of the engine.
-     - open: run R14, both SRAM pin slews pass; setup -0.194 ns on another path of the walk (R13 passed at +0.097 ns)
+     - closed: run R16, the engine's whole sign-off and its release run pass (setup +0.107 ns, hold +0.023 ns), with the repair after the clock tree aimed 0.5 ns and the one at global routing 0.15 ns above the limit
    * - C10
      - Engine mutants 24 of 30 against a bar of 26.
      - A timing case whose cycle counts the specification derives, and the
