@@ -119,7 +119,11 @@ three hours beside the other runs.
 R16: first release run
 ======================
 
-``make release`` ran in a clean clone at commit acd2bec. The engine passed its
+An attempt at commit bbca07d stopped within seconds: the steps ran side by side
+and each passed make's job slots to the flow, whose synthesis targets then ran
+together. Each step now runs its commands one at a time. ``make release`` then
+ran in a clean clone at commit acd2bec. The engine's routed layout is in
+``runs/pictures/r16_engine_route.png``. The engine passed its
 whole sign-off (SIGNOFF PASS, 29 checks, setup +0.107 ns, hold +0.023 ns, 40.6
 mW) and ``signoff run --release`` (SIGNOFF PASS, 30 checks)
 (``runs/signoff/r16_lzmf_engine*.txt``). The top's global routing failed

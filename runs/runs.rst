@@ -34,6 +34,7 @@ R13    lzmf_top     routed     +0.120      0           -0.105    0         0    
 R14    lzmf_engine  routed     -0.194      -1.005      +0.012    \-        0      370,750         r14_signoff.rst
 R14    lzmf_top     routed     +0.347      0           -0.509    0         0      332,180         r14_signoff.rst
 R15e   lzmf_engine  routed     +0.107      0           +0.023    \-        0      \-              r15_trials.rst
+R15a   lzmf_top     routed     +0.108      0           +0.044    0         0      \-              r15_trials.rst
 R15d   lzmf_top     routed     +0.217      0           +0.027    0         0      \-              r15_trials.rst
 R16    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,010         r15_trials.rst
 R16    lzmf_top     glob. rt.  \-          \-          \-        66        \-     \-              r15_trials.rst
