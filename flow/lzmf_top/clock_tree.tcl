@@ -262,11 +262,25 @@ proc group_arrival {sinks} {
     return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
 }
 
-# Delay cells ahead of a pin, at the pin
+# Delay cells ahead of a pin, up to 40 um back from it toward the net's driver. At the pin, the
+# cells of the primaries' branches sat beside the engines' clock pins, where the checkers' nets
+# cross the centre column, and global routing failed there (run R16 and the trial of run R17).
 proc pad {iterm master count} {
     global block dbu
     set net [$iterm getNet]
     lassign [centre [$iterm getBBox]] x y
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            lassign [centre [$driver getBBox]] driver_x driver_y
+            set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+            if {$distance > 0} {
+                set back [expr {min(40.0, $distance) / $distance}]
+                set x [expr {$x + ($driver_x - $x) * $back}]
+                set y [expr {$y + ($driver_y - $y) * $back}]
+            }
+            break
+        }
+    }
     for {set step 0} {$step < $count} {incr step} {
         set name clk_pad_[incr ::clock_pads]
         set inst [odb::dbInst_create $block $master ${name}_buffer]
