@@ -197,6 +197,7 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 ENGINE_ECO_STEPS = 1 2
 TOP_ECO_STEPS = 1 2 layers 3 4
 TOP_SIGNAL_TOP_LAYER = TopMetal1
+TOP_RESIZE = yes
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl $$(if $$(filter layers,$$($(1)_ECO_STEPS)),flow/eco_layers.tcl),$$(if $$(filter layers,$$($(1)_ECO_STEPS)),$$($(1)_ECO_STEPS) $$($(1)_SIGNAL_TOP_LAYER)))
 
@@ -219,8 +220,22 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
-	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The top's last repair only resizes drivers, on wires extracted after the rounds above
+# (flow/eco_resize.tcl). Its result takes the place of the fill stage, which only copies the
+# database when no fill rules are set.
+$$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
+	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_resize.tcl flow/eco_extract.tcl)
+
+$$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_resize_extract \
+		ECO_INPUT=5_route ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_resize \
+		ECO_INPUT=5_route ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_RESIZE),$$($(1)_RESULTS)/5_5_resize.odb)
+	$$(if $$($(1)_RESIZE),cp $$($(1)_RESULTS)/5_5_resize.odb $$($(1)_RESULTS)/6_1_fill.odb && \
+		$$($(1)_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report, \
+		$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$($(1)_ORFS) do-gds

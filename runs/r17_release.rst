@@ -1,0 +1,81 @@
+=========================================
+R17: the top's global routing and release
+=========================================
+
+Global routing
+==============
+
+R16's top stopped in global routing with 66 gcells over capacity, and so did a
+trial of the top at commit deba826 on R16's engine (70 over). The same router
+settings had routed trial R15d with none over. Both failures look alike:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal4          264639         26989           10.20%             0 /  2 / 21
+   Metal5          385056         67090           17.42%             1 /  0 / 24
+   TopMetal1         117866           950            0.81%             0 /  1 /  3
+   [INFO GRT-0018] Total wirelength: 2031667 um
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+TopMetal1 is almost unused, and the congestion report puts the overflow at the
+die's west and east edges (x of 36 to 64 um and 3,010 to 3,038 um), where
+checker nets run north round the primaries. The report after 20 iterations
+shows how it got there. One gcell was left over capacity, beside the clock pin
+of ``u_ch0_primary``:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+           srcs: net:net2130 net:clk_pad_32
+           comment: capacity:1 usage:2 overflow:1
+           bbox = (1504.8000, 1368.0000) - (1512.0000, 1375.2000) on Layer -
+
+From there the router's later iterations sent nets round the die's edge,
+and the overflow grew again. Ten iterations earlier, 65 gcells were over by
+one, all in the centre column. So the column is nearly full, and the delay
+cells that the clock balancing put at each primary's branch buffer, right
+beside the engine's clock pin, tipped it over. In the trial these were eight
+cells in the rows at the pin (one delay gate and three buffers for each
+primary).
+
+We tried the cause on the trial's clock-tree database with a script, committed
+afterwards as ``scripts/grt_trial.tcl``, that runs the flow's antenna step, pin
+access and global routing with the flow's arguments. The script must read both corners'
+libraries and the stage's SDC. Without the clocks the router saw no clock
+nets, and it failed even on R15d's database, which the flow had routed. With
+them it repeated the flow on both databases.
+
+===========================================  ==========  ======  ==============
+trial (8 threads)                            iterations  over    TopMetal1 nets
+===========================================  ==========  ======  ==============
+R15d's database, as placed                   18          0       154
+this trial's database, as placed             50          70      34
+the eight delay cells taken out              15          0       150
+the eight delay cells 40 um south            12          0       159
+the eight delay cells in the rows at 870 um  12          0       156
+no routing in the die's west and east        50          fails   112
+margins beside the engines
+CUGR router (``-use_cugr``)                  \-          467     142
+===========================================  ==========  ======  ==============
+
+CUGR ended without an error status but left 467 wires over capacity, so it is
+no alternative. Closing the edges only moved the overflow. Two other ideas, a
+lower Metal2 adjustment and the supply via stacks in the column taken out, ran
+only in the first version of the script without the clocks, and their results
+were not counted.
+
+The balancing now puts its delay cells up to 40 um back from the padded pin,
+toward the net's driver (``flow/lzmf_top/clock_tree.tcl``, commit 53df970).
+For the primaries' branches that is 40 um south of the branch buffer, off the
+clock pin. The flow at that commit routes the top with no gcell over:
+
+.. code-block:: text
+
+   TopMetal1         117866         17345           14.72%             0 /  0 /  0
+   TopMetal2          57727           467            0.81%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1729260 um
+
+It took 13 extra iterations (R15d took 18). The margin is still small: the
+centre column between the primaries is close to full, and a change that adds
+cells or nets there can tip it again.
