@@ -63,21 +63,22 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # flow, the own checks beside the top's sign-off. Each step runs its own commands one at a time (the
 # flow's stage lists must not run side by side), and its output goes to build/steps/STEP.log and
 # comes in one piece when it ends.
-# make release runs the same steps with the release bars (signoff run --release), so each level
-# has one whole run. Two whole runs of the top side by side can run out of memory: a DRC deck of
-# trial R15a was killed by the kernel at 25.6 GB resident beside other runs.
+# make release adds signoff run --release at both levels, each in a folder of its own. A release
+# compares its figures with the record, so each level's release run waits for its recorded run.
+# That also keeps two whole runs of the top apart: a DRC deck of trial R15a, beside other runs,
+# was killed by the kernel at 25.6 GB resident.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
 	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
+RELEASE_STEPS = $(SIGNOFF_STEPS) release-engine release-top
 SIGNOFF_JOBS ?= 3
-SIGNOFF_FLAGS ?= --record
-.PHONY: signoff release signoff-engine signoff-top floorplan-checks
+.PHONY: signoff release signoff-engine signoff-top release-engine release-top floorplan-checks
 
 signoff release:
 	@mkdir -p build
 	@rm -rf build/signoff.summary build/steps
 	@mkdir -p build/steps
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) --output-sync=target \
-		$(if $(filter release,$@),SIGNOFF_FLAGS="--release --record") $(addprefix step-,$(SIGNOFF_STEPS))
+		$(addprefix step-,$(if $(filter release,$@),$(RELEASE_STEPS),$(SIGNOFF_STEPS)))
 	@cat build/signoff.summary
 	@! grep -q ' FAIL ' build/signoff.summary
 
@@ -85,8 +86,10 @@ step-engine-abstract step-signoff-engine: step-engine-final
 step-top-final: step-engine-abstract
 step-scan-chains: step-top-final
 step-signoff-top: step-scan-chains step-signoff-engine
+step-release-top: step-signoff-top
 step-floorplan-checks step-flat-timing step-acceptance step-four-state-netlist step-views: step-scan-chains
 step-ir-drop: step-signoff-top
+step-release-engine: step-signoff-engine
 
 step-%:
 	@echo "== $* from $$(date +%H:%M:%S)"
@@ -98,10 +101,16 @@ step-%:
 
 # Each whole run writes its figures into runs/signoff.csv
 signoff-engine:
-	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES) --record
 
 signoff-top:
-	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --record
+
+release-engine:
+	signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES) --release --out build/signoff/lzmf_engine.release
+
+release-top:
+	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/lzmf_top.release
 
 # Utilization, macros, keep-outs, pins, channels and chains of the routed levels
 floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
