@@ -261,6 +261,12 @@ the band's clock-gate tree and the block buffers' clock pins get delay cells
 ahead of their roots. With placement parasitics the tree then measures as
 below (run record Clock tree of the top on R12's placement, section Results).
 
+The delay cells sit up to 40 um back from the root, toward the driver of its
+net. For the primaries' branches that is south of the branch buffer, away from
+the engine's clock pin. The centre column there is close to full with checker
+nets, and in run R16 eight delay cells beside the primaries' clock pins were
+enough to make global routing fail (run record R17, section Global routing).
+
 =======  ==============================  ==============================
 corner   R12 stock tree                  own trunk, padded
 =======  ==============================  ==============================
@@ -374,6 +380,16 @@ and the third. Each round clears the long checker nets it sees, and routing the
 changed nets again leaves a few over. More room per round made it worse: at
 50% the first round changed 1,428 nets and sign-off found 7 pins and 5 drivers
 over (trial R15a), against 3 and 1 at 30% in R14.
+
+The cause is that a round times the nets it creates without wires, because
+the extracted parasitics cover only the nets that existed. In trial R15d the
+last round put a buf_1 400 um from the block buffer's A_DIN[32] pin, which then
+read 0.81 ns against the macro's 0.595 ns. A last stage at the top
+(``flow/eco_resize.tcl``) therefore only resizes. It extracts the routed
+database again, gives each driver of a pin over the slew or load limit the next
+drive strength until none is over, and routes the nets at the resized cells
+again. On R15d's database it changed those two buf_1 to buf_2, and a fresh
+extraction at 1.12 times showed no pin over.
 
 Loop timing
 ===========
