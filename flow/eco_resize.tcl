@@ -115,37 +115,36 @@ set changed [lsort -unique $changed]
 # Grown cells are legalised, and the nets at their pins routed again
 if {[llength $changed] == 0} {
     utl::info FLW 954 "No cell resized."
-    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-    return
-}
-remove_fillers
-global_route -start_incremental
-detailed_placement
-check_placement
-set rerouted {}
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || $net in $rerouted} {
-            continue
+} else {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    check_placement
+    set rerouted {}
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || $net in $rerouted} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend rerouted $net
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend rerouted $net
     }
-}
-utl::info FLW 954 "[llength $changed] cells resized, [llength $rerouted] nets routed again."
-global_route -end_incremental
+    utl::info FLW 954 "[llength $changed] cells resized, [llength $rerouted] nets routed again."
+    global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
     detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+    filler_placement $::env(FILL_CELLS)
+    global_connect
 }
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
