@@ -284,19 +284,19 @@ was fixed at its cause in run R13. The status gives the newest run's result.
        last stage routes again every net left on TopMetal2. Routing budget in
        the floorplan document.
      - Global and detailed routing of the top, sign-off routing check.
-     - closed: run R14, global routing with no gcell over and no allowance, 0 router violations, sign-off routing and LVS pass
+     - closed: run R17, global routing with no gcell over after 13 extra iterations once the clock delay cells left the primaries' clock pins (R16 and a trial had failed there), no congestion allowance and no iteration cap, every router pass ends with 0 violations, sign-off routing and antenna checks pass
    * - C2
      - The engine's outputs were sized for 10 fF, and a checker's port net
        carries about 0.3 pF (6.9 ns of slew at the top).
      - The engine's outputs are constrained with 0.3 pF.
      - Sign-off electrical check at both levels.
-     - open: run R14, the engine passes its electrical check; at the top three pins on nets from the band to checker inputs are over the slew limit (2.744 ns against 2.507 ns) and one driver over its load
+     - closed: run R17, the top's electrical check passes at every corner; the last repair stage (resize only) found no pin over the limits
    * - C3
      - The stock tree leaves 1.137 ns of skew across the levels.
      - Own trunk, branches and padding as a tree hook
        (``flow/lzmf_top/clock_tree.tcl``).
      - ``make flat-timing``.
-     - open: run R14, insertion 2.649 to 3.426 ns and skew 0.705 ns at slow (limit 0.7), 0.334 ns at fast; trial R15d with an allowance of the wrong sign read 0.872 ns, and the turned allowance (commit 18aad14) was not run
+     - closed: run R17, ``make flat-timing`` gives insertion 2.734 to 3.419 ns at slow and 1.197 to 1.523 ns at fast over every mode, skew 0.549 ns (func) and 0.613 ns (scan modes) at slow, 0.259 and 0.286 ns at fast; picture ``runs/pictures/r17_top_clock.png``
    * - C4
      - Flat timing covered func mode only, on nominal parasitics.
      - Every mode at slow and fast with sign-off's capacitance factors.
@@ -316,7 +316,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - Two repair rounds on the routed top; footprints free and no buffer
        removal at both levels.
      - Sign-off slack and electrical checks.
-     - open: run R14, top setup and hold met in every mode and corner (sign-off at commit 5ea05d7, after the lockup-latch scan path was bounded as a crossing); electrical as in C2
+     - closed: run R17, four repair rounds and a last resize-only stage (``flow/eco_resize.tcl``); the top's sign-off slack and electrical checks pass in every mode and corner
    * - C7
      - VSS read 1.99% at a clock buffer in the horizontal channel, whose outer
        rail no via stack reached, and the tap shapes were off the grid.
@@ -349,7 +349,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - The stuck-sweep fault, the port timing table, ``make
        four-state-netlist``, and the runs of C1 and C7.
      - As in those rows.
-     - S2 and S3 closed (stuck-sweep fault, port timing table of run R14); four-state on the final netlists runs (``make four-state-netlist``) and misses only on ``scan_out`` in func mode; R8 and R9 closed by C1 and C7
+     - S2 and S3 closed (stuck-sweep fault, port timing table, now of run R17); ``make four-state-netlist`` passes on R17's final netlists; R8 and R9 closed by C1 and C7
    * - C12
      - The engine read 50.7% against 52%.
      - Two rows fewer, and whole Metal4 tracks across.

@@ -102,12 +102,12 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R14. They come from ``make flat-timing``
-on the final netlists of both levels in ``func`` mode, with the sign-off
-capacitance factor of each corner. The typical corner was not run for R14.
-The port registers are the flops that capture ``inN_data``, ``inN_valid`` and
-``tokN_ready``, and those that launch ``inN_ready`` and the token outputs. R14
-is not signed off, so the figures can still move.
+The table gives the figures of run R17, the release run. They come from
+``make flat-timing`` on the final netlists of both levels in ``func`` mode,
+with the sign-off capacitance factor of each corner. The typical corner was
+not run. The port registers are the flops that capture ``inN_data``,
+``inN_valid`` and ``tokN_ready``, and those that launch ``inN_ready`` and the
+token outputs.
 
 .. list-table::
    :header-rows: 1
@@ -117,26 +117,27 @@ is not signed off, so the figures can still move.
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.117 ns
-     - 1.379 ns
+     - 3.158 ns
+     - 1.392 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.842 to 3.217 ns
-     - 1.249 to 1.435 ns
+     - 2.884 to 3.389 ns
+     - 1.280 to 1.523 ns
    * - allowed later by
-     - 0.193 ns (``tok0_ready`` setup)
-     - 0.114 ns (``tok1_data`` hold)
+     - 0.188 ns (``tok0_ready`` setup)
+     - 0.176 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.418 ns (``in0_data`` hold)
-     - 0.129 ns (``in0_data`` hold)
+     - 0.309 ns (``in0_data`` hold)
+     - 0.059 ns (``in0_data`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.699 and 3.310 ns after our ``clk`` pin at the slow corner and
-between 1.250 and 1.493 ns at the fast corner. The fast window is the
-narrowest, at 0.24 ns.
+between 2.849 and 3.346 ns after our ``clk`` pin at the slow corner and
+between 1.333 and 1.568 ns at the fast corner. The fast window is the
+narrowest, at 0.235 ns.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.649 to 3.426 ns at the slow corner and 1.161 to 1.525 ns at the
-fast corner, with a skew of 0.705 and 0.334 ns (run R14, ``make
+included, is 2.734 to 3.419 ns at the slow corner and 1.197 to 1.523 ns at the
+fast corner over every mode. The skew is 0.549 ns at slow and 0.259 ns at fast
+in ``func`` mode, and 0.613 and 0.286 ns in the scan modes (run R17, ``make
 flat-timing``). The clock pin is on the west edge 60 um above the south-west
 corner, on Metal3. The table above is what binds the chip's tree.
 
@@ -228,8 +229,8 @@ mode                      settings                              clocks
 ========================  ====================================  =================================
 
 With ``test_mode`` high the ``reg_clk`` registers run on ``clk``, so ``reg_clk``
-need not toggle. In runs R12 and R14 chains 0 to 8 hold 388 flops and chains 9 to 29
-hold 387 (0.18% over the mean), and ``make scan-shift`` measured exactly those
+need not toggle. In runs R12, R14 and R17 chains 0 to 8 hold 388 flops and chains 9 to 29
+hold 387 (0.18% over the mean), and the scan shift simulation (``make acceptance``) measured exactly those
 lengths through the final netlists. The longest chain is at most 5% over the
 mean, and a pattern needs as many shift cycles as the longest chain has
 flops.
@@ -279,7 +280,7 @@ through Test-Logic-Reset rather than ``trst_n``, compares IDCODE, starts the
 test and then waits 2,100 ``tck`` cycles and at least 105 us, which is 12,000
 ``clk`` cycles at 115 MHz. The status read that follows must give done alone
 (``0x00001``), and a fail bit shows as a mismatch in the tester's log. In runs
-R12 and R14 the gate simulation of the final netlists saw done 10,464 ``clk``
+R12, R14 and R17 the gate simulation of the final netlists saw done 10,464 ``clk``
 cycles after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
 HDR and TDR, which are 0 for the block alone.
 

@@ -79,3 +79,55 @@ clock pin. The flow at that commit routes the top with no gcell over:
 It took 13 extra iterations (R15d took 18). The margin is still small: the
 centre column between the primaries is close to full, and a change that adds
 cells or nets there can tip it again.
+
+The release run
+===============
+
+``make release`` ran in a clean clone at commit 3bfd30d, with a copy of
+``../shared`` beside it, at 8 threads a flow step and ``SIGNOFF_JOBS`` 3. Its
+build folder started from a copy of the trial's. That copy held R16's engine
+results, whose inputs have not changed since commit acd2bec (the content
+stamps of every engine stage came out equal, so make reran none of them), and
+the top's stages up to global routing at this commit's inputs (their stamps
+were equal too). Three earlier starts of the run were stopped: one to add the
+last repair stage, one whose single release run per level the sign-off
+refused (a release compares its figures with the record, so it cannot write
+the record itself), and one in which the repair stage stopped on a top-level
+``return`` that the flow's script runner refuses. The engine's sign-off passed
+in the last two of these starts at commit 9b82a3d.
+
+The top's flow, from detailed routing on:
+
+==========================  =======  ========  ===========  ========================
+stage                       resized  buffers   hold bufs    nets routed again
+==========================  =======  ========  ===========  ========================
+detailed routing            \-       \-        \-           0 violations left
+repair round 1              44       83        29           650
+repair round 2              17       39        1            204
+layer stage                 \-       \-        \-           12 (above TopMetal1)
+repair round 3              4        12        2            84
+repair round 4              0        1         0            18
+last stage (resize only)    0        \-        \-           0 pins over the limits
+==========================  =======  ========  ===========  ========================
+
+Every router pass ended with no violation. The routed picture is
+``runs/pictures/r17_top_route.png`` and the clock tree's is
+``runs/pictures/r17_top_clock.png``.
+
+Own checks on the final databases and netlists:
+
+====================  ======  ==============================================================
+check                 result  figures
+====================  ======  ==============================================================
+floorplan-checks      pass    engine 52.3% (cells 372,930 um2), top chains 30 of 387 and 388
+                              (0.18% over the mean), 29 lockup latches
+flat-timing           pass    insertion 2.734 to 3.419 ns at slow and 1.197 to 1.523 ns at
+                              fast, skew 0.549 ns (func) and 0.613 ns (shift, capture) at
+                              slow, 0.259 and 0.286 ns at fast; setup +0.107 ns, hold
+                              +0.008 ns (fast, scan modes)
+acceptance            pass    every chain shifts at both levels, every planted break is
+                              seen, the memory test ends done after 10,464 clk cycles with
+                              all 18 fail bits clear, and every planted fault is seen
+four-state            pass    RTL
+four-state-netlist    pass    final netlists, every output known after each reset
+====================  ======  ==============================================================
