@@ -16,7 +16,7 @@ def main():
     partial = len(sys.argv) == 6
     lines = open(log).read().split("\n")
     starts = [i for i, line in enumerate(lines) if line.startswith("signoff ") and f": {level} (" in line]
-    ends = [i for i, line in enumerate(lines) if line.startswith("SIGNOFF ") and f" {level} " in line]
+    ends = [i for i, line in enumerate(lines) if line.startswith("SIGNOFF ") and (f" {level} " in line or f" {level}:" in line)]
     if not starts:
         sys.exit(f"{log}: no sign-off run of {level}")
     if not ends or ends[-1] < starts[-1]:
