@@ -323,14 +323,14 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - No cells in the channel rows beside an engine, taps on the 5 nm grid,
        drop maps from ``make ir-drop``.
      - Sign-off IR and DRC checks, ``make ir-drop``.
-     - open: run R14, sign-off IR passes and VSS now matches VDD; ``make ir-drop`` at 1.25 times reads the top at 1.79% (VDD) and 1.71% (VSS) against its 1.25% share, with the sums at 1.64% and 1.58% against 2%; drop maps in ``runs/pictures``
+     - open: run R17, sign-off IR passes at both levels, but ``make ir-drop`` stopped in OpenSTA's VCD reader and gave no figure; the last figures are R14's, the top at 1.79% (VDD) and 1.71% (VSS) against its 1.25% share, with the sums at 1.64% and 1.58% against 2%; drop maps of R14 in ``runs/pictures``
    * - C8
      - Well spacing at the block buffers' sides, a top wire on an engine's
        inner Metal4, one antenna net.
      - Keep-outs of 2.4 um beside the buffers, abstract openings that stop at
        the pin, antenna repair at global routing.
      - Sign-off DRC, LVS and antenna checks.
-     - open: run R14, no well-spacing error, the taps on the grid, LVS and antennas clean; one TopMetal2 spacing error (4.48 um against 5.0 um) between a regular supply strap and a 5 um strap that the grid generator adds in the horizontal channel
+     - closed: run R17, DRC (R14's TopMetal2 spacing error gone with the straps moved), LVS and antenna checks pass at both levels
    * - C9
      - Engine setup -0.178 ns, and two SRAM data pins at 0.81 ns of slew
        behind a buf_1 that the repair could not resize.

@@ -170,15 +170,16 @@ Power
 ``VDD`` and ``VSS`` enter through five TopMetal2 taps per rail on the south
 edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
-corners. In run R14 the block draws 183 mW on the sustained workload (the
-top's own cells 21.1 mW and each engine 40.5 mW) and 141 mW during the memory
-test (31.8 mW and 27.3 mW an engine), from the sign-off power check and ``make
-ir-drop`` at the typical corner with the bench's activity. The heavier of the
+corners. In run R17 the block draws 183.45 mW on the sustained workload, from
+the sign-off power check at the typical corner with the bench's activity
+(each engine 40.58 mW). In run R14 it drew 141 mW during the memory test
+(the top's own cells 31.8 mW and 27.3 mW an engine, ``make ir-drop``), which
+R17 did not measure. The heavier of the
 two for each cell gives 200 mW, or 167 mA a rail at 1.20 V.
 
 The block's static drop limit is 2% per rail at 1.25 times that current, from
-the taps to every cell inside. Run R14 reads 1.64% on VDD and 1.58% on VSS at
-1.25 times (``make ir-drop``), worst in the band, which is the farthest part of
+the taps to every cell inside. Run R14 read 1.64% on VDD and 1.58% on VSS at
+1.25 times (``make ir-drop``, not measured in R17), worst in the band, which is the farthest part of
 the die from the south taps. The chip's own drop up to the taps is not part of
 it and must be budgeted by the chip.
 
@@ -301,8 +302,8 @@ it runs has no effect.
 Open items
 ==========
 
-The block is not signed off. These items stand open in run R14, each in the
-pending list of the sign-off configuration with its figure.
+Release 1.0 is signed off at both levels (run R17). One item of the project's
+own checks stays open in the pending list of the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -310,22 +311,7 @@ pending list of the sign-off configuration with its figure.
 
    * - item
      - figure and what it means for integration
-   * - engine setup
-     - -0.194 ns on 11 endpoints inside each engine, on a path of the chain
-       walker. The block needs about 2% more period at the slow corner until
-       it closes.
-   * - top slew and load
-     - three pins at 2.744 ns against 2.507 ns, and one driver at 424 fF
-       against 300 fF, on nets from the band to checker inputs.
-   * - top DRC
-     - one TopMetal2 spacing error (4.48 um against 5.0 um) between two
-       supply straps in the horizontal channel.
-   * - clock skew
-     - 0.705 ns across the engines and the top at the slow corner, against
-       0.7 ns.
    * - IR drop at 1.25 times
-     - the top's share reads 1.79% against 1.25%, and the total 1.64% against
-       2%, so the chip can count on the total.
-   * - ``scan_out`` after reset
-     - unknown in func mode on the chains that end on a data flop without
-       reset. The chip must not use ``scan_out`` outside the scan modes.
+     - ``make ir-drop`` gave no figure on R17's netlists. In R14 the top's
+       share read 1.79% against 1.25% and the total 1.64% against 2%, so the
+       chip can count on the total. Sign-off's IR check passes at both levels.

@@ -6,7 +6,8 @@ Global routing
 ==============
 
 R16's top stopped in global routing with 66 gcells over capacity, and so did a
-trial of the top at commit deba826 on R16's engine (70 over). The same router
+trial of the top at commit deba826 on R16's engine (70 over, R17t in the table
+of runs). The same router
 settings had routed trial R15d with none over. Both failures look alike:
 
 .. code-block:: text
@@ -131,3 +132,60 @@ acceptance            pass    every chain shifts at both levels, every planted b
 four-state            pass    RTL
 four-state-netlist    pass    final netlists, every output known after each reset
 ====================  ======  ==============================================================
+
+Sign-off
+========
+
+=================================  ======  ========================================================
+run                                result  figures
+=================================  ======  ========================================================
+engine, ``--record``               PASS    29 checks; setup +0.107 ns, hold +0.023 ns, 40.58 mW
+engine, ``--release``              PASS    30 checks
+top, ``--record``                  FAIL    28 checks pass; drc, electrical and levels fail only on
+                                           their pending rows (every item passes), setup +0.214 ns,
+                                           hold +0.011 ns, 183.45 mW, cell area 333,215 um2
+top, ``--release``                 PASS    32 checks, the record's figures within their bars
+``make ir-drop``                   FAIL    no figure, OpenSTA's VCD reader stopped (below)
+=================================  ======  ========================================================
+
+The top's recorded run read the pending list as it stood at commit 3bfd30d.
+Its electrical, DRC and levels checks found nothing, and the sign-off failed
+each of them for the row that was no longer needed:
+
+.. code-block:: text
+
+   FAIL  electrical   37 of 38 items passed, 229 s
+           fail pending/*: nothing fails under the pending row lzmf_top:electrical: remove the row
+   FAIL  drc          3 of 4 items passed, 3238 s
+           fail pending/*: nothing fails under the pending row lzmf_top:drc: remove the row
+
+The rows went at commit 3a535b4, which the clone took before its release run
+started, so the release run read the new list:
+
+.. code-block:: text
+
+   PASS  electrical   37 of 37 items passed, 260 s
+   PASS  drc          3 of 3 items passed, 790 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lzmf_top: 32 passed; not applicable: frozen, rebuilt
+
+R14's TopMetal2 spacing error is gone with the straps moved in R15, and no
+pin is over its slew or load limit. The last repair stage found nothing to
+resize, so round 4 left no weak buffer this time, and the stage did not change
+the database.
+
+``make ir-drop`` stopped in its first power session:
+
+.. code-block:: text
+
+   build/ir/lzmf_engine/memory_test.log
+   Error: memory_test_power.tcl, 21 stoll
+
+Line 21 is ``read_vcd`` on the memory-test dump of the final netlists. The
+same session on dumps cut after the header and 200,000 value lines reads them;
+cut after 225,000 lines it stops in the same way. That stretch holds the first
+64-bit all-ones values on the block buffer's pins, but R14's dump holds as
+many such values and was read, so the cause is not known. The item stays in
+``signoff/pending`` with R14's figures. Sign-off's own IR check, on its power
+workload, passes at both levels.

@@ -38,4 +38,7 @@ R15a   lzmf_top     routed     +0.108      0           +0.044    0         0    
 R15d   lzmf_top     routed     +0.217      0           +0.027    0         0      \-              r15_trials.rst
 R16    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,010         r15_trials.rst
 R16    lzmf_top     glob. rt.  \-          \-          \-        66        \-     \-              r15_trials.rst
+R17t   lzmf_top     glob. rt.  \-          \-          \-        70        \-     \-              r17_release.rst
+R17    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,010         r17_release.rst
+R17    lzmf_top     routed     +0.214      0           +0.011    0         0      333,215         r17_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

@@ -9,18 +9,20 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, run R14: the band with both block buffers across the north, the four engines below](runs/pictures/r14_top_route.png)
+![lzmf_top routed, run R17: the band with both block buffers across the north, the four engines below](runs/pictures/r17_top_route.png)
 
-**Status: not signed off.** The engine is signed off: run R16 (`make release`
-at commit acd2bec, from a clean clone) gave SIGNOFF PASS in its whole run and in
-`signoff run --release` (`runs/r15_trials.rst`, `runs/signoff/r16_*`). The
-top's flow in that run failed at global routing (66 gcells over, TopMetal1
-left almost unused), so the top has no run at the current commit. Its last
-full sign-off is R14's, open on slew and load of the long checker nets, one
-TopMetal2 spacing error and its levels check; trials in R15 moved the supply
-straps, added a fourth repair round and changed the clock balancing, and the
-last two changes (commit 18aad14) were not run. Every open item stands in
-`signoff/pending` with its figure. Release 1.0 has not been made.
+**Status: signed off, release 1.0.** Run R17 (`make release` in a clean clone,
+design and flow at commit 3bfd30d, pending list of commit 3a535b4) gave SIGNOFF
+PASS at both levels in `signoff run --release`: the engine with 30 checks and
+the top with 32 (`runs/r17_release.rst`, `runs/signoff/r17_*`). The engine's
+flow results in that run are R16's, made from the same inputs at commit
+acd2bec. The top's recorded run in the same `make release` failed only on three
+pending rows that its checks no longer needed, and they were removed before
+the release run. The project's own checks pass (floorplan, flat timing,
+acceptance, four-state on RTL and final netlists), except `make ir-drop`, which
+stopped in OpenSTA's VCD reader and gave no figure; it stands in
+`signoff/pending` with R14's figures, where the top's share was over its 1.25%
+while the total was within 2%. Sign-off's own IR check passes at both levels.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
 with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
@@ -31,30 +33,30 @@ after, and R14 was built after it).
 
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
-the extracted capacitance. The engine was built at commit 8fa9024 and the top
-at 7e5240e (run R14).
+the extracted capacitance. Run R17 is `make release` at commit 3bfd30d; its
+engine is R16's, built at commit acd2bec from the same inputs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.107 ns (sign-off PASS) | R16, acd2bec |
-| hold, engine | at every corner | +0.023 ns | R16, acd2bec |
-| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.347 ns) | R14, 7e5240e |
-| hold, top | at every corner | met in every mode and corner, once the constraints bound the scan path from the register port's lockup latch as a crossing (first run: -0.509 ns on that path) | R14, 7e5240e, sign-off at 5ea05d7 |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R14 sign-off bench, 8fa9024 and 7e5240e |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R14, engine 8fa9024, top 7e5240e |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.107 ns (sign-off PASS) | R16 and R17, acd2bec |
+| hold, engine | at every corner | +0.023 ns | R16 and R17, acd2bec |
+| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.214 ns) | R17, 3bfd30d |
+| hold, top | at every corner | met in every mode and corner (+0.011 ns) | R17, 3bfd30d |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R17 sign-off bench, 3bfd30d |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R17, 3bfd30d |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 52.0% (own measure: cells over core less macros) | R14, 8fa9024, `make floorplan-checks` |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R14, engine 8fa9024, top 7e5240e |
-| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R14, 7e5240e |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R14, engine 8fa9024, top 7e5240e |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.649 to 3.426 ns at slow, 1.161 to 1.525 ns at fast; skew 0.705 ns at slow, 0.334 ns at fast | R14, engine 8fa9024, top 7e5240e, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%); top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share; 1.64% and 1.58% summed to the worst engine pins, against 2% | R14, engine 8fa9024, top 7e5240e, `make ir-drop` |
-| DRC, LVS, antennas | clean | engine: DRC, LVS and antenna checks pass; top: LVS and antenna checks pass, one DRC error (TopMetal2 wide-line spacing, 4.48 um against 5.0 um, between two supply straps) | R14, engine 8fa9024, top 7e5240e |
-| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R14 sign-off bench and gatesim, 8fa9024 and 7e5240e |
-| coverage | 90% of lines and branches | passes at both levels | R14 sign-off, 8fa9024 and 7e5240e |
-| mutants | 85% of 30, 70% of 20 in control | engine 26 of 30 (86.7%), control 16 of 20; top passes | R14 sign-off, 8fa9024 and 7e5240e |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done with all 18 fail bits clear, and every planted break and fault is seen | R14, engine 8fa9024, top 7e5240e, `make acceptance` |
-| four-state reset | no unknown control output after reset | RTL passes; final netlists: every control output known after each reset, but `scan_out` unknown in func mode (a listed miss) | R14, engine 8fa9024, top 7e5240e, `make four-state four-state-netlist` at d2b0e8e |
+| partition utilisation | 52% at routing | 52.3% (own measure: cells over core less macros) | R17, `make floorplan-checks` |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R17, 3bfd30d |
+| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R17, 3bfd30d |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R17, 3bfd30d |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.734 to 3.419 ns at slow, 1.197 to 1.523 ns at fast, every mode; skew 0.549 ns (func) and 0.613 ns (scan modes) at slow, 0.259 and 0.286 ns at fast | R17, 3bfd30d, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | R17: `make ir-drop` stopped in the VCD reader, no figure (sign-off's IR check passes at both levels); R14: engine 0.69 mV (0.06%), top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share, 1.64% and 1.58% summed to the worst engine pins, against 2% | R17, 3bfd30d; R14, engine 8fa9024, top 7e5240e |
+| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R17, 3bfd30d |
+| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R17 sign-off bench and gatesim, 3bfd30d |
+| coverage | 90% of lines and branches | passes at both levels | R17 sign-off, 3bfd30d |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14, four survivors listed in the verification plan) | R17 sign-off, 3bfd30d |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R17, 3bfd30d, `make acceptance` |
+| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R17, 3bfd30d, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
 Every miss stands in `signoff/pending` with its figure, and the sign-off
