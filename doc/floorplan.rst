@@ -277,14 +277,15 @@ fast     insertion 2.056 to 3.049 ns,    insertion 1.749 to 2.251 ns,
 =======  ==============================  ==============================
 
 The trunk reaches the tap 1.21 ns after the port at the slow corner, against
-the 2.2 ns budget above. Routed in run R14 and timed flat with the engines
-(``make flat-timing``), the tree gives an insertion of 2.649 to 3.426 ns and a
-skew of 0.705 ns at the slow corner, and 1.161 to 1.525 ns and 0.334 ns at the
-fast corner. The slow skew is 5 ps over its limit, and the last buffer step's
-0.10 ns between group middles is where it can be taken back. The picture
-``runs/pictures/r14_top_clock.png`` shows the nets of ``clk`` as flight lines:
-the trunk along the south margin and up the centre column, the tap at the array
-centre, and the branch up to the band.
+the 2.2 ns budget above. Routed in run R17 and timed flat with the engines
+(``make flat-timing``), the tree gives an insertion of 2.734 to 3.419 ns and a
+skew of 0.549 ns in ``func`` mode and 0.613 ns in the scan modes at the slow
+corner, and 1.197 to 1.523 ns with 0.259 and 0.286 ns at the fast corner. R14
+had read 0.705 ns at slow, with the engines about 0.18 ns late against the
+band, and the balancing has counted the engines' insertion 0.15 ns later
+since. The picture ``runs/pictures/r17_top_clock.png`` shows the nets of
+``clk`` as flight lines: the trunk along the south margin and up the centre
+column, the tap at the array centre, and the branch up to the band.
 
 Power grid
 ==========

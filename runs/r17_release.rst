@@ -133,6 +133,26 @@ four-state            pass    RTL
 four-state-netlist    pass    final netlists, every output known after each reset
 ====================  ======  ==============================================================
 
+The summary lines of ``make acceptance`` on R17's final netlists (the
+``SCAN FAIL`` lines are the runs with planted breaks, which must fail):
+
+.. code-block:: text
+
+   SCAN PASS: 7 chains, 2171 flops, longest 311, mean 310.1, 750 shift cycles
+   SCAN PASS: 30 chains, 11619 flops, longest 388, mean 387.3, 904 shift cycles
+   MBIST done within 10464 clk cycles of the start, MBIST_STATUS 00001
+   MBIST PASS: done, all 18 fail bits clear
+   MBIST PASS: build/gate/pass/lzmf_top_mbist.svf played, all 4 compares matched
+   SCAN BREAKS SEEN: 7 chains broken and each seen short, 0 intact chains at full length
+   SCAN BREAKS SEEN: 30 chains broken and each seen short, 0 intact chains at full length
+   SCAN BREAKS SEEN: 28 chains broken and each seen short, 2 intact chains at full length
+   run 4: 3 of 3 faults planted, MBIST PASS: done, fail bits 38000 as planted (u_ch1_checker heads, u_ch1_checker link 0, u_ch1_checker link 1)
+   run 5: 16 of 16 faults planted, MBIST PASS: done, fail bits 04444 as planted (u_ch0_primary history, u_ch0_checker history, u_ch1_primary history, u_ch1_checker history)
+
+Runs 0 to 3 of the planted faults pass in the same way, and between them every
+macro's fail bit is seen to set. The hand-off views (``make views``) were built
+in the same run.
+
 Sign-off
 ========
 

@@ -11,8 +11,9 @@ and a TAP-started March C- memory test.
 
 ![lzmf_top routed, run R17: the band with both block buffers across the north, the four engines below](runs/pictures/r17_top_route.png)
 
-**Status: signed off, release 1.0.** Run R17 (`make release` in a clean clone,
-design and flow at commit 3bfd30d, pending list of commit 3a535b4) gave SIGNOFF
+**Status: signed off, release 1.0 at commit 3a535b4.** Run R17 (`make release`
+in a clean clone, design and flow at commit 3bfd30d, pending list of commit
+3a535b4, which changes nothing else that the run reads) gave SIGNOFF
 PASS at both levels in `signoff run --release`: the engine with 30 checks and
 the top with 32 (`runs/r17_release.rst`, `runs/signoff/r17_*`). The engine's
 flow results in that run are R16's, made from the same inputs at commit
