@@ -84,8 +84,8 @@ cells or nets there can tip it again.
 The release run
 ===============
 
-``make release`` ran in a clean clone at commit 3bfd30d, with a copy of
-``../shared`` beside it, at 8 threads a flow step and ``SIGNOFF_JOBS`` 3. Its
+``make release`` ran in a clean clone at commit 3bfd30d, at 8 threads a flow
+step and ``SIGNOFF_JOBS`` 3. Its
 build folder started from a copy of the trial's. That copy held R16's engine
 results, whose inputs have not changed since commit acd2bec (the content
 stamps of every engine stage came out equal, so make reran none of them), and
