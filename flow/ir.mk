@@ -16,6 +16,9 @@ IR_TOP_POWER ?= build/signoff/lzmf_top/power/instances.tsv
 # takes the activity of u_ch0_primary.
 IR_BUILD = build/ir
 IR_VCD ?= $(IR_BUILD)/mbist.vcd
+# The bench's dump, from which scripts/ir/vcd_drop_reals.py leaves out the memory models' real
+# variables: OpenSTA's read_vcd stops on a real value change ("stoll", run R17)
+IR_RAW_VCD = $(IR_BUILD)/mbist_bench.vcd
 IR_TOP_SCOPE ?= mbist_dump/bench/dut
 IR_ENGINE_SCOPE ?= $(IR_TOP_SCOPE)/u_ch0_primary
 
@@ -56,9 +59,10 @@ IR_ANALYSIS = IR_LEVEL=$(1) IR_OUT=$(IR_BUILD)/$(1) IR_MEMORY_TEST=$(IR_BUILD)/$
 
 ir-drop:
 	@for file in $(IR_INPUTS); do test -f $$file || { echo "ir-drop: $$file is missing"; exit 1; }; done
-	@rm -rf $(IR_BUILD)/lzmf_engine $(IR_BUILD)/lzmf_top $(IR_VCD)
+	@rm -rf $(IR_BUILD)/lzmf_engine $(IR_BUILD)/lzmf_top $(IR_VCD) $(IR_RAW_VCD)
 	@mkdir -p $(dir $(IR_VCD))
-	$(MAKE) --no-print-directory mbist-gate GATE_DUMP=1 GATE_DUMP_VCD=$(IR_VCD)
+	$(MAKE) --no-print-directory mbist-gate GATE_DUMP=1 GATE_DUMP_VCD=$(IR_RAW_VCD)
+	$(PYTHON) scripts/ir/vcd_drop_reals.py $(IR_RAW_VCD) $(IR_VCD)
 
 	$(call ir_run,POWER_ODB=$(IR_ENGINE_ODB) POWER_SPEF=$(filter-out none,$(IR_ENGINE_SPEF)) \
 		POWER_LIBERTY="$(IR_ENGINE_LIBERTY)" POWER_SCOPE=$(IR_ENGINE_SCOPE) \
