@@ -323,7 +323,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - No cells in the channel rows beside an engine, taps on the 5 nm grid,
        drop maps from ``make ir-drop``.
      - Sign-off IR and DRC checks, ``make ir-drop``.
-     - open: run R17, sign-off IR passes at both levels, but ``make ir-drop`` stopped in OpenSTA's VCD reader and gave no figure; the last figures are R14's, the top at 1.79% (VDD) and 1.71% (VSS) against its 1.25% share, with the sums at 1.64% and 1.58% against 2%; drop maps of R14 in ``runs/pictures``
+     - open: run R17, sign-off IR passes at both levels; ``make ir-drop`` (at commit 4b79c7f, on R17's databases) reads the top at 1.79% (VDD) and 1.71% (VSS) against its 1.25% share, with the sums at 1.65% and 1.59% against 2%; the drop lies along the engines' 6 um TopMetal1 straps (run record R17, section IR drop); drop maps of R17 in ``runs/pictures``
    * - C8
      - Well spacing at the block buffers' sides, a top wire on an engine's
        inner Metal4, one antenna net.

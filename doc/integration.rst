@@ -172,15 +172,16 @@ edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
 corners. In run R17 the block draws 183.45 mW on the sustained workload, from
 the sign-off power check at the typical corner with the bench's activity
-(each engine 40.58 mW). In run R14 it drew 141 mW during the memory test
-(the top's own cells 31.8 mW and 27.3 mW an engine, ``make ir-drop``), which
-R17 did not measure. The heavier of the
+(each engine 40.58 mW). During the memory test it draws 141 mW (the top's
+own cells 31.8 mW and 27.35 mW an engine, ``make ir-drop`` on R17's
+databases). The heavier of the
 two for each cell gives 200 mW, or 167 mA a rail at 1.20 V.
 
 The block's static drop limit is 2% per rail at 1.25 times that current, from
-the taps to every cell inside. Run R14 read 1.64% on VDD and 1.58% on VSS at
-1.25 times (``make ir-drop``, not measured in R17), worst in the band, which is the farthest part of
-the die from the south taps. The chip's own drop up to the taps is not part of
+the taps to every cell inside. On R17's databases ``make ir-drop`` reads at
+most 1.79% on VDD and 1.71% on VSS at 1.25 times, at cells in the band, which
+is the farthest part of the die from the south taps, and 1.65% and 1.59% at
+the engines' cells, counting both levels. The chip's own drop up to the taps is not part of
 it and must be budgeted by the chip.
 
 Signals are routed up to TopMetal1 inside the block, and TopMetal2 carries its
@@ -312,6 +313,7 @@ own checks stays open in the pending list of the sign-off configuration.
    * - item
      - figure and what it means for integration
    * - IR drop at 1.25 times
-     - ``make ir-drop`` gave no figure on R17's netlists. In R14 the top's
-       share read 1.79% against 1.25% and the total 1.64% against 2%, so the
-       chip can count on the total. Sign-off's IR check passes at both levels.
+     - ``make ir-drop`` on R17's databases reads the top's share at 1.79%
+       against 1.25%, and the total at every cell within 2% (1.79% in the
+       band, 1.65% at the engines' cells), so the chip can count on the
+       total. Sign-off's IR check passes at both levels.

@@ -165,7 +165,9 @@ top, ``--record``                  FAIL    28 checks pass; drc, electrical and l
                                            their pending rows (every item passes), setup +0.214 ns,
                                            hold +0.011 ns, 183.45 mW, cell area 333,215 um2
 top, ``--release``                 PASS    32 checks, the record's figures within their bars
-``make ir-drop``                   FAIL    no figure, OpenSTA's VCD reader stopped (below)
+``make ir-drop``                   FAIL    no figure, OpenSTA's VCD reader stopped; with the
+                                           reader's fix: top VDD 1.79%, VSS 1.71% against its
+                                           1.25% share (section IR drop)
 =================================  ======  ========================================================
 
 The top's recorded run read the pending list as it stood at commit 3bfd30d.
@@ -204,8 +206,132 @@ the database.
 
 Line 21 is ``read_vcd`` on the memory-test dump of the final netlists. The
 same session on dumps cut after the header and 200,000 value lines reads them;
-cut after 225,000 lines it stops in the same way. That stretch holds the first
-64-bit all-ones values on the block buffer's pins, but R14's dump holds as
-many such values and was read, so the cause is not known. The item stays in
-``signoff/pending`` with R14's figures. Sign-off's own IR check, on its power
-workload, passes at both levels.
+cut after 225,000 lines it stops in the same way.
+
+IR drop
+=======
+
+Cause of the reader's stop
+--------------------------
+
+The dump's first value change of a real variable lies 200,697 lines after its
+header, inside the first time step's dump of every value, where the cut dumps
+began to fail. The bench's memory models keep the time of the test enable's
+last rise in a ``realtime`` variable (``test_rise``), and Verilator dumps it as
+a real; with the bench's three clock periods there are 21 reals, each with one
+value change in the window. Sessions of ``memory_test_power.tcl`` on the engine
+with edited copies of the dump narrowed it down:
+
+=========================================================  ====================
+copy of R17's dump                                         ``read_vcd``
+=========================================================  ====================
+as written                                                 stops, ``stoll``
+without the three clock periods' values                    stops, ``stoll``
+without the four reals inside ``u_ch0_primary``            stops, ``stoll``
+without the 18 ``test_rise`` values                        reads, 27.350 mW
+without the single line ``r13387.492 #f6``                 reads, 27.350 mW
+R14's dump as written (21 reals, none named with ``#``)    reads, 27.351 mW
+=========================================================  ====================
+
+Verilator gave the ``test_rise`` of ``u_ch1_checker/u_history.u_macro`` the
+identifier code ``#f6``. The reader takes a token that begins with ``#`` for a
+time step, so it reads the identifier as one and stops. Vector values with
+such identifiers (10 in R17's dump, 11 in R14's) are read.
+
+``make ir-drop`` now passes the dump through ``scripts/ir/vcd_drop_reals.py``,
+which leaves out every real variable's declaration and value changes, since
+no real is a net of the netlist, and copies every other line unchanged. It stops on a line it does not know, on a real
+value of an undeclared real and on a dump without ``$enddefinitions``; each of
+the three was seen to stop it on a cut of R17's dump with one bad line added.
+
+Figures on R17's databases
+--------------------------
+
+``make ir-drop`` at commit 4b79c7f, in the release clone on R17's databases and
+sign-off power files. The gate-level memory test and its dump were not built
+again (same inputs):
+
+.. code-block:: text
+
+   vcd_drop_reals: build/ir/mbist.vcd: dropped 21 real variables and 21 of their value changes, copied 1830010 value changes
+   memory test power 27.350 mW over 111898 instances (4 macros), scope mbist_dump/bench/dut/u_ch0_primary
+   memory test power 31.758 mW over 157562 instances (2 macros), scope mbist_dump/bench/dut
+   IR DROP PASS lzmf_engine VDD 0.691 mV, limit 9.000 mV (0.75%)
+   IR DROP PASS lzmf_engine VSS 0.560 mV, limit 9.000 mV (0.75%)
+   analysed at 1.25 times the envelope: 250.535 mW, 208.78 mA at 1.20 V
+   VDD worst drop 21.500 mV (1.792%) at FILLER_539_5166/VDD on Metal1 at (2520.4800, 2079.0000)
+   IR DROP MISS lzmf_top VDD 21.500 mV, limit 15.000 mV (1.25%)
+   IR DROP PASS sum VDD 19.108 + 0.691 = 19.799 mV (1.650%), limit 24.000 mV (2.00%)
+   VSS worst drop 20.524 mV (1.710%) at clkbuf_5_13_1_clk_band_regs/VSS on Metal1 at (986.1600, 1961.4300)
+   IR DROP MISS lzmf_top VSS 20.524 mV, limit 15.000 mV (1.25%)
+   IR DROP PASS sum VSS 18.494 + 0.560 = 19.054 mV (1.588%), limit 24.000 mV (2.00%)
+
+The figures are within 0.02 mV of R14's top (21.499 and 20.504 mV): the top's
+grid and the engines' straps have not changed since, and the memory test's
+window draws the same power. Every point of the die is within the 2% of the requirement, the band's
+cells at 1.79% (top grid alone) and the engines' cells at 1.65% (both levels),
+but the top misses its share of 1.25%, so the check fails. Drop maps:
+``runs/pictures/r17_top_vdd_drop.png`` and ``r17_top_vss_drop.png``.
+
+Where the drop is
+-----------------
+
+A what-if on the analysis database of the top (``build/ir/lzmf_top/straps.odb``
+of this run), with R17's loads, changed the width of TopMetal1 straps and ran
+``scripts/ir/ir_drop.tcl`` again. The scripts were scratch copies and are not
+in the repository; the figures are the top's worst drop at 1.25 times:
+
+===============================================================  ==========  ==========
+change to R17's grid                                             VDD mV      VSS mV
+===============================================================  ==========  ==========
+none (reproduces the run above)                                  21.500      20.524
+top's own TopMetal1 straps (margin, channel, band) 2 um wider    20.696      19.710
+  a side
+engines' straps 2 um wider a side                                15.383      14.570
+every TopMetal1 strap 2 um wider a side                          14.781      14.067
+south engines' straps 4 um wider a side                          15.204      14.424
+engines' straps 4 um wider a side                                12.561      11.794
+engines' straps 4 um wider a side, except the north engines'     13.017      12.263
+  over the checkers' pin spans (x 1,150 to 1,500 and 1,565 to
+  1,915 um), as top TopMetal1 over the straps
+===============================================================  ==========  ==========
+
+The drop is the current's way north along the straps over the engines, not
+the top's own grid: 1.2 mm of engine and channel between the south ring and
+the band, with each rail's current shared by 19 straps of 6 um a column. The
+primaries' straps over the checkers' pin spans are left narrow in the last
+row, because the checker nets that go straight up from the span take
+TopMetal1 there (Floorplan and clocking, Routing budget: 38 nets on 54
+tracks). In R17's routed top, 31 of the 160 signal shapes on TopMetal1 lie
+within 4 um and one spacing of an engine strap.
+
+Antenna probe with a stricter deck
+==================================
+
+Sign-off's antenna check passes both levels of R17, and the kit's
+``antenna.drc`` counts a net's driver as protection even where only a higher
+metal joins it. A copy of the kit's deck that counts only a diode of more than
+0.16 um2 (edited at run time into a scratch folder, not kept in the
+repository) was run by KLayout on R17's top GDS, engines included, in 14
+minutes. It reports two gates, each as two poly shapes and on every layer
+from the first one over:
+
+=========================================  ================  ==========================
+gate                                       cumulative ratio  net (nearest pins)
+=========================================  ================  ==========================
+inside ``u_history.u_macro`` of the        227.5 at Metal4   ``A_ADDR[3]`` or
+engine, at (781.3, 687.2) um, 49 um above                    ``A_BIST_ADDR[3]``; the
+the macro's pin edge                                         first is driven by
+                                                             ``place9131``, a ``buf_16``
+inside ``u_ch0_buffer.u_sram.u_macro`` at  216.6 at Metal3   ``A_ADDR[6]`` or
+(924.3, 2014.3) um, 44 um above the pin                      ``A_BIST_ADDR[6]``; the
+edge                                                         first is driven by
+                                                             ``wire7471``, a ``buf_1``
+=========================================  ================  ==========================
+
+The limit of the rule is 200, so both are over it by this stricter count. Both
+gates are inside the SRAMs, which take the net at Metal2 pins on their south
+edge. The SRAM LEFs give these pins a gate area (0.20085 um2 on Metal3 for
+``A_ADDR[3]`` of the 512x32 macro); which of the two pins each gate belongs to
+was not traced. Both are listed and not repaired: a diode beside the engine's
+pin means a new route of the engine and of everything after it.

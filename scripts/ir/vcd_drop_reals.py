@@ -2,9 +2,11 @@
 """Copies a VCD without its real variables, for OpenSTA's read_vcd.
 
 The bench's memory models keep the time of the test enable's last rise in a realtime variable,
-and Verilator dumps it as a real. OpenSTA's read_vcd stops on the first change of a real value
-with the message "stoll" (run R17, make ir-drop). Reals are bench bookkeeping, never a net of
-the netlist, so they are left out of the copy: their declarations and their value changes.
+and Verilator dumps it as a real. OpenSTA's read_vcd stops with the message "stoll" on a real
+value change whose identifier code begins with '#', as Verilator may give it ("r13387.492 #f6"
+in run R17's dump; without that one line the dump is read, and R14's dump, whose real
+identifiers all begin otherwise, was read). Reals are bench bookkeeping, never a net of the
+netlist, so every one is left out of the copy: its declaration and its value changes.
 Every other line is copied unchanged. A line that is neither a known header line nor a known
 value change stops the copy with an error, and so does an identifier that is declared both as a
 real and as a wire.

@@ -20,10 +20,13 @@ flow results in that run are R16's, made from the same inputs at commit
 acd2bec. The top's recorded run in the same `make release` failed only on three
 pending rows that its checks no longer needed, and they were removed before
 the release run. The project's own checks pass (floorplan, flat timing,
-acceptance, four-state on RTL and final netlists), except `make ir-drop`, which
-stopped in OpenSTA's VCD reader and gave no figure; it stands in
-`signoff/pending` with R14's figures, where the top's share was over its 1.25%
-while the total was within 2%. Sign-off's own IR check passes at both levels.
+acceptance, four-state on RTL and final netlists), except `make ir-drop`. In
+the release run it stopped in OpenSTA's VCD reader; with the reader's input
+fixed (commit 4b79c7f) it reads R17's top at 1.79% (VDD) and 1.71% (VSS) at
+1.25 times the heavier load, against the top's 1.25% share, while every point
+of the die is within the 2% of the requirement. The design is therefore not
+signed off on the project's own IR check, which stands in `signoff/pending`.
+Sign-off's own IR check passes at both levels.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
 with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
@@ -51,7 +54,7 @@ engine is R16's, built at commit acd2bec from the same inputs.
 | channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R17, 3bfd30d |
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R17, 3bfd30d |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.734 to 3.419 ns at slow, 1.197 to 1.523 ns at fast, every mode; skew 0.549 ns (func) and 0.613 ns (scan modes) at slow, 0.259 and 0.286 ns at fast | R17, 3bfd30d, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | R17: `make ir-drop` stopped in the VCD reader, no figure (sign-off's IR check passes at both levels); R14: engine 0.69 mV (0.06%), top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share, 1.64% and 1.58% summed to the worst engine pins, against 2% | R17, 3bfd30d; R14, engine 8fa9024, top 7e5240e |
+| static IR drop | 2% a rail at 1.25 times the heavier load | R17 (`make ir-drop` at 4b79c7f on R17's databases): engine 0.69 mV (0.06%), top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share, 1.65% and 1.59% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R17, 3bfd30d; ir-drop 4b79c7f |
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R17, 3bfd30d |
 | testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R17 sign-off bench and gatesim, 3bfd30d |
 | coverage | 90% of lines and branches | passes at both levels | R17 sign-off, 3bfd30d |
