@@ -91,12 +91,24 @@ step-floorplan-checks step-flat-timing step-acceptance step-four-state-netlist s
 step-ir-drop: step-signoff-top
 step-release-engine: step-signoff-engine
 
+# A step after a failed flow step does not run, since its own make would otherwise rebuild that
+# step's targets from what the failed step left (seen in run R17's third stopped start). A failed
+# sign-off step does not hold back the steps after it, which read its reports.
+FLOW_STEPS = engine-final engine-abstract top-final scan-chains
 step-%:
 	@echo "== $* from $$(date +%H:%M:%S)"
-	@start=$$(date +%s); \
-	if $(MAKE) -j1 --no-print-directory $* > build/steps/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	@start=$$(date +%s); failed=""; \
+	for before in $(patsubst step-%,%,$(filter step-%,$^)); do \
+		test -e build/steps/$$before.failed && failed="$$failed $$before"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "$*: not run, since an earlier step failed:$$failed" > build/steps/$*.log; result=FAIL; \
+	elif $(MAKE) -j1 --no-print-directory $* > build/steps/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	if [ -n "$$failed" ] || { [ $$result = FAIL ] && echo " $(FLOW_STEPS) " | grep -q " $* "; }; then \
+		touch build/steps/$*.failed; \
+	fi; \
 	cat build/steps/$*.log; \
-	echo "$* $$result $$(( $$(date +%s) - start )) s" >> build/signoff.summary; \
+	echo "$* $$result $$(( $$(date +%s) - start )) s$${failed:+ (not run:$$failed failed)}" >> build/signoff.summary; \
 	echo "== $* $$result at $$(date +%H:%M:%S)"
 
 # Each whole run writes its figures into runs/signoff.csv

@@ -11,7 +11,7 @@ and a TAP-started March C- memory test.
 
 ![lzmf_top routed, run R17: the band with both block buffers across the north, the four engines below](runs/pictures/r17_top_route.png)
 
-**Status: signed off, release 1.0 at commit 3a535b4.** Run R17 (`make release`
+**Status: SIGNOFF PASS at both levels, release 1.0 at commit 3a535b4; not signed off on the project's own IR check (`make ir-drop`, below).** Run R17 (`make release`
 in a clean clone, design and flow at commit 3bfd30d, pending list of commit
 3a535b4, which changes nothing else that the run reads) gave SIGNOFF
 PASS at both levels in `signoff run --release`: the engine with 30 checks and
@@ -71,7 +71,7 @@ excerpts of the runs are in `runs/signoff/`.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: case and model checks, `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
-| `make signoff` | rebuilds every level from a clean checkout to GDS (engine, its views, then the top), runs `signoff run` in full at both levels with `--record`, and the project's own checks; steps run side by side where their inputs allow (`SIGNOFF_JOBS`, 3), each step's output comes when it ends, and `build/signoff.summary` gives each step's result and time |
+| `make signoff` | rebuilds every level from a clean checkout to GDS (engine, its views, then the top), runs `signoff run` in full at both levels with `--record`, and the project's own checks; steps run side by side where their inputs allow (`SIGNOFF_JOBS`, 3), each step's output comes when it ends, and `build/signoff.summary` gives each step's result and time; a step after a failed flow step is not run and counts as failed |
 | `make release` | the same, with `signoff run --release` at both levels (folders `build/signoff/*.release`) |
 | `make engine-final`, `make top-final` | the flow of one level to GDS; `flow/flow.mk` lists every stage (`-place`, `-cts`, `-grt`, `-route`, `-eco`) |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, every mode at the slow and fast corners with sign-off's capacitance factors, with insertion delay and skew of `clk` across the engines and the top, and the port timing table |
