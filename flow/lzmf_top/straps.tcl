@@ -98,7 +98,7 @@ foreach net_name {VDD VSS} {
                     set over_span 1
                 }
             }
-            if {[$rect dy] < [$box dy] / 2} {
+            if {[$rect dy] < [$box getDY] / 2} {
                 # Short end boxes of the pins are not straps
             } elseif {$over_span} {
                 incr kept_narrow
