@@ -116,8 +116,9 @@ The status column gives the result of the newest run that covers each row. The r
        channel and the band.
      - First IR run of the top at both workloads, showing current through
        the engines' strap pins. The IR script at 1.25 times.
-     - closed for sign-off: run R14's top passes the sign-off IR check on both rails; ``make
-       ir-drop`` at 1.25 times reads 1.79% and 1.71% at the top against its 1.25% share (row C7)
+     - closed: run R14's top passes the sign-off IR check on both rails, with current through the engines'
+       strap pins; in run R18, with the engines' straps overlaid 14 um wide by the top, ``make ir-drop`` at
+       1.25 times reads 1.08% and 1.02% at the top against its 1.25% share (row C7)
    * - R10
      - An engine outline of 1,420 x 840 um gives 44.5% utilization instead
        of 52%.
@@ -284,19 +285,19 @@ was fixed at its cause in run R13. The status gives the newest run's result.
        last stage routes again every net left on TopMetal2. Routing budget in
        the floorplan document.
      - Global and detailed routing of the top, sign-off routing check.
-     - closed: run R17, global routing with no gcell over after 13 extra iterations once the clock delay cells left the primaries' clock pins (R16 and a trial had failed there), no congestion allowance and no iteration cap, every router pass ends with 0 violations, sign-off routing and antenna checks pass
+     - closed: run R17, global routing with no gcell over after 13 extra iterations once the clock delay cells left the primaries' clock pins (R16 and a trial had failed there), no congestion allowance and no iteration cap, every router pass ends with 0 violations, sign-off routing and antenna checks pass; run R18, with the engines' straps overlaid wider, routes with no gcell over after 20 extra iterations and 0 detailed-routing violations
    * - C2
      - The engine's outputs were sized for 10 fF, and a checker's port net
        carries about 0.3 pF (6.9 ns of slew at the top).
      - The engine's outputs are constrained with 0.3 pF.
      - Sign-off electrical check at both levels.
-     - closed: run R17, the top's electrical check passes at every corner; the last repair stage (resize only) found no pin over the limits
+     - closed: run R17, the top's electrical check passes at every corner; the last repair stage (resize only) found no pin over the limits; run R18 likewise, after the last stage resized one buf_1 at the block buffer's A_DIN[45] to buf_2
    * - C3
      - The stock tree leaves 1.137 ns of skew across the levels.
      - Own trunk, branches and padding as a tree hook
        (``flow/lzmf_top/clock_tree.tcl``).
      - ``make flat-timing``.
-     - closed: run R17, ``make flat-timing`` gives insertion 2.734 to 3.419 ns at slow and 1.197 to 1.523 ns at fast over every mode, skew 0.549 ns (func) and 0.613 ns (scan modes) at slow, 0.259 and 0.286 ns at fast; picture ``runs/pictures/r17_top_clock.png``
+     - closed: run R17, ``make flat-timing`` gives insertion 2.734 to 3.419 ns at slow and 1.197 to 1.523 ns at fast over every mode, skew 0.549 ns (func) and 0.613 ns (scan modes) at slow, 0.259 and 0.286 ns at fast; picture ``runs/pictures/r17_top_clock.png``; run R18: insertion 2.731 to 3.422 ns at slow and 1.197 to 1.526 ns at fast, skew 0.558 and 0.620 ns at slow, 0.261 and 0.290 ns at fast
    * - C4
      - Flat timing covered func mode only, on nominal parasitics.
      - Every mode at slow and fast with sign-off's capacitance factors.
@@ -316,21 +317,23 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - Two repair rounds on the routed top; footprints free and no buffer
        removal at both levels.
      - Sign-off slack and electrical checks.
-     - closed: run R17, four repair rounds and a last resize-only stage (``flow/eco_resize.tcl``); the top's sign-off slack and electrical checks pass in every mode and corner
+     - closed: run R17, four repair rounds and a last resize-only stage (``flow/eco_resize.tcl``); the top's sign-off slack and electrical checks pass in every mode and corner; run R18 likewise
    * - C7
      - VSS read 1.99% at a clock buffer in the horizontal channel, whose outer
        rail no via stack reached, and the tap shapes were off the grid.
      - No cells in the channel rows beside an engine, taps on the 5 nm grid,
-       drop maps from ``make ir-drop``.
+       drop maps from ``make ir-drop``; since R18 each engine strap overlaid
+       by top TopMetal1 4 um wider a side, except over the checkers' pin
+       spans.
      - Sign-off IR and DRC checks, ``make ir-drop``.
-     - open: run R17, sign-off IR passes at both levels; ``make ir-drop`` (at commit 4b79c7f, on R17's databases) reads the top at 1.79% (VDD) and 1.71% (VSS) against its 1.25% share, with the sums at 1.65% and 1.59% against 2%; the drop lies along the engines' 6 um TopMetal1 straps (run record R17, section IR drop); drop maps of R17 in ``runs/pictures``
+     - closed: run R18, sign-off IR passes at both levels and ``make ir-drop`` reads the top at 1.08% (VDD) and 1.02% (VSS) against its 1.25% share, the engine at 0.06% against 0.75%, the sums at 0.97% and 0.93% against 2%; R17 had read the top at 1.79% and 1.71%, the drop lying along the engines' 6 um straps (run record R17, section IR drop); drop maps of R17 and R18 in ``runs/pictures``
    * - C8
      - Well spacing at the block buffers' sides, a top wire on an engine's
        inner Metal4, one antenna net.
      - Keep-outs of 2.4 um beside the buffers, abstract openings that stop at
        the pin, antenna repair at global routing.
      - Sign-off DRC, LVS and antenna checks.
-     - closed: run R17, DRC (R14's TopMetal2 spacing error gone with the straps moved), LVS and antenna checks pass at both levels
+     - closed: run R17, DRC (R14's TopMetal2 spacing error gone with the straps moved), LVS and antenna checks pass at both levels; run R18 likewise; a stricter antenna probe, which sign-off does not make, lists two gates over 200, one inside the engine's history macro (run records R17 and R18, section Antenna probe)
    * - C9
      - Engine setup -0.178 ns, and two SRAM data pins at 0.81 ns of slew
        behind a buf_1 that the repair could not resize.
@@ -349,7 +352,7 @@ was fixed at its cause in run R13. The status gives the newest run's result.
      - The stuck-sweep fault, the port timing table, ``make
        four-state-netlist``, and the runs of C1 and C7.
      - As in those rows.
-     - S2 and S3 closed (stuck-sweep fault, port timing table, now of run R17); ``make four-state-netlist`` passes on R17's final netlists; R8 and R9 closed by C1 and C7
+     - S2 and S3 closed (stuck-sweep fault, port timing table, now of run R18); ``make four-state-netlist`` passes on R17's and R18's final netlists; R8 and R9 closed by C1 and C7
    * - C12
      - The engine read 50.7% against 52%.
      - Two rows fewer, and whole Metal4 tracks across.

@@ -144,13 +144,15 @@ A checker net can reach the band over TopMetal1 above the primary, up the
 centre column, or round the die's edge. TopMetal1 has a 2.28 um track pitch,
 but a minimum wire and its spacing take 3.28 um, so we count every other
 track (4.56 um). The engine's TopMetal1 straps (6 um, one every 37.8 um) take
-two of those tracks each. We plan every segment at 70% of its usable tracks.
+two of those tracks each. Since run R18 the top overlays each strap with
+TopMetal1 14 um wide (section Power grid), which takes four tracks, except over
+the pin spans. We plan every segment at 70% of its usable tracks.
 
 =====================================  ==============  ==========  =========
 segment (one checker)                  usable tracks   at 70%      nets
 =====================================  ==============  ==========  =========
 TopMetal1 above the 332 um pin span    54              38          38
-TopMetal1 above the primary beyond     190             133         44
+TopMetal1 above the primary beyond     130             91          44
 the span, reached along the channel
 horizontal channel, Metal3 and Metal5  190             133         44
 (39.9 um, 0.42 um pitch)
@@ -162,7 +164,10 @@ band (357 um, all layers)              over 1,000      over 700    206
 About 38 nets go straight up over the pin span, 44 run along the channel to
 TopMetal1 tracks farther out (up to 380 um from the span, at about nine nets
 per strap pitch), and 21 take the centre column. No segment is above 70%, and
-the die's edges carry none.
+the die's edges carry none. With the overlays of run R18 a strap pitch beyond
+the span has about 8.6 free tracks instead of 12.6, so those nets spread
+farther; R18's global routing ended with no gcell over after 20 extra
+iterations and 15.9% of TopMetal1 in use (run record R18).
 
 The engine's abstract leaves TopMetal1 free between the straps, which are its
 supply pins. It blocks Metal1 to Metal5 over the whole block except an opening
@@ -277,13 +282,13 @@ fast     insertion 2.056 to 3.049 ns,    insertion 1.749 to 2.251 ns,
 =======  ==============================  ==============================
 
 The trunk reaches the tap 1.21 ns after the port at the slow corner, against
-the 2.2 ns budget above. Routed in run R17 and timed flat with the engines
-(``make flat-timing``), the tree gives an insertion of 2.734 to 3.419 ns and a
-skew of 0.549 ns in ``func`` mode and 0.613 ns in the scan modes at the slow
-corner, and 1.197 to 1.523 ns with 0.259 and 0.286 ns at the fast corner. R14
+the 2.2 ns budget above. Routed in run R18 and timed flat with the engines
+(``make flat-timing``), the tree gives an insertion of 2.731 to 3.422 ns and a
+skew of 0.558 ns in ``func`` mode and 0.620 ns in the scan modes at the slow
+corner, and 1.197 to 1.526 ns with 0.261 and 0.290 ns at the fast corner. R14
 had read 0.705 ns at slow, with the engines about 0.18 ns late against the
 band, and the balancing has counted the engines' insertion 0.15 ns later
-since. The picture ``runs/pictures/r17_top_clock.png`` shows the nets of
+since. The picture ``runs/pictures/r18_top_clock.png`` shows the nets of
 ``clk`` as flight lines: the trunk along the south margin and up the centre
 column, the tap at the array centre, and the branch up to the band.
 
@@ -333,6 +338,21 @@ strap crossed the horizontal channel, so it added a 5 um VSS strap there,
 runs R13 and R14). At an offset of 30 um a VSS and a VDD strap each cross about
 10 um of the channel and no strap is added (trial R15a).
 
+Up to run R17 the top's drop at 1.25 times was 1.79% on VDD and 1.71% on VSS,
+against its share of 1.25%, worst in the band. A what-if on R17's grid
+(run record R17, section IR drop) showed that the drop lies along the engines'
+TopMetal1 straps, which carry each rail's current about 1.8 mm north from the
+south ring to the band: widening the top's own straps in the margin, channel
+and band by 2 um a side took off 0.8 mV, widening the engines' straps by as
+much took off 6.1 mV. The top therefore overlays each engine strap with its own
+TopMetal1, 4 um wider a side (14 um), drawn by ``flow/lzmf_top/straps.tcl``
+after the grid. The primaries' straps over the checkers' pin spans keep their
+6 um, since the checker nets that go straight up take TopMetal1 there (section
+Routing budget above); the script finds the spans from the south engines'
+north-edge pins and leaves 20 of the 152 straps as they are. In run R18 the
+drop at 1.25 times is 1.08% on VDD and 1.02% on VSS at the top, and global
+routing still ended with no gcell over.
+
 IR drop
 =======
 
@@ -360,6 +380,17 @@ engine draws a fifth of the rail (19 mA, *estimate*), its 7.2 mV allows about
 Sign-off holds each level to its share at the power of the workload run. Our
 IR script takes the heavier of the workload and the memory test, scales it by
 1.25 and adds the drops of the two levels along the worst path.
+
+=======  ======================  ======================  ==========================
+level    VDD at 1.25 times       VSS at 1.25 times       run
+=======  ======================  ======================  ==========================
+engine   0.691 mV (0.058%)       0.560 mV (0.047%)       R18 (engine of R16)
+top      13.002 mV (1.083%)      12.245 mV (1.020%)      R18
+sum      11.658 mV (0.971%)      11.137 mV (0.928%)      R18, to the worst engine
+=======  ======================  ======================  ==========================
+
+The top's worst points are in the band, which is fed only from the engines'
+straps; the sums are taken at the worst engine's pins.
 
 Timing repair
 =============

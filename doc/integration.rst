@@ -102,7 +102,7 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R17, the release run. They come from
+The table gives the figures of run R18, the release run. They come from
 ``make flat-timing`` on the final netlists of both levels in ``func`` mode,
 with the sign-off capacitance factor of each corner. The typical corner was
 not run. The port registers are the flops that capture ``inN_data``,
@@ -117,27 +117,27 @@ token outputs.
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.158 ns
-     - 1.392 ns
+     - 3.162 ns
+     - 1.394 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.884 to 3.389 ns
-     - 1.280 to 1.523 ns
+     - 2.894 to 3.398 ns
+     - 1.284 to 1.526 ns
    * - allowed later by
-     - 0.188 ns (``tok0_ready`` setup)
-     - 0.176 ns (``tok1_data`` hold)
+     - 0.252 ns (``tok0_ready`` setup)
+     - 0.179 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.309 ns (``in0_data`` hold)
-     - 0.059 ns (``in0_data`` hold)
+     - 0.283 ns (``in0_data`` hold)
+     - 0.051 ns (``in0_data`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.849 and 3.346 ns after our ``clk`` pin at the slow corner and
-between 1.333 and 1.568 ns at the fast corner. The fast window is the
-narrowest, at 0.235 ns.
+between 2.879 and 3.414 ns after our ``clk`` pin at the slow corner and
+between 1.343 and 1.573 ns at the fast corner. The fast window is the
+narrowest, at 0.230 ns.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.734 to 3.419 ns at the slow corner and 1.197 to 1.523 ns at the
-fast corner over every mode. The skew is 0.549 ns at slow and 0.259 ns at fast
-in ``func`` mode, and 0.613 and 0.286 ns in the scan modes (run R17, ``make
+included, is 2.731 to 3.422 ns at the slow corner and 1.197 to 1.526 ns at the
+fast corner over every mode. The skew is 0.558 ns at slow and 0.261 ns at fast
+in ``func`` mode, and 0.620 and 0.290 ns in the scan modes (run R18, ``make
 flat-timing``). The clock pin is on the west edge 60 um above the south-west
 corner, on Metal3. The table above is what binds the chip's tree.
 
@@ -170,18 +170,18 @@ Power
 ``VDD`` and ``VSS`` enter through five TopMetal2 taps per rail on the south
 edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
-corners. In run R17 the block draws 183.45 mW on the sustained workload, from
+corners. In run R18 the block draws 183.47 mW on the sustained workload, from
 the sign-off power check at the typical corner with the bench's activity
 (each engine 40.58 mW). During the memory test it draws 141 mW (the top's
-own cells 31.8 mW and 27.35 mW an engine, ``make ir-drop`` on R17's
-databases). The heavier of the
+own cells 31.7 mW and 27.35 mW an engine, ``make ir-drop`` in run R18). The heavier of the
 two for each cell gives 200 mW, or 167 mA a rail at 1.20 V.
 
 The block's static drop limit is 2% per rail at 1.25 times that current, from
-the taps to every cell inside. On R17's databases ``make ir-drop`` reads at
-most 1.79% on VDD and 1.71% on VSS at 1.25 times, at cells in the band, which
-is the farthest part of the die from the south taps, and 1.65% and 1.59% at
-the engines' cells, counting both levels. The chip's own drop up to the taps is not part of
+the taps to every cell inside. In run R18 ``make ir-drop`` reads at most
+1.08% on VDD and 1.02% on VSS at 1.25 times, at cells in the band, which is
+the farthest part of the die from the south taps, and 0.97% and 0.93% at the
+engines' cells, counting both levels. The top keeps within its 1.25% share and
+each engine within its 0.75%. The chip's own drop up to the taps is not part of
 it and must be budgeted by the chip.
 
 Signals are routed up to TopMetal1 inside the block, and TopMetal2 carries its
@@ -231,7 +231,7 @@ mode                      settings                              clocks
 ========================  ====================================  =================================
 
 With ``test_mode`` high the ``reg_clk`` registers run on ``clk``, so ``reg_clk``
-need not toggle. In runs R12, R14 and R17 chains 0 to 8 hold 388 flops and chains 9 to 29
+need not toggle. In runs R12, R14, R17 and R18 chains 0 to 8 hold 388 flops and chains 9 to 29
 hold 387 (0.18% over the mean), and the scan shift simulation (``make acceptance``) measured exactly those
 lengths through the final netlists. The longest chain is at most 5% over the
 mean, and a pattern needs as many shift cycles as the longest chain has
@@ -282,7 +282,7 @@ through Test-Logic-Reset rather than ``trst_n``, compares IDCODE, starts the
 test and then waits 2,100 ``tck`` cycles and at least 105 us, which is 12,000
 ``clk`` cycles at 115 MHz. The status read that follows must give done alone
 (``0x00001``), and a fail bit shows as a mismatch in the tester's log. In runs
-R12, R14 and R17 the gate simulation of the final netlists saw done 10,464 ``clk``
+R12, R14, R17 and R18 the gate simulation of the final netlists saw done 10,464 ``clk``
 cycles after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
 HDR and TDR, which are 0 for the block alone.
 
@@ -303,8 +303,9 @@ it runs has no effect.
 Open items
 ==========
 
-Release 1.0 is signed off at both levels (run R17). One item of the project's
-own checks stays open in the pending list of the sign-off configuration.
+Release 1.1 is signed off at both levels (run R18), and every check of the
+project's own passes; the pending list of the sign-off configuration holds no
+item. Two findings of a probe that sign-off does not make are listed here.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +313,10 @@ own checks stays open in the pending list of the sign-off configuration.
 
    * - item
      - figure and what it means for integration
-   * - IR drop at 1.25 times
-     - ``make ir-drop`` on R17's databases reads the top's share at 1.79%
-       against 1.25%, and the total at every cell within 2% (1.79% in the
-       band, 1.65% at the engines' cells), so the chip can count on the
-       total. Sign-off's IR check passes at both levels.
+   * - antenna ratio at two gates
+     - A copy of the kit's antenna deck that counts no driver as protection
+       finds two gates over the ratio of 200 in R18's GDS: one inside each
+       engine's history macro at 227.5, and one in the band's compare logic at
+       200.2 (run record R18, section Antenna probe; R17's had a gate inside
+       a block buffer at 216.6 instead). Sign-off's antenna check and the
+       kit's deck pass them. Nothing is needed from the chip.

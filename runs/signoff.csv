@@ -17,16 +17,16 @@ lzmf_engine,wire_length_um,1.31449e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
-lzmf_top,cell_area_um2,333215
+lzmf_top,cell_area_um2,333211
 lzmf_top,core_area_um2,6.33019e+06
 lzmf_top,die_area_um2,6.75614e+06
-lzmf_top,excepted_endpoints,6164
+lzmf_top,excepted_endpoints,6156
 lzmf_top,exceptions,21
-lzmf_top,hold_slack_ns,0.011277
+lzmf_top,hold_slack_ns,0.02127
 lzmf_top,max_delays_ns,8.695
 lzmf_top,period_ns,8.695
-lzmf_top,power_mw,183.45
-lzmf_top,setup_slack_ns,0.214167
+lzmf_top,power_mw,183.465
+lzmf_top,setup_slack_ns,0.273582
 lzmf_top,synth_cells,10346
-lzmf_top,timed_endpoints,34471
-lzmf_top,wire_length_um,1.40725e+06
+lzmf_top,timed_endpoints,34467
+lzmf_top,wire_length_um,1.44849e+06

@@ -9,24 +9,21 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, run R17: the band with both block buffers across the north, the four engines below](runs/pictures/r17_top_route.png)
+![lzmf_top routed, run R18: the band with both block buffers across the north, the four engines below, their supply straps overlaid wider](runs/pictures/r18_top_route.png)
 
-**Status: SIGNOFF PASS at both levels, release 1.0 at commit 3a535b4; not signed off on the project's own IR check (`make ir-drop`, below).** Run R17 (`make release`
-in a clean clone, design and flow at commit 3bfd30d, pending list of commit
-3a535b4, which changes nothing else that the run reads) gave SIGNOFF
-PASS at both levels in `signoff run --release`: the engine with 30 checks and
-the top with 32 (`runs/r17_release.rst`, `runs/signoff/r17_*`). The engine's
-flow results in that run are R16's, made from the same inputs at commit
-acd2bec. The top's recorded run in the same `make release` failed only on three
-pending rows that its checks no longer needed, and they were removed before
-the release run. The project's own checks pass (floorplan, flat timing,
-acceptance, four-state on RTL and final netlists), except `make ir-drop`. In
-the release run it stopped in OpenSTA's VCD reader; with the reader's input
-fixed (commit 4b79c7f) it reads R17's top at 1.79% (VDD) and 1.71% (VSS) at
-1.25 times the heavier load, against the top's 1.25% share, while every point
-of the die is within the 2% of the requirement. The design is therefore not
-signed off on the project's own IR check, which stands in `signoff/pending`.
-Sign-off's own IR check passes at both levels.
+**Status: signed off, release 1.1 at commit d87075d.** Run R18 (`make release`
+in a clean clone at commit d87075d) gave SIGNOFF PASS at both levels in
+`signoff run --record` and `signoff run --release`: the engine with 29 and 30
+checks, the top with 31 and 32 (`runs/r18_grid.rst`, `runs/signoff/r18_*`).
+Every step of the run passed, the project's own checks included (floorplan,
+flat timing, acceptance, four-state on RTL and final netlists, IR drop), and
+`signoff/pending` holds no item. The engine's flow results in that run are
+R16's, made from the same inputs at commit acd2bec; the top was built again
+from its floorplan with each engine strap overlaid by top TopMetal1 4 um wider
+a side, which brought the top's drop at 1.25 times from 1.79% to 1.08% against
+its 1.25% share. Release 1.0 (run R17, commit 3a535b4) passed sign-off but not
+the own IR check. Commits after d87075d change documents, records, the
+orchestration of `make signoff` and a comment, none of which the run reads.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
 with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
@@ -37,30 +34,30 @@ after, and R14 was built after it).
 
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
-the extracted capacitance. Run R17 is `make release` at commit 3bfd30d; its
+the extracted capacitance. Run R18 is `make release` at commit d87075d; its
 engine is R16's, built at commit acd2bec from the same inputs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.107 ns (sign-off PASS) | R16 and R17, acd2bec |
-| hold, engine | at every corner | +0.023 ns | R16 and R17, acd2bec |
-| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.214 ns) | R17, 3bfd30d |
-| hold, top | at every corner | met in every mode and corner (+0.011 ns) | R17, 3bfd30d |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R17 sign-off bench, 3bfd30d |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R17, 3bfd30d |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.107 ns (sign-off PASS) | R16 to R18, acd2bec |
+| hold, engine | at every corner | +0.023 ns | R16 to R18, acd2bec |
+| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.274 ns) | R18, d87075d |
+| hold, top | at every corner | met in every mode and corner (+0.021 ns) | R18, d87075d |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R18 sign-off bench, d87075d |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R18, d87075d |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 52.3% (own measure: cells over core less macros) | R17, `make floorplan-checks` |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R17, 3bfd30d |
-| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R17, 3bfd30d |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R17, 3bfd30d |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.734 to 3.419 ns at slow, 1.197 to 1.523 ns at fast, every mode; skew 0.549 ns (func) and 0.613 ns (scan modes) at slow, 0.259 and 0.286 ns at fast | R17, 3bfd30d, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | R17 (`make ir-drop` at 4b79c7f on R17's databases): engine 0.69 mV (0.06%), top VDD 21.5 mV (1.79%) and VSS 20.5 mV (1.71%) against its 1.25% share, 1.65% and 1.59% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R17, 3bfd30d; ir-drop 4b79c7f |
-| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R17, 3bfd30d |
-| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R17 sign-off bench and gatesim, 3bfd30d |
-| coverage | 90% of lines and branches | passes at both levels | R17 sign-off, 3bfd30d |
-| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14, four survivors listed in the verification plan) | R17 sign-off, 3bfd30d |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R17, 3bfd30d, `make acceptance` |
-| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R17, 3bfd30d, `make four-state four-state-netlist` |
+| partition utilisation | 52% at routing | 52.3% (own measure: cells over core less macros) | R18, `make floorplan-checks` |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R18, d87075d |
+| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R18, d87075d |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R18, d87075d |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.731 to 3.422 ns at slow, 1.197 to 1.526 ns at fast, every mode; skew 0.558 ns (func) and 0.620 ns (scan modes) at slow, 0.261 and 0.290 ns at fast | R18, d87075d, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%) and 0.56 mV against its 0.75% share; top VDD 13.0 mV (1.08%) and VSS 12.2 mV (1.02%) against its 1.25%; 0.97% and 0.93% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels (R17 read the top at 1.79% and 1.71%) | R18, d87075d, `make ir-drop` |
+| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels; a stricter antenna probe, which sign-off does not make, lists two gates over 200 (`doc/integration.rst`, Open items) | R18, d87075d |
+| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R18 sign-off bench and gatesim, d87075d |
+| coverage | 90% of lines and branches | passes at both levels | R18 sign-off, d87075d |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14, four survivors listed in the verification plan) | R18 sign-off, d87075d |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R18, d87075d, `make acceptance` |
+| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R18, d87075d, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
 Every miss stands in `signoff/pending` with its figure, and the sign-off
