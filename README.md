@@ -23,7 +23,9 @@ from its floorplan with each engine strap overlaid by top TopMetal1 4 um wider
 a side, which brought the top's drop at 1.25 times from 1.79% to 1.08% against
 its 1.25% share. Release 1.0 (run R17, commit 3a535b4) passed sign-off but not
 the own IR check. Commits after d87075d change documents, records, the
-orchestration of `make signoff` and a comment, none of which the run reads.
+orchestration of `make signoff` (a step after a failed flow step is not run), a
+comment in the IR script, and remove the pending list's row of the own IR
+check, which R18 cleared; the design, constraints and flow are as run.
 
 **RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
 with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
