@@ -104,7 +104,7 @@ step-%:
 	if [ -n "$$failed" ]; then \
 		echo "$*: not run, since an earlier step failed:$$failed" > build/steps/$*.log; result=FAIL; \
 	elif $(MAKE) -j1 --no-print-directory $* > build/steps/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
-	if [ -n "$$failed" ] || { [ $$result = FAIL ] && echo " $(FLOW_STEPS) " | grep -q " $* "; }; then \
+	if [ -n "$$failed" ] || [ $$result-$(filter $*,$(FLOW_STEPS)) = FAIL-$* ]; then \
 		touch build/steps/$*.failed; \
 	fi; \
 	cat build/steps/$*.log; \

@@ -17,7 +17,7 @@ IR_TOP_POWER ?= build/signoff/lzmf_top/power/instances.tsv
 IR_BUILD = build/ir
 IR_VCD ?= $(IR_BUILD)/mbist.vcd
 # The bench's dump, from which scripts/ir/vcd_drop_reals.py leaves out the memory models' real
-# variables: OpenSTA's read_vcd stops on a real value change ("stoll", run R17)
+# variables: OpenSTA's read_vcd stops ("stoll") on a real whose identifier begins with '#' (run R17)
 IR_RAW_VCD = $(IR_BUILD)/mbist_bench.vcd
 IR_TOP_SCOPE ?= mbist_dump/bench/dut
 IR_ENGINE_SCOPE ?= $(IR_TOP_SCOPE)/u_ch0_primary

@@ -41,5 +41,6 @@ R16    lzmf_top     glob. rt.  \-          \-          \-        66        \-   
 R17t   lzmf_top     glob. rt.  \-          \-          \-        70        \-     \-              r17_release.rst
 R17    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,010         r17_release.rst
 R17    lzmf_top     routed     +0.214      0           +0.011    0         0      333,215         r17_release.rst
+R18    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,006         r18_grid.rst
 R18    lzmf_top     routed     +0.274      0           +0.021    0         0      333,211         r18_grid.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

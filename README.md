@@ -48,7 +48,7 @@ engine is R16's, built at commit acd2bec from the same inputs.
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R18 sign-off bench, d87075d |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R18, d87075d |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 52.3% (own measure: cells over core less macros) | R18, `make floorplan-checks` |
+| partition utilisation | 52% at routing | 52.3% (own measure: cells over core less macros) | R18, d87075d, `make floorplan-checks` |
 | die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R18, d87075d |
 | channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R18, d87075d |
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R18, d87075d |
@@ -57,7 +57,7 @@ engine is R16's, built at commit acd2bec from the same inputs.
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels; a stricter antenna probe, which sign-off does not make, lists two gates over 200 (`doc/integration.rst`, Open items) | R18, d87075d |
 | testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R18 sign-off bench and gatesim, d87075d |
 | coverage | 90% of lines and branches | passes at both levels | R18 sign-off, d87075d |
-| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14, four survivors listed in the verification plan) | R18 sign-off, d87075d |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14 at 8fa9024, four survivors listed in the verification plan) | R18 sign-off, d87075d |
 | scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R18, d87075d, `make acceptance` |
 | four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R18, d87075d, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
