@@ -39,6 +39,7 @@
       "rtl/lzmf_mbist_ctrl.sv",
       "rtl/lzmf_regs.sv",
       "rtl/lzmf_replay.sv",
+      "rtl/lzmf_revision.sv",
       "rtl/lzmf_stagger.sv",
       "rtl/lzmf_tap.sv",
       "rtl/lzmf_token_compare.sv",
@@ -46,6 +47,7 @@
       "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
       "tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v",
       "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+      "tb/models/sg13g2_tie.v",
       "tb/lzmf_tb_model.sv",
       "tb/lzmf_tb.sv"
     ],

@@ -265,7 +265,7 @@ The memory test runs March C- on all 18 macros at once at 115 MHz, started and
 read through the TAP. The instruction register is 4 bits.
 
 1. Hold ``trst_n`` low for at least two ``tck`` cycles, or clock ``tms`` high
-   five times, to reach Test-Logic-Reset. IDCODE (``0x14C5A001``) is selected.
+   five times, to reach Test-Logic-Reset. IDCODE (``0x24C5A001`` in release 1.2) is selected.
 2. Shift ``0010`` (MBIST_START) into the instruction register, then shift a 1
    into the data register. Update-DR starts the test.
 3. Wait for the test. The engines run two passes of 5,120 ``clk`` cycles

@@ -112,11 +112,28 @@ The instruction register is 4 bits. Test-Logic-Reset selects ``IDCODE``.
 ============  ========  =========  ============================================================
 instruction   code      DR length  function
 ============  ========  =========  ============================================================
-IDCODE        ``0001``  32         ``0x14C5A001``
+IDCODE        ``0001``  32         ``0x24C5A001`` in release 1.2, fields below
 MBIST_START   ``0010``  1          Update-DR with 1 starts the memory test of all 18 macros
 MBIST_STATUS  ``0011``  20         ``[0]`` done, ``[1]`` running, ``[19:2]`` fail bit per macro
 BYPASS        ``1111``  1          every other code selects BYPASS too
 ============  ========  =========  ============================================================
+
+The IDCODE register holds these fields:
+
+=======  ==================  ================================================================
+bits     field               value
+=======  ==================  ================================================================
+31:28    version             2 in release 1.2 (1 in release 1.1), from the revision tie cells
+27:12    part number         ``0x4C5A``
+11:1     manufacturer        0
+0        fixed               1
+=======  ==================  ================================================================
+
+The version bits are not a constant of the logic. Each comes from one cell of
+a pair of tie cells (``u_revision``), so a metal-only revision can move any bit
+to the other cell of its pair without a new base layer. The value for each
+release is set once, as ``IDCODE_VERSION`` in ``rtl/lzmf_pkg.sv``, and the
+testbenches and the memory-test SVF sequence read it from there.
 
 Fail bits, counting from bit 2 of the status: 0 channel 0 block buffer, 1
 channel 1 block buffer, 2 to 5 ``u_ch0_primary`` (history, heads, link 0,

@@ -107,7 +107,7 @@ run                        stimulus                                             
                            access in the first cycle after it
 ``reset_reg``              ``reg_rst_n`` alone in mid-transfer, a request in the first   request served, registers kept
                            ``reg_clk`` cycle after it
-``reset_tap``              ``trst_n`` alone during a TAP scan, an IDCODE read from the   IDCODE reads ``0x14C5A001``
+``reset_tap``              ``trst_n`` alone during a TAP scan, an IDCODE read from the   IDCODE reads ``0x24C5A001``
                            first ``tck`` cycle after it
 ``reset_all``              all three resets at their minimum lengths from a random       zero divergences afterwards         R3, S2
                            start state, repeated in each cycle of a register-port

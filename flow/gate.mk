@@ -91,7 +91,7 @@ GATE_SCAN_TOP_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES) $(ENGINE_NETLIST) $(GATE_
 	scripts/gate/scan_shift.sv scripts/gate/scan_top_tb.sv
 GATE_SCAN_TOP_ENGINES_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES) $(GATE_ENGINE_SCAN_NETLIST) $(TOP_NETLIST) \
 	scripts/gate/scan_shift.sv scripts/gate/scan_top_tb.sv
-GATE_MBIST_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES) $(ENGINE_NETLIST) $(TOP_NETLIST) scripts/gate/mbist_tb.sv
+GATE_MBIST_SOURCES = $(GATE_CELLS) $(GATE_MEMORIES) $(ENGINE_NETLIST) $(TOP_NETLIST) rtl/lzmf_pkg.sv scripts/gate/mbist_tb.sv
 
 # GATE_DUMP=1 writes a VCD of GATE_DUMP_CYCLES clk cycles from cycle GATE_DUMP_START for the
 # IR-drop load. The test runs from about cycle 1,500 to 12,000, so the default window lies in its
@@ -155,7 +155,7 @@ GATE_SVF = $(GATE_WORK)/lzmf_top_mbist.svf
 
 mbist-svf: $(GATE_WORK)/mbist/mbist
 	@mkdir -p $(GATE_WORK)
-	tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv $(GATE_SVF)
+	tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv rtl/lzmf_pkg.sv $(GATE_SVF)
 	$(call gate_run,$< $(GATE_RANDOM) $(GATE_MBIST_FAULTS) +svf=$(GATE_SVF),$(GATE_WORK)/mbist_svf.log,MBIST PASS)
 
 # Every planted break must be seen. The three fault runs fail by design, so their exit status is

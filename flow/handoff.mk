@@ -58,7 +58,7 @@ views:
 # Scan chains with names as the netlists spell them, and the memory test sequence
 	sed 's/\\\([][]\)/\1/g' $(HANDOFF_ENGINE_CHAINS) > $(HANDOFF)/lzmf_engine/lzmf_engine_chains.txt
 	sed 's/\\\([][]\)/\1/g' $(HANDOFF_TOP_CHAINS) > $(HANDOFF)/lzmf_top/lzmf_top_chains.txt
-	tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv $(HANDOFF)/lzmf_top/lzmf_top_mbist.svf
+	tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv rtl/lzmf_pkg.sv $(HANDOFF)/lzmf_top/lzmf_top_mbist.svf
 
 # The engine's views must be the very files that the top was built with
 	cmp $(HANDOFF_VIEWS)/lzmf_engine.lef $(HANDOFF)/lzmf_engine/lzmf_engine.lef

@@ -10,6 +10,7 @@ module lzmf_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  input  logic [3:0]  version,
 
   output logic        mbist_request,
   input  logic        mbist_acknowledge,
@@ -17,8 +18,6 @@ module lzmf_tap (
   input  logic        mbist_running,
   input  logic [17:0] mbist_fail
 );
-
-  localparam logic [31:0] IDCODE_VALUE = 32'h14C5A001;
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_START = 4'b0010;
@@ -114,7 +113,7 @@ module lzmf_tap (
 
   always_comb begin
     case (instruction)
-      IR_IDCODE: dr_capture = IDCODE_VALUE;
+      IR_IDCODE: dr_capture = {version, lzmf_pkg::IDCODE_PART};
       IR_MBIST_STATUS: dr_capture = {12'd0, done_sync ? mbist_fail : 18'd0, running_sync, done_sync};
       default: dr_capture = 32'd0;
     endcase

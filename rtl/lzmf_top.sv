@@ -138,6 +138,12 @@ module lzmf_top (
   logic [3:0]  engine_mbist_done;
   logic [15:0] engine_mbist_fail;
 
+  logic [3:0] idcode_version;
+
+  lzmf_revision u_revision (
+    .version(idcode_version)
+  );
+
   // trst_n comes from the tester with tck and is timed as a tck input, so the
   // TAP takes it without a synchronizer and acts on the first edge after it.
   lzmf_tap u_tap (
@@ -146,6 +152,7 @@ module lzmf_top (
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .version(idcode_version),
     .mbist_request(mbist_request),
     .mbist_acknowledge(mbist_acknowledge),
     .mbist_done(mbist_done),

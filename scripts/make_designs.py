@@ -41,7 +41,8 @@ MACROS = [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
 ]
 
-MODELS = [f"tb/models/{name}.v" for name in MACROS]
+# The revision's tie cells are the library's own; the bench has a model of each
+MODELS = [f"tb/models/{name}.v" for name in MACROS] + ["tb/models/sg13g2_tie.v"]
 
 # The memory models and the bench include tb/models/lzmf_fault.svh
 BENCH_INCLUDE = ["tb/models"]

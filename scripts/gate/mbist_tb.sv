@@ -8,7 +8,7 @@ module mbist_tb;
 
   localparam logic [3:0] IR_MBIST_START = 4'b0010;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14C5_A001;
+  localparam logic [31:0] IDCODE_VALUE = lzmf_pkg::IDCODE_VALUE;
 
   // Two passes of ten accesses over 512 words
   localparam int MIN_CYCLES = 2 * 10 * 512;

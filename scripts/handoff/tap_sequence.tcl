@@ -1,15 +1,20 @@
 # SVF sequence that starts the memory test through the TAP and reads its status
-#   tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv OUTPUT.svf
+#   tclsh scripts/handoff/tap_sequence.tcl rtl/lzmf_tap.sv rtl/lzmf_pkg.sv OUTPUT.svf
 
-lassign $argv source output
+lassign $argv source package output
 
-set handle [open $source]
-set text [read $handle]
-close $handle
+proc contents {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+set text [contents $source]
+set package_text [contents $package]
 
 proc field {text pattern what} {
     if {![regexp $pattern $text -> value]} {
-        puts stderr "Error: no $what in the TAP source"
+        puts stderr "Error: no $what in the TAP source or package"
         exit 1
     }
     return $value
@@ -22,7 +27,9 @@ proc to_hex {bits length} {
 # Codes and register lengths
 set ir_msb [field $text {localparam logic \[(\d+):0\] IR_IDCODE} "IR_IDCODE"]
 set ir_length [expr {$ir_msb + 1}]
-set idcode [expr 0x[field $text {IDCODE_VALUE = 32'h([0-9A-Fa-f_]+);} "IDCODE_VALUE"]]
+set version [scan [field $package_text {IDCODE_VERSION = 4'd(\d+);} "IDCODE_VERSION"] %d]
+set part [expr 0x[field $package_text {IDCODE_PART = 28'h([0-9A-Fa-f]+);} "IDCODE_PART"]]
+set idcode [expr {($version << 28) | $part}]
 set start_code [expr 0b[field $text {IR_MBIST_START = \d+'b([01]+);} "IR_MBIST_START"]]
 set status_code [expr 0b[field $text {IR_MBIST_STATUS = \d+'b([01]+);} "IR_MBIST_STATUS"]]
 set ir_capture [expr 0b[field $text {CAPTURE_IR: ir_shift <= \d+'b([01]+);} "IR capture value"]]
