@@ -1,5 +1,6 @@
 # Timing and electrical repair on the routed database, with extracted parasitics
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LZMF_ROOT)/flow/eco_route.tcl
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -60,17 +61,7 @@ foreach net [$block getNets] {
 utl::info FLW 920 "$rerouted nets changed by the repair are routed again."
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# New wires can break antenna rules again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
+eco_route
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 
 # The figures after the repair, with estimates on the rerouted nets

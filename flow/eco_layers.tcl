@@ -1,5 +1,6 @@
 # Nets that the router left on a layer above the signal top layer are routed again below it
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LZMF_ROOT)/flow/eco_route.tcl
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set top_layer $::env(SIGNAL_TOP_LAYER)
@@ -51,13 +52,7 @@ foreach net $nets {
 }
 global_route -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+eco_route
 
 set left 0
 foreach net [$block getNets] {
@@ -77,6 +72,4 @@ foreach net $nets {
 if {[llength $unrouted] > 0} {
     utl::error FLW 942 "[llength $unrouted] nets routed again have no wire: [lrange $unrouted 0 4]"
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -1,5 +1,6 @@
 # Last repair on the routed database: stronger drivers for the pins still over the slew or load limit
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(LZMF_ROOT)/flow/eco_route.tcl
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -137,14 +138,6 @@ if {[llength $changed] == 0} {
     utl::info FLW 954 "[llength $changed] cells resized, [llength $rerouted] nets routed again."
     global_route -end_incremental
 
-    set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+    eco_route
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
