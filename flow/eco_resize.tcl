@@ -11,17 +11,30 @@ read_spef $::env(ECO_SPEF)
 # know only the nets that existed, and a buffer that they add can come out too weak once routed
 # (run R15d: two block-buffer SRAM pins at 0.81 and 0.70 ns against 0.595 ns, each behind a buf_1
 # of the last round). Resizing keeps every net, so each step here is timed on extracted wires.
+#
+# The pins are known only from the text of the report, so each check's list is held to the
+# timer's own count, which has every pin once over both corners. A changed report format then
+# stops the run instead of leaving the violations in place.
 proc violators {} {
-    set file [file join $::env(REPORTS_DIR) $::env(ECO_OUTPUT)_violators.rpt]
-    report_check_types -max_slew -max_capacitance -violators -format end > $file
-    set stream [open $file]
     set pins {}
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+    foreach check {max_slew max_capacitance} {
+        set file [file join $::env(REPORTS_DIR) $::env(ECO_OUTPUT)_$check.rpt]
+        report_check_types -$check -violators > $file
+        set stream [open $file]
+        set found 0
+        foreach line [split [read $stream] \n] {
+            if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+                incr found
+            }
         }
+        close $stream
+        set count [sta::${check}_violation_count]
+        if {$found != $count} {
+            utl::error FLW 956 "$file lists $found pins over the $check limit against $count from the timer."
+        }
+        utl::info FLW 955 "$check violators: $found, as the timer counts."
     }
-    close $stream
     return [lsort -unique $pins]
 }
 
@@ -115,7 +128,7 @@ set changed [lsort -unique $changed]
 
 # Grown cells are legalised, and the nets at their pins routed again
 if {[llength $changed] == 0} {
-    utl::info FLW 954 "No cell resized."
+    utl::info FLW 957 "No cell resized."
 } else {
     remove_fillers
     global_route -start_incremental
