@@ -392,6 +392,57 @@ sum      11.658 mV (0.971%)      11.137 mV (0.928%)      R18, to the worst engin
 The top's worst points are in the band, which is fed only from the engines'
 straps; the sums are taken at the worst engine's pins.
 
+Spare cells
+===========
+
+Both levels carry clusters of spare gates, so that a logic fault found after
+the base layers are made can be mended in the metal layers alone. A cluster
+holds the gates that a late fix usually needs:
+
+======================  =====  ==================================================================
+cell                    count  typical use
+======================  =====  ==================================================================
+``sg13g2_nand2_1``      2      a missing term of an enable or a decode
+``sg13g2_nor2_1``       2      the same, active low
+``sg13g2_inv_1``        2      a polarity, or a reset value moved by inverting a flop's D and Q
+``sg13g2_buf_2``        2      a long or heavily loaded net, or a hold delay
+``sg13g2_mux2_1``       1      a select between an old and a new source
+``sg13g2_a21o_1``       1      an AND-OR, a qualified set or hold term
+``sg13g2_xor2_1``       1      a parity or compare bit
+``sg13g2_sdfrbpq_1``    2      a register bit with reset, scan-ready
+``sg13g2_tielo``        1      the low tie of the cluster's inputs
+``sg13g2_tiehi``        1      the high tie, for the flops' resets
+======================  =====  ==================================================================
+
+A cluster is 244.8 um2 in one row, about 65 um long. Every input is tied
+through the cluster's own tie cells (the flops' ``RESET_B`` high, everything
+else low, clock pins included) and every output is left open. The spares are
+created after global placement and the scan stitch, under the prefix
+``spare_``, which the stitch and the project's chain checks skip. They are
+joined to the supply by ``global_connect`` before the gates and ties are set
+dont_touch, since ``global_connect`` skips dont_touch cells. The flops stay
+free, because a dont_touch flop stops the clock tree builder, and their tied
+clocks keep them off the tree.
+
+The engine keeps its outline, so the spares are sized to keep its utilization
+within a point of 52%. Twenty clusters (4,899 um2, 1.3% of the cell area)
+filled the first routed engine to 53.1%, so it has sixteen (3,917 um2, 1.05%)
+on a grid of 190 um over the band, in two rows at y = 320 and 540 um, and two
+more in the open east end beside the pins. A diode also sits at each of the
+history macro's ``A_ADDR[3]`` and ``A_BIST_ADDR[3]`` pins, where a stricter
+count of the antenna rule than the kit's read 227.5 in release 1.1. At the top
+six clusters (1,470 um2) sit in the band, each at the median of the cells of a
+block that a late fix would most likely touch: each channel's compare, the
+TAP with the register file, each feeder and the memory-test controller.
+
+The four IDCODE version bits come from tie pairs in ``u_revision``, one
+``sg13g2_tiehi`` and one ``sg13g2_tielo`` a bit, with each bit's net on one
+cell of its pair. The flow's floorplan step removes dead logic and repairs tie
+fanout before any project hook, which would delete the open cell of each pair
+and move the used one to its load, so a hook before the floorplan sets the
+cells and their nets dont_touch. After global placement the eight cells are
+placed side by side beside the TAP and fixed there.
+
 Timing repair
 =============
 

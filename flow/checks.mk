@@ -107,3 +107,17 @@ $(FLAT_DIR)/report_%.txt:
 		FLAT_REPORT=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
 		FLAT_TOP_SPEF=$(FLAT_DIR)/lzmf_top$(suffix $*).spef FLAT_ENGINE_SPEF=$(FLAT_DIR)/lzmf_engine$(suffix $*).spef \
 		sta -no_init -exit -threads 1 scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$*.log 2>&1 || true
+
+# The chain check skips the spares by their prefix only. Run once on a scratch copy of the
+# routed engine in which one spare flop has lost the prefix, it must fail on that flop.
+.PHONY: spare-probe
+SPARE_PROBE_DIR = build/probes/spare
+spare-probe:
+	rm -rf $(SPARE_PROBE_DIR)
+	mkdir -p $(SPARE_PROBE_DIR)
+	PROBE_ODB=$(ENGINE_RESULTS)/6_final.odb PROBE_OUT=$(SPARE_PROBE_DIR)/renamed.odb \
+		openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/rename.log scripts/probes/rename_spare.tcl > /dev/null
+	CHECK_LEVEL=lzmf_engine CHECK_ODB=$(SPARE_PROBE_DIR)/renamed.odb \
+		openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/check.log scripts/check_floorplan.tcl > /dev/null; \
+	status=$$?; grep -h '^FLOORPLAN \(scan_flops\|chain_flops\)' $(SPARE_PROBE_DIR)/check.log; \
+	test $$status -ne 0 && grep -q '^FLOORPLAN chain_flops *FAIL .*probe_flop' $(SPARE_PROBE_DIR)/check.log

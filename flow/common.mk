@@ -34,12 +34,14 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # Scan: flops are replaced in the floorplan hooks, before the grid. The chains are stitched in
 # placement order by SCAN_STITCH_TCL once the pins are placed and the global placement is done,
-# because that placement starts afresh and would scatter chains stitched before it.
+# because that placement starts afresh and would scatter chains stitched before it. The level's
+# spare cells (SPARES_TCL) follow the stitch.
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SPARES_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/spares.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH_TCL)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # Repair

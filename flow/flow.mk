@@ -29,12 +29,13 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(LZMF_ROOT)/flow/lzmf_top/config.mk WORK_HOME=
 
 # Inputs of each stage
 FLOW_COMMON = flow/common.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/supplies.tcl \
-	flow/scan_replace.tcl flow/scan_stitch.tcl scripts/scan_chains.tcl
+	flow/scan_replace.tcl flow/scan_stitch.tcl scripts/scan_chains.tcl flow/global_place.tcl flow/spares.tcl
 ENGINE_SYNTH_INPUTS = $(ENGINE_RTL) $(FLOW_COMMON) flow/lzmf_engine/config.mk constraints/lzmf_engine.sdc \
 	constraints/lzmf_engine/clocks.sdc constraints/lzmf_engine/ports.sdc
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_synth.sdc $(FLOW_COMMON) flow/lzmf_engine/config.mk flow/lzmf_engine/outline.mk flow/lzmf_engine/macros.tcl \
 	flow/lzmf_engine/pins.tcl flow/lzmf_engine/pdn.tcl flow/lzmf_engine/floorplan.tcl flow/scan_replace.tcl
-ENGINE_PLACE_INPUTS = $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_engine/config.mk
+ENGINE_PLACE_INPUTS = $(ENGINE_RESULTS)/2_floorplan.odb $(ENGINE_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_engine/config.mk \
+	flow/lzmf_engine/spares.tcl
 # The abstract is taken from the latest stage that this flow reaches
 ENGINE_ABSTRACT_SOURCE ?= 6_final
 ENGINE_ABSTRACT_INPUTS = $(ENGINE_RESULTS)/$(ENGINE_ABSTRACT_SOURCE).odb flow/lzmf_engine/abstract.tcl
@@ -42,8 +43,11 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(FLOW_COMMON) flow/lzmf_top/config.mk constraints
 	constraints/lzmf_top/clocks.sdc constraints/lzmf_top/ports.sdc $(VIEWS)/lzmf_engine.lef \
 	$(VIEWS)/lzmf_engine_slow.lib $(VIEWS)/lzmf_engine_typ.lib $(VIEWS)/lzmf_engine_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/outline.mk flow/lzmf_top/macros.tcl flow/lzmf_top/fastroute.tcl \
-	flow/lzmf_top/pins.tcl flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/place.tcl
+	flow/lzmf_top/pins.tcl flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl \
+	flow/lzmf_top/revision.tcl flow/lzmf_top/pre_floorplan.tcl $(VIEWS)/lzmf_engine.lef $(VIEWS)/lzmf_engine_slow.lib \
+	$(VIEWS)/lzmf_engine_fast.lib
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/place.tcl \
+	flow/lzmf_top/spares.tcl flow/lzmf_top/revision.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds a hash
 # of the input files and of the variables that select them, and is rewritten only when it differs.
@@ -199,7 +203,7 @@ TOP_ECO_STEPS = 1 2 layers 3 4
 TOP_SIGNAL_TOP_LAYER = TopMetal1
 TOP_RESIZE = yes
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_extract.tcl $$(if $$(filter layers,$$($(1)_ECO_STEPS)),flow/eco_layers.tcl),$$(if $$(filter layers,$$($(1)_ECO_STEPS)),$$($(1)_ECO_STEPS) $$($(1)_SIGNAL_TOP_LAYER)))
+	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl $$(if $$(filter layers,$$($(1)_ECO_STEPS)),flow/eco_layers.tcl),$$(if $$(filter layers,$$($(1)_ECO_STEPS)),$$($(1)_ECO_STEPS) $$($(1)_SIGNAL_TOP_LAYER)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fillcell.odb
 	input=5_3_fillcell; \
@@ -224,7 +228,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 # (flow/eco_resize.tcl). Its result takes the place of the fill stage, which only copies the
 # database when no fill rules are set.
 $$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_resize.tcl flow/eco_extract.tcl)
+	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl)
 
 $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_resize_extract \
@@ -237,11 +241,13 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_RESIZE)
 		$$($(1)_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report, \
 		$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_EXTRA)
 	$$($(1)_ORFS) do-gds
 endef
 
 ENGINE_BACKEND_EXTRA = flow/lzmf_engine/backend.mk
 TOP_BACKEND_EXTRA = flow/lzmf_top/backend.mk flow/lzmf_top/antennas.tcl flow/lzmf_top/clock_tree.tcl
+# The top's GDS takes in the engine's
+TOP_GDS_EXTRA = $(ENGINE_RESULTS)/6_final.gds
 $(eval $(call backend_stages,ENGINE,engine))
 $(eval $(call backend_stages,TOP,top))

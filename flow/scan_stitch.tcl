@@ -192,7 +192,8 @@ set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""
 # Scan flops and the enable
 set flops {}
 foreach inst [$block getInsts] {
-    if {[scan_chains::is_scan_flop $inst] && ($exclude eq "" || ![string match $exclude [$inst getName]])} {
+    if {[scan_chains::is_scan_flop $inst] && ![scan_chains::is_spare $inst]
+        && ($exclude eq "" || ![string match $exclude [$inst getName]])} {
         lappend flops $inst
     }
 }
@@ -494,31 +495,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: [llength $flops] flops on $chain_count chains, $latches lockup latches, rings of [format %.1f [expr {$width / [$block getDbUnitsPerMicron]}]] um"
 
-# Port buffers. The RTL ties the scan_out ports low, so the flow's port buffering left them
-# bare, and a chain's last flop would drive the port directly.
+# Port buffers. The RTL ties the scan_out ports low and leaves the top-only scan_in ports
+# unread, so the flow's port buffering left them bare, and a chain's end flop would meet its
+# port directly (sign-off's port buffer check in trial R15d). Each such port gets a buffer at
+# its pin.
+proc scan_stitch::buffer_port {bterm master} {
+    set block [ord::get_db_block]
+    set port_net [$bterm getNet]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set inside [odb::dbNet_create $block [expr {$output ? "${name}_chain" : "${name}_port"}]]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    [$buffer findITerm A] connect [expr {$output ? $inside : $port_net}]
+    [$buffer findITerm X] connect [expr {$output ? $port_net : $inside}]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set buffered 0
+set buffered_out 0
+set buffered_in 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$bterm getNet]
     set driver [scan_chains::driver $port_net]
-    if {$driver ne "" && [llength [$port_net getITerms]] == 1
-        && [[[$driver getInst] getMaster] getName] eq [$port_buffer getName]} {
-        continue
+    if {$driver eq "" || [llength [$port_net getITerms]] != 1
+        || [[[$driver getInst] getMaster] getName] ne [$port_buffer getName]} {
+        scan_stitch::buffer_port $bterm $port_buffer
+        incr buffered_out
     }
-    set chain_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
-    foreach iterm [$port_net getITerms] {
-        $iterm disconnect
-        $iterm connect $chain_net
-    }
-    set buffer [odb::dbInst_create $block $port_buffer "scan_out_${chain}_buffer"]
-    [$buffer findITerm A] connect $chain_net
-    [$buffer findITerm X] connect $port_net
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    incr buffered
+
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {[$bterm getNet] eq "NULL"} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    scan_stitch::buffer_port $bterm $port_buffer
+    incr buffered_in
 }
-puts "scan: $buffered scan_out ports buffered"
+puts "scan: $buffered_out scan_out and $buffered_in scan_in ports buffered"
 
 global_connect

@@ -87,8 +87,8 @@ foreach inst $macros {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-set low [expr {$routed ? $utilisation_target - 2.0 : $utilisation_target / 1.2}]
-set high [expr {$utilisation_target + 2.0}]
+set low [expr {$routed ? $utilisation_target - 1.0 : $utilisation_target / 1.2}]
+set high [expr {$utilisation_target + ($routed ? 1.0 : 2.0)}]
 set detail [format "%.1f%% (cells %.0f um2, free core %.0f um2; %s window %.1f to %.1f)" $utilisation \
     $cell_area [expr {$core_area - $macro_area}] [expr {$routed ? "routed" : "placed"}] $low $high]
 if {$level eq "lzmf_engine"} {
@@ -337,19 +337,22 @@ set supply_name [expr {$supply_top eq "" ? "none" : [$supply_top getName]}]
 set ok [expr {$setting eq $routing_layer && [llength $above] == 0 && $supply_name eq $supply_layer}]
 result routing_layers $ok "signals to $setting (target $routing_layer), [llength $above] above it, supply to $supply_name (target $supply_layer)"
 
-# Scan: every flop but the excluded ones a scan flop, and the chain count as set
+# Scan: every flop but the excluded ones and the spares a scan flop, and the chain count as set
 set excluded [setting SCAN_EXCLUDE]
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_sdf} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops [regexp {^sg13g2_s?df} $master]
+    } elseif {[regexp {^sg13g2_sdf} $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^sg13g2_df} $master] && ($excluded eq "" || ![string match $excluded [$inst getName]])} {
         lappend plain [$inst getName]
     }
 }
-result scan_flops [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flops, [llength $plain] plain [lrange $plain 0 3]"
+result scan_flops [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flops, [llength $plain] plain [lrange $plain 0 3], $spare_flops spare flops left off the chains"
 result scan_chains [expr {[setting SCAN_CHAINS] == $chains}] "SCAN_CHAINS [setting SCAN_CHAINS], target $chains"
 
 # Chains, traced from each scan_in port. The top reads the partition's own chain file.

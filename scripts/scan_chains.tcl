@@ -87,6 +87,11 @@ proc scan_chains::is_scan_flop {inst} {
     return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}]
 }
 
+# Spare cells stay off the chains
+proc scan_chains::is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 proc scan_chains::is_latch {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && [$master findMTerm D] ne "NULL" && [$master findMTerm GATE_N] ne "NULL"}]

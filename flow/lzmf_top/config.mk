@@ -31,6 +31,7 @@ export SCAN_BLOCK_CHAINS ?= $(LZMF_ROOT)/build/flow/lzmf_engine/chains.txt
 include $(LZMF_ROOT)/flow/lzmf_top/outline.mk
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(TOP_CORE_X2) $(TOP_CORE_Y2)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/lzmf_top/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lzmf_top/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/lzmf_top/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/lzmf_top/pdn.tcl

@@ -6,7 +6,12 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+# global_connect skips dont_touch cells, so the revision ties are let go while it runs
+source $::env(FLOW_DIR)/lzmf_top/revision.tcl
+revision::hold false
 global_connect
+revision::hold true
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
