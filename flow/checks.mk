@@ -121,3 +121,24 @@ spare-probe:
 		openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/check.log scripts/check_floorplan.tcl > /dev/null; \
 	status=$$?; grep -h '^FLOORPLAN \(scan_flops\|chain_flops\)' $(SPARE_PROBE_DIR)/check.log; \
 	test $$status -ne 0 && grep -q '^FLOORPLAN chain_flops *FAIL .*probe_flop' $(SPARE_PROBE_DIR)/check.log
+
+# Antenna probe with a stricter count than the kit's deck: only a recognised diode, not the
+# diffusion of a driver, lets a gate take the higher ratio of a protected one. The kit's deck is edited at run time in a scratch folder.
+# It is a probe that sign-off does not make, and it lists what it finds without failing.
+.PHONY: antenna-probe
+ANTENNA_PROBE_DIR = build/probes/antenna
+ANTENNA_PROBE_GDS ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_PROBE_CELL ?= lzmf_top
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_TECH_JSON = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+antenna-probe:
+	rm -rf $(ANTENNA_PROBE_DIR)
+	mkdir -p $(ANTENNA_PROBE_DIR)
+	sed "s/^diode_presence = evaluate_nets(gate, { 'd' => diode }/diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }/" \
+		$(KIT_DRC)/antenna.drc > $(ANTENNA_PROBE_DIR)/antenna_strict.drc
+	grep -q "^diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }" $(ANTENNA_PROBE_DIR)/antenna_strict.drc
+	klayout -b -r $(ANTENNA_PROBE_DIR)/antenna_strict.drc -rd input=$(ANTENNA_PROBE_GDS) \
+		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(ANTENNA_PROBE_DIR)/antenna.lyrdb -rd threads=8 \
+		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
+		> $(ANTENNA_PROBE_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_PROBE_DIR)/klayout.log; exit 1; }
+	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_PROBE_DIR)/antenna.lyrdb
