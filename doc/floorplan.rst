@@ -426,9 +426,11 @@ clocks keep them off the tree.
 
 The engine keeps its outline, so the spares are sized to keep its utilization
 within a point of 52%. Twenty clusters (4,899 um2, 1.3% of the cell area)
-filled the first routed engine to 53.1%, so it has sixteen (3,917 um2, 1.05%)
-on a grid of 190 um over the band, in two rows at y = 320 and 540 um, and two
-more in the open east end beside the pins. A diode also sits at each of the
+filled the first routed engine to 53.1%, and sixteen (3,919 um2) to 53.04%,
+so it has twelve (2,939 um2, 0.8%), which route to 52.4%. Ten sit on a grid of
+290 by 220 um over the band, in two rows at y = 320 and 540 um, and two in the
+open east end beside the pins. The routed cell area moved by 3,700 um2 between
+these runs apart from the spares, so a point of margin is not generous. A diode also sits at each of the
 history macro's ``A_ADDR[3]`` and ``A_BIST_ADDR[3]`` pins, where a stricter
 count of the antenna rule than the kit's read 227.5 in release 1.1. At the top
 six clusters (1,470 um2) sit in the band, each at the median of the cells of a

@@ -1,11 +1,12 @@
-# Engine spares on a grid of about 190 um over the band, and two in the open east end. Sixteen
-# clusters keep the routed utilization within a point of 52%: the first run of twenty read 53.1%.
+# Engine spares on a grid of about 290 by 220 um over the band, and two in the open east end.
+# Twelve clusters keep the routed utilization within a point of 52%: runs with twenty and sixteen
+# read 53.1% and 53.04%.
 source $::env(FLOW_DIR)/spares.tcl
 
 set sites {}
 foreach row {0 1} y {320 540} {
-    for {set column 0} {$column < 7} {incr column} {
-        lappend sites band_${row}_$column [expr {90 + 190 * $column}] $y
+    for {set column 0} {$column < 5} {incr column} {
+        lappend sites band_${row}_$column [expr {150 + 290 * $column}] $y
     }
 }
 foreach {name x y} {east_0 1200 760 east_1 1390 760} {
