@@ -46,11 +46,13 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(F
 	flow/lzmf_top/pins.tcl flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl \
 	flow/lzmf_top/revision.tcl flow/lzmf_top/pre_floorplan.tcl $(VIEWS)/lzmf_engine.lef $(VIEWS)/lzmf_engine_slow.lib \
 	$(VIEWS)/lzmf_engine_fast.lib
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/place.tcl \
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/place.tcl \
 	flow/lzmf_top/spares.tcl flow/lzmf_top/revision.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds a hash
 # of the input files and of the variables that select them, and is rewritten only when it differs.
+# The top's placement also takes the floorplan's stamp, since a new engine timing view can leave
+# the floorplan database as it was and still change the timing-driven placement and repair.
 define update_stamp
 	@mkdir -p $(@D)
 	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
