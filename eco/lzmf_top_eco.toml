@@ -1,0 +1,130 @@
+# Trial metal-only change on the routed top of release 1.2, in the copy that make eco-trial builds.
+# The release's top is linked under build/release, and its engine and views under build/flow.
+include = "signoff/lzmf_top.limits.toml"
+design = "designs/lzmf_top.json"
+patience = 6
+
+[files]
+synth = "build/flow/lzmf_top/results/ihp-sg13g2/lzmf_top/base/1_2_yosys.v"
+odb = "build/flow/lzmf_top/results/ihp-sg13g2/lzmf_top/eco/6_final.odb"
+gds = "build/flow/lzmf_top/results/ihp-sg13g2/lzmf_top/eco/6_final.gds"
+
+# Only metal and via masks may change
+[frozen]
+start = "build/release/results/6_final.odb"
+keep = ["base_layers", "pins", "outline", "ports"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "lzmf_engine"
+lef = "build/flow/views/lzmf_engine.lef"
+gds = "build/flow/lzmf_engine/results/ihp-sg13g2/lzmf_engine/base/6_final.gds"
+lib = { slow = "build/flow/views/lzmf_engine_slow.lib", typical = "build/flow/views/lzmf_engine_typ.lib", fast = "build/flow/views/lzmf_engine_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzmf_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzmf_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lzmf_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/lzmf_top/bist.sdc"]
+
+# A checker held in its sweep (design review S2). No port can stop a sweep and
+# the bench may not reach inside the design, so the fault is planted in a copy
+# of the top. The workload run fails when channel 1's first block is committed
+# stored after two aborts, the outcome of the specification's replay rules.
+[[fault]]
+name = "stuck_checker_sweep"
+patch = "tests/faults/stuck_checker_sweep.patch"
+fails = "bench:run/test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches where a scan chain crosses from an engine or a clock branch into the top's flops"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register field is eight bits (INJECT_TOKEN), and the register map ignores bits 31:8 of every write"
+
+# Clock and reset crossings (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_regs.u_request_sync.stage"]
+reason = "the register request enters clk through lzmf_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_sync.q", "u_regs.ack_core", "u_tap.mbist_request"]
+reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the core's acknowledge into reg_clk, each through lzmf_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage", "u_reg_reset_sync.release_n", "u_reg_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through lzmf_reset_sync in reg_clk and in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.release_n", "u_core_reset_sync.stage", "u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through lzmf_reset_sync in clk, and it also clears the reg_clk half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+reason = "held stable while reg_req is high, and used only under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.fail"]
+to = ["u_tap.dr_shift"]
+reason = "the fail bits are held with done and captured only under the synchronised done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset, asserted and released directly, with tms held high across the release so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_addr", "reg_rst_n", "reg_write", "rst_n", "trst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronisers and runs the reg_clk registers on clk; the tester holds these inputs static in capture"
