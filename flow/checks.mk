@@ -137,8 +137,8 @@ antenna-probe:
 	sed "s/^diode_presence = evaluate_nets(gate, { 'd' => diode }/diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }/" \
 		$(KIT_DRC)/antenna.drc > $(ANTENNA_PROBE_DIR)/antenna_strict.drc
 	grep -q "^diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }" $(ANTENNA_PROBE_DIR)/antenna_strict.drc
-	klayout -b -r $(ANTENNA_PROBE_DIR)/antenna_strict.drc -rd input=$(ANTENNA_PROBE_GDS) \
-		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(ANTENNA_PROBE_DIR)/antenna.lyrdb -rd threads=8 \
+	klayout -b -r $(ANTENNA_PROBE_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_PROBE_GDS)) \
+		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(abspath $(ANTENNA_PROBE_DIR))/antenna.lyrdb -rd threads=8 \
 		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
 		> $(ANTENNA_PROBE_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_PROBE_DIR)/klayout.log; exit 1; }
 	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_PROBE_DIR)/antenna.lyrdb

@@ -15,7 +15,5 @@ foreach inst [[ord::get_db_block] getInsts] {
         gui::highlight_inst $name 2
     }
 }
-if {[info exists ::env(PICTURE_AREA)]} {
-    gui::zoom_to {*}$::env(PICTURE_AREA)
-}
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+set area [expr {[info exists ::env(PICTURE_AREA)] ? [list -area $::env(PICTURE_AREA)] : {}}]
+save_image {*}$area -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
