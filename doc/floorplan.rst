@@ -443,7 +443,9 @@ cell of its pair. The flow's floorplan step removes dead logic and repairs tie
 fanout before any project hook, which would delete the open cell of each pair
 and move the used one to its load, so a hook before the floorplan sets the
 cells and their nets dont_touch. After global placement the eight cells are
-placed side by side beside the TAP and fixed there.
+placed side by side beside the TAP, in their row's orientation, and fixed
+there, since the placers never flip a fixed cell. In run R20 they sit at
+(983.04, 1863.54) um.
 
 Timing repair
 =============

@@ -102,12 +102,12 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R18, the release run. They come from
-``make flat-timing`` on the final netlists of both levels in ``func`` mode,
-with the sign-off capacitance factor of each corner. The typical corner was
-not run. The port registers are the flops that capture ``inN_data``,
-``inN_valid`` and ``tokN_ready``, and those that launch ``inN_ready`` and the
-token outputs.
+The table gives the figures of run R20, the release run of release 1.2. They
+come from ``make flat-timing`` on the final netlists of both levels in
+``func`` mode, with the sign-off capacitance factor of each corner. The
+typical corner was not run. The port registers are the flops that capture
+``inN_data``, ``inN_valid`` and ``tokN_ready``, and those that launch
+``inN_ready`` and the token outputs.
 
 .. list-table::
    :header-rows: 1
@@ -117,29 +117,30 @@ token outputs.
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.162 ns
-     - 1.394 ns
+     - 3.105 ns
+     - 1.371 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.894 to 3.398 ns
-     - 1.284 to 1.526 ns
+     - 2.772 to 3.241 ns
+     - 1.244 to 1.473 ns
    * - allowed later by
-     - 0.252 ns (``tok0_ready`` setup)
-     - 0.179 ns (``tok1_data`` hold)
+     - 0.396 ns (``tok1_data`` hold)
+     - 0.151 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.283 ns (``in0_data`` hold)
-     - 0.051 ns (``in0_data`` hold)
+     - 0.299 ns (``tok0_ready`` hold)
+     - 0.049 ns (``tok0_ready`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.879 and 3.414 ns after our ``clk`` pin at the slow corner and
-between 1.343 and 1.573 ns at the fast corner. The fast window is the
-narrowest, at 0.230 ns.
+between 2.806 and 3.501 ns after our ``clk`` pin at the slow corner and
+between 1.322 and 1.522 ns at the fast corner. The fast window is the
+narrowest, at 0.200 ns (release 1.1: 0.230 ns).
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.731 to 3.422 ns at the slow corner and 1.197 to 1.526 ns at the
-fast corner over every mode. The skew is 0.558 ns at slow and 0.261 ns at fast
-in ``func`` mode, and 0.620 and 0.290 ns in the scan modes (run R18, ``make
-flat-timing``). The clock pin is on the west edge 60 um above the south-west
-corner, on Metal3. The table above is what binds the chip's tree.
+included, is 2.772 to 3.527 ns at the slow corner and 1.225 to 1.557 ns at the
+fast corner over every mode. The skew is 0.664 ns at slow and 0.302 ns at fast
+in every mode (run R20, ``make flat-timing``; release 1.1 read 0.558 and 0.261
+ns in ``func`` mode and 0.620 and 0.290 ns in the scan modes). The clock pin is
+on the west edge 60 um above the south-west corner, on Metal3. The table above
+is what binds the chip's tree.
 
 Resets
 ======
@@ -170,16 +171,16 @@ Power
 ``VDD`` and ``VSS`` enter through five TopMetal2 taps per rail on the south
 edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
-corners. In run R18 the block draws 183.47 mW on the sustained workload, from
+corners. In run R20 the block draws 175.93 mW on the sustained workload, from
 the sign-off power check at the typical corner with the bench's activity
-(each engine 40.58 mW). During the memory test it draws 141 mW (the top's
-own cells 31.7 mW and 27.35 mW an engine, ``make ir-drop`` in run R18). The heavier of the
-two for each cell gives 200 mW, or 167 mA a rail at 1.20 V.
+(each engine 38.67 mW). During the memory test it draws 134 mW (the top's
+own cells 31.8 mW and 25.4 mW an engine, ``make ir-drop`` in run R20). The
+heavier of the two for each cell gives 193 mW, or 161 mA a rail at 1.20 V.
 
 The block's static drop limit is 2% per rail at 1.25 times that current, from
-the taps to every cell inside. In run R18 ``make ir-drop`` reads at most
-1.08% on VDD and 1.02% on VSS at 1.25 times, at cells in the band, which is
-the farthest part of the die from the south taps, and 0.97% and 0.93% at the
+the taps to every cell inside. In run R20 ``make ir-drop`` reads at most
+1.06% on VDD and 0.99% on VSS at 1.25 times, at cells in the band, which is
+the farthest part of the die from the south taps, and 0.93% and 0.89% at the
 engines' cells, counting both levels. The top keeps within its 1.25% share and
 each engine within its 0.75%. The chip's own drop up to the taps is not part of
 it and must be budgeted by the chip.
@@ -217,8 +218,9 @@ extraction itself.
 Scan
 ====
 
-Every flop but the TAP's is a scan flop, on 30 chains from ``scan_in[i]`` to
-``scan_out[i]``. Each engine has seven chains, each extended by a segment of
+Every flop but the TAP's and the spares (``spare_*``, 24 in each engine and
+12 in the top, with tied clocks) is a scan flop, on 30 chains from
+``scan_in[i]`` to ``scan_out[i]``. Each engine has seven chains, each extended by a segment of
 top flops, and two chains hold top flops alone. A lockup latch sits at every
 crossing between an engine and the top and between the top's clock branches.
 Patterns are shifted at 25 MHz.
@@ -231,7 +233,7 @@ mode                      settings                              clocks
 ========================  ====================================  =================================
 
 With ``test_mode`` high the ``reg_clk`` registers run on ``clk``, so ``reg_clk``
-need not toggle. In runs R12, R14, R17 and R18 chains 0 to 8 hold 388 flops and chains 9 to 29
+need not toggle. In runs R12, R14, R17, R18 and R20 chains 0 to 8 hold 388 flops and chains 9 to 29
 hold 387 (0.18% over the mean), and the scan shift simulation (``make acceptance``) measured exactly those
 lengths through the final netlists. The longest chain is at most 5% over the
 mean, and a pattern needs as many shift cycles as the longest chain has
@@ -282,7 +284,7 @@ through Test-Logic-Reset rather than ``trst_n``, compares IDCODE, starts the
 test and then waits 2,100 ``tck`` cycles and at least 105 us, which is 12,000
 ``clk`` cycles at 115 MHz. The status read that follows must give done alone
 (``0x00001``), and a fail bit shows as a mismatch in the tester's log. In runs
-R12, R14, R17 and R18 the gate simulation of the final netlists saw done 10,464 ``clk``
+R12, R14, R17, R18 and R20 the gate simulation of the final netlists saw done 10,464 ``clk``
 cycles after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
 HDR and TDR, which are 0 for the block alone.
 
@@ -300,12 +302,45 @@ Fail bits count from bit 2 of the status register. A tester that cannot wait a
 fixed time reads the status until done is high. Starting the test again while
 it runs has no effect.
 
+Metal-only changes
+==================
+
+Both levels carry spare cells for a logic fix after the base layers are made:
+twelve clusters in each engine and six in the top's band (the floorplan
+document, Spare cells). Each cluster has two NAND2, two NOR2, two inverters,
+two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset, with its
+inputs on its own tie cells and its outputs open. The cells are named
+``spare_<site>_<role>`` (for example ``spare_tap_regs_inv_0``), so a change
+list can find the nearest cluster by name and place. The gates and ties are
+dont_touch, and the flops have their clocks tied, so they are on no chain and
+no clock tree.
+
+The IDCODE version (bits 31:28) comes from four pairs of tie cells beside the
+TAP, ``u_revision.g_bit[N].u_high`` (``sg13g2_tiehi``) and ``u_low``
+(``sg13g2_tielo``). Each bit's net is on one cell of its pair, and the other
+cell's output is open. Release 1.2 reads version 2. A metal-only revision
+moves the nets of the bits that change to the other cell of their pair, so the
+version that a tester reads tells the revisions apart without a new base
+layer.
+
+A metal-only change is made on the routed top's final database as a flow
+variant of its own. A short change list maps the new logic onto the nearest
+spares and tie pairs, since no tool computes the patch. It clears dont_touch on
+the cells it uses, reconnects them and sets dont_touch again inside an
+incremental global route, removes the wires of every touched net, and routes
+them again in detail. Antennas are repaired by layer hopping only, since a
+diode is a base-layer cell. The report and GDS steps of the flow then run on
+the variant, and sign-off runs with ``[frozen]`` from the release's final
+database, keeping the base layers, pins, outline and ports. The change must
+also pass equivalence against the changed RTL, resynthesised. A trial of this
+method on a copy of release 1.2 is recorded as run T1.
+
 Open items
 ==========
 
-Release 1.1 is signed off at both levels (run R18), and every check of the
+Release 1.2 is signed off at both levels (run R20), and every check of the
 project's own passes; the pending list of the sign-off configuration holds no
-item. Two findings of a probe that sign-off does not make are listed here.
+item. The findings below are listed for integration.
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +348,17 @@ item. Two findings of a probe that sign-off does not make are listed here.
 
    * - item
      - figure and what it means for integration
-   * - antenna ratio at two gates
-     - A copy of the kit's antenna deck that counts no driver as protection
-       finds two gates over the ratio of 200 in R18's GDS: one inside each
-       engine's history macro at 227.5, and one in the band's compare logic at
-       200.2 (run record R18, section Antenna probe; R17's had a gate inside
-       a block buffer at 216.6 instead). Sign-off's antenna check and the
-       kit's deck pass them. Nothing is needed from the chip.
+   * - clock skew
+     - 0.664 ns at the slow corner in every mode (run R20, ``make
+       flat-timing``), against the limit of 0.7 ns and release 1.1's 0.620 ns
+       in the scan modes. The earliest and latest sinks are both in the band.
+       Scan shift and capture are timed with it and pass; the chip's tree is
+       bound by the port timing table above, not by this figure.
+   * - antenna probe
+     - A copy of the kit's antenna deck that takes only recognised diodes as
+       protection lists 810 gates without a diode in R20's engine GDS, most
+       inside the SRAM macros (run record R20, section Antenna probe). The
+       probe of release 1.1 listed two gates in the whole top with an edit
+       that was not kept, so the two are not the same count. Sign-off's
+       antenna check and the kit's deck pass both levels. Nothing is needed
+       from the chip.

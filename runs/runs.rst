@@ -43,4 +43,8 @@ R17    lzmf_engine  routed     +0.107      0           +0.023    \-        0    
 R17    lzmf_top     routed     +0.214      0           +0.011    0         0      333,215         r17_release.rst
 R18    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,006         r18_grid.rst
 R18    lzmf_top     routed     +0.274      0           +0.021    0         0      333,211         r18_grid.rst
+R19    lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r20_release.rst
+R20    lzmf_engine  routed     +0.061      0           +0.022    \-        0      373,420         r20_release.rst
+R20    lzmf_top     routed     +0.358      0           +0.013    0         0      336,600         r20_release.rst
+T1     lzmf_top     eco        +0.359      0           +0.013    \-        0      336,600         r20_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

@@ -9,57 +9,68 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, run R18: the band with both block buffers across the north, the four engines below, their supply straps overlaid wider](runs/pictures/r18_top_route.png)
+![lzmf_top routed, run R20: the band with both block buffers across the north, the four engines below, spare clusters and the revision tie pairs highlighted](runs/pictures/r20_top_spares.png)
 
-**Status: signed off, release 1.1 at commit d87075d.** Run R18 (`make release`
-in a clean clone at commit d87075d) gave SIGNOFF PASS at both levels in
-`signoff run --record` and `signoff run --release`: the engine with 29 and 30
-checks, the top with 31 and 32 (`runs/r18_grid.rst`, `runs/signoff/r18_*`).
+**Status: signed off, release 1.2 at commit 7b6939d.** Run R20 (`make signoff`
+in a clean clone at commit 7b6939d) gave SIGNOFF PASS at both levels:
+the engine with 29 checks (setup +0.061 ns, hold +0.022 ns), the top with 31 (setup +0.358 ns, hold +0.013 ns) (`runs/r20_release.rst`, `runs/signoff/r20_*`).
 Every step of the run passed, the project's own checks included (floorplan,
-flat timing, acceptance, four-state on RTL and final netlists, IR drop), and
-`signoff/pending` holds no item. The engine's flow results in that run are
-R16's, made from the same inputs at commit acd2bec; the top was built again
-from its floorplan with each engine strap overlaid by top TopMetal1 4 um wider
-a side, which brought the top's drop at 1.25 times from 1.79% to 1.08% against
-its 1.25% share. Release 1.0 (run R17, commit 3a535b4) passed sign-off but not
-the own IR check. Commits after d87075d change documents, records, the
-orchestration of `make signoff` (a step after a failed flow step is not run), a
-comment in the IR script, and remove the pending list's row of the own IR
-check, which R18 cleared; the design, constraints and flow are as run.
+flat timing, acceptance, four-state on RTL and final netlists, IR drop, views).
+Release 1.2 adds spare clusters at both levels (twelve an engine, six in the
+top) and takes the IDCODE version from tie pairs, so that a fault found after
+the base layers are made can be mended in metal; it reads IDCODE
+`0x24C5A001` (version 2). Both levels were built from synthesis; the build
+folder of R20 held only the engine's flow results and views of a stopped clean
+run at commit 62a671e with the same engine inputs, so the engine's flow did not
+run again and its sign-off ran in full. The metal-only method was tried on a
+copy of R20 (run T1, `make eco-trial eco-signoff eco-acceptance`): 0 cells added, removed, resized or moved, 48 nets routed again, `[frozen]` (base layers, pins, outline, ports) passes with 0 changes, and 31 checks pass (DRC, LVS, equivalence with the resynthesised RTL, the patched bench, setup +0.359 ns, hold +0.013 ns); `levels` and `record` fail, listed in `runs/r20_release.rst`, section Metal-only trial; the trial's database is not a release.
 
-**RTL freeze.** The RTL is frozen at commit bab0580. One change was made since,
-with its reason in its commit message: `COMPARE_BYTES`, which no unit read, was
-removed from the package (the synthesised engine is identical before and
-after, and R14 was built after it).
+| release | commit | run | IDCODE | sign-off |
+|---|---|---|---|---|
+| 1.0 | 3a535b4 | R17 | `0x14C5A001` | SIGNOFF PASS at both levels; the own IR check missed (top 1.79% against 1.25%) |
+| 1.1 | d87075d | R18 | `0x14C5A001` | SIGNOFF PASS at both levels in `--record` and `--release`, every own check passes |
+| 1.2 | 7b6939d | R20 | `0x24C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31), every own check passes; scan skew 0.664 ns against release 1.1's 0.620 ns |
+
+Each release builds from its own commit.
+
+**RTL freeze.** The RTL is frozen at commit bab0580. Two changes were made
+since, each with its reason in its commit message: `COMPARE_BYTES`, which no
+unit read, was removed from the package (the synthesised engine is identical
+before and after, and R14 was built after it), and for release 1.2 the TAP
+takes its version bits from `lzmf_revision`'s tie pairs (commit bb4d879), the
+hand-off need of a metal-programmable revision.
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
-the extracted capacitance. Run R18 is `make release` at commit d87075d; its
-engine is R16's, built at commit acd2bec from the same inputs.
+the extracted capacitance. Run R20 is `make signoff` in a clean clone at commit
+7b6939d, release 1.2.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.107 ns (sign-off PASS) | R16 to R18, acd2bec |
-| hold, engine | at every corner | +0.023 ns | R16 to R18, acd2bec |
-| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.274 ns) | R18, d87075d |
-| hold, top | at every corner | met in every mode and corner (+0.021 ns) | R18, d87075d |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R18 sign-off bench, d87075d |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,346 top, 90,574 in all | R18, d87075d |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.061 ns (sign-off PASS) | R20, 7b6939d |
+| hold, engine | at every corner | +0.022 ns | R20, 7b6939d |
+| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.358 ns) | R20, 7b6939d |
+| hold, top | at every corner | met in every mode and corner (+0.013 ns) | R20, 7b6939d |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R20 sign-off bench, 7b6939d |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R20, 7b6939d |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 52.3% (own measure: cells over core less macros) | R18, d87075d, `make floorplan-checks` |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R18, d87075d |
-| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R18, d87075d |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311 | R18, d87075d |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.731 to 3.422 ns at slow, 1.197 to 1.526 ns at fast, every mode; skew 0.558 ns (func) and 0.620 ns (scan modes) at slow, 0.261 and 0.290 ns at fast | R18, d87075d, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.69 mV (0.06%) and 0.56 mV against its 0.75% share; top VDD 13.0 mV (1.08%) and VSS 12.2 mV (1.02%) against its 1.25%; 0.97% and 0.93% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels (R17 read the top at 1.79% and 1.71%) | R18, d87075d, `make ir-drop` |
-| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels; a stricter antenna probe, which sign-off does not make, lists two gates over 200 (`doc/integration.rst`, Open items) | R18, d87075d |
-| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R18 sign-off bench and gatesim, d87075d |
-| coverage | 90% of lines and branches | passes at both levels | R18 sign-off, d87075d |
-| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14 at 8fa9024, four survivors listed in the verification plan) | R18 sign-off, d87075d |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R18, d87075d, `make acceptance` |
-| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R18, d87075d, `make four-state four-state-netlist` |
+| partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R20, 7b6939d, `make floorplan-checks` |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R20, 7b6939d |
+| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R20, 7b6939d |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R20, 7b6939d |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.772 to 3.527 ns at slow, 1.225 to 1.557 ns at fast, every mode; skew 0.664 ns at slow and 0.302 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes; `doc/integration.rst`, Open items) | R20, 7b6939d, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.06%) and VSS 11.9 mV (0.99%) against its 1.25%; 0.93% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R20, 7b6939d, `make ir-drop` |
+| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R20, 7b6939d |
+| spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R20, 7b6939d |
+| revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R20, 7b6939d |
+| metal-only trial | not required | IDCODE version 3 and `INJECT_TOKEN` bit 3 resetting to 1 on spares and a tie pair: 0 cells added or moved, 48 nets rerouted, `[frozen]` passes, bench and acceptance read `0x34C5A001`; sign-off misses `levels` and `record` (causes in the run record) | T1 on R20 |
+| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R20 sign-off bench and gatesim, 7b6939d |
+| coverage | 90% of lines and branches | passes at both levels | R20 sign-off, 7b6939d |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14 at 8fa9024, four survivors listed in the verification plan) | R20 sign-off, 7b6939d |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R20, 7b6939d, `make acceptance` |
+| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R20, 7b6939d, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
 Every miss stands in `signoff/pending` with its figure, and the sign-off
@@ -79,10 +90,13 @@ excerpts of the runs are in `runs/signoff/`.
 | `make four-state`, `make four-state-netlist` | four-state reset simulation of the top in Icarus, on the RTL and on the final netlists |
 | `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels, with a drop map of each rail |
 | `make floorplan-checks` | utilisation, macros, keep-outs, pins, channels and chains of the routed levels |
+| `make spare-probe` | renames one spare flop of the routed engine in a scratch copy and must see the chain check fail on it |
+| `make antenna-probe` | the kit's antenna deck with only recognised diodes counted as protection, edited at run time; lists what it finds and does not judge (a probe that sign-off does not make) |
+| `make eco-trial`, `make eco-signoff`, `make eco-acceptance` | the metal-only trial on a copy: `eco/trial.patch` applied, the top resynthesised, `eco/trial_changes.tcl` mapped onto spares and tie pairs of the routed top as flow variant `eco`, the copy's sign-off with `[frozen]` from the release's database, and its gate-level benches; the trial is not a release |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
 
-Each own check can be shown to fail: `make four-state FOUR_STATE_HOLD_OFF=rst_n`
+Each own check can be shown to fail: `make spare-probe`, `make four-state FOUR_STATE_HOLD_OFF=rst_n`
 (and the same for `four-state-netlist`), `make scan-shift mbist-gate mbist-svf
 GATE_FAULT=1` (`scan-breaks` and `mbist-faults` plant their faults
 themselves), `make ir-drop IR_SCALE=40`, and `make flat-timing
