@@ -19,10 +19,14 @@ flat timing, acceptance, four-state on RTL and final netlists, IR drop, views).
 Release 1.2 adds spare clusters at both levels (twelve an engine, six in the
 top) and takes the IDCODE version from tie pairs, so that a fault found after
 the base layers are made can be mended in metal; it reads IDCODE
-`0x24C5A001` (version 2). Both levels were built from synthesis; the build
-folder of R20 held only the engine's flow results and views of a stopped clean
-run at commit 62a671e with the same engine inputs, so the engine's flow did not
-run again and its sign-off ran in full. The metal-only method was tried on a
+`0x24C5A001` (version 2). The top was built from synthesis in R20. The engine
+was built from synthesis in a stopped clean run at commit 62a671e with the same
+engine inputs; R20's build folder held only those engine results and views, so
+the engine's flow did not run again there and its sign-off ran in full. One
+margin of release 1.1 is not kept: the flat clock skew is 0.664 ns at the slow
+corner against 0.620 ns in 1.1's scan modes (limit 0.7 ns; `doc/integration.rst`,
+Open items). Commits after 7b6939d change the antenna probe's paths, the
+picture script and documents; the design, constraints and flow are as run. The metal-only method was tried on a
 copy of R20 (run T1, `make eco-trial eco-signoff eco-acceptance`): 0 cells added, removed, resized or moved, 48 nets routed again, `[frozen]` (base layers, pins, outline, ports) passes with 0 changes, and 31 checks pass (DRC, LVS, equivalence with the resynthesised RTL, the patched bench, setup +0.359 ns, hold +0.013 ns); `levels` and `record` fail, listed in `runs/r20_release.rst`, section Metal-only trial; the trial's database is not a release.
 
 | release | commit | run | IDCODE | sign-off |
