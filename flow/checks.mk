@@ -123,8 +123,9 @@ spare-probe:
 	test $$status -ne 0 && grep -q '^FLOORPLAN chain_flops *FAIL .*probe_flop' $(SPARE_PROBE_DIR)/check.log
 
 # Antenna probe with a stricter count than the kit's deck: only a recognised diode, not the
-# diffusion of a driver, lets a gate take the higher ratio of a protected one. The kit's deck is edited at run time in a scratch folder.
-# It is a probe that sign-off does not make, and it lists what it finds without failing.
+# diffusion of a driver, lets a gate take the higher ratio of a protected one. The kit's deck is
+# edited at run time in a scratch folder. It is a probe that sign-off does not make, and it lists
+# what it finds without failing.
 .PHONY: antenna-probe
 ANTENNA_PROBE_DIR = build/probes/antenna
 ANTENNA_PROBE_GDS ?= $(TOP_RESULTS)/6_final.gds

@@ -28,13 +28,18 @@ clusters  spares    cells       utilization  window
 ========  ========  ==========  ===========  ============
 
 Areas are in um2 and are ``make floorplan-checks``'s own measure (cells over
-core less macros, 712,694 um2 of free core). A top built from the first
-engine's placed views showed that the floorplan kept all eight revision ties on
-their nets, and its global route ended with no gcell over after 21 extra
-iterations (R18: 20).
+core less macros, 712,694 um2 of free core). In the run table these are R19a
+(20 clusters, from a working tree that was not committed in that form), R19b
+(16, the site list of commit 7338332) and R19c (12, commit c4024bf), whose
+development sign-off of the engine read setup +0.061 ns and hold +0.022 ns, the
+same figures as R20's engine. The 20- and 16-cluster engines were not signed
+off. A top built from the first
+engine's placed views (R19t, from the working tree before commit 7338332)
+showed that the floorplan kept all eight revision ties on their nets, and its
+global route ended with no gcell over after 21 extra iterations (R18: 20).
 
-A clean ``make signoff`` at commit 62a671e was stopped in the top's detailed
-routing: the metal-only trial's stand-in database showed that the eight
+A clean ``make signoff`` at commit 62a671e (R19s in the run table) was
+stopped in the top's detailed routing, its global route having no gcell over: the metal-only trial's stand-in database showed that the eight
 revision ties, fixed in a flipped row in R0, put VDD on the VSS rail (a Metal1
 short, PSM-0069 in the report step, sign-off's grid and routing checks). The
 placers never flip a fixed cell, so ``flow/lzmf_top/revision.tcl`` now gives
@@ -261,3 +266,18 @@ passed on the trial's netlist: every chain shifts, the memory test is done
 with all 18 fail bits clear, its bench read IDCODE ``0x34C5A001``, and the SVF
 (``TDO (34C5A001)``) played with all four compares matched. The trial's
 database is not a release.
+
+Left as they are
+================
+
+A reading of ``git diff 7338332`` found three things that were not changed,
+since each file is an input of a released stage and an edit would rerun it:
+
+- ``flow/eco_metal.tcl`` routes and repairs antennas by jumpers in lines of
+  its own, while ``flow/eco_route.tcl`` has ``eco_route 0`` for the same steps
+  plus fill; no caller passes 0, so that option is unused.
+- ``revision::place`` and ``spares::cluster`` each snap a point to the site and
+  row grid in the same lines.
+- The trial's misses stand in ``signoff/pending`` as ``lzmf_top_eco`` rows; a
+  run of the copy's sign-off with them reads OPEN for ``levels`` and
+  ``record``.

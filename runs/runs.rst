@@ -8,7 +8,8 @@ ideal clocks and placement parasitics. Routed figures are the sign-off
 command's (``signoff run --only timing``), with the slow corner at 1.12 times
 the extracted capacitance. Overflow is the global placer's final overflow for a
 placed run and gcells over capacity for global routing. DRC counts the
-router's violations. Area is the standard-cell area.
+router's violations. Area is the standard-cell area; R19a to R19c give
+``make floorplan-checks``'s own measure.
 
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
 run    level        stage      WNS (ns)    TNS (ns)    hold      overflow  DRC    area (um2)      record
@@ -43,7 +44,11 @@ R17    lzmf_engine  routed     +0.107      0           +0.023    \-        0    
 R17    lzmf_top     routed     +0.214      0           +0.011    0         0      333,215         r17_release.rst
 R18    lzmf_engine  routed     +0.107      0           +0.023    \-        0      373,006         r18_grid.rst
 R18    lzmf_top     routed     +0.274      0           +0.021    0         0      333,211         r18_grid.rst
-R19    lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r20_release.rst
+R19a   lzmf_engine  routed     \-          \-          \-        \-        \-     378,302         r20_release.rst
+R19b   lzmf_engine  routed     \-          \-          \-        \-        \-     377,996         r20_release.rst
+R19c   lzmf_engine  routed     +0.061      0           +0.022    \-        \-     373,313         r20_release.rst
+R19t   lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r20_release.rst
+R19s   lzmf_top     det. rt.   \-          \-          \-        0         \-     \-              r20_release.rst
 R20    lzmf_engine  routed     +0.061      0           +0.022    \-        0      373,420         r20_release.rst
 R20    lzmf_top     routed     +0.358      0           +0.013    0         0      336,600         r20_release.rst
 T1     lzmf_top     eco        +0.359      0           +0.013    \-        0      336,600         r20_release.rst
