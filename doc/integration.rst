@@ -339,8 +339,9 @@ Open items
 ==========
 
 Release 1.2 is signed off at both levels (run R20), and every check of the
-project's own passes; the pending list of the sign-off configuration holds no
-item. The findings below are listed for integration.
+project's own passes; the pending list holds no item of either level. Its two
+rows stand for the misses of the metal-only trial T1, which is not a
+release. The findings below are listed for integration.
 
 .. list-table::
    :header-rows: 1
