@@ -2,7 +2,8 @@
 #
 #   make eco-trial             copy, patch, resynthesis and the change on the release's routed top
 #   make eco-synth             copy, patch and resynthesis alone
-#   make eco-signoff           sign-off of the copy (ECO_ONLY=group,... for a subset)
+#   make eco-signoff           sign-off of the copy, engine then top, each recorded in the copy's
+#                              runs/signoff.csv (ECO_ONLY=group,... for a subset of the top alone)
 #   make eco-acceptance        scan shift and memory test on the trial's netlist
 
 ECO_HOME = build/eco
@@ -36,9 +37,11 @@ eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 $(ECO_HOME)/revision.hash: FORCE
 	$(call update_stamp,/dev/null,$(shell git -C $(LZMF_ROOT) rev-parse $(ECO_REVISION)))
 
-# Committed files only, with the patch applied. The engine, its views and its sign-off run, the
-# release's top and the lock folder are links, so that sign-off of the copy reads what the
-# release built.
+# Committed files only, with the patch applied. The engine's layout and views, the release's top
+# and the lock folder are links, so that sign-off of the copy reads what the release built. The
+# engine's sign-off folder is the copy's own: the patched package is among the engine's sources
+# too, so the engine is signed off again there (trial T1 linked the release's run, and the top's
+# levels check failed on it).
 $(ECO_HOME)/copy.done: $(ECO_HOME)/revision.hash
 	rm -rf $(ECO_ROOT) $@
 	mkdir -p $(ECO_ROOT)/build/flow $(ECO_ROOT)/build/release $(ECO_ROOT)/build/signoff
@@ -47,7 +50,6 @@ $(ECO_HOME)/copy.done: $(ECO_HOME)/revision.hash
 	cp $(ECO_ROOT)/eco/lzmf_top_eco.toml $(ECO_ROOT)/signoff/
 	ln -sfn $(LZMF_ROOT)/$(VIEWS) $(ECO_ROOT)/$(VIEWS)
 	ln -sfn $(LZMF_ROOT)/$(ENGINE_WORK) $(ECO_ROOT)/$(ENGINE_WORK)
-	ln -sfn $(LZMF_ROOT)/build/signoff/lzmf_engine $(ECO_ROOT)/build/signoff/lzmf_engine
 	ln -sfn $(ECO_START) $(ECO_ROOT)/build/release/results
 	ln -sfn $(LZMF_ROOT)/$(TOP_CHAINS) $(ECO_ROOT)/build/release/chains.txt
 	ln -sfn $(LOCK_PARENT) $(LZMF_ROOT)/$(ECO_HOME)/$(notdir $(LOCK_PARENT))
@@ -77,8 +79,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 ECO_ONLY ?=
 ECO_SIGNOFF_OUT = $(LZMF_ROOT)/$(ECO_HOME)/signoff$(if $(ECO_ONLY),.only)
 eco-signoff:
+	$(if $(ECO_ONLY),,cd $(ECO_ROOT) && signoff run signoff/lzmf_engine.toml -j $(SIGNOFF_CORES) --record)
 	cd $(ECO_ROOT) && signoff run signoff/lzmf_top_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) \
-		$(if $(ECO_ONLY),--only $(ECO_ONLY))
+		$(if $(ECO_ONLY),--only $(ECO_ONLY),--record)
 
 # The copy's own gate-level benches, whose IDCODE comes from the patched package
 eco-acceptance:

@@ -2,7 +2,7 @@
 
 # The flow sources this file inside a procedure, so the values that the procedures below share
 # are global
-global block dbu buffer_master internal tap band band_sinks
+global block dbu buffer_master internal tap band band_sinks gate_pins
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -133,8 +133,10 @@ set centre_net [clock_net clk_centre]
 place_buffer clk_centre $centre_x $centre_y $tap $centre_net
 move_sinks $centre_sinks $centre_net
 
-# Clock nets behind gates and the test clock mux get their trees only when listed
+# Clock nets behind gates and the test clock mux get their trees only when listed. The clock pins
+# of those cells are kept for the balancing, where each is a root of its own.
 set tree_nets [list clk_band clk_centre]
+set gate_pins {}
 foreach iterm $band_sinks {
     set inst [$iterm getInst]
     if {[$inst isBlock] || [get_property [sta::find_pin [$iterm getName]] is_register_clock]} {
@@ -147,6 +149,9 @@ foreach iterm $band_sinks {
         foreach load [[$output getNet] getITerms] {
             if {[$load isInputSignal] && [get_property [sta::find_pin [$load getName]] is_register_clock]} {
                 lappend tree_nets [[$output getNet] getName]
+                if {$iterm ni $gate_pins} {
+                    lappend gate_pins $iterm
+                }
                 break
             }
         }
@@ -177,12 +182,9 @@ foreach side {min max} {
     set internal [expr {$internal + $delay / 2.0}]
 }
 
-# Allowance between the engines and the band. Run R14 balanced the groups' middles to within 0.11 ns here, yet
-# after routing flat timing put the top's flops at 2.649 to 3.225 ns and the engines' at 2.824 to
-# 3.426 ns (slow), the engines about 0.18 ns late against the band. The engines' insertion
-# therefore counts 0.15 ns more here, which pads the band's groups further. Trial R15d counted it
-# 0.15 ns less and moved the engines later still (skew 0.872 ns).
-set internal [expr {$internal + 0.15}]
+# Runs R14 to R20 counted the engines' insertion 0.15 ns more here. That made up for the stock
+# clock wire of the placement estimate, which put the band's long register tree too late against
+# the engines; with the wire below fitted to the routed tree, the engines count at the view's middle.
 
 # Late arrival of the rising edge of clk at a pin in ns; with both corners loaded, the slow one's
 proc late_arrival {iterm} {
@@ -248,6 +250,15 @@ proc nested_roots {iterm roots} {
     return $nested
 }
 
+# Every root below a root, at any depth
+proc subtree_roots {iterm roots} {
+    set below {}
+    foreach nested [nested_roots $iterm $roots] {
+        lappend below $nested {*}[subtree_roots $nested $roots]
+    }
+    return $below
+}
+
 # Middle of the late arrivals of a group
 proc group_arrival {sinks} {
     global internal
@@ -305,7 +316,7 @@ proc pad {iterm master count} {
 # of the need so that the next measurement decides the rest. A root below one that was padded
 # waits for the next measurement.
 proc balance_clock_groups {} {
-    global tap band band_sinks clock_pads
+    global tap band band_sinks gate_pins clock_pads
     set roots {}
     foreach iterm [$tap getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_band_0_buffer"} {
@@ -322,11 +333,23 @@ proc balance_clock_groups {} {
             lappend roots $iterm
         }
     }
+    # Each clock gate and the test clock mux: in run R20 the band's gated tree, as one group, spread
+    # from 3.116 ns (ch1's compare gates) to 3.419 ns (ch0's block-buffer capture clock, five levels
+    # below its gate) after routing, slow corner, and its middle sat 0.18 ns after the register
+    # tree's. Padded one by one, each gate's sinks meet the others'.
+    lappend roots {*}$gate_pins
+
+    # Clock wire of the placement estimate. R20's routed clock nets lie 68% on Metal3 (the rest
+    # mostly Metal2) at the tree's double-width rule, about 0.77 ohm and 0.2 fF a micron. Set so,
+    # the estimate on R20's tree put each group's middle within 0.094 ns of the routed one's,
+    # against 0.212 ns with the platform's clock wire (2.49 ohm, 0.145 fF). The setting stays for the
+    # repair after the tree.
+    set_wire_rc -clock -resistance 0.8e-3 -capacitance 2.0e-4
 
     set clock_pads 0
     set coarse [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
     set fine [[ord::get_db] findMaster sg13g2_buf_2]
-    foreach {master step} [list $coarse 0.75 $coarse 0.75 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12] {
+    foreach {master step} [list $coarse 0.75 $coarse 0.75 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12 $fine 0.12] {
         estimate_parasitics -placement
         sta::find_timing_cmd 1
         set groups {}
@@ -336,27 +359,56 @@ proc balance_clock_groups {} {
                 lappend groups $root [group_arrival $sinks]
             }
         }
-        set target [tcl::mathfunc::max {*}[dict values $groups]]
+        # The fine steps keep the target of the first: legalising the new cells moved the latest
+        # group later by a few picoseconds a step, and the target followed it, from 3.617 to
+        # 3.911 ns over eight steps in trial R21d
+        if {$master eq $coarse || ![info exists fine_target]} {
+            set target [tcl::mathfunc::max {*}[dict values $groups]]
+            if {$master eq $fine} {
+                set fine_target $target
+            }
+        }
         set added 0
         set moved {}
         dict for {root arrival} $groups {
-            # Coarse cells stay short of the need and fine ones take the nearest count, which
-            # halves what the last step can leave
+            # A root pads no more than the groups below it still need, or they would pass the
+            # target: the two registers on the band's gated tree had its gates padded past the
+            # latest group, step after step, in trial R21a
+            set need [expr {$target - $arrival}]
+            foreach below [subtree_roots $root $roots] {
+                if {[dict exists $groups $below]} {
+                    set need [expr {min($need, $target - [dict get $groups $below])}]
+                }
+            }
+            # Coarse cells stay short of the need, and fine ones take the nearest count, which
+            # halves what the last step can leave. With a target that followed the latest group,
+            # that rose step after step (from 3.607 to 3.836 ns in trial R21b); held, it stays.
+            # Trial R21e took a fine cell only from three quarters of a step, and the test clock
+            # mux's five scan-mode sinks were left 0.09 ns early here and 0.19 ns early routed.
             if {$master eq $coarse} {
-                set count [expr {int(($target - $arrival) / $step)}]
+                set count [expr {int($need / $step)}]
             } else {
-                set count [expr {int(round(($target - $arrival) / $step))}]
+                set count [expr {int(round($need / $step))}]
             }
             if {$count > 0 && $root ni $moved} {
                 pad $root $master $count
                 incr added $count
-                lappend moved {*}[nested_roots $root $roots]
+                lappend moved {*}[subtree_roots $root $roots]
             }
         }
-        utl::info FLW 936 [format "Clock groups at %.3f to %.3f ns: %d %s added." \
-            [tcl::mathfunc::min {*}[dict values $groups]] $target $added [$master getName]]
+        utl::info FLW 936 [format "Clock groups at %.3f to %.3f ns, target %.3f: %d %s added." \
+            [tcl::mathfunc::min {*}[dict values $groups]] [tcl::mathfunc::max {*}[dict values $groups]] \
+            $target $added [$master getName]]
         if {$added == 0 && $master eq $fine} {
             break
+        }
+        # The next measurement sees the cells where they will stay. Stacked at one point, a
+        # gate's delay cells were legalised up to 70 um apart after the balancing in trial R21c,
+        # and its sinks came 0.27 ns late.
+        if {$added > 0} {
+            set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+                -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+            detailed_placement
         }
     }
     estimate_parasitics -placement
