@@ -265,6 +265,8 @@ group is padded up to it instead: the engine branches, the centre latches,
 the band's clock-gate tree and the block buffers' clock pins get delay cells
 ahead of their roots. With placement parasitics the tree then measures as
 below (run record Clock tree of the top on R12's placement, section Results).
+Since run R21 each clock gate and the test clock mux is a group of its own,
+and the estimate's clock wire is fitted to the routed tree (below).
 
 The delay cells sit up to 40 um back from the root, toward the driver of its
 net. For the primaries' branches that is south of the branch buffer, away from
@@ -283,12 +285,26 @@ fast     insertion 2.056 to 3.049 ns,    insertion 1.749 to 2.251 ns,
 
 The trunk reaches the tap 1.21 ns after the port at the slow corner, against
 the 2.2 ns budget above. Routed in run R18 and timed flat with the engines
-(``make flat-timing``), the tree gives an insertion of 2.731 to 3.422 ns and a
+(``make flat-timing``), the tree gave an insertion of 2.731 to 3.422 ns and a
 skew of 0.558 ns in ``func`` mode and 0.620 ns in the scan modes at the slow
 corner, and 1.197 to 1.526 ns with 0.261 and 0.290 ns at the fast corner. R14
 had read 0.705 ns at slow, with the engines about 0.18 ns late against the
-band, and the balancing has counted the engines' insertion 0.15 ns later
-since. The picture ``runs/pictures/r18_top_clock.png`` shows the nets of
+band, and the balancing counted the engines' insertion 0.15 ns later from
+then to R20.
+
+Run R20 read 0.664 ns at slow in every mode (run record R21, section Cause in
+R20). Its band's gated tree, padded as one group, ran from channel 1's compare
+gates to channel 0's block-buffer capture clock, five levels below its gate,
+0.30 ns apart. And the placement estimate, with the platform's clock wire
+(2.49 ohm and 0.145 fF a micron), put the groups' middles up to 0.21 ns from
+where routing put them: the routed clock lies mostly on Metal3 at the tree's
+double-width rule, about 0.77 ohm and 0.2 fF a micron. The 0.15 ns allowance
+for the engines had made up for part of that. Since run R21 the balancing
+estimates the clock wire at 0.8 ohm and 0.2 fF a micron, which put R20's
+groups within 0.093 ns of their routed places (``make clock-groups-probe``),
+pads each gate's tree on its own, counts the engines at the view's middle,
+legalises the delay cells before each measurement and holds the target of its
+first fine step. R21's figures are in the run record R21 and the README. The picture ``runs/pictures/r18_top_clock.png`` shows the nets of
 ``clk`` as flight lines: the trunk along the south margin and up the centre
 column, the tap at the array centre, and the branch up to the band.
 

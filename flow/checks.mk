@@ -143,3 +143,25 @@ antenna-probe:
 		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
 		> $(ANTENNA_PROBE_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_PROBE_DIR)/klayout.log; exit 1; }
 	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_PROBE_DIR)/antenna.lyrdb
+
+# clk arrival of each group of the top's clock tree, as flow/lzmf_top/clock_tree.tcl groups its
+# sinks, slow corner. A probe for tuning the tree, not a check. By default the routed top with its
+# extraction; CLOCK_GROUPS_SPEF= gives the placement estimate, with CLOCK_GROUPS_WIRE="R C" as its
+# clock wire, and CLOCK_GROUPS_AGAINST names a run's arrivals to compare the groups' middles with.
+.PHONY: clock-groups-probe
+CLOCK_GROUPS_DIR = build/probes/clock_groups
+CLOCK_GROUPS_ODB ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_GROUPS_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CLOCK_GROUPS_WIRE ?=
+CLOCK_GROUPS_MODE ?= func
+CLOCK_GROUPS_NAME ?= $(basename $(notdir $(CLOCK_GROUPS_ODB)))_$(CLOCK_GROUPS_MODE)$(if $(CLOCK_GROUPS_SPEF),,_estimate)
+CLOCK_GROUPS_AGAINST ?=
+clock-groups-probe:
+	mkdir -p $(CLOCK_GROUPS_DIR)
+	CLOCK_GROUPS_ODB=$(CLOCK_GROUPS_ODB) CLOCK_GROUPS_SPEF=$(CLOCK_GROUPS_SPEF) CLOCK_GROUPS_WIRE="$(CLOCK_GROUPS_WIRE)" \
+		CLOCK_GROUPS_MODE=$(CLOCK_GROUPS_MODE) CLOCK_GROUPS_VIEWS=$(VIEWS) CLOCK_GROUPS_OUT=$(CLOCK_GROUPS_DIR)/$(CLOCK_GROUPS_NAME).txt \
+		openroad -no_splash -exit -threads 4 -log $(CLOCK_GROUPS_DIR)/$(CLOCK_GROUPS_NAME).log scripts/probes/clock_groups.tcl > /dev/null \
+		|| { tail -5 $(CLOCK_GROUPS_DIR)/$(CLOCK_GROUPS_NAME).log; exit 1; }
+	grep -q '^CLOCK GROUPS: ' $(CLOCK_GROUPS_DIR)/$(CLOCK_GROUPS_NAME).log
+	$(PYTHON) scripts/probes/clock_groups.py $(CLOCK_GROUPS_DIR)/$(CLOCK_GROUPS_NAME).txt $(VIEWS)/lzmf_engine_slow.lib \
+		$(if $(CLOCK_GROUPS_AGAINST),--against $(CLOCK_GROUPS_AGAINST)) | tee $(CLOCK_GROUPS_DIR)/$(CLOCK_GROUPS_NAME).groups.txt
