@@ -364,8 +364,8 @@ Release 1.2 findings
 ====================
 
 Spare cells and a metal-programmable revision were reviewed in the same way
-before release 1.2 was built. The status gives the result of release run R19
-and of the metal-only trial T1 on a copy of it.
+before release 1.2 was built. The status gives the result of release runs
+R20 and R21 and of the metal-only trials T1 and T2 on copies of them.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +388,7 @@ and of the metal-only trial T1 on a copy of it.
        pairs and their nets, and a script places them side by side beside the
        TAP. Release 1.2 is built again from synthesis.
      - Routed top of R19, the trial's change list.
-     - closed: run R20, the routed top holds the four tiehi and four tielo cells of ``u_revision`` side by side at (983.04, 1863.54) um, each bit's net on one cell of its pair; trial T1 moved bit 28 to the tiehi of its pair with no cell added (cells_added 0)
+     - closed: runs R20 and R21 (the release run), the routed top holds the four tiehi and four tielo cells of ``u_revision`` side by side at (983.04, 1863.54) um, each bit's net on one cell of its pair; trial T1 moved bit 28 to the tiehi of its pair with no cell added (cells_added 0)
    * - E2
      - The chain check requires every scan flop on a traced chain, so about 40
        spare flops of an engine read as on none, and CI and ``make
@@ -398,7 +398,7 @@ and of the metal-only trial T1 on a copy of it.
        list and by the scan and chain checks. The integration notes say which
        flops are on no chain.
      - ``make floorplan-checks`` on R19, ``make spare-probe``.
-     - closed: run R20, ``make floorplan-checks`` passes with 24 spare flops in each engine and 12 in the top left off the chains; ``make spare-probe`` on R20's engine renamed one spare flop and the chain check failed on it
+     - closed: runs R20 and R21 (the release run), ``make floorplan-checks`` passes with 24 spare flops in each engine and 12 in the top left off the chains; ``make spare-probe`` on R20's engine renamed one spare flop and the chain check failed on it
    * - E3
      - OpenDB refuses to connect a pin of a dont_touch instance, and
        ``global_connect`` skips dont_touch cells, so spares marked before a
@@ -409,7 +409,7 @@ and of the metal-only trial T1 on a copy of it.
        change list clears dont_touch on what it uses, reconnects and sets it
        again.
      - LVS and grid of R19, the trial's sign-off.
-     - closed: run R20, LVS and grid pass at both levels with the spares in; trial T1's change list cleared and set dont_touch on every cell and net it rewired (OpenDB also refuses to disconnect from a dont_touch net), and its sign-off with ``[frozen]`` is recorded: 31 checks pass, ``levels`` and ``record`` fail for reasons outside the change (run record R20, section Metal-only trial)
+     - closed: runs R20 and R21 (the release run), LVS and grid pass at both levels with the spares in; trial T1's change list cleared and set dont_touch on every cell and net it rewired (OpenDB also refuses to disconnect from a dont_touch net), and its sign-off with ``[frozen]`` is recorded: 31 checks pass, ``levels`` and ``record`` fail for reasons outside the change (run record R20, section Metal-only trial); trial T2 on R21 signed the engine off again in its copy and ran with ``--record``, and both checks passed under their pending rows, which were taken out (run record R21, section Metal-only trial)
    * - E4
      - At a reach of 100 um the spares take 2.4% of the engine's cell area and
        utilization goes to 53.5%; rows added to bring it back move the
@@ -418,7 +418,7 @@ and of the metal-only trial T1 on a copy of it.
      - The engine keeps its outline and the spares are sized to keep the
        utilization within a point of 52%.
      - ``make floorplan-checks`` on R19, top DRC and die-area goals.
-     - closed: run R20, engine utilization 52.4% with twelve clusters (twenty read 53.1% and sixteen 53.04% in development runs), the outline kept, top DRC and the die-area goals pass
+     - closed: runs R20 and R21 (the release run), engine utilization 52.4% with twelve clusters (twenty read 53.1% and sixteen 53.04% in development runs), the outline kept, top DRC and the die-area goals pass
    * - E5
      - Release 1.2 would read the same IDCODE as 1.1, so either release's
        memory-test SVF passes on the other, and a bench that holds its own
@@ -428,7 +428,7 @@ and of the metal-only trial T1 on a copy of it.
        3. Every bench and the SVF writer take the value from
        ``IDCODE_VERSION`` in ``rtl/lzmf_pkg.sv``.
      - Acceptance and bench on R19, the trial's bench and acceptance.
-     - closed: run R20, the bench, the gate-level memory test and the SVF read ``0x24C5A001``; trial T1's patched bench and ``make eco-acceptance`` read ``0x34C5A001``, and the patched memory-test bench on the unchanged netlist fails on the IDCODE
+     - closed: runs R20 and R21 (the release run), the bench, the gate-level memory test and the SVF read ``0x24C5A001``; trial T1's patched bench and ``make eco-acceptance`` read ``0x34C5A001``, and the patched memory-test bench on the unchanged netlist fails on the IDCODE
 
 Later changes to the architecture get the same review, and their findings are
 added to a table of their own.

@@ -304,9 +304,11 @@ estimates the clock wire at 0.8 ohm and 0.2 fF a micron, which put R20's
 groups within 0.093 ns of their routed places (``make clock-groups-probe``),
 pads each gate's tree on its own, counts the engines at the view's middle,
 legalises the delay cells before each measurement and holds the target of its
-first fine step. R21's figures are in the run record R21 and the README. The picture ``runs/pictures/r18_top_clock.png`` shows the nets of
-``clk`` as flight lines: the trunk along the south margin and up the centre
-column, the tap at the array centre, and the branch up to the band.
+first fine step. R21's figures are in the run record R21 and the README.
+
+The picture ``runs/pictures/r18_top_clock.png`` shows the nets of ``clk`` as
+flight lines: the trunk along the south margin and up the centre column, the
+tap at the array centre, and the branch up to the band.
 
 Power grid
 ==========

@@ -102,7 +102,7 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R20, the release run of release 1.2. They
+The table gives the figures of run R21, the release run of release 1.2. They
 come from ``make flat-timing`` on the final netlists of both levels in
 ``func`` mode, with the sign-off capacitance factor of each corner. The
 typical corner was not run. The port registers are the flops that capture
@@ -117,27 +117,27 @@ typical corner was not run. The port registers are the flops that capture
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.105 ns
-     - 1.371 ns
+     - 3.104 ns
+     - 1.369 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.772 to 3.241 ns
-     - 1.244 to 1.473 ns
+     - 2.779 to 3.261 ns
+     - 1.234 to 1.464 ns
    * - allowed later by
-     - 0.396 ns (``tok1_data`` hold)
-     - 0.151 ns (``tok1_data`` hold)
+     - 0.398 ns (``tok1_data`` hold)
+     - 0.139 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.299 ns (``tok0_ready`` hold)
-     - 0.049 ns (``tok0_ready`` hold)
+     - 0.316 ns (``tok0_ready`` hold)
+     - 0.064 ns (``tok0_ready`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.806 and 3.501 ns after our ``clk`` pin at the slow corner and
-between 1.322 and 1.522 ns at the fast corner. The fast window is the
-narrowest, at 0.200 ns (release 1.1: 0.230 ns).
+between 2.788 and 3.502 ns after our ``clk`` pin at the slow corner and
+between 1.305 and 1.508 ns at the fast corner. The fast window is the
+narrowest, at 0.203 ns (release 1.1: 0.230 ns; R20: 0.200 ns).
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.772 to 3.527 ns at the slow corner and 1.225 to 1.557 ns at the
-fast corner over every mode. The skew is 0.664 ns at slow and 0.302 ns at fast
-in every mode (run R20, ``make flat-timing``; release 1.1 read 0.558 and 0.261
+included, is 2.779 to 3.426 ns at the slow corner and 1.207 to 1.507 ns at the
+fast corner over every mode. The skew is 0.575 ns at slow and 0.270 ns at fast
+in every mode (run R21, ``make flat-timing``; release 1.1 read 0.558 and 0.261
 ns in ``func`` mode and 0.620 and 0.290 ns in the scan modes). The clock pin is
 on the west edge 60 um above the south-west corner, on Metal3. The table above
 is what binds the chip's tree.
@@ -171,16 +171,16 @@ Power
 ``VDD`` and ``VSS`` enter through five TopMetal2 taps per rail on the south
 edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
-corners. In run R20 the block draws 175.93 mW on the sustained workload, from
+corners. In run R21 the block draws 176.32 mW on the sustained workload, from
 the sign-off power check at the typical corner with the bench's activity
 (each engine 38.67 mW). During the memory test it draws 134 mW (the top's
-own cells 31.8 mW and 25.4 mW an engine, ``make ir-drop`` in run R20). The
+own cells 32.3 mW and 25.4 mW an engine, ``make ir-drop`` in run R21). The
 heavier of the two for each cell gives 193 mW, or 161 mA a rail at 1.20 V.
 
 The block's static drop limit is 2% per rail at 1.25 times that current, from
-the taps to every cell inside. In run R20 ``make ir-drop`` reads at most
-1.06% on VDD and 0.99% on VSS at 1.25 times, at cells in the band, which is
-the farthest part of the die from the south taps, and 0.93% and 0.89% at the
+the taps to every cell inside. In run R21 ``make ir-drop`` reads at most
+1.06% on VDD and 1.00% on VSS at 1.25 times, at cells in the band, which is
+the farthest part of the die from the south taps, and 0.94% and 0.89% at the
 engines' cells, counting both levels. The top keeps within its 1.25% share and
 each engine within its 0.75%. The chip's own drop up to the taps is not part of
 it and must be budgeted by the chip.
@@ -233,7 +233,7 @@ mode                      settings                              clocks
 ========================  ====================================  =================================
 
 With ``test_mode`` high the ``reg_clk`` registers run on ``clk``, so ``reg_clk``
-need not toggle. In runs R12, R14, R17, R18 and R20 chains 0 to 8 hold 388 flops and chains 9 to 29
+need not toggle. In runs R12, R14, R17, R18, R20 and R21 chains 0 to 8 hold 388 flops and chains 9 to 29
 hold 387 (0.18% over the mean), and the scan shift simulation (``make acceptance``) measured exactly those
 lengths through the final netlists. The longest chain is at most 5% over the
 mean, and a pattern needs as many shift cycles as the longest chain has
@@ -284,7 +284,7 @@ through Test-Logic-Reset rather than ``trst_n``, compares IDCODE, starts the
 test and then waits 2,100 ``tck`` cycles and at least 105 us, which is 12,000
 ``clk`` cycles at 115 MHz. The status read that follows must give done alone
 (``0x00001``), and a fail bit shows as a mismatch in the tester's log. In runs
-R12, R14, R17, R18 and R20 the gate simulation of the final netlists saw done 10,464 ``clk``
+R12, R14, R17, R18, R20 and R21 the gate simulation of the final netlists saw done 10,464 ``clk``
 cycles after the start. A chip with other TAPs on its chain sets the file's HIR, TIR,
 HDR and TDR, which are 0 for the block alone.
 
@@ -332,16 +332,18 @@ them again in detail. Antennas are repaired by layer hopping only, since a
 diode is a base-layer cell. The report and GDS steps of the flow then run on
 the variant, and sign-off runs with ``[frozen]`` from the release's final
 database, keeping the base layers, pins, outline and ports. The change must
-also pass equivalence against the changed RTL, resynthesised. A trial of this
-method on a copy of release 1.2 is recorded as run T1.
+also pass equivalence against the changed RTL, resynthesised. The engine's
+sources include the package that holds the IDCODE, so the engine is signed off
+again on the changed sources, its layout unchanged. Trials of this method on
+copies of release 1.2 are recorded as runs T1 (on R20) and T2 (on R21, the
+release run).
 
 Open items
 ==========
 
-Release 1.2 is signed off at both levels (run R20), and every check of the
-project's own passes; the pending list holds no item of either level. Its two
-rows stand for the misses of the metal-only trial T1, which is not a
-release. The findings below are listed for integration.
+Release 1.2 is signed off at both levels (run R21), and every check of the
+project's own passes; the pending list holds no item. The finding below is
+listed for integration.
 
 .. list-table::
    :header-rows: 1
@@ -349,16 +351,11 @@ release. The findings below are listed for integration.
 
    * - item
      - figure and what it means for integration
-   * - clock skew
-     - 0.664 ns at the slow corner in every mode (run R20, ``make
-       flat-timing``), against the limit of 0.7 ns and release 1.1's 0.620 ns
-       in the scan modes. The earliest and latest sinks are both in the band.
-       Scan shift and capture are timed with it and pass; the chip's tree is
-       bound by the port timing table above, not by this figure.
    * - antenna probe
      - A copy of the kit's antenna deck that takes only recognised diodes as
-       protection lists 810 gates without a diode in R20's engine GDS, most
-       inside the SRAM macros (run record R20, section Antenna probe). The
+       protection lists 810 gates without a diode in R20's engine GDS, which
+       is also R21's, most inside the SRAM macros (run record R20, section
+       Antenna probe). The probe was not run on the top's GDS. The
        probe of release 1.1 listed two gates in the whole top with an edit
        that was not kept, so the two are not the same count. Sign-off's
        antenna check and the kit's deck pass both levels. Nothing is needed

@@ -52,4 +52,11 @@ R19s   lzmf_top     det. rt.   \-          \-          \-        0         \-   
 R20    lzmf_engine  routed     +0.061      0           +0.022    \-        0      373,420         r20_release.rst
 R20    lzmf_top     routed     +0.358      0           +0.013    0         0      336,600         r20_release.rst
 T1     lzmf_top     eco        +0.359      0           +0.013    \-        0      336,600         r20_release.rst
+R21a   lzmf_top     cts        \-          \-          \-        \-        \-     \-              r21_release.rst
+R21b   lzmf_top     cts        \-          \-          \-        \-        \-     \-              r21_release.rst
+R21c   lzmf_top     cts        \-          \-          \-        \-        \-     \-              r21_release.rst
+R21d   lzmf_top     cts        \-          \-          \-        \-        \-     \-              r21_release.rst
+R21e   lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r21_release.rst
+R21    lzmf_engine  routed     +0.061      0           +0.022    \-        0      373,420         r21_release.rst
+R21    lzmf_top     routed     +0.448      0           +0.040    0         0      335,060         r21_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

@@ -17,16 +17,16 @@ lzmf_engine,wire_length_um,1.31454e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
-lzmf_top,cell_area_um2,336597
+lzmf_top,cell_area_um2,335060
 lzmf_top,core_area_um2,6.33019e+06
 lzmf_top,die_area_um2,6.75614e+06
-lzmf_top,excepted_endpoints,6172
+lzmf_top,excepted_endpoints,6156
 lzmf_top,exceptions,21
-lzmf_top,hold_slack_ns,0.012787
+lzmf_top,hold_slack_ns,0.039608
 lzmf_top,max_delays_ns,8.695
 lzmf_top,period_ns,8.695
-lzmf_top,power_mw,175.927
-lzmf_top,setup_slack_ns,0.358472
+lzmf_top,power_mw,176.32
+lzmf_top,setup_slack_ns,0.448043
 lzmf_top,synth_cells,10357
-lzmf_top,timed_endpoints,34475
-lzmf_top,wire_length_um,1.52417e+06
+lzmf_top,timed_endpoints,34467
+lzmf_top,wire_length_um,1.48196e+06

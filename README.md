@@ -9,31 +9,42 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, run R20: the band with both block buffers across the north, the four engines below, spare clusters and the revision tie pairs highlighted](runs/pictures/r20_top_spares.png)
+![lzmf_top routed, run R21: the band with both block buffers across the north, the four engines below, spare clusters and the revision tie pairs highlighted](runs/pictures/r21_top_spares.png)
 
-**Status: signed off, release 1.2 at commit 7b6939d.** Run R20 (`make signoff`
-in a clean clone at commit 7b6939d) gave SIGNOFF PASS at both levels:
-the engine with 29 checks (setup +0.061 ns, hold +0.022 ns), the top with 31 (setup +0.358 ns, hold +0.013 ns) (`runs/r20_release.rst`, `runs/signoff/r20_*`).
+**Status: signed off, release 1.2 at commit 09e7f5f.** Run R21 (`make signoff`
+in a clean clone at commit 09e7f5f) gave SIGNOFF PASS at both levels:
+the engine with 29 checks (setup +0.061 ns, hold +0.022 ns), the top with 31
+(setup +0.448 ns, hold +0.040 ns) (`runs/r21_release.rst`, `runs/signoff/r21_*`).
 Every step of the run passed, the project's own checks included (floorplan,
 flat timing, acceptance, four-state on RTL and final netlists, IR drop, views).
 Release 1.2 adds spare clusters at both levels (twelve an engine, six in the
 top) and takes the IDCODE version from tie pairs, so that a fault found after
 the base layers are made can be mended in metal; it reads IDCODE
-`0x24C5A001` (version 2). The top was built from synthesis in R20. The engine
+`0x24C5A001` (version 2). The top was built from synthesis in R21. The engine
 was built from synthesis in a stopped clean run at commit 62a671e with the same
-engine inputs; R20's build folder held only those engine results and views, so
-the engine's flow did not run again there and its sign-off ran in full. One
-margin of release 1.1 is not kept: the flat clock skew is 0.664 ns at the slow
-corner against 0.620 ns in 1.1's scan modes (limit 0.7 ns; `doc/integration.rst`,
-Open items). Commits after 7b6939d change the antenna probe's paths, the
-picture script and documents; the design, constraints and flow are as run. The metal-only method was tried on a
-copy of R20 (run T1, `make eco-trial eco-signoff eco-acceptance`): 0 cells added, removed, resized or moved, 48 nets routed again, `[frozen]` (base layers, pins, outline, ports) passes with 0 changes, and 31 checks pass (DRC, LVS, equivalence with the resynthesised RTL, the patched bench, setup +0.359 ns, hold +0.013 ns); `levels` and `record` fail, listed in `runs/r20_release.rst`, section Metal-only trial; the trial's database is not a release.
+engine inputs; R21's build folder held only those engine results and views (by
+way of R20's), so the engine's flow did not run again there and its sign-off ran
+in full. Both thin margins of release 1.1 are kept: the flat clock skew is
+0.575 ns at the slow corner in every mode (1.1: 0.620 ns in the scan modes;
+limit 0.7 ns) and the smallest flat hold +0.028 ns at the fast corner (1.1:
++0.005 ns). A first release run, R20 at commit 7b6939d, also signed off but
+read 0.664 ns of skew; R21 changes only the top's clock balancing
+(`flow/lzmf_top/clock_tree.tcl`, run record R21). Commits after 09e7f5f add a
+clock probe, records and documents; the design, constraints and flow are as
+run. The metal-only method was tried on a copy of R21 (run T2, `make eco-trial
+eco-signoff eco-acceptance`): 0 cells added, removed or moved, 41 nets routed
+again, `[frozen]` (base layers, pins, outline, ports) passes, the engine is
+signed off again in the copy, and 31 checks of the trial configuration pass
+(DRC, LVS, equivalence with the resynthesised RTL, the patched bench, setup
++0.448 ns, hold +0.039 ns); the acceptance benches read `0x34C5A001`; `levels` and `record` failed only on
+the two pending rows of T1, which passed under them and were taken out.
+The trial's database is not a release.
 
 | release | commit | run | IDCODE | sign-off |
 |---|---|---|---|---|
 | 1.0 | 3a535b4 | R17 | `0x14C5A001` | SIGNOFF PASS at both levels; the own IR check missed (top 1.79% against 1.25%) |
 | 1.1 | d87075d | R18 | `0x14C5A001` | SIGNOFF PASS at both levels in `--record` and `--release`, every own check passes |
-| 1.2 | 7b6939d | R20 | `0x24C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31), every own check passes; scan skew 0.664 ns against release 1.1's 0.620 ns |
+| 1.2 | 09e7f5f | R21 | `0x24C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31), every own check passes, release 1.1's skew and hold margins kept (a first run, R20 at 7b6939d, read 0.664 ns of skew) |
 
 Each release builds from its own commit.
 
@@ -48,33 +59,33 @@ hand-off need of a metal-programmable revision.
 
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
-the extracted capacitance. Run R20 is `make signoff` in a clean clone at commit
-7b6939d, release 1.2.
+the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
+09e7f5f, release 1.2.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.061 ns (sign-off PASS) | R20, 7b6939d |
-| hold, engine | at every corner | +0.022 ns | R20, 7b6939d |
-| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.358 ns) | R20, 7b6939d |
-| hold, top | at every corner | met in every mode and corner (+0.013 ns) | R20, 7b6939d |
-| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R20 sign-off bench, 7b6939d |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R20, 7b6939d |
+| core clock, engine | 115 MHz (8.695 ns) | routed setup WNS +0.061 ns (sign-off PASS) | R21, 09e7f5f |
+| hold, engine | at every corner | +0.022 ns | R21, 09e7f5f |
+| core clock, top | 115 MHz | setup met in every mode and corner (WNS +0.448 ns) | R21, 09e7f5f |
+| hold, top | at every corner | met in every mode and corner (+0.040 ns) | R21, 09e7f5f |
+| throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
-| partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R20, 7b6939d, `make floorplan-checks` |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R20, 7b6939d |
-| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R20, 7b6939d |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R20, 7b6939d |
-| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.772 to 3.527 ns at slow, 1.225 to 1.557 ns at fast, every mode; skew 0.664 ns at slow and 0.302 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes; `doc/integration.rst`, Open items) | R20, 7b6939d, `make flat-timing` |
-| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.06%) and VSS 11.9 mV (0.99%) against its 1.25%; 0.93% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R20, 7b6939d, `make ir-drop` |
-| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R20, 7b6939d |
-| spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R20, 7b6939d |
-| revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R20, 7b6939d |
-| metal-only trial | not required | IDCODE version 3 and `INJECT_TOKEN` bit 3 resetting to 1 on spares and a tie pair: 0 cells added or moved, 48 nets rerouted, `[frozen]` passes, bench and acceptance read `0x34C5A001`; sign-off misses `levels` and `record` (causes in the run record) | T1 on R20 |
-| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R20 sign-off bench and gatesim, 7b6939d |
-| coverage | 90% of lines and branches | passes at both levels | R20 sign-off, 7b6939d |
-| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14 at 8fa9024, four survivors listed in the verification plan) | R20 sign-off, 7b6939d |
-| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R20, 7b6939d, `make acceptance` |
-| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R20, 7b6939d, `make four-state four-state-netlist` |
+| partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R21, 09e7f5f, `make floorplan-checks` |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R21, 09e7f5f |
+| channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R21, 09e7f5f |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R21, 09e7f5f |
+| insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.779 to 3.426 ns at slow, 1.207 to 1.507 ns at fast, every mode; skew 0.575 ns at slow and 0.270 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes); smallest hold +0.028 ns at fast (1.1: +0.005 ns) | R21, 09e7f5f, `make flat-timing` |
+| static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.060%) and VSS 11.9 mV (0.996%) against its 1.25%; 0.94% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R21, 09e7f5f, `make ir-drop` |
+| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R21, 09e7f5f |
+| spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R21, 09e7f5f |
+| revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R21, 09e7f5f |
+| metal-only trial | not required | IDCODE version 3 and `INJECT_TOKEN` bit 3 resetting to 1 on spares and a tie pair: 0 cells added or moved, 41 nets rerouted, `[frozen]` passes, bench and acceptance read `0x34C5A001`; 31 checks pass, `levels` and `record` failed only on T1's stale pending rows (taken out) | T2 on R21 |
+| testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R21 sign-off bench and gatesim, 09e7f5f |
+| coverage | 90% of lines and branches | passes at both levels | R21 sign-off, 09e7f5f |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14 at 8fa9024, four survivors listed in the verification plan) | R21 sign-off, 09e7f5f |
+| scan shift, TAP memory test on final netlists | pass | every chain shifts at both levels, the memory test ends done after 10,464 clk cycles with all 18 fail bits clear, and every planted break and fault is seen | R21, 09e7f5f, `make acceptance` |
+| four-state reset | no unknown control output after reset | RTL and final netlists pass, every output known after each reset, `scan_out` included | R21, 09e7f5f, `make four-state four-state-netlist` |
 | replay protocol | model-checked | both Murphi models pass (125,840 and 350,049 states) | `make model`, 7415bb9 |
 
 Every miss stands in `signoff/pending` with its figure, and the sign-off
