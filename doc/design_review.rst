@@ -409,7 +409,7 @@ R20 and R21 and of the metal-only trials T1 and T2 on copies of them.
        change list clears dont_touch on what it uses, reconnects and sets it
        again.
      - LVS and grid of R19, the trial's sign-off.
-     - closed: runs R20 and R21 (the release run), LVS and grid pass at both levels with the spares in; trial T1's change list cleared and set dont_touch on every cell and net it rewired (OpenDB also refuses to disconnect from a dont_touch net), and its sign-off with ``[frozen]`` is recorded: 31 checks pass, ``levels`` and ``record`` fail for reasons outside the change (run record R20, section Metal-only trial); trial T2 on R21 signed the engine off again in its copy and ran with ``--record``, and both checks passed under their pending rows, which were taken out (run record R21, section Metal-only trial)
+     - closed: runs R20 and R21 (the release run), LVS and grid pass at both levels with the spares in; trial T1's change list cleared and set dont_touch on every cell and net it rewired (OpenDB also refuses to disconnect from a dont_touch net), and its sign-off with ``[frozen]`` is recorded: 31 checks pass, ``levels`` and ``record`` fail for reasons outside the change (run record R20, section Metal-only trial); trial T2 on R21 signed the engine off again in its copy and ran with ``--record``, and both checks passed under their pending rows, which were taken out; run again without them (T2b) the trial's sign-off gives SIGNOFF PASS with 32 checks (run record R21, section Metal-only trial)
    * - E4
      - At a reach of 100 um the spares take 2.4% of the engine's cell area and
        utilization goes to 53.5%; rows added to bring it back move the

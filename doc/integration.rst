@@ -336,7 +336,8 @@ also pass equivalence against the changed RTL, resynthesised. The engine's
 sources include the package that holds the IDCODE, so the engine is signed off
 again on the changed sources, its layout unchanged. Trials of this method on
 copies of release 1.2 are recorded as runs T1 (on R20) and T2 (on R21, the
-release run).
+release run); T2's sign-off under ``[frozen]``, run again as T2b, gives
+SIGNOFF PASS with 32 checks.
 
 Open items
 ==========

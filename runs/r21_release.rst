@@ -343,7 +343,20 @@ record                           FAIL    the same for ``lzmf_top_eco:record``
 
 Both of T1's misses are gone: the check under each pending row passed, and the
 command fails the row itself because nothing fails under it. The two rows were
-taken out of ``signoff/pending``.
+taken out of ``signoff/pending`` (commit 12ea7af). The trial configuration was
+then run once more in the same copy (T2b), on the same trial database and the
+copy's engine sign-off of T2, with the copy's ``signoff/pending`` replaced by
+that of 12ea7af, ``--record`` and a folder of its own: SIGNOFF PASS, 32 checks,
+``levels`` and ``frozen`` included, setup +0.448 ns and hold +0.039 ns
+(``runs/signoff/t2b_lzmf_top_eco.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 86 s
+   PASS  drc          3 of 3 items passed, 2366 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS lzmf_top_eco: 32 passed; not applicable: rebuilt, record
 
 ``make eco-acceptance`` passed on the trial's netlist: every chain shifts at
 both levels, the memory test is done within 10,464 ``clk`` cycles with all 18

@@ -59,4 +59,6 @@ R21d   lzmf_top     cts        \-          \-          \-        \-        \-   
 R21e   lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r21_release.rst
 R21    lzmf_engine  routed     +0.061      0           +0.022    \-        0      373,420         r21_release.rst
 R21    lzmf_top     routed     +0.448      0           +0.040    0         0      335,060         r21_release.rst
+T2     lzmf_top     eco        +0.448      0           +0.039    \-        0      335,060         r21_release.rst
+T2b    lzmf_top     eco        +0.448      0           +0.039    \-        0      335,060         r21_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

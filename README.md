@@ -28,16 +28,18 @@ in full. Both thin margins of release 1.1 are kept: the flat clock skew is
 0.575 ns at the slow corner in every mode (1.1: 0.620 ns in the scan modes;
 limit 0.7 ns) and the smallest flat hold +0.028 ns at the fast corner (1.1:
 +0.005 ns). A first release run, R20 at commit 7b6939d, also signed off but
-read 0.664 ns of skew; R21 changes only the top's clock balancing
-(`flow/lzmf_top/clock_tree.tcl`, run record R21). Commits after 09e7f5f add a
-clock probe, records and documents; the design, constraints and flow are as
-run. The metal-only method was tried on a copy of R21 (run T2, `make eco-trial
+read 0.664 ns of skew; R21's flow differs from R20's only in the top's clock
+balancing (`flow/lzmf_top/clock_tree.tcl`, run record R21). Commits after
+09e7f5f add a clock probe, records and documents and take the trial's two
+pending rows out; the design, constraints and flow are as run. The metal-only method was tried on a copy of R21 (run T2, `make eco-trial
 eco-signoff eco-acceptance`): 0 cells added, removed or moved, 41 nets routed
 again, `[frozen]` (base layers, pins, outline, ports) passes, the engine is
 signed off again in the copy, and 31 checks of the trial configuration pass
 (DRC, LVS, equivalence with the resynthesised RTL, the patched bench, setup
-+0.448 ns, hold +0.039 ns); the acceptance benches read `0x34C5A001`; `levels` and `record` failed only on
-the two pending rows of T1, which passed under them and were taken out.
++0.448 ns, hold +0.039 ns), and the acceptance benches read `0x34C5A001`.
+`levels` and `record` failed there only because T1's two pending rows still
+stood over checks that now pass; with the rows taken out, the same
+configuration gave SIGNOFF PASS with 32 checks (T2b, `runs/signoff/t2b_lzmf_top_eco.txt`).
 The trial's database is not a release.
 
 | release | commit | run | IDCODE | sign-off |
@@ -80,7 +82,7 @@ the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R21, 09e7f5f |
 | spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R21, 09e7f5f |
 | revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R21, 09e7f5f |
-| metal-only trial | not required | IDCODE version 3 and `INJECT_TOKEN` bit 3 resetting to 1 on spares and a tie pair: 0 cells added or moved, 41 nets rerouted, `[frozen]` passes, bench and acceptance read `0x34C5A001`; 31 checks pass, `levels` and `record` failed only on T1's stale pending rows (taken out) | T2 on R21 |
+| metal-only trial | not required | IDCODE version 3 and `INJECT_TOKEN` bit 3 resetting to 1 on spares and a tie pair: 0 cells added or moved, 41 nets rerouted, `[frozen]` passes, bench and acceptance read `0x34C5A001`; the trial's sign-off under `[frozen]` gives SIGNOFF PASS with 32 checks | T2 and T2b on R21 |
 | testbench | every run passes | 15 runs of the engine's bench and 17 of the top's pass, and on the synthesised and final netlists from random starts | R21 sign-off bench and gatesim, 09e7f5f |
 | coverage | 90% of lines and branches | passes at both levels | R21 sign-off, 09e7f5f |
 | mutants | 85% of 30, 70% of 20 in control | both levels pass (engine 26 of 30 in R14 at 8fa9024, four survivors listed in the verification plan) | R21 sign-off, 09e7f5f |
