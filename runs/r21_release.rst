@@ -384,3 +384,29 @@ Left as they are
 - The points of the previous record's section of this name stand:
   ``flow/eco_metal.tcl`` beside ``eco_route 0``, and the row snapping that
   ``revision::place`` and ``spares::cluster`` repeat.
+
+A reading of ``git diff 824ad2f`` in ``flow/lzmf_top/clock_tree.tcl``,
+``flow/eco_trial.mk``, ``flow/checks.mk`` and ``scripts/probes/clock_groups.tcl``
+and ``clock_groups.py`` found the following, left unchanged because
+``clock_tree.tcl`` is an input of the released tree stage (an edit, a comment
+too, reruns the top from its clock tree) and the probe is not part of any
+stage:
+
+- ``scripts/probes/clock_groups.tcl`` repeats the late-arrival loop of
+  ``clock_tree.tcl`` (``late_arrival``) and ``clock_latency.tcl``
+  (``clk_arrival``), and the library loading of ``clock_latency.tcl``;
+  ``clock_groups.py`` parses the view's internal insertion with the same
+  pattern as both. The probe groups pins by the last named clock net on their
+  path, not by the tree script's roots, so the two can disagree on a net that
+  the tree builder did not name ``clknet_*``.
+- The clock wire is a fitted constant (0.8 ohm, 0.2 fF a micron), not derived
+  from the tree's non-default rule and the layers' resistance; and it stays set
+  for the repair after the tree in the same session, which changes what that
+  repair sees (R21 inserted 210 hold buffers there, R20 314).
+- The delay cells are still stacked at one point and then legalised; the
+  detailed placement in each balancing step measures them where they land
+  rather than placing them legally in the first place.
+- The comment beside the wire says 0.094 ns, the figure of the scratch script;
+  the committed probe reads 0.093 ns on the same database.
+- ``fine_target`` is set inside the step loop on its first fine step; a
+  target computed once after the coarse steps would say the same more simply.
