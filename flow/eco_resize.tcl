@@ -96,7 +96,48 @@ proc stronger {master} {
     return $best
 }
 
+# A driver that has no stronger version hands its net to a buffer beside it, and itself drives only
+# the buffer. In run R26 six stagger flops, already sg13g2_sdfrbpq_2 (0.6 pF), each drove a checker
+# net that the repair rounds' incremental routing had taken round the die's edge (3.5 mm for 1 mm
+# of pins, up to 806 fF at the slow corner); no repair round buffered them, because its buffering
+# sees the pins' Steiner tree and not the routed wire. sg13g2_buf_8 takes 2.4 pF.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc hand_to_buffer {inst pin_name} {
+    global block buffer_master
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match */[[$iterm getMTerm] getName] $pin_name]} {
+            set output $iterm
+        }
+    }
+    if {$output eq ""} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+    }
+    set net [$output getNet]
+    set name eco_drive_[incr ::drive_buffers]
+    set drive [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $output disconnect
+    $output connect $drive
+    [$buffer findITerm A] connect $drive
+    [$buffer findITerm X] connect $net
+    return [list $drive $net]
+}
+
 set changed {}
+set handed {}
+set ::drive_buffers 0
 for {set pass 0} {$pass < 4} {incr pass} {
     set pins [violators]
     utl::info FLW 950 "Pass $pass: [llength $pins] pins over the slew or load limit."
@@ -112,7 +153,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
         set master [stronger [$inst getMaster]]
         if {$master eq ""} {
-            utl::warn FLW 952 "$pin: [[$inst getMaster] getName] has no stronger version."
+            set nets [hand_to_buffer $inst $pin]
+            utl::info FLW 958 "$pin: [[$inst getMaster] getName] has no stronger version; [$inst getName] drives [[lindex $nets 1] getName] through sg13g2_buf_8 eco_drive_$::drive_buffers\_buffer."
+            lappend handed {*}$nets
+            lappend resized [$inst getName]
             continue
         }
         utl::info FLW 953 "$pin: [$inst getName] [[$inst getMaster] getName] to [$master getName]."
@@ -126,29 +170,53 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 set changed [lsort -unique $changed]
 
-# Grown cells are legalised, and the nets at their pins routed again
+# Grown and new cells are legalised, and the nets at their pins routed again. Every other cell
+# stays where it is, so that no net of a neighbour loses its connection.
 if {[llength $changed] == 0} {
     utl::info FLW 957 "No cell resized."
 } else {
     remove_fillers
     global_route -start_incremental
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     check_placement
     set rerouted {}
+    foreach net $handed {
+        if {$net ni $rerouted} {
+            lappend rerouted $net
+        }
+    }
     foreach name $changed {
-        foreach iterm [[$block findInst $name] getITerms] {
+        set inst [$block findInst $name]
+        if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || $net in $rerouted} {
                 continue
             }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
             lappend rerouted $net
         }
     }
-    utl::info FLW 954 "[llength $changed] cells resized, [llength $rerouted] nets routed again."
+    foreach net $rerouted {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 954 "[llength $changed] cells resized or buffered ($::drive_buffers buffers), [llength $rerouted] nets routed again."
     global_route -end_incremental
 
     eco_route

@@ -205,6 +205,9 @@ ENGINE_ECO_STEPS = 1 2 3
 TOP_ECO_STEPS = 1 2 layers 3 4
 TOP_SIGNAL_TOP_LAYER = TopMetal1
 TOP_RESIZE = yes
+TOP_HOLD_MARGIN = 0.12
+ENGINE_ROUTED = 5_route
+TOP_ROUTED = $(if $(TOP_HOLD_MARGIN),5_4_hold,5_route)
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl $$(if $$(filter layers,$$($(1)_ECO_STEPS)),flow/eco_layers.tcl),$$($(1)_ECO_STEPS) $$($(1)_SIGNAL_TOP_LAYER))
 
@@ -227,17 +230,29 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
-# The top's last repair only resizes drivers, on wires extracted after the rounds above
+# The top's hold repair at a wider margin than the rounds' (flow/eco_hold.tcl), on wires extracted
+# after them: in run R26 flat timing read about 0.06 ns less hold than the flow at the fast corner.
+$$($(1)_STAMPS)/hold.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
+	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$($(1)_HOLD_MARGIN))
+
+$$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_hold_extract \
+		ECO_INPUT=5_route ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_hold.spef
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold \
+		ECO_INPUT=5_route ECO_OUTPUT=5_4_hold ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_hold.spef \
+		ECO_HOLD_MARGIN=$$($(1)_HOLD_MARGIN)
+
+# The top's last repair only resizes or buffers drivers, on wires extracted after the rounds above
 # (flow/eco_resize.tcl). Its result takes the place of the fill stage, which only copies the
 # database when no fill rules are set.
-$$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl)
+$$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
+	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,eco).hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl)
 
-$$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/5_route.odb
+$$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_resize_extract \
-		ECO_INPUT=5_route ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
+		ECO_INPUT=$$($(1)_ROUTED) ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_resize \
-		ECO_INPUT=5_route ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
+		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
 
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_RESIZE),$$($(1)_RESULTS)/5_5_resize.odb)
 	$$(if $$($(1)_RESIZE),cp $$($(1)_RESULTS)/5_5_resize.odb $$($(1)_RESULTS)/6_1_fill.odb && \

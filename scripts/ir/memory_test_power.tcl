@@ -17,23 +17,50 @@ if {$::env(POWER_SPEF) ne ""} {
 }
 
 # Activity of the window. Pins that the dump misses would take the default activity, so nearly
-# all of them must be annotated.
+# all of them must be annotated. Antenna diodes are the exception: they are physical cells that the
+# simulated netlist leaves out, with no power of their own, and their input's net is timed from its
+# driver, which the dump annotates. Run R26's top left 491 pins of 48,186 unannotated, every one
+# an antenna diode's input (418 beside the engines' pins, 73 from the router's repair).
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 set annotation $::env(POWER_OUT).annotation
-report_activity_annotation > $annotation
+report_activity_annotation -report_unannotated > $annotation
 set stream [open $annotation]
 set counts [dict create vcd 0 unannotated 0]
+set listed 0
+set diodes 0
+set others {}
+set block [ord::get_db_block]
 while {[gets $stream line] >= 0} {
     if {[regexp {^(vcd|unannotated)\s+(\d+)$} $line -> source count]} {
         dict set counts $source $count
+    } elseif {[regexp {^Unannotated pins:} $line]} {
+        set listed 1
+    } elseif {$listed && [regexp {^\s+(\S+)$} $line -> pin]} {
+        # A port has no instance part
+        set slash [string last / $pin]
+        set inst [expr {$slash > 0 ? [$block findInst [string range $pin 0 [expr {$slash - 1}]]] : "NULL"}]
+        if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        } else {
+            lappend others $pin
+        }
+    } elseif {[string trim $line] ne ""} {
+        error "$annotation: unparsed line '$line'"
     }
 }
 close $stream
 set annotated [dict get $counts vcd]
 set unannotated [dict get $counts unannotated]
-puts "pins annotated from the dump $annotated, unannotated $unannotated"
-if {$annotated == 0 || $unannotated > 0.01 * ($annotated + $unannotated)} {
-    error "$::env(POWER_VCD) annotates $annotated pins under $::env(POWER_SCOPE), $unannotated are left"
+if {$diodes + [llength $others] != $unannotated} {
+    error "$annotation lists [expr {$diodes + [llength $others]}] unannotated pins against its count of $unannotated"
+}
+set missing [llength $others]
+puts "pins annotated from the dump $annotated, unannotated $unannotated: $diodes antenna diode inputs, $missing others"
+if {$missing > 0} {
+    puts "unannotated, not a diode: [lrange $others 0 9]"
+}
+if {$annotated == 0 || $missing > 0.01 * ($annotated + $unannotated)} {
+    error "$::env(POWER_VCD) annotates $annotated pins under $::env(POWER_SCOPE), $missing other than antenna diodes are left"
 }
 
 # Every leaf instance, in the format of the sign-off power report
