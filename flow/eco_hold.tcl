@@ -1,18 +1,21 @@
-# Hold repair on the routed database with extracted parasitics, at a wider margin than the repair
-# rounds of flow/eco.tcl, then the router again on what changed.
+# Hold repair on the routed database with extracted parasitics, at the fast corner's capacitance,
+# then the router again on what changed.
 #
-# The rounds repair hold to 0.05 ns in the flow's timing, where the partitions are their views. In
-# run R26 the top then read +0.001 ns at sign-off's fast corner (a block buffer's data pin) and flat
-# timing, with the engines' own netlists, read -0.014 ns from in0_valid into
-# u_ch0_buffer.beat_valid and +0.001 ns at the same data pin: about 0.06 ns less than the flow.
-# Release 1.2's smallest flat hold is +0.028 ns, so this step asks ECO_HOLD_MARGIN of the flow.
+# The repair rounds of flow/eco.tcl time both corners on one extraction at 1.12 times the nominal
+# capacitance, sign-off's slow scale. Sign-off times the fast corner at 0.88 times, so its data
+# arrives earlier there: in run R26 the rounds left 0.05 ns of hold, where sign-off's fast corner
+# read +0.001 ns at a block buffer's data pin and flat timing -0.014 ns from in0_valid into
+# u_ch0_buffer.beat_valid. On R26's routed top the flow read +0.070 and +0.055 ns on those paths.
+# This step times the fast corner on the same extraction at 0.88 times (ECO_FAST_SPEF, the SPEF with
+# its capacitance unit changed) and repairs hold to ECO_HOLD_MARGIN.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LZMF_ROOT)/flow/eco_route.tcl
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-read_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -43,8 +46,12 @@ foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 }
+# The first try of this step (margin 0.12 ns on the slow-scale extraction alone) stopped with
+# GRT-0232, routing congestion too high, inside the repair once about 370 buffers were in; its cause
+# was not found. Congestion is therefore allowed in the incremental global route, and the detailed
+# router and sign-off's DRC and LVS judge the result.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set held {}
 foreach inst [$block getInsts] {
@@ -77,7 +84,7 @@ foreach net [$block getNets] {
     incr rerouted
 }
 utl::info FLW 960 "$rerouted nets changed by the hold repair are routed again."
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 eco_route
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

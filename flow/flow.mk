@@ -205,7 +205,8 @@ ENGINE_ECO_STEPS = 1 2 3
 TOP_ECO_STEPS = 1 2 layers 3 4
 TOP_SIGNAL_TOP_LAYER = TopMetal1
 TOP_RESIZE = yes
-TOP_HOLD_MARGIN = 0.12
+TOP_HOLD_MARGIN = 0.08
+ECO_FAST_CAP_UNIT = 0.785714
 ENGINE_ROUTED = 5_route
 TOP_ROUTED = $(if $(TOP_HOLD_MARGIN),5_4_hold,5_route)
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
@@ -230,17 +231,23 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
-# The top's hold repair at a wider margin than the rounds' (flow/eco_hold.tcl), on wires extracted
-# after them: in run R26 flat timing read about 0.06 ns less hold than the flow at the fast corner.
+# The top's hold repair (flow/eco_hold.tcl) after the rounds above, with the fast corner timed at
+# sign-off's 0.88 times the extracted capacitance: the extraction for the repair is scaled 1.12
+# times, sign-off's slow scale, and the copy for the fast corner takes 0.88 / 1.12 as its unit. On
+# R26's routed top, timed so, a block buffer's data pin read +0.001 ns as at sign-off, and the
+# stream input into u_ch0_buffer.beat_valid +0.030 ns, which flat timing read -0.014 ns: the
+# margin of 0.08 ns keeps that path above +0.028 ns, release 1.2's smallest flat hold.
 $$($(1)_STAMPS)/hold.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$($(1)_HOLD_MARGIN))
+	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$($(1)_HOLD_MARGIN) $$(ECO_FAST_CAP_UNIT))
 
 $$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_hold_extract \
 		ECO_INPUT=5_route ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_hold.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(ECO_FAST_CAP_UNIT) PF/' $$($(1)_RESULTS)/5_4_hold.spef > $$($(1)_RESULTS)/5_4_hold_fast.spef
+	grep -q '^\*C_UNIT $$(ECO_FAST_CAP_UNIT) PF$$$$' $$($(1)_RESULTS)/5_4_hold_fast.spef
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_hold \
 		ECO_INPUT=5_route ECO_OUTPUT=5_4_hold ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_hold.spef \
-		ECO_HOLD_MARGIN=$$($(1)_HOLD_MARGIN)
+		ECO_FAST_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_4_hold_fast.spef ECO_HOLD_MARGIN=$$($(1)_HOLD_MARGIN)
 
 # The top's last repair only resizes or buffers drivers, on wires extracted after the rounds above
 # (flow/eco_resize.tcl). Its result takes the place of the fill stage, which only copies the
