@@ -6,6 +6,7 @@
 # arrives earlier there: in run R26 the rounds left 0.05 ns of hold, where sign-off's fast corner
 # read +0.001 ns at a block buffer's data pin and flat timing -0.014 ns from in0_valid into
 # u_ch0_buffer.beat_valid. On R26's routed top the flow read +0.070 and +0.055 ns on those paths.
+# R26's engine read +0.017 ns at sign-off's fast corner, at a link macro's address pin.
 # This step times the fast corner on the same extraction at 0.88 times (ECO_FAST_SPEF, the SPEF with
 # its capacitance unit changed) and repairs hold to ECO_HOLD_MARGIN.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -172,6 +172,27 @@ $(TOP_CHAINS): $(TOP_RESULTS)/3_place.odb $(ENGINE_CHAINS) scripts/scan_chains.t
 # previous stage's stamp and the hash of its own settings, so a changed placement or a changed
 # setting reruns it and everything after it. $(1): ENGINE or TOP, $(2): engine or top
 BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/fastroute.tcl
+# Repair on the routed database with extracted parasitics, then the router again on what changed.
+# The first round repairs on the first routing's wires, each later one on the wires of the nets
+# that the round before changed. The engine takes three: in trial R23c the walk's window update
+# read -0.219 ns before the second round and -0.184 ns at sign-off after it. The top then routes
+# again the nets that the router left on TopMetal2 (step layers, flow/lzmf_top/fastroute.tcl), which also sets TopMetal1
+# as the top layer in the database, and repairs twice more below it: routing again the nets that the
+# third round changed left a few long checker nets over the slew and load limits (run R14).
+# Each level then repairs hold once more, with the fast corner at its own capacitance (stage
+# 5_4_hold below, margins here), and the top's last stage resizes or buffers drivers (5_5_resize).
+ENGINE_ECO_STEPS = 1 2 3
+TOP_ECO_STEPS = 1 2 layers 3 4
+TOP_SIGNAL_TOP_LAYER = TopMetal1
+TOP_RESIZE = yes
+TOP_HOLD_MARGIN = 0.08
+ENGINE_HOLD_MARGIN = 0.045
+ECO_FAST_CAP_UNIT = 0.785714
+ENGINE_ROUTED = $(if $(ENGINE_HOLD_MARGIN),5_4_hold,5_route)
+TOP_ROUTED = $(if $(TOP_HOLD_MARGIN),5_4_hold,5_route)
+ENGINE_LAST = $(if $(ENGINE_RESIZE),5_5_resize,$(if $(ENGINE_HOLD_MARGIN),5_4_hold))
+TOP_LAST = $(if $(TOP_RESIZE),5_5_resize,$(if $(TOP_HOLD_MARGIN),5_4_hold))
+
 define backend_stages
 $(1)_BACKEND_INPUTS = $$(BACKEND_INPUTS) flow/lzmf_$(2)/config.mk $$($(1)_BACKEND_EXTRA)
 
@@ -194,21 +215,6 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell
 
-# Repair on the routed database with extracted parasitics, then the router again on what changed.
-# The first round repairs on the first routing's wires, each later one on the wires of the nets
-# that the round before changed. The engine takes three: in trial R23c the walk's window update
-# read -0.219 ns before the second round and -0.184 ns at sign-off after it. The top then routes
-# again the nets that the router left on TopMetal2 (step layers, flow/lzmf_top/fastroute.tcl), which also sets TopMetal1
-# as the top layer in the database, and repairs twice more below it: routing again the nets that the
-# third round changed left a few long checker nets over the slew and load limits (run R14).
-ENGINE_ECO_STEPS = 1 2 3
-TOP_ECO_STEPS = 1 2 layers 3 4
-TOP_SIGNAL_TOP_LAYER = TopMetal1
-TOP_RESIZE = yes
-TOP_HOLD_MARGIN = 0.08
-ECO_FAST_CAP_UNIT = 0.785714
-ENGINE_ROUTED = 5_route
-TOP_ROUTED = $(if $(TOP_HOLD_MARGIN),5_4_hold,5_route)
 $$($(1)_STAMPS)/eco.hash: FORCE | $$($(1)_RESULTS)/5_3_fillcell.odb
 	$$(call update_stamp,$$($(1)_STAMPS)/cts.hash flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl $$(if $$(filter layers,$$($(1)_ECO_STEPS)),flow/eco_layers.tcl),$$($(1)_ECO_STEPS) $$($(1)_SIGNAL_TOP_LAYER))
 
@@ -231,12 +237,14 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
-# The top's hold repair (flow/eco_hold.tcl) after the rounds above, with the fast corner timed at
-# sign-off's 0.88 times the extracted capacitance: the extraction for the repair is scaled 1.12
-# times, sign-off's slow scale, and the copy for the fast corner takes 0.88 / 1.12 as its unit. On
-# R26's routed top, timed so, a block buffer's data pin read +0.001 ns as at sign-off, and the
-# stream input into u_ch0_buffer.beat_valid +0.030 ns, which flat timing read -0.014 ns: the
-# margin of 0.08 ns keeps that path above +0.028 ns, release 1.2's smallest flat hold.
+# Hold repair (flow/eco_hold.tcl) after the rounds above, with the fast corner timed at sign-off's
+# 0.88 times the extracted capacitance: the extraction for the repair is scaled 1.12 times,
+# sign-off's slow scale, and the copy for the fast corner takes 0.88 / 1.12 as its unit. On R26's
+# routed top, timed so, a block buffer's data pin read +0.001 ns as at sign-off, and the stream
+# input into u_ch0_buffer.beat_valid +0.030 ns, which flat timing read -0.014 ns: the top's margin
+# of 0.08 ns keeps that path above +0.028 ns, release 1.2's smallest flat hold. R26's engine, timed
+# so, read +0.017 ns at u_link0's B_ADDR[4] (flat timing +0.018 ns at its B_DIN[6]), with ten
+# endpoints, all macro pins, under its margin of 0.045 ns.
 $$($(1)_STAMPS)/hold.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
 	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$($(1)_HOLD_MARGIN) $$(ECO_FAST_CAP_UNIT))
 
@@ -261,8 +269,9 @@ $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_resize \
 		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_RESIZE),$$($(1)_RESULTS)/5_5_resize.odb)
-	$$(if $$($(1)_RESIZE),cp $$($(1)_RESULTS)/5_5_resize.odb $$($(1)_RESULTS)/6_1_fill.odb && \
+# The last repair's result, with its fill, takes the place of the fill stage
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_LAST),$$($(1)_RESULTS)/$$($(1)_LAST).odb)
+	$$(if $$($(1)_LAST),cp $$($(1)_RESULTS)/$$($(1)_LAST).odb $$($(1)_RESULTS)/6_1_fill.odb && \
 		$$($(1)_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report, \
 		$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
