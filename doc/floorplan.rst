@@ -427,6 +427,14 @@ sum      11.658 mV (0.971%)      11.137 mV (0.928%)      R18, to the worst engin
 The top's worst points are in the band, which is fed only from the engines'
 straps; the sums are taken at the worst engine's pins.
 
+The memory test's activity comes from the gate-level run's dump. A pin that
+the dump misses would take the default activity, so the script stops when more
+than 1% of a level's pins are unannotated. Antenna diodes are not counted: the
+simulated netlist leaves these physical cells out, they draw no power of their
+own, and their nets are timed from their drivers, which the dump annotates. In
+run R26 the top's dump left 491 of 48,186 pins unannotated, every one a
+diode's input.
+
 Spare cells
 ===========
 
@@ -512,6 +520,34 @@ database again, gives each driver of a pin over the slew or load limit the next
 drive strength until none is over, and routes the nets at the resized cells
 again. On R15d's database it changed those two buf_1 to buf_2, and a fresh
 extraction at 1.12 times showed no pin over.
+
+A driver that has no stronger version hands its net to an ``sg13g2_buf_8``
+beside it and then drives only that buffer. In run R26 six stagger flops,
+already ``sg13g2_sdfrbpq_2`` (0.6 pF), each drove a net into channel 1's
+checker that the rounds' incremental global route had taken round the die's
+west edge, 3.5 mm of Metal2 and Metal3 for 1 mm of pins and up to 806 fF at
+the slow corner. No round buffered them, because a round's buffering works on
+the pins' Steiner tree and not on the routed wire. In a trial on R26's routed
+top, a full global route of those six nets alone put each on about 910 um of
+TopMetal1 over ``u_ch0_primary``, but a full global route of all 55 nets whose
+wire was more than twice their pins' half-perimeter left them round the edge,
+so the stage gives them a stronger driver instead. In the hold stage and this
+stage every cell that the repair did not change stays where it is during
+legalisation, so only the nets of new and resized cells are routed again.
+
+Before the last stage both levels repair hold once more
+(``flow/eco_hold.tcl``). The rounds time both corners on one extraction at
+1.12 times, sign-off's slow scale, while sign-off times the fast corner at
+0.88 times, where data arrives earlier. In run R26 the rounds left 0.05 ns of
+hold in their own timing; sign-off's fast corner read +0.001 ns at a block
+buffer's data pin, and flat timing -0.014 ns from ``in0_valid`` into
+``u_ch0_buffer.beat_valid``. The hold stage times the fast corner at 0.88
+times (the repair's extraction with its capacitance unit changed): on R26's
+routed top that read +0.001 ns and +0.030 ns on those two paths. Its margin is
+0.08 ns at the top, which keeps the stream input above release 1.2's smallest
+flat hold of +0.028 ns, and 0.045 ns in the engine, where R26 read +0.017 ns at
+a link macro's address pin with ten macro pins under 0.045 ns
+(``flow/flow.mk``).
 
 Loop timing
 ===========

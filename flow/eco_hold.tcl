@@ -54,6 +54,32 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# The repair can leave endpoints under the margin (RSZ-0064): at the top's first hold stage, in
+# trial R27, the scan input scan_in[28] into u_reg_clock_reset_sync.release_n's SCD stayed at
+# +0.044 ns, and flat timing read -0.007 ns there in shift mode. Each such pin takes a delay cell
+# of its own ahead of it, if its setup slack leaves a nanosecond for the cell.
+# The paths are read out before any other timing query, which would leave them stale.
+set leftovers {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN) -sort_by_slack] {
+    lappend leftovers [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set delays 0
+foreach {pin_name hold} $leftovers {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.0} {
+        utl::warn FLW 962 "$pin_name: hold [format %.3f $hold] ns, setup [format %.3f $setup] ns, no delay cell."
+        continue
+    }
+    set name eco_hold_delay_[incr delays]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] -buffer_name $name -net_name ${name}_net
+    utl::info FLW 961 "$pin_name: hold [format %.3f $hold] ns, delay cell $name."
+}
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
