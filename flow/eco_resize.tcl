@@ -41,7 +41,13 @@ proc violators {} {
 proc driver {pin_name} {
     global block
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    # The report gives a bus bit's brackets bare, the database holds them escaped (run R28 left
+    # u_ch1_stagger.input_second[14] at 0.63 pF against 0.6 pF, its driver not found)
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+    }
     if {$inst eq "NULL"} {
         return ""
     }
