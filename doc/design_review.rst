@@ -434,8 +434,9 @@ Release 1.3 findings
 ====================
 
 The power recovery of release 1.3 was reviewed in the same way before its
-RTL changed. The status gives the result of release run R26 and of the
-runs before it (R22 to R23c, mutant runs M1 to M4).
+RTL changed. The status gives the result of run R26, of run R29 where the
+repair stages after routing changed for the last items, and of the runs
+before them (R22 to R23c, mutant runs M1 to M4).
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +505,7 @@ runs before it (R22 to R23c, mutant runs M1 to M4).
      - moderate
      - The bars are R21's figures, and the top's balancing stays as in R21.
      - ``make flat-timing`` of the 1.3 release run.
-     - open: run R26's ``make flat-timing`` reads a skew of 0.644 ns at slow (bar 0.575 ns, limit 0.7 ns) and a hold of -0.014 ns at fast on the input port ``in0_valid`` (bar +0.028 ns), so the check fails; the top's balancing ran as in R21, and no repair was tried (run record R26)
+     - open: run R29's ``make flat-timing`` passes with a smallest hold of +0.047 ns at fast (bar +0.028 ns; R26 read -0.014 ns, mended by the hold stage at sign-off's fast capacitance, ``flow/eco_hold.tcl``), but reads a skew of 0.642 ns at slow (bar 0.575 ns, limit 0.7 ns): each engine's own skew is 0.483 ns against R21's 0.394 ns; the top's balancing ran as in R21, and the skew stays in ``signoff/pending`` (run record R29)
 
 Later changes to the architecture get the same review, and their findings are
 added to a table of their own.

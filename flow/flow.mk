@@ -147,6 +147,18 @@ flow-ci: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	grep -h -E '^(CI |FLOORPLAN |Error)' $(ENGINE_WORK)/ci_check.log $(ENGINE_WORK)/check_floorplan.log; \
 	test $$constraints -eq 0 -a $$floorplan -eq 0
 
+# The routed top's band, where the repairs' cells lie, with the cells of the hold stage and the last
+# stage highlighted
+.PHONY: repair-picture
+repair-picture: $(TOP_RESULTS)/6_final.odb
+	mkdir -p build/flow/pictures
+	cd $(LZMF_ROOT) && NAMES_ODB=$(TOP_RESULTS)/5_route.odb NAMES_OUT=build/flow/pictures/top_route_instances.txt \
+		openroad -no_splash -exit flow/instance_names.tcl
+	cd $(LZMF_ROOT) && PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_BEFORE=build/flow/pictures/top_route_instances.txt \
+		PICTURE_PNG=build/flow/pictures/lzmf_top_repair.png PICTURE_RESOLUTION=1.0 PICTURE_AREA="0 1780 3066 2204" \
+		QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/repair_picture.tcl
+
 # Layout pictures of the placed levels, one pixel a micron for the engine and two for the top
 flow-pictures: $(ENGINE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	mkdir -p build/flow/pictures

@@ -78,4 +78,10 @@ M1     both         mutants    \-          \-          \-        \-        \-   
 M2     both         mutants    \-          \-          \-        \-        \-     \-              r26_release.rst
 M3     lzmf_engine  mutants    \-          \-          \-        \-        \-     \-              r26_release.rst
 M4     both         mutants    \-          \-          \-        \-        \-     \-              r26_release.rst
+R27    lzmf_top     eco        +0.285      0           +0.027    \-        0      331,260         r29_release.rst
+R28e   lzmf_engine  eco        \-          \-          \-        \-        \-     \-              r29_release.rst
+R28    lzmf_engine  routed     +0.116      0           +0.045    \-        0      359,783         r29_release.rst
+R28    lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r29_release.rst
+R29    lzmf_engine  routed     +0.116      0           +0.045    \-        0      359,783         r29_release.rst
+R29    lzmf_top     routed     +0.225      0           +0.060    0         0      329,366         r29_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

@@ -11,26 +11,27 @@ and a TAP-started March C- memory test.
 
 ![lzmf_top routed, run R21: the band with both block buffers across the north, the four engines below, spare clusters and the revision tie pairs highlighted](runs/pictures/r21_top_spares.png)
 
-**Status: release 1.2 (commit 09e7f5f, run R21) is the signed-off release;
-release 1.3 is not signed off.** Release 1.3 lowers the power on the sustained
-workload at the typical corner from 176.32 to 145.60 mW for the block and from
-38.67 to 32.95 mW an engine (run R26, `make signoff` in a clean clone at commit
-39d93ef), at 115 MHz, with every bench run at its 1.2 cycle count and the
-testbench locked; both power goals pass. In R26 the engine gave SIGNOFF PASS
-with 29 checks (setup +0.116 ns, hold +0.017 ns), but the top failed its
-`electrical` check: 6 stagger flops that drive channel 1's checker inputs are
-over the 600 fF load limit (worst 806.2 fF) and 8 pins on those nets over the
-slew limit (worst 2.98 ns against 2.507 ns), while its other 30 checks pass
-(setup +0.285 ns, hold +0.001 ns). Three of the project's own checks fail in
-R26 as well: the engine's utilisation is 50.4% against a point of 52% (its
-clock buffers are half the size now), the flat hold is -0.014 ns at the fast
-corner on `in0_valid` and the flat skew 0.644 ns (release 1.2: +0.028 and
-0.575 ns), and `make ir-drop` gives no top figure. Each stands in
-`signoff/pending` with its cause (run record `runs/r26_release.rst`).
-Counted by access instead of the timer's weighing of the macros' `when`
-terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only
-ports of the heads and link macros have MEN and WEN on one net. The 1.3
-layouts read IDCODE `0x44C5A001` (version 4).
+**Status: release 1.3 (commit 6475e5b, run R29) gives SIGNOFF PASS at both
+levels and meets both power goals, but misses two of its own bars, so it is
+not released; release 1.2 (commit 09e7f5f, run R21) is the last release that
+met every bar.** Release 1.3 lowers the power on the sustained workload at the
+typical corner from 176.32 to 145.48 mW for the block and from 38.67 to
+32.95 mW an engine (run R29, `make signoff` in a clean clone at commit 6475e5b,
+`runs/r29_release.rst`), at 115 MHz, with every bench run at its 1.2 cycle
+count and the testbench locked. In R29 the engine gave SIGNOFF PASS with 29
+checks (setup +0.116 ns, hold +0.045 ns) and the top with 31 (setup +0.225 ns,
+hold +0.060 ns); flat timing, acceptance, four-state, the views and
+`make ir-drop` pass. The misses, each in `signoff/pending`: the engine's
+utilisation is 50.5% against a point of 52% (its clock buffers are half the
+size now, in release 1.2's outline), which fails `make floorplan-checks`, and
+the flat skew is 0.642 ns at the slow corner against release 1.2's 0.575 ns
+(within the check's 0.7 ns). The first 1.3 run, R26 (commit 39d93ef), had
+failed the top's electrical check and three own checks; the repair stages after
+routing were changed for R29 (run record R29). Counted by access instead of
+the timer's weighing of the macros' `when` terms, an engine draws about
+36.3 mW (1.2: 42.6 mW), because the write-only ports of the heads and link
+macros have MEN and WEN on one net (run record R26). The 1.3 layouts read
+IDCODE `0x44C5A001` (version 4).
 
 Release 1.2, run R21 (`runs/r21_release.rst`, `runs/signoff/r21_*`), gave
 SIGNOFF PASS at both levels, the engine with 29 checks (setup +0.061 ns, hold
@@ -44,26 +45,27 @@ again, `[frozen]` passes, and the trial configuration gave SIGNOFF PASS with
 32 checks (T2b, `runs/signoff/t2b_lzmf_top_eco.txt`). The trial's database is
 not a release.
 
-| group (mW, typical corner, workload) | engine, 1.2 (R21, 09e7f5f) | engine, 1.3 (R26, 39d93ef) | top's own cells, 1.2 | top's own cells, 1.3 |
+| group (mW, typical corner, workload) | engine, 1.2 (R21, 09e7f5f) | engine, 1.3 (R29, 6475e5b) | top's own cells, 1.2 | top's own cells, 1.3 |
 |---|---|---|---|---|
-| macros | 17.133 | 17.254 | 0.370 | 0.370 |
-| clock network | 8.952 | 5.368 | 11.076 | 7.145 |
-| registers | 7.862 | 5.956 | 9.242 | 5.450 |
-| combinational logic | 4.726 | 4.368 | 0.939 | 0.857 |
-| total | 38.674 | 32.945 | 21.626 | 13.821 |
-| block, four engines and the top | | | 176.320 | 145.601 |
+| macros | 17.133 | 17.254 | 0.370 | 0.369 |
+| clock network | 8.952 | 5.367 | 11.076 | 7.012 |
+| registers | 7.862 | 5.956 | 9.242 | 5.458 |
+| combinational logic | 4.726 | 4.369 | 0.939 | 0.856 |
+| total | 38.674 | 32.946 | 21.626 | 13.695 |
+| block, four engines and the top | | | 176.320 | 145.480 |
 
 The groups are sign-off's, split by `make power-breakdown` (runs R22 and
-R26). Channel 1's primary draws 31.23 mW on its own activity against channel
-0's 32.94 mW (`make power-channels` on R26), so the engine figure is the
-heavier channel's.
+R29). Channel 1's primary draws 31.23 mW on its own activity against channel
+0's 32.94 mW (`make power-channels` on R26, whose engine differs from R29's by
+ten hold buffers), so the engine figure is the heavier channel's.
 
 | release | commit | run | IDCODE | sign-off |
 |---|---|---|---|---|
 | 1.0 | 3a535b4 | R17 | `0x14C5A001` | SIGNOFF PASS at both levels; the own IR check missed (top 1.79% against 1.25%) |
 | 1.1 | d87075d | R18 | `0x14C5A001` | SIGNOFF PASS at both levels in `--record` and `--release`, every own check passes |
 | 1.2 | 09e7f5f | R21 | `0x24C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31), every own check passes, release 1.1's skew and hold margins kept (a first run, R20 at 7b6939d, read 0.664 ns of skew) |
-| 1.3, not released | 39d93ef | R26 | `0x44C5A001` | engine SIGNOFF PASS (29 checks); top SIGNOFF FAIL on `electrical` (6 loads, 8 slews over); floorplan-checks, flat-timing and ir-drop fail; power 145.60 mW (goal 150) and 32.95 mW an engine (goal 33) |
+| 1.3, first run | 39d93ef | R26 | `0x44C5A001` | engine SIGNOFF PASS (29 checks); top SIGNOFF FAIL on `electrical` (6 loads, 8 slews over); floorplan-checks, flat-timing and ir-drop fail; power 145.60 mW (goal 150) and 32.95 mW an engine (goal 33) |
+| 1.3, not released | 6475e5b | R29 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31); power 145.48 mW (goal 150) and 32.95 mW an engine (goal 33); floorplan-checks fails on the engine's utilisation (50.5%); flat hold +0.047 ns keeps 1.2's margin, flat skew 0.642 ns does not (1.2: 0.575 ns) |
 
 Each release builds from its own commit.
 
@@ -93,8 +95,9 @@ and was not rebased or run on 1.3.
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
 the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
-09e7f5f, release 1.2, the signed-off release. The rows marked 1.3 give run R26
-(`make signoff` in a clean clone at commit 39d93ef), which is not signed off.
+09e7f5f, release 1.2, the last release that met every bar. The rows marked 1.3
+give run R29 (`make signoff` in a clean clone at commit 6475e5b), which gives
+SIGNOFF PASS at both levels but misses two bars.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -104,11 +107,11 @@ the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
 | hold, top | at every corner | met in every mode and corner (+0.040 ns) | R21, 09e7f5f |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
-| power, block (1.3) | at most 150 mW (release 1.3 aim) | 145.60 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R26, 39d93ef |
-| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.95 mW for `u_ch0_primary`, the heavier channel (`u_ch1_primary` 31.23 mW); about 36.3 mW counted by access (1.2: 42.6 mW); goal passes | R26, 39d93ef, `make power-channels`, `make power-breakdown` |
-| timing (1.3) | 115 MHz, hold at every corner | engine setup +0.116 ns, hold +0.017 ns; top setup +0.285 ns, hold +0.001 ns; the top's `electrical` check fails (6 loads over 600 fF, worst 806.2 fF; 8 slews over 2.507 ns, worst 2.98 ns) | R26, 39d93ef |
-| utilisation, flat timing (1.3) | 52% at routing; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 50.4%, a miss; flat skew 0.644 ns at slow, 0.331 ns at fast; smallest flat hold -0.014 ns at fast (`in0_valid`), a miss | R26, 39d93ef, `make floorplan-checks flat-timing` |
-| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; every chain shifts, the memory test ends done within 10,464 cycles with all 18 fail bits clear, SVF matched, `0x44C5A001` | R26, 39d93ef, `make acceptance` |
+| power, block (1.3) | at most 150 mW (release 1.3 aim) | 145.48 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R29, 6475e5b |
+| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.95 mW (32.946) for `u_ch0_primary`, the heavier channel (`u_ch1_primary` 31.23 mW in R26); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R29, 6475e5b; R26, 39d93ef, `make power-channels`, `make power-breakdown` |
+| timing (1.3) | 115 MHz, hold at every corner | engine setup +0.116 ns, hold +0.045 ns; top setup +0.225 ns, hold +0.060 ns; electrical checks pass at both levels | R29, 6475e5b |
+| utilisation, flat timing (1.3) | 52% at routing; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 50.5%, a miss; flat skew 0.642 ns at slow (0.592 ns in capture), 0.359 ns at fast, a miss against 0.575 ns; smallest flat hold +0.047 ns at fast, kept | R29, 6475e5b, `make floorplan-checks flat-timing` |
+| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R29, 6475e5b, `make acceptance` |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R21, 09e7f5f, `make floorplan-checks` |
 | die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R21, 09e7f5f |
@@ -116,6 +119,7 @@ the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R21, 09e7f5f |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.779 to 3.426 ns at slow, 1.207 to 1.507 ns at fast, every mode; skew 0.575 ns at slow and 0.270 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes); smallest hold +0.028 ns at fast (1.1: +0.005 ns) | R21, 09e7f5f, `make flat-timing` |
 | static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.060%) and VSS 11.9 mV (0.996%) against its 1.25%; 0.94% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R21, 09e7f5f, `make ir-drop` |
+| static IR drop (1.3) | as above | engine 0.52 mV (0.043%) and 0.50 mV; top VDD 10.64 mV (0.887%), VSS 10.14 mV (0.845%); 0.783% and 0.755% summed to the worst engine pins; the dumps leave only antenna diodes unannotated | R29, 6475e5b, `make ir-drop` |
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R21, 09e7f5f |
 | spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R21, 09e7f5f |
 | revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R21, 09e7f5f |
@@ -145,6 +149,7 @@ excerpts of the runs are in `runs/signoff/`.
 | `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels, with a drop map of each rail |
 | `make power-breakdown` | power of each level's sign-off run split into macros, clock network, registers and combinational logic, by unit and by register bank, with each macro's share checked against its access counts and Liberty energies (`POWER_ENGINE_SIGNOFF`, `POWER_TOP_SIGNOFF` name the runs) |
 | `make power-channels` | power of `u_ch0_primary` and `u_ch1_primary` on their own activity: the locked bench's workload run at gate level on the final netlists, each primary's dump on the engine's final database and typical parasitics, in `build/power_channels/summary.txt` |
+| `make repair-picture` | the routed top's band with the hold stage's buffers and the last repair stage's drive buffers highlighted (`build/flow/pictures/lzmf_top_repair.png`) |
 | `make floorplan-checks` | utilisation, macros, keep-outs, pins, channels and chains of the routed levels |
 | `make spare-probe` | renames one spare flop of the routed engine in a scratch copy and must see the chain check fail on it |
 | `make clock-groups-probe` | late `clk` arrival at the slow corner of each group that the top's clock tree script balances, on the routed top or with the placement estimate, optionally against another run's; a probe for tuning the tree, not a check (flat timing gives the figures that count) |
@@ -156,7 +161,9 @@ excerpts of the runs are in `runs/signoff/`.
 Each own check can be shown to fail: `make spare-probe`, `make four-state FOUR_STATE_HOLD_OFF=rst_n`
 (and the same for `four-state-netlist`), `make scan-shift mbist-gate mbist-svf
 GATE_FAULT=1` (`scan-breaks` and `mbist-faults` plant their faults
-themselves), `make ir-drop IR_SCALE=40`, and `make flat-timing
+themselves), `make ir-drop IR_SCALE=40` (and, for the memory-test annotation, the engine's scope on the top's
+database: `scripts/ir/memory_test_power.tcl` run so on R26's data fails with 47,468 pins
+unannotated), and `make flat-timing
 FLAT_ENGINE_NETLIST=<the flow's 6_final.v>` (which lacks the antenna diodes
 that the SPEF names).
 
