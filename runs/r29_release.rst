@@ -210,9 +210,30 @@ stage's two drive buffers in the first highlight colour and the 85 cells named
 in the third (the stage's log reports 79 inserted). The two block buffers'
 macros lie at the top of the picture.
 
+Left as found
+=============
+
+- Long nets still go round the engines: 50 nets of R26's first detailed route
+  and 55 after its rounds had a wire over twice their pins' half-perimeter, the
+  six stagger nets among the latter through the rounds' incremental global
+  route. They meet the electrical limits now, the worst through the last
+  stage's buffers; the routing set-up was not changed.
+- The hold stage allows congestion in its incremental global route because its
+  first try stopped with GRT-0232; why that try found congestion was not found.
+- The hold stage's log reports 79 buffers where the database holds 85 new
+  ``hold*`` cells (R28, R29); the difference was not traced.
+- R29's hold stage left ``u_reg_clock_reset_sync.stage``'s SCD at +0.056 ns
+  in the flow's timing (margin 0.08 ns) without a delay cell, as its setup
+  slack, 0.831 ns, is under the nanosecond the stage asks; flat timing passes.
+- ``flow/eco_hold.tcl`` repeats the net bookkeeping of ``flow/eco.tcl`` rather
+  than share it, because a change to ``flow/eco.tcl`` would rerun the engine's
+  rounds, which are signed off.
+- A change of a few tenths of a picosecond in the engine's Liberty views
+  reruns the top from its floorplan (R28), as the stamps are meant to do.
+
 Not run
 =======
 
 ``make release``; the metal-only trial on 1.3 (``eco/trial.patch`` is release
 1.2's); ``make power-channels`` on R29; the spare, antenna and clock-groups
-probes.
+probes; any change to the engine's clock tree for the skew.
