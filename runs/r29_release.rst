@@ -210,6 +210,14 @@ stage's two drive buffers in the first highlight colour and the 85 cells named
 in the third (the stage's log reports 79 inserted). The two block buffers'
 macros lie at the top of the picture.
 
+Trial R30t, after R29: the engine's clock tree built again from R29's placement
+with ``-balance_levels`` added to the tree builder's arguments (scratch clone,
+not committed). The builder inserted the same 55 delay buffers, and the clock's
+network latency at the tree stage, on placement parasitics at the slow corner,
+stayed 1.450 to 1.914 ns (0.464 ns, from ``u_hash_insert.insert_pos[1]`` to
+``u_history_parity.g_group[14].bits[27]``), as in R29. The option does not
+reach the engine's skew.
+
 Left as found
 =============
 

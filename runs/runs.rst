@@ -84,4 +84,5 @@ R28    lzmf_engine  routed     +0.116      0           +0.045    \-        0    
 R28    lzmf_top     glob. rt.  \-          \-          \-        0         \-     \-              r29_release.rst
 R29    lzmf_engine  routed     +0.116      0           +0.045    \-        0      359,783         r29_release.rst
 R29    lzmf_top     routed     +0.225      0           +0.060    0         0      329,366         r29_release.rst
+R30t   lzmf_engine  cts        \-          \-          \-        \-        \-     \-              r29_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
