@@ -196,7 +196,10 @@ block                                                145.601                 145
 
 The top was placed and routed again, and its clock network came 0.13 mW
 lower; the hold stage's 85 buffers and the two drive buffers count in its
-combinational figure. ``make power-channels`` was not run on R29.
+combinational figure. Each channel's primary on its own activity
+(``make power-channels`` on R29's final netlists, ``runs/power/r29_channels.txt``):
+``u_ch0_primary`` 32.943 mW, ``u_ch1_primary`` 31.227 mW (0.948), as in R26
+within 0.001 mW, so channel 0, which sign-off measures, is the heavier.
 
 Picture
 =======
@@ -243,5 +246,5 @@ Not run
 =======
 
 ``make release``; the metal-only trial on 1.3 (``eco/trial.patch`` is release
-1.2's); ``make power-channels`` on R29; the spare, antenna and clock-groups
+1.2's); the spare, antenna and clock-groups
 probes; any change to the engine's clock tree for the skew.

@@ -56,8 +56,8 @@ not a release.
 
 The groups are sign-off's, split by `make power-breakdown` (runs R22 and
 R29). Channel 1's primary draws 31.23 mW on its own activity against channel
-0's 32.94 mW (`make power-channels` on R26, whose engine differs from R29's by
-ten hold buffers), so the engine figure is the heavier channel's.
+0's 32.94 mW (`make power-channels` on R29, `runs/power/r29_channels.txt`), so
+the engine figure is the heavier channel's.
 
 | release | commit | run | IDCODE | sign-off |
 |---|---|---|---|---|
@@ -108,7 +108,7 @@ SIGNOFF PASS at both levels but misses two bars.
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
 | power, block (1.3) | at most 150 mW (release 1.3 aim) | 145.48 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R29, 6475e5b |
-| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.95 mW (32.946) for `u_ch0_primary`, the heavier channel (`u_ch1_primary` 31.23 mW in R26); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R29, 6475e5b; R26, 39d93ef, `make power-channels`, `make power-breakdown` |
+| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.95 mW (32.946) for `u_ch0_primary`, the heavier channel (`u_ch1_primary` 31.23 mW); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R29, 6475e5b, `make power-channels`, `make power-breakdown`; by access R26, 39d93ef |
 | timing (1.3) | 115 MHz, hold at every corner | engine setup +0.116 ns, hold +0.045 ns; top setup +0.225 ns, hold +0.060 ns; electrical checks pass at both levels | R29, 6475e5b |
 | utilisation, flat timing (1.3) | 52% at routing; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 50.5%, a miss; flat skew 0.642 ns at slow (0.592 ns in capture), 0.359 ns at fast, a miss against 0.575 ns; smallest flat hold +0.047 ns at fast, kept | R29, 6475e5b, `make floorplan-checks flat-timing` |
 | scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R29, 6475e5b, `make acceptance` |
