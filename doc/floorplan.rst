@@ -527,7 +527,7 @@ already ``sg13g2_sdfrbpq_2`` (0.6 pF), each drove a net into channel 1's
 checker that the rounds' incremental global route had taken round the die's
 west edge, 3.5 mm of Metal2 and Metal3 for 1 mm of pins and up to 806 fF at
 the slow corner. No round buffered them, because a round's buffering works on
-the pins' Steiner tree and not on the routed wire. In a trial on R26's routed
+the pins' Steiner tree and not on the routed wire. In trial R26g on R26's routed
 top, a full global route of those six nets alone put each on about 910 um of
 TopMetal1 over ``u_ch0_primary``, but a full global route of all 55 nets whose
 wire was more than twice their pins' half-perimeter left them round the edge,
@@ -542,8 +542,8 @@ Before the last stage both levels repair hold once more
 hold in their own timing; sign-off's fast corner read +0.001 ns at a block
 buffer's data pin, and flat timing -0.014 ns from ``in0_valid`` into
 ``u_ch0_buffer.beat_valid``. The hold stage times the fast corner at 0.88
-times (the repair's extraction with its capacitance unit changed): on R26's
-routed top that read +0.001 ns and +0.030 ns on those two paths. Its margin is
+times (the repair's extraction with its capacitance unit changed): in analysis
+R26h on R26's routed top that read +0.001 ns and +0.030 ns on those two paths. Its margin is
 0.08 ns at the top, which keeps the stream input above release 1.2's smallest
 flat hold of +0.028 ns, and 0.045 ns in the engine, where R26 read +0.017 ns at
 a link macro's address pin with ten macro pins under 0.045 ns

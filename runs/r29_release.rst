@@ -26,7 +26,7 @@ its incremental global route then took the six nets round the die's west edge:
 3.5 mm of Metal2 and Metal3 for 1 mm of pins, up to 0.71 pF extracted (806 fF at
 sign-off's slow scale). No later round buffered them, because a round's
 buffering works on the pins' Steiner tree (about 170 fF by its own estimate),
-not on the routed wire. In a trial on R26's routed top, a full global route of
+not on the routed wire. In trial R26g on R26's routed top, a full global route of
 these six nets alone, with TopMetal2 in range, put each on about 910 um of
 TopMetal1 over ``u_ch0_primary``; with TopMetal1 as the top layer they went
 round the edge again; and a full global route of all 55 nets whose wire was more
@@ -38,9 +38,10 @@ cure them, so the last stage now hands such a net to an ``sg13g2_buf_8``
 The hold. The repair rounds time both corners on one extraction at 1.12 times
 the nominal capacitance, sign-off's slow scale; sign-off times the fast corner
 at 0.88 times, where data arrives earlier. Timed at 0.88 times on R26's routed
-top, a block buffer's data pin read +0.001 ns, as at sign-off, and ``in0_valid``
+top (analysis R26h, one OpenSTA session on the rounds' database extracted
+again), a block buffer's data pin read +0.001 ns, as at sign-off, and ``in0_valid``
 into ``u_ch0_buffer.beat_valid`` +0.030 ns, which flat timing read -0.014 ns.
-The same timing of R26's engine read +0.017 ns at ``u_link0``'s ``B_ADDR[4]``,
+The same timing of R26's final engine (R26h, its final SPEF at 0.88 times) read +0.017 ns at ``u_link0``'s ``B_ADDR[4]``,
 with ten macro pins under 0.045 ns. Both levels now take a hold stage after the
 rounds that times the fast corner at 0.88 times (the repair's extraction with
 its capacitance unit changed), margins 0.08 ns at the top and 0.045 ns in the
@@ -50,7 +51,7 @@ The IR figure. All 491 pins that R26's top dump left unannotated were antenna
 diodes' inputs (418 beside the engines' pins, 73 from the router's repair),
 which the simulated netlist leaves out and which draw no power of their own.
 The script now counts them apart and holds the other pins to 1%
-(``scripts/ir/memory_test_power.tcl``). Run on R26's data it passes with 491
+(``scripts/ir/memory_test_power.tcl``). Run on R26's data (R26i) it passes with 491
 diodes and 0 others; with the engine's scope on the top's database it fails
 with 47,468 others.
 
@@ -241,6 +242,35 @@ Left as found
   rounds, which are signed off.
 - A change of a few tenths of a picosecond in the engine's Liberty views
   reruns the top from its floorplan (R28), as the stamps are meant to do.
+
+A reading after R29 of ``git diff b58f4a9`` (``flow/eco_hold.tcl``,
+``flow/eco_resize.tcl``, ``flow/flow.mk``, ``flow/repair_picture_view.tcl``,
+``flow/instance_names.tcl``) and of b58f4a9's change to
+``scripts/ir/memory_test_power.tcl`` found, and left, since each file is an input
+of a signed-off stage or of R29's record:
+
+- Depth. The hold stage corrects after the rounds what the rounds get wrong:
+  they time the fast corner on the 1.12 times extraction. Giving the rounds the
+  fast corner's own scale in ``flow/eco.tcl`` would fix it where it arises, but
+  reruns the engine's signed-off rounds. Likewise the drive buffers mend the
+  detours that the rounds' incremental route makes, not the route.
+- Written twice. The locking of unchanged cells around legalisation is the
+  same block in ``flow/eco_hold.tcl`` and ``flow/eco_resize.tcl``, and the net
+  bookkeeping of ``flow/eco.tcl`` is repeated in ``flow/eco_hold.tcl``. The
+  capacitance scales live in three places: 1.12 in ``flow/eco_extract.tcl``,
+  0.88 in ``flow/checks.mk`` and their ratio 0.785714 in ``flow/flow.mk``, which
+  does not follow if either changes. ``flow/repair_picture_view.tcl`` repeats
+  the display settings of the other picture views.
+- Simpler or sturdier. The hold stage reads at most 200 leftover endpoints, and
+  its nanosecond of setup for a delay cell is a fixed number.
+  ``hand_to_buffer`` takes the driver's last output pin when the violating pin
+  is a load, which is right for the one-output flops it met but not for a cell
+  with two outputs. ``make repair-picture`` crops the band at fixed die
+  coordinates. The comment in ``flow/eco_hold.tcl`` gives the detour as 3.6 mm
+  where the record gives 3.5 mm.
+- The IR script finds a diode's instance by its name as reported; a name with
+  bus brackets would not be found and would count against the 1%, which errs
+  on the strict side.
 
 Not run
 =======

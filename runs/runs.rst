@@ -74,6 +74,9 @@ R25    lzmf_top     glob. rt.  \-          \-          \-        0         \-   
 R26    lzmf_engine  routed     +0.116      0           +0.017    \-        0      359,620         r26_release.rst
 R26    lzmf_top     routed     +0.285      0           +0.001    0         0      329,023         r26_release.rst
 R26e   lzmf_top     eco        \-          \-          \-        \-        0      \-              r26_release.rst
+R26g   lzmf_top     glob. rt.  \-          \-          \-        \-        \-     \-              r29_release.rst
+R26h   lzmf_top     hold       \-          \-          +0.001    \-        \-     \-              r29_release.rst
+R26i   lzmf_top     IR         \-          \-          \-        \-        \-     \-              r29_release.rst
 M1     both         mutants    \-          \-          \-        \-        \-     \-              r26_release.rst
 M2     both         mutants    \-          \-          \-        \-        \-     \-              r26_release.rst
 M3     lzmf_engine  mutants    \-          \-          \-        \-        \-     \-              r26_release.rst
