@@ -18,3 +18,8 @@ export SETUP_SLACK_MARGIN = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {sg13g2_buf_8} \
 	-root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8
+
+# After the tree builder: flops on the tree's inner nets move to a leaf, and the builder's balancing
+# buffers come out of the latest sinks' paths while no sink falls before the earliest
+# (flow/lzmf_engine/clock_balance.tcl), then the repair of flow/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/lzmf_engine/post_cts.tcl
