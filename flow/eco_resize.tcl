@@ -141,6 +141,12 @@ proc hand_to_buffer {inst pin_name} {
     return [list $drive $net]
 }
 
+# The edits fall inside the global router's incremental window, as in flow/eco.tcl: the router
+# routes again only the nets that change after -start_incremental. In run R31 the buffer's new
+# input net, made before the window opened, got no guide and no wire: an open between
+# u_ch0_stagger.input_second[21] and its buffer that only flat timing's annotation count showed.
+remove_fillers
+global_route -start_incremental
 set changed {}
 set handed {}
 set ::drive_buffers 0
@@ -180,9 +186,10 @@ set changed [lsort -unique $changed]
 # stays where it is, so that no net of a neighbour loses its connection.
 if {[llength $changed] == 0} {
     utl::info FLW 957 "No cell resized."
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
 } else {
-    remove_fillers
-    global_route -start_incremental
     set held {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -226,5 +233,12 @@ if {[llength $changed] == 0} {
     global_route -end_incremental
 
     eco_route
+
+    # Every net routed again must come back with a wire
+    foreach net $rerouted {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            utl::error FLW 959 "[$net getName] has no wire after routing."
+        }
+    }
 }
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
