@@ -505,7 +505,7 @@ before them (R22 to R23c, mutant runs M1 to M4).
      - moderate
      - The bars are R21's figures, and the top's balancing stays as in R21.
      - ``make flat-timing`` of the 1.3 release run.
-     - open: run R29's ``make flat-timing`` passes with a smallest hold of +0.047 ns at fast (bar +0.028 ns; R26 read -0.014 ns, mended by the hold stage at sign-off's fast capacitance, ``flow/eco_hold.tcl``), but reads a skew of 0.642 ns at slow (bar 0.575 ns, limit 0.7 ns): each engine's own skew is 0.483 ns against R21's 0.394 ns; the top's balancing ran as in R21, and the skew stays in ``signoff/pending`` (run record R29)
+     - closed: run R31's ``make flat-timing`` reads a skew of 0.478 ns at slow in shift and capture and 0.473 ns in func and bist (bar 0.575 ns; R29 0.642 ns) and a smallest hold of +0.034 ns at fast (bar +0.028 ns), and every sign-off slack is positive (engine setup +0.012 ns, hold +0.031 ns; top +0.402 and +0.043 ns). Each engine's own skew fell from 0.483 to 0.304 ns once its tree was corrected after the builder (``flow/lzmf_engine/clock_balance.tcl``: eleven flops from inner nets to leaves, one balancing buffer out); the top's balancing ran as in R21 (run record R31)
 
 Later changes to the architecture get the same review, and their findings are
 added to a table of their own.

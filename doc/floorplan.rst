@@ -327,6 +327,22 @@ Release 1.3 also adds 29 clock gates in each engine and 29 in the top, whose
 trees the builder balances inside the engine and the top's script pads as
 groups of their own.
 
+The builder's balancing buffers (``delaybuf_*``) pad a clock gate's pin to the
+register tree without counting the levels below the gate, and it leaves a few
+flops on inner nets of the tree beside the leaf buffers. On run R29's routed
+engine that spread the clock pins from 1.528 to 1.880 ns at the slow corner:
+eleven such flops came first, and nine history parity groups, three buffer
+levels below gates behind ``delaybuf_51_clk``, came last (analysis R31a). A step
+after the builder (``flow/lzmf_engine/clock_balance.tcl``, from the engine's
+own ``flow/lzmf_engine/post_cts.tcl`` before the shared repair) moves each flop
+on an inner net to the nearest leaf with room under the fanout limit of 8, and
+takes a balancing buffer out of the latest sink's path while every sink below
+it, less the buffer's stage, stays at or after the earliest sink; it repeats on
+the new latest sink. It adds no cell. In run R31 it moved eleven flops and took
+one buffer out: the routed engine's clock pins spread from 1.633 to 1.814 ns,
+each engine's own skew in flat timing fell from 0.483 to 0.304 ns and the flat
+skew from 0.642 to 0.478 ns (run record R31).
+
 Power grid
 ==========
 
@@ -533,7 +549,12 @@ TopMetal1 over ``u_ch0_primary``, but a full global route of all 55 nets whose
 wire was more than twice their pins' half-perimeter left them round the edge,
 so the stage gives them a stronger driver instead. In the hold stage and this
 stage every cell that the repair did not change stays where it is during
-legalisation, so only the nets of new and resized cells are routed again.
+legalisation, so only the nets of new and resized cells are routed again. The
+last stage makes its edits inside the global router's incremental window,
+which routes again only the nets that change after it opens: in run R31's
+first attempt the edits came before it, and a handed flop's new net came out
+with no wire. The stage now stops on any net that it routes again and that
+comes back without a wire (FLW-0959).
 
 Before the last stage both levels repair hold once more
 (``flow/eco_hold.tcl``). The rounds time both corners on one extraction at

@@ -11,25 +11,30 @@ and a TAP-started March C- memory test.
 
 ![lzmf_top routed, run R21: the band with both block buffers across the north, the four engines below, spare clusters and the revision tie pairs highlighted](runs/pictures/r21_top_spares.png)
 
-**Status: release 1.3 (commit 6475e5b, run R29) gives SIGNOFF PASS at both
-levels and meets both power goals, but misses two of its own bars, so it is
-not released; release 1.2 (commit 09e7f5f, run R21) is the last release that
-met every bar.** Release 1.3 lowers the power on the sustained workload at the
-typical corner from 176.32 to 145.48 mW for the block and from 38.67 to
-32.95 mW an engine (run R29, `make signoff` in a clean clone at commit 6475e5b,
-`runs/r29_release.rst`), at 115 MHz, with every bench run at its 1.2 cycle
-count and the testbench locked. In R29 the engine gave SIGNOFF PASS with 29
-checks (setup +0.116 ns, hold +0.045 ns) and the top with 31 (setup +0.225 ns,
-hold +0.060 ns); flat timing, acceptance, four-state, the views and
-`make ir-drop` pass. The misses, each in `signoff/pending`: the engine's
-utilisation is 50.5% against a point of 52% (its clock buffers are half the
-size now, in release 1.2's outline), which fails `make floorplan-checks`, and
-the flat skew is 0.642 ns at the slow corner against release 1.2's 0.575 ns
-(within the check's 0.7 ns). The first 1.3 run, R26 (commit 39d93ef), had
-failed the top's electrical check and three own checks; the repair stages after
-routing were changed for R29 (run record R29). Counted by access instead of
-the timer's weighing of the macros' `when` terms, an engine draws about
-36.3 mW (1.2: 42.6 mW), because the write-only ports of the heads and link
+**Status: release 1.3 (commit 711ee52, run R31) gives SIGNOFF PASS at both
+levels, meets both power goals and keeps release 1.2's skew and hold margins,
+but misses one of its own bars, the engine's utilisation, so it is not
+released; release 1.2 (commit 09e7f5f, run R21) is the last release that met
+every bar.** Release 1.3 lowers the power on the sustained workload at the
+typical corner from 176.32 to 145.63 mW for the block and from 38.67 to
+32.95 mW an engine (run R31, `make signoff` in a clone at commit 711ee52 on a
+build holding R29's results, `runs/r31_release.rst`), at 115 MHz, with every
+bench run at its 1.2 cycle count and the testbench locked. In R31 the engine
+gave SIGNOFF PASS with 29 checks (setup +0.012 ns, hold +0.031 ns) and the top
+with 31 (setup +0.402 ns, hold +0.043 ns); flat timing (skew 0.478 ns against
+1.2's 0.575 ns, smallest hold +0.034 ns against +0.028 ns), acceptance,
+four-state, the views and `make ir-drop` pass. The miss, in
+`signoff/pending`: the engine's utilisation is 50.5% against a point of 52%
+(its clock buffers are half the size now, in release 1.2's outline with 1.2's
+spares), which fails `make floorplan-checks`; meeting it needs more cells or a
+smaller outline, each excluded by another bar of release 1.3, so it waits for a
+decision. The engine's skew came from its tree builder: R31 corrects the tree
+after the builder (`flow/lzmf_engine/clock_balance.tcl`), and each engine's
+own skew fell from 0.483 ns (R29) to 0.304 ns. The first 1.3 run, R26 (commit
+39d93ef), had failed the top's electrical check and three own checks; R29
+(commit 6475e5b) passed all but the utilisation and the skew. Counted by access
+instead of the timer's weighing of the macros' `when` terms, an engine draws
+about 36.3 mW (1.2: 42.6 mW), because the write-only ports of the heads and link
 macros have MEN and WEN on one net (run record R26). The 1.3 layouts read
 IDCODE `0x44C5A001` (version 4).
 
@@ -45,18 +50,18 @@ again, `[frozen]` passes, and the trial configuration gave SIGNOFF PASS with
 32 checks (T2b, `runs/signoff/t2b_lzmf_top_eco.txt`). The trial's database is
 not a release.
 
-| group (mW, typical corner, workload) | engine, 1.2 (R21, 09e7f5f) | engine, 1.3 (R29, 6475e5b) | top's own cells, 1.2 | top's own cells, 1.3 |
+| group (mW, typical corner, workload) | engine, 1.2 (R21, 09e7f5f) | engine, 1.3 (R31, 711ee52) | top's own cells, 1.2 | top's own cells, 1.3 |
 |---|---|---|---|---|
-| macros | 17.133 | 17.254 | 0.370 | 0.369 |
-| clock network | 8.952 | 5.367 | 11.076 | 7.012 |
-| registers | 7.862 | 5.956 | 9.242 | 5.458 |
-| combinational logic | 4.726 | 4.369 | 0.939 | 0.856 |
-| total | 38.674 | 32.946 | 21.626 | 13.695 |
-| block, four engines and the top | | | 176.320 | 145.480 |
+| macros | 17.133 | 17.254 | 0.370 | 0.368 |
+| clock network | 8.952 | 5.358 | 11.076 | 7.160 |
+| registers | 7.862 | 5.961 | 9.242 | 5.460 |
+| combinational logic | 4.726 | 4.378 | 0.939 | 0.832 |
+| total | 38.674 | 32.951 | 21.626 | 13.821 |
+| block, four engines and the top | | | 176.320 | 145.625 |
 
 The groups are sign-off's, split by `make power-breakdown` (runs R22 and
-R29). Channel 1's primary draws 31.23 mW on its own activity against channel
-0's 32.94 mW (`make power-channels` on R29, `runs/power/r29_channels.txt`), so
+R31). Channel 1's primary draws 31.23 mW on its own activity against channel
+0's 32.95 mW (`make power-channels` on R31, `runs/power/r31_channels.txt`), so
 the engine figure is the heavier channel's.
 
 | release | commit | run | IDCODE | sign-off |
@@ -66,6 +71,7 @@ the engine figure is the heavier channel's.
 | 1.2 | 09e7f5f | R21 | `0x24C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31), every own check passes, release 1.1's skew and hold margins kept (a first run, R20 at 7b6939d, read 0.664 ns of skew) |
 | 1.3, first run | 39d93ef | R26 | `0x44C5A001` | engine SIGNOFF PASS (29 checks); top SIGNOFF FAIL on `electrical` (6 loads, 8 slews over); floorplan-checks, flat-timing and ir-drop fail; power 145.60 mW (goal 150) and 32.95 mW an engine (goal 33) |
 | 1.3, not released | 6475e5b | R29 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31); power 145.48 mW (goal 150) and 32.95 mW an engine (goal 33); floorplan-checks fails on the engine's utilisation (50.5%); flat hold +0.047 ns keeps 1.2's margin, flat skew 0.642 ns does not (1.2: 0.575 ns) |
+| 1.3, not released | 711ee52 | R31 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31); power 145.63 mW (goal 150) and 32.95 mW an engine (goal 33); flat skew 0.478 ns and hold +0.034 ns keep 1.2's margins; floorplan-checks fails on the engine's utilisation (50.5%) |
 
 Each release builds from its own commit.
 
@@ -96,8 +102,8 @@ Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
 the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
 09e7f5f, release 1.2, the last release that met every bar. The rows marked 1.3
-give run R29 (`make signoff` in a clean clone at commit 6475e5b), which gives
-SIGNOFF PASS at both levels but misses two bars.
+give run R31 (`make signoff` in a clone at commit 711ee52 on a build holding
+run R29's results), which gives SIGNOFF PASS at both levels but misses one bar.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -107,11 +113,11 @@ SIGNOFF PASS at both levels but misses two bars.
 | hold, top | at every corner | met in every mode and corner (+0.040 ns) | R21, 09e7f5f |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
-| power, block (1.3) | at most 150 mW (release 1.3 aim) | 145.48 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R29, 6475e5b |
-| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.95 mW (32.946) for `u_ch0_primary`, the heavier channel (`u_ch1_primary` 31.23 mW); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R29, 6475e5b, `make power-channels`, `make power-breakdown`; by access R26, 39d93ef |
-| timing (1.3) | 115 MHz, hold at every corner | engine setup +0.116 ns, hold +0.045 ns; top setup +0.225 ns, hold +0.060 ns; electrical checks pass at both levels | R29, 6475e5b |
-| utilisation, flat timing (1.3) | 52% at routing; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 50.5%, a miss; flat skew 0.642 ns at slow (0.592 ns in capture), 0.359 ns at fast, a miss against 0.575 ns; smallest flat hold +0.047 ns at fast, kept | R29, 6475e5b, `make floorplan-checks flat-timing` |
-| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R29, 6475e5b, `make acceptance` |
+| power, block (1.3) | at most 150 mW (release 1.3 aim) | 145.63 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R31, 711ee52 |
+| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.95 mW (32.951) for `u_ch0_primary`, the heavier channel (`u_ch1_primary` 31.23 mW); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R31, 711ee52, `make power-channels`, `make power-breakdown`; by access R26, 39d93ef |
+| timing (1.3) | 115 MHz, hold at every corner | engine setup +0.012 ns, hold +0.031 ns; top setup +0.402 ns, hold +0.043 ns; electrical checks pass at both levels | R31, 711ee52 |
+| utilisation, flat timing (1.3) | 52% at routing; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 50.5%, a miss; flat skew 0.478 ns at slow (0.473 ns in func and bist), 0.274 ns at fast, kept; smallest flat hold +0.034 ns at fast, kept; each engine's own skew 0.304 ns (R29 0.483 ns) | R31, 711ee52, `make floorplan-checks flat-timing` |
+| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R31, 711ee52, `make acceptance` |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R21, 09e7f5f, `make floorplan-checks` |
 | die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R21, 09e7f5f |
@@ -119,7 +125,7 @@ SIGNOFF PASS at both levels but misses two bars.
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R21, 09e7f5f |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.779 to 3.426 ns at slow, 1.207 to 1.507 ns at fast, every mode; skew 0.575 ns at slow and 0.270 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes); smallest hold +0.028 ns at fast (1.1: +0.005 ns) | R21, 09e7f5f, `make flat-timing` |
 | static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.060%) and VSS 11.9 mV (0.996%) against its 1.25%; 0.94% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R21, 09e7f5f, `make ir-drop` |
-| static IR drop (1.3) | as above | engine 0.52 mV (0.043%) and 0.50 mV; top VDD 10.64 mV (0.887%), VSS 10.14 mV (0.845%); 0.783% and 0.755% summed to the worst engine pins; the dumps leave only antenna diodes unannotated | R29, 6475e5b, `make ir-drop` |
+| static IR drop (1.3) | as above | engine 0.53 mV (0.044%) and 0.50 mV; top VDD 10.54 mV (0.879%), VSS 10.02 mV (0.835%); 0.784% and 0.756% summed to the worst engine pins; the dumps leave only antenna diodes unannotated | R31, 711ee52, `make ir-drop` |
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R21, 09e7f5f |
 | spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R21, 09e7f5f |
 | revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R21, 09e7f5f |
