@@ -366,4 +366,9 @@ listed for integration.
        probe of release 1.1 listed two gates in the whole top with an edit
        that was not kept, so the two are not the same count. Sign-off's
        antenna check and the kit's deck pass both levels. Nothing is needed
-       from the chip.
+       from the chip. On release 1.3's run R31 the probe ran on the top's
+       GDS (8,631 items, not sorted), and a second probe that lets a driver
+       protect a gate only from the metal on which it joins the net
+       (``make antenna-probe-driver``) listed two gates at a ratio of 201.5 in
+       the band and two at 242.1 inside ``u_ch1_checker`` over its link 0
+       macro, not traced (run record R31, section Probes).

@@ -144,6 +144,29 @@ antenna-probe:
 		> $(ANTENNA_PROBE_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_PROBE_DIR)/klayout.log; exit 1; }
 	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_PROBE_DIR)/antenna.lyrdb
 
+# Antenna probe of a second kind: a driver's diffusion protects a gate only from the metal on which
+# it joins the gate's net, so a gate whose driver joins only on a higher metal is held to the plain
+# ratio for the metal below. The kit's deck is edited at run time in a scratch folder, with the
+# edits that the sign-off command's help gives (section closing, ihp-sg13g2): the diode flag is
+# dropped, and each layer's ratio counts only where no diffusion over 0.16 um2 is joined yet. That
+# help notes that a ratio up to 220 against the limit of 200 may stand. It lists what it finds
+# without failing, and stops if an edit did not take.
+.PHONY: antenna-probe-driver
+ANTENNA_DRIVER_DIR = build/probes/antenna_driver
+antenna-probe-driver:
+	rm -rf $(ANTENNA_DRIVER_DIR)
+	mkdir -p $(ANTENNA_DRIVER_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
+	grep -q '{ "d" => diode, var => ' $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
+	klayout -b -r $(ANTENNA_DRIVER_DIR)/antenna_driver.drc -rd input=$(abspath $(ANTENNA_PROBE_GDS)) \
+		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(abspath $(ANTENNA_DRIVER_DIR))/antenna.lyrdb -rd threads=8 \
+		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
+		> $(ANTENNA_DRIVER_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_DRIVER_DIR)/klayout.log; exit 1; }
+	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_DRIVER_DIR)/antenna.lyrdb
+
 # clk arrival of each group of the top's clock tree, as flow/lzmf_top/clock_tree.tcl groups its
 # sinks, slow corner. A probe for tuning the tree, not a check. By default the routed top with its
 # extraction; CLOCK_GROUPS_SPEF= gives the placement estimate, with CLOCK_GROUPS_WIRE="R C" as its

@@ -225,9 +225,37 @@ Left as found
 - ``flow/lzmf_engine/clock_balance.tcl`` names the tree builder's cells by
   their prefixes (``delaybuf_``, ``clkload``), as the builder writes them.
 
+Probes
+======
+
+Run after R31 in its clone, on R31's databases; none is a check, and none
+judges.
+
+- ``make spare-probe``: the chain check fails, as it must, on the routed
+  engine's copy in which one spare flop lost its prefix (2,185 of 2,186 scan
+  flops on a chain, 1 on none, ``probe_flop``).
+- ``make clock-groups-probe`` on the routed top: the top's own register pins
+  come at 3.013 to 3.245 ns at slow (the engines' pins plus 1.400 ns, the
+  middle of the view's internal insertion, at 3.032 to 3.037 ns).
+- ``make antenna-probe`` on the top's GDS, the first time on the top (R20 ran
+  it on the engine's GDS alone): 8,631 items at 2,600 gate positions, 1,587 of
+  them in the top's own area, 711 in the engines' logic, 206 in the engines'
+  macros and 96 in the block buffers' macros. This probe counts only a
+  recognised diode as protection, so it also lists every gate whose driver's
+  diffusion joins its net on a low metal; the items were not sorted further.
+- The second kind, ``make antenna-probe-driver`` (commit after R31; run on
+  R31's top GDS with the same edited deck before the target was committed, the
+  deck compared byte for byte): a driver protects a gate only from the metal on
+  which it joins the gate's net. 14 items at 4 gate positions: two at a summed
+  ratio of 201.5 on the inputs of ``u_regs.reg_rdata[0]`` in the band (limit
+  200; the sign-off command's help, section closing, notes that up to 220 may
+  stand), and two at 242.1, first over at Metal4, inside ``u_ch1_checker`` over
+  its ``u_link0`` macro (engine coordinates 289.0, 148.9 um), found in that
+  engine only and not traced. Sign-off's antenna check passes at both levels.
+
 Not run
 =======
 
-``make release``; the metal-only trial on 1.3; the spare, antenna and
-clock-groups probes; any change for the utilisation, which needs a decision
-between release 1.3's bars (``signoff/pending``).
+``make release``; the metal-only trial on 1.3; any change for the utilisation,
+which needs a decision between release 1.3's bars (``signoff/pending``); any
+repair for the two gates that the second antenna probe lists at 242.1.

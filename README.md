@@ -160,6 +160,7 @@ excerpts of the runs are in `runs/signoff/`.
 | `make spare-probe` | renames one spare flop of the routed engine in a scratch copy and must see the chain check fail on it |
 | `make clock-groups-probe` | late `clk` arrival at the slow corner of each group that the top's clock tree script balances, on the routed top or with the placement estimate, optionally against another run's; a probe for tuning the tree, not a check (flat timing gives the figures that count) |
 | `make antenna-probe` | the kit's antenna deck with only recognised diodes counted as protection, edited at run time; lists what it finds and does not judge (a probe that sign-off does not make) |
+| `make antenna-probe-driver` | the kit's antenna deck edited at run time so that a driver protects a gate only from the metal on which it joins the net; lists what it finds and does not judge (a probe that sign-off does not make) |
 | `make eco-trial`, `make eco-signoff`, `make eco-acceptance` | the metal-only trial on a copy: `eco/trial.patch` applied, the top resynthesised, `eco/trial_changes.tcl` mapped onto spares and tie pairs of the routed top as flow variant `eco`, the copy's sign-off with `[frozen]` from the release's database, and its gate-level benches; the trial is not a release |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
