@@ -370,5 +370,5 @@ listed for integration.
        GDS (8,631 items, not sorted), and a second probe that lets a driver
        protect a gate only from the metal on which it joins the net
        (``make antenna-probe-driver``) listed two gates at a ratio of 201.5 in
-       the band and two at 242.1 inside ``u_ch1_checker`` over its link 0
-       macro, not traced (run record R31, section Probes).
+       the band and two at 242.1 in each engine, inside the area of its
+       link 0 macro, not traced (run record R31, section Probes).

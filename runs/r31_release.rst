@@ -249,13 +249,17 @@ judges.
   which it joins the gate's net. 14 items at 4 gate positions: two at a summed
   ratio of 201.5 on the inputs of ``u_regs.reg_rdata[0]`` in the band (limit
   200; the sign-off command's help, section closing, notes that up to 220 may
-  stand), and two at 242.1, first over at Metal4, inside ``u_ch1_checker`` over
-  its ``u_link0`` macro (engine coordinates 289.0, 148.9 um), found in that
-  engine only and not traced. Sign-off's antenna check passes at both levels.
+  stand), and two at 242.1, first over at Metal4, at (329.3, 190.5) and
+  (329.3, 192.5) um in the engine's own coordinates, inside the area of its
+  ``u_link0`` macro. The probe run again on R31's engine GDS alone lists the
+  same two gates (8 items), so they are in each of the four engines; the run on
+  the top reports them once, in the engine cell's coordinates. Which net they
+  sit on was not traced. Sign-off's antenna check passes at both levels.
 
 Not run
 =======
 
 ``make release``; the metal-only trial on 1.3; any change for the utilisation,
 which needs a decision between release 1.3's bars (``signoff/pending``); any
-repair for the two gates that the second antenna probe lists at 242.1.
+repair for the two gates that the second antenna probe lists at 242.1 in each
+engine.
