@@ -238,11 +238,11 @@ judges.
   come at 3.013 to 3.245 ns at slow (the engines' pins plus 1.400 ns, the
   middle of the view's internal insertion, at 3.032 to 3.037 ns).
 - ``make antenna-probe`` on the top's GDS, the first time on the top (R20 ran
-  it on the engine's GDS alone): 8,631 items at 2,600 gate positions, 1,587 of
-  them in the top's own area, 711 in the engines' logic, 206 in the engines'
-  macros and 96 in the block buffers' macros. This probe counts only a
-  recognised diode as protection, so it also lists every gate whose driver's
-  diffusion joins its net on a low metal; the items were not sorted further.
+  it on the engine's GDS alone): 8,631 items at 2,600 gate positions. This
+  probe counts only a recognised diode as protection, so it also lists every
+  gate whose driver's diffusion joins its net on a low metal. The report gives
+  an item of a repeated cell (an engine, a macro) once, in that cell's own
+  coordinates, so the items were not sorted by place.
 - The second kind, ``make antenna-probe-driver`` (commit after R31; run on
   R31's top GDS with the same edited deck before the target was committed, the
   deck compared byte for byte): a driver protects a gate only from the metal on
