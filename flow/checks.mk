@@ -132,17 +132,21 @@ ANTENNA_PROBE_GDS ?= $(TOP_RESULTS)/6_final.gds
 ANTENNA_PROBE_CELL ?= lzmf_top
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_TECH_JSON = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+# An edited deck $(1) on ANTENNA_PROBE_GDS, its report and log in $(2), then its items listed
+define antenna_deck_run
+klayout -b -r $(1) -rd input=$(abspath $(ANTENNA_PROBE_GDS)) \
+		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(abspath $(2))/antenna.lyrdb -rd threads=8 \
+		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
+		> $(2)/klayout.log 2>&1 || { tail -20 $(2)/klayout.log; exit 1; }
+	$(PYTHON) scripts/probes/antenna_items.py $(2)/antenna.lyrdb
+endef
 antenna-probe:
 	rm -rf $(ANTENNA_PROBE_DIR)
 	mkdir -p $(ANTENNA_PROBE_DIR)
 	sed "s/^diode_presence = evaluate_nets(gate, { 'd' => diode }/diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }/" \
 		$(KIT_DRC)/antenna.drc > $(ANTENNA_PROBE_DIR)/antenna_strict.drc
 	grep -q "^diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }" $(ANTENNA_PROBE_DIR)/antenna_strict.drc
-	klayout -b -r $(ANTENNA_PROBE_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_PROBE_GDS)) \
-		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(abspath $(ANTENNA_PROBE_DIR))/antenna.lyrdb -rd threads=8 \
-		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
-		> $(ANTENNA_PROBE_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_PROBE_DIR)/klayout.log; exit 1; }
-	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_PROBE_DIR)/antenna.lyrdb
+	$(call antenna_deck_run,$(ANTENNA_PROBE_DIR)/antenna_strict.drc,$(ANTENNA_PROBE_DIR))
 
 # Antenna probe of a second kind: a driver's diffusion protects a gate only from the metal on which
 # it joins the gate's net, so a gate whose driver joins only on a higher metal is held to the plain
@@ -161,11 +165,7 @@ antenna-probe-driver:
 	grep -q "put('has_diode', 0)" $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
 	grep -q '{ "d" => diode, var => ' $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
 	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
-	klayout -b -r $(ANTENNA_DRIVER_DIR)/antenna_driver.drc -rd input=$(abspath $(ANTENNA_PROBE_GDS)) \
-		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(abspath $(ANTENNA_DRIVER_DIR))/antenna.lyrdb -rd threads=8 \
-		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
-		> $(ANTENNA_DRIVER_DIR)/klayout.log 2>&1 || { tail -20 $(ANTENNA_DRIVER_DIR)/klayout.log; exit 1; }
-	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_DRIVER_DIR)/antenna.lyrdb
+	$(call antenna_deck_run,$(ANTENNA_DRIVER_DIR)/antenna_driver.drc,$(ANTENNA_DRIVER_DIR))
 
 # clk arrival of each group of the top's clock tree, as flow/lzmf_top/clock_tree.tcl groups its
 # sinks, slow corner. A probe for tuning the tree, not a check. By default the routed top with its

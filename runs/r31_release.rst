@@ -72,7 +72,7 @@ parasitics, slow corner): 11 flops moved to leaves 33 to 258 um away,
 ``delaybuf_37_clk``, kept it, since the heads macro below it would then come
 before the earliest sink. The spread went from 0.312 to 0.166 ns.
 
-R31, first attempt: ``make signoff`` in a clean clone at b8b8955 on a copy of
+R31f, the first attempt of R31: ``make signoff`` in a clean clone at b8b8955 on a copy of
 R29's build; the engine was built again from its tree stage, the top from its
 floorplan on the engine's new views. Flat timing failed in every session on a
 single item: ``u_ch0_stagger.input_second[21]``'s Q drove a net with no
@@ -84,7 +84,7 @@ router's incremental window, and the router routes again only the nets that
 change inside it; in R29 the two handed nets had been routed. The sign-off of
 the top was stopped. Commit 711ee52 opens the window before the edits, as the
 repair rounds do, and stops the stage (FLW-0959) on any net routed again that
-comes back without a wire; that check, run on R31's first database, stops on
+comes back without a wire; that check, run on R31f's database, stops on
 ``eco_drive_1``.
 
 Run R31
@@ -224,6 +224,25 @@ Left as found
   a delay cell (+0.052 ns in the flow's timing, +0.034 ns in flat timing).
 - ``flow/lzmf_engine/clock_balance.tcl`` names the tree builder's cells by
   their prefixes (``delaybuf_``, ``clkload``), as the builder writes them.
+
+A reading after R31 of ``git diff b8b8955`` in ``flow/eco_resize.tcl`` and
+``flow/checks.mk`` (the code that diff holds; ``flow/lzmf_engine/clock_balance.tcl``
+came with b8b8955 itself and was read when written) found:
+
+- Written twice: the two antenna probes ran the same klayout command and item
+  listing; both now call one definition in ``flow/checks.mk`` (the commands
+  that ``make -n`` prints are unchanged, and the second probe gave the same 8
+  items on R31's engine GDS after the change). ``flow/eco_resize.tcl``'s branch
+  for no change places fill and connects the supplies, as ``eco_route`` does at
+  its end; that branch did not run in R31. In ``clock_balance.tcl`` the walk
+  below a net is written in ``cb_tree`` and again in ``cb_sinks_below``, and
+  ``flow/lzmf_engine/post_cts.tcl`` reads the constraints that
+  ``flow/post_cts.tcl`` reads again. Left, since those files are inputs of
+  R31's stages.
+- Depth: the new wire check (FLW-0959) sits in the last stage only; the hold
+  stage and the repair rounds route with the same ``eco_route`` but do not check
+  their nets' wires. Putting it in ``eco_route`` would rerun the engine's
+  signed-off stages; left, and listed here.
 
 Probes
 ======

@@ -90,6 +90,7 @@ R29    lzmf_top     routed     +0.225      0           +0.060    0         0    
 R30t   lzmf_engine  cts        \-          \-          \-        \-        \-     \-              r29_release.rst
 R31a   lzmf_engine  routed     \-          \-          \-        \-        \-     \-              r31_release.rst
 R31t   lzmf_engine  cts        \-          \-          \-        \-        \-     \-              r31_release.rst
+R31f   lzmf_top     routed     \-          \-          \-        0         \-     \-              r31_release.rst
 R31    lzmf_engine  routed     +0.012      0           +0.031    \-        0      359,926         r31_release.rst
 R31    lzmf_top     routed     +0.402      0           +0.043    0         0      328,982         r31_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
