@@ -15,8 +15,12 @@ export SETUP_SLACK_MARGIN = 0.15
 # 1.16 ns into the walk's window update (+0.012 ns at sign-off); replayed on R31's third round with
 # a limit of 1.5 ns and without pin swaps, the endpoint read +0.128 ns once routed and extracted. In
 # run R32, at that limit, an sg13g2_nor2_1 on the same update drove 56 fF at 0.73 ns and sign-off
-# read -0.032 ns.
-export ECO_MAX_TRANSITION = 1.0
+# read -0.032 ns. At 1.0 (0.7 ns held) in engine trial R32y, sign-off's worst path (+0.048 ns,
+# state[1] into window_pos[7]) still had an sg13g2_o21ai_1 at 0.70 ns into 44 fF and an
+# sg13g2_nand3_1 at 0.64 ns into 46 fF, one-size cells that only a buffer can speed up. At 0.9
+# (0.63 ns held) both nets are buffered; on R32y's routed engine 34 pins exceed 0.63 ns at the slow
+# corner (4 exceed 0.70, 562 exceed 0.56), so the rounds add few buffers and little power.
+export ECO_MAX_TRANSITION = 0.9
 
 # The same rounds move the launch flops of late paths onto an earlier clock, ahead of their setup repair
 export ECO_USEFUL_SKEW = $(FLOW_DIR)/lzmf_engine/useful_skew.tcl
