@@ -10,17 +10,20 @@
 export CTS_SETUP_SLACK_MARGIN = 0.5
 export SETUP_SLACK_MARGIN = 0.15
 
-# The repair rounds after routing hold data slews to 0.7 ns (1.0 ns less their 30% margin), so that
+# The repair rounds after routing hold data slews to 0.56 ns (0.8 ns less their 30% margin), so that
 # a weak gate on a long wire gets a buffer or a larger size. In R31 an sg13g2_o21ai_1 drove 76 fF at
 # 1.16 ns into the walk's window update (+0.012 ns at sign-off); replayed on R31's third round with
 # a limit of 1.5 ns and without pin swaps, the endpoint read +0.128 ns once routed and extracted. In
 # run R32, at that limit, an sg13g2_nor2_1 on the same update drove 56 fF at 0.73 ns and sign-off
 # read -0.032 ns. At 1.0 (0.7 ns held) in engine trial R32y, sign-off's worst path (+0.048 ns,
 # state[1] into window_pos[7]) still had an sg13g2_o21ai_1 at 0.70 ns into 44 fF and an
-# sg13g2_nand3_1 at 0.64 ns into 46 fF, one-size cells that only a buffer can speed up. At 0.9
-# (0.63 ns held) both nets are buffered; on R32y's routed engine 34 pins exceed 0.63 ns at the slow
-# corner (4 exceed 0.70, 562 exceed 0.56), so the rounds add few buffers and little power.
-export ECO_MAX_TRANSITION = 0.9
+# sg13g2_nand3_1 at 0.64 ns into 46 fF, one-size cells that only a buffer can speed up. The same
+# engine (tree stage of commit 5135443) was routed twice: held to 0.63 ns (0.9, stopped start of
+# run R33), the rounds buffered 312 nets' drivers and the third round's setup repair ended at
+# -0.006 ns; held to 0.56 ns (0.8, trial R33t), they inserted 422 buffers and the second and third
+# rounds found no setup path under their 0.1 ns margin. R32y's 240 buffers (against R32's 83 at
+# 1.5 ns) had cost 0.017 mW.
+export ECO_MAX_TRANSITION = 0.8
 
 # The same rounds move the launch flops of late paths onto an earlier clock, ahead of their setup repair
 export ECO_USEFUL_SKEW = $(FLOW_DIR)/lzmf_engine/useful_skew.tcl
