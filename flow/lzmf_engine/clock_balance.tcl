@@ -11,7 +11,8 @@
 #   came 1.831 to 1.880 ns behind two of them, and the heads macro 1.818 ns behind seven.
 # The first correction moves such a flop to the nearest leaf of its net that has room; the second
 # takes out a balancing buffer on the latest sink's path while every sink below it stays at or
-# after the earliest sink, and repeats on the new latest sink. Neither adds a cell.
+# after the earliest sink, and repeats on the new latest sink. Neither adds a cell. The third
+# (cb_pad_early_sinks) delays the earliest sinks by a buffer up to the latest.
 
 global clock_balance_limit
 set clock_balance_limit $::env(CTS_CLUSTER_SIZE)
@@ -310,9 +311,93 @@ proc cb_bypass_balancing_buffers {} {
     return $removed
 }
 
+# Third correction: a buffer goes ahead of a driver on the earliest sink's path, the highest whose
+# sinks all stay at or before the latest sink once delayed by it, and stays if the latest sink does
+# not move; repeated on the new earliest sink. In engine trial R32y, routed, 136 flops behind the
+# clock gates of u_link0's staged registers and of history parity groups came 1.48 to 1.56 ns,
+# where the others came from 1.58 ns to the latest at 1.75 ns; at the placement estimate of the
+# same tree they are 1.648 to 1.70 ns, and the others up to 1.865 ns. They set the engine's early
+# insertion (the slow view's min_clock_tree_path, 1.209 ns in run R32 against 1.314 ns in R31), and
+# the top counts an engine at the middle of its view's insertion.
+proc cb_pad_early_sinks {} {
+    global cb_parent cb_driver
+    # One input pin is the load, so the smallest clock buffer of the top's balancing serves, and
+    # it costs less clock power than the tree's sg13g2_buf_8
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set block [cb_block]
+    set padded 0
+    set tried {}
+    for {set round 0} {$round < 40} {incr round} {
+        lassign [cb_spread "early round $round"] early early_pin late late_pin
+        cb_tree
+        set net [[sta::sta_to_db_pin $early_pin] getNet]
+        # A buffer's stage counts 0.12 ns until it is measured
+        set chosen ""
+        while {$net ne "" && [info exists cb_driver([$net getName])]} {
+            set driver $cb_driver([$net getName])
+            if {[$driver getName] in $tried} {
+                break
+            }
+            set highest -Inf
+            foreach name [cb_sinks_below $net] {
+                set arrival [cb_arrival $name]
+                if {$arrival ne "" && $arrival > $highest} {
+                    set highest $arrival
+                }
+            }
+            if {$highest + 0.12 > $late} {
+                break
+            }
+            set chosen $driver
+            set net $cb_parent([$net getName])
+        }
+        if {$chosen eq ""} {
+            break
+        }
+        set input ""
+        foreach iterm [$chosen getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            lappend tried [$chosen getName]
+            continue
+        }
+        set feed [$input getNet]
+        set name clkpad_early_$padded
+        set buffer [odb::dbInst_create $block $master $name]
+        lassign [$chosen getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        lassign [cb_spread "early round $round, ahead of [$chosen getName]"] new_early - new_late -
+        if {$new_late > $late + 0.002 || $new_early <= $early} {
+            puts [format "clock_balance: %s ahead of %s undone (%.3f to %.3f ns)" $name [$chosen getName] $new_early $new_late]
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            lappend tried [$chosen getName]
+            continue
+        }
+        puts [format "clock_balance: %s ahead of %s, earliest %.3f to %.3f ns" $name [$chosen getName] $early $new_early]
+        incr padded
+    }
+    return $padded
+}
+
 cb_spread "built"
 set moved [cb_move_inner_flops]
 estimate_parasitics -placement
 cb_spread "inner flops moved"
 set removed [cb_bypass_balancing_buffers]
-puts "clock_balance: $moved flops moved to leaves, $removed balancing buffers taken out"
+set padded [cb_pad_early_sinks]
+puts "clock_balance: $moved flops moved to leaves, $removed balancing buffers taken out, $padded buffers ahead of early sinks"
