@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A level can align its clock branches again on this round's parasitics (ECO_CLOCK_TRIM)
+if {[info exists ::env(ECO_CLOCK_TRIM)]} {
+    source $::env(ECO_CLOCK_TRIM)
+}
+
 # The kit's transition limit of 2.5 ns is the edge of its tables, and in this session only
 # repair_design can buffer a net, so a one-size gate on a long wire passes both repairs: in run R31
 # the engine's sg13g2_o21ai_1 _21147_ drove 76 fF at 1.16 ns into the walk's window update. A level

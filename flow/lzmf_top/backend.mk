@@ -10,3 +10,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Routed repair rounds: a late engine's branch loses pad buffers while its clock pin follows the
+# earliest engine's by a whole balancing step (flow/lzmf_top/clock_trim.tcl)
+export ECO_CLOCK_TRIM = $(FLOW_DIR)/lzmf_top/clock_trim.tcl
