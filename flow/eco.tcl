@@ -67,6 +67,44 @@ if {[info exists ::env(ECO_MAX_TRANSITION)]} {
 }
 repair_design -slew_margin 30 -cap_margin 30
 
+# repair_design can neither resize nor buffer an SRAM's output: in engine trial R33t it counted
+# u_history.u_macro/B_DOUT[22] among its capacitance violations in every round and left it, 309 um
+# from its capture flop, at 65.07 fF against the view's 64 fF at sign-off. A level can set the
+# SRAMs' output limit (ECO_MACRO_MAX_CAP, pF); a buffer at the pin then takes the loads of each
+# SRAM output whose net passes it less the same 30%.
+if {[info exists ::env(ECO_MACRO_MAX_CAP)]} {
+    set macro_limit [expr {$::env(ECO_MACRO_MAX_CAP) * 0.7e-12}]
+    set macro_buffered 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net isDoNotTouch]} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set cap [[$pin net] capacitance [sta::cmd_scene] max]
+            if {$cap <= $macro_limit} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set dbu [$block getDbUnitsPerMicron]
+            set name macro_out_[incr macro_buffered]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${name}_buffer -net_name ${name}_net
+            utl::info FLW 977 [format "%s/%s drives %.1f fF, over %.1f fF: %s_buffer takes its loads." \
+                [$inst getName] [[$iterm getMTerm] getName] [expr {$cap * 1e15}] [expr {$macro_limit * 1e15}] $name]
+        }
+    }
+    utl::info FLW 978 "$macro_buffered SRAM outputs buffered."
+}
+
 # Pins are not swapped, because a swapped pin leaves its net's extracted parasitics and the repair
 # then credits the swap with wire that is still there. In R31 every round swapped the same pins on
 # that path and read 0.10 ns gained, and the next extraction took it back. Nor does it buffer: its

@@ -25,6 +25,9 @@ export SETUP_SLACK_MARGIN = 0.15
 # 1.5 ns) had cost 0.017 mW.
 export ECO_MAX_TRANSITION = 0.8
 
+# The SRAM views' limit on their outputs, which the same rounds buffer (flow/eco.tcl)
+export ECO_MACRO_MAX_CAP = 0.064
+
 # The same rounds move the launch flops of late paths onto an earlier clock, ahead of their setup repair
 export ECO_USEFUL_SKEW = $(FLOW_DIR)/lzmf_engine/useful_skew.tcl
 
