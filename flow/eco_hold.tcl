@@ -62,7 +62,14 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # under SETUP_SLACK_MARGIN. The slack is measured with the cell in place because a fixed allowance
 # misjudges it: in run R31 that SCD had 0.960 ns of setup against the clk to reg_clk crossing bound,
 # so a rule of one nanosecond kept the cell out, and with the cell it keeps 0.38 ns.
-# The paths are read out before any other timing query, which would leave them stale.
+# The paths are read out before any other timing query, which would leave them stale. The
+# extraction is read again first: the repair times what it changed on the global router's
+# estimates and leaves those in place of the extracted parasitics, and so read, trial R33t's second
+# pass saw u_link1.u_macro/B_DIN[4] at +0.060 ns after a repair that changed nothing, where the
+# extraction and sign-off read +0.028 ns (R31: +0.031 ns); replayed with the extraction read again,
+# that pin and B_DIN[17] (+0.038 ns) get delay cells and keep over 4.5 ns of setup.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 set leftovers {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $::env(ECO_HOLD_MARGIN) -sort_by_slack] {
