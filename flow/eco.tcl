@@ -65,6 +65,14 @@ if {[info exists ::env(ECO_CLOCK_TRIM)]} {
 if {[info exists ::env(ECO_MAX_TRANSITION)]} {
     set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 }
+# A buffer that a round inserts is routed only after the round's own timing, and the last round's
+# are never timed by another: in run R36 the engine's third round put sg13g2_buf_1 buffers on the
+# reset tree and ahead of u_history.u_macro/A_BIST_WEN, which once routed gave sign-off a setup miss
+# of -0.182 ns from rst_n into u_chain_walk.s2_limit1[0] and a slew of 0.803 ns at the macro pin
+# (limit 0.595 ns). A level can bar its weakest buffers from these rounds (ECO_DONT_USE).
+if {[info exists ::env(ECO_DONT_USE)]} {
+    set_dont_use $::env(ECO_DONT_USE)
+}
 repair_design -slew_margin 30 -cap_margin 30
 
 # repair_design can neither resize nor buffer an SRAM's output: in engine trial R33t it counted

@@ -25,6 +25,9 @@ export SETUP_SLACK_MARGIN = 0.15
 # 1.5 ns) had cost 0.017 mW.
 export ECO_MAX_TRANSITION = 0.8
 
+# The rounds buffer with sg13g2_buf_2 and larger (flow/eco.tcl)
+export ECO_DONT_USE = sg13g2_buf_1
+
 # The SRAM views' limit on their outputs, which the same rounds buffer (flow/eco.tcl)
 export ECO_MACRO_MAX_CAP = 0.064
 
