@@ -392,6 +392,38 @@ one buffer out: the routed engine's clock pins spread from 1.633 to 1.814 ns,
 each engine's own skew in flat timing fell from 0.483 to 0.304 ns and the flat
 skew from 0.642 to 0.478 ns (run record R31).
 
+In the 222-row engine the same tree left about 140 flops behind the clock
+gates of ``u_link0``'s staged registers and of history parity groups 0.08 to
+0.1 ns ahead of the rest (engine trial R32y, routed: 1.48 to 1.56 ns, the rest
+1.58 to 1.75 ns). They set the slow view's ``min_clock_tree_path`` (1.209 ns
+in run R32, R31 1.314 ns), and the top, which counts an engine at the middle
+of its view's insertion, then delivered the engines' clock later against its
+own groups. A third correction in the same script puts an ``sg13g2_buf_2``
+ahead of the highest driver on the earliest sink's path whose sinks all stay
+at or before the latest sink once delayed by it, repeats on the new earliest
+sink, and takes the buffer out again if the latest sink moves. On the tree of
+trial R35e it added 14 buffers and the placement estimate's spread went from
+0.217 to 0.128 ns; routed, the engine's flops came 1.58 to 1.77 ns, its own
+skew read 0.33 ns (R32 0.41 ns) and the slow view's ``min_clock_tree_path``
+1.314 ns.
+
+The top's balancing pads on the placement estimate in steps of one
+``sg13g2_buf_2`` (about 0.12 ns), so a group may stay up to half a step off,
+and routing moves the branches again. In run R32 the estimate left the
+engines' clock pins within 0.056 ns of each other, and routed the checkers'
+pins came 0.103 and 0.097 ns after the primaries' (1.751 and 1.760 ns against
+1.648 and 1.663 ns at slow), each behind two such pads, so the checkers'
+latest flops set the flat skew. The top's routed repair rounds therefore trim
+the engine branches on their own extraction (``flow/lzmf_top/clock_trim.tcl``):
+a late engine's branch loses one ``sg13g2_buf_2`` pad that drives only the next
+stage of that branch for each whole step by which its pin follows the earliest
+engine's. In trial R35e the first round read the checkers 0.094 and 0.104 ns
+after ``u_ch0_primary`` and took one pad from each; the second round read the
+four pins at 1.697 to 1.736 ns, and flat timing read a skew of 0.520 ns. In
+run R36 both changes gave a flat skew of 0.527 ns at slow and 0.256 ns at
+fast, each engine's own skew 0.313 to 0.320 ns, and a smallest flat hold of
++0.049 ns (run record R36).
+
 Power grid
 ==========
 
@@ -622,6 +654,20 @@ first attempt the edits came before it, and a handed flop's new net came out
 with no wire. The stage now stops on any net that it routes again and that
 comes back without a wire (FLW-0959).
 
+The engine has no such last stage, so its rounds guard against the same
+cause. They hold data slews to 0.56 ns (``ECO_MAX_TRANSITION`` 0.8 less the
+30% margin), so that a one-size gate on a long wire gets a buffer: engine trial
+R33t then read +0.180 ns of setup where R32y, at 0.7 ns, read +0.048 ns with an
+``sg13g2_o21ai_1`` at 0.70 ns on its worst path. They buffer with
+``sg13g2_buf_2`` and larger (``ECO_DONT_USE``): in run R36 the third round's
+``sg13g2_buf_1`` cells on the reset tree and ahead of
+``u_history.u_macro/A_BIST_WEN`` gave sign-off -0.182 ns from ``rst_n`` and
+0.803 ns of slew at that pin, and engine trial R37e, without them, passed.
+And a buffer at the pin takes the loads of each SRAM output whose net passes
+the view's 64 fF less 30% (``ECO_MACRO_MAX_CAP``), which ``repair_design``
+counts but cannot mend: trial R33t left ``B_DOUT[22]`` at 65.07 fF
+(``flow/eco.tcl``, ``flow/lzmf_engine/backend.mk``).
+
 Before the last stage both levels repair hold once more
 (``flow/eco_hold.tcl``). The rounds time both corners on one extraction at
 1.12 times, sign-off's slow scale, while sign-off times the fast corner at
@@ -634,7 +680,15 @@ R26h on R26's routed top that read +0.001 ns and +0.030 ns on those two paths. I
 0.08 ns at the top, which keeps the stream input above release 1.2's smallest
 flat hold of +0.028 ns, and 0.045 ns in the engine, where R26 read +0.017 ns at
 a link macro's address pin with ten macro pins under 0.045 ns
-(``flow/flow.mk``).
+(``flow/flow.mk``). The stage runs twice, the second pass on the first one's
+extraction, and gives each pin still under its margin a delay cell of its own
+if the pin keeps the level's setup margin with it. It reads its extraction
+again before it looks for those pins, since the repair leaves the global
+router's estimates in their place: in engine trial R33t the second pass read
+``u_link1`` ``B_DIN[4]`` at +0.060 ns on the estimates and found nothing, where
+the extraction and sign-off read +0.028 ns. In run R36 the top's stage put a
+delay cell at ``u_reg_clock_reset_sync.release_n``'s SCD (+0.037 ns, 0.349 ns
+of setup with it), and engine trial R37e reads +0.046 ns of hold at sign-off.
 
 Loop timing
 ===========

@@ -106,4 +106,11 @@ R32    lzmf_engine  routed     -0.032      -0.042      +0.051    \-        0    
 R32    lzmf_top     routed     +0.210      0           +0.080    0         0      331,830         r32_release.rst
 R32y   lzmf_engine  routed     +0.048      0           +0.046    \-        0      359,820         r32_release.rst
 R32z   lzmf_engine  cts        \-          \-          \-        \-        \-     \-              r32_release.rst
+R33    lzmf_engine  routed     \-          \-          \-        \-        \-     \-              r36_release.rst
+R33t   lzmf_engine  routed     +0.180      0           +0.028    \-        0      361,895         r36_release.rst
+R35e   lzmf_engine  routed     -0.241      -0.706      \-        \-        \-     \-              r36_release.rst
+R35e   lzmf_top     routed     \-          \-          \-        \-        \-     \-              r36_release.rst
+R36    lzmf_engine  routed     -0.182      -0.499      +0.049    \-        0      362,210         r36_release.rst
+R36    lzmf_top     routed     +0.039      0           +0.080    0         0      332,110         r36_release.rst
+R37e   lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r36_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

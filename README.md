@@ -9,27 +9,37 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, run R32 (engines of 222 rows): the band with both block buffers across the north, the four engines below, the centre column between them with rows only beside the south engines' clock pins, spare clusters and the revision tie pairs highlighted](runs/pictures/r32_top_spares.png)
+![lzmf_top routed, run R36 (engines of 222 rows): the band with both block buffers across the north, the four engines below, the centre column between them with rows only beside the south engines' clock pins, spare clusters and the revision tie pairs highlighted](runs/pictures/r36_top_spares.png)
 
 **Status: release 1.3 is not released; release 1.2 (commit 09e7f5f, run R21)
 is the last release that met every bar.** Release 1.3 lowers the power on the
-sustained workload at the typical corner from 176.32 to 145.78 mW for the
-block and from 38.67 to 32.79 mW an engine (run R32), at 115 MHz, with every bench run at
-its 1.2 cycle count and the testbench locked. Its engine outline now follows
-its cells: 222 rows (1,472.16 x 846.72 um) instead of 226, and a die of
-3,065.76 x 2,173.50 um, where run R32 (`make signoff` at commit 9404017,
-`runs/r32_release.rst`) reads 51.9% of utilisation and `make floorplan-checks`
-passes at both levels. The top's global route converged after 5 extra
-iterations once the centre column between the engines kept its rows only in
-the south clock window. R32 misses two bars, both in `signoff/pending`: the
-engine's setup, -0.032 ns against +0.05 ns on the walk's window update (the
-engine's sign-off fails on it; engine trial R32y at commit e109492 reads
-+0.048 ns), and the flat clock skew, 0.641 ns against 1.2's 0.575 ns, whose
-latest sink is a flop that the engine's tree correction had moved 437 um (commit
-5135443 limits that move to 150 um). The hold stage now runs twice, the
-engine's hold reads +0.051 ns and the smallest flat hold +0.050 ns, and the
-driver-aware antenna probe lists no item on R32's engine. `make release` was
-not run. The 1.3 layouts read IDCODE `0x44C5A001` (version 4).
+sustained workload at the typical corner from 176.32 to 146.36 mW for the
+block and from 38.67 to 32.90 mW an engine (run R36), at 115 MHz, with every
+bench run at its 1.2 cycle count and the testbench locked. Its engine outline
+follows its cells: 222 rows (1,472.16 x 846.72 um) instead of 226, and a die of
+3,065.76 x 2,173.50 um.
+
+Run R36 (`make release` in a clean clone of the release candidate 83da211,
+which is commit b6ef0ea with `signoff/pending` emptied; `runs/r36_release.rst`)
+is release 1.3's first release run. It meets release 1.2's flat margins again,
+skew 0.527 ns (bar 0.575 ns; R32 0.641 ns) and smallest hold +0.049 ns (bar
++0.028 ns), now that the engine's tree correction delays its earliest sinks and
+the top's routed rounds trim the engine branches; the engine's utilisation
+reads 52.4%, and floorplan-checks, acceptance, four-state, views and ir-drop
+pass. The engine's sign-off fails on two items that its last repair round made
+with `sg13g2_buf_1` buffers: setup -0.182 ns from `rst_n` into
+`u_chain_walk.s2_limit1[0]` and a slew of 0.803 ns at
+`u_history.u_macro/A_BIST_WEN` (limit 0.595 ns). The top's sign-off passes all
+its own checks (setup +0.039 ns, hold +0.080 ns) and fails on `levels`, since
+the engine's does, so neither `--release` run passes. Commit dba40a7 keeps the
+rounds to `sg13g2_buf_2` and larger: engine trial R37e (that commit, from R36's
+tree stage) passes every sign-off check with setup +0.104 ns, hold +0.046 ns
+and 32.93 mW; its one failing item is the pending row that its pass makes
+stale. A release run at the last commit was not made. The 1.3 layouts read
+IDCODE `0x44C5A001` (version 4).
+
+Run R32 (commit 9404017, `runs/r32_release.rst`) first built the 222-row
+outline: utilisation 51.9%, engine setup -0.032 ns, flat skew 0.641 ns.
 
 Run R31 (commit 711ee52), in release 1.2's outline of 226 rows, gave SIGNOFF
 PASS at both levels (engine setup +0.012 ns, hold +0.031 ns; top +0.402 and
@@ -74,6 +84,7 @@ the engine figure is the heavier channel's.
 | 1.3, not released | 6475e5b | R29 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31); power 145.48 mW (goal 150) and 32.95 mW an engine (goal 33); floorplan-checks fails on the engine's utilisation (50.5%); flat hold +0.047 ns keeps 1.2's margin, flat skew 0.642 ns does not (1.2: 0.575 ns) |
 | 1.3, not released | 711ee52 | R31 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31); power 145.63 mW (goal 150) and 32.95 mW an engine (goal 33); flat skew 0.478 ns and hold +0.034 ns keep 1.2's margins; floorplan-checks fails on the engine's utilisation (50.5%) |
 | 1.3, not released | 9404017 | R32 | `0x44C5A001` | engines of 222 rows; engine SIGNOFF FAIL on `slack` alone (setup -0.032 ns; engine trial R32y at e109492: SIGNOFF PASS, +0.048 ns); top SIGNOFF FAIL on `levels` alone (30 checks pass, setup +0.210 ns, hold +0.080 ns); power 145.78 mW (goal 150) and 32.79 mW an engine (goal 33); floorplan-checks passes (engine 51.9%); flat hold +0.050 ns keeps 1.2's margin, flat skew 0.641 ns does not |
+| 1.3, not released | 83da211 (b6ef0ea) | R36 | `0x44C5A001` | first `make release` of 1.3; engine SIGNOFF FAIL on `slack` (setup -0.182 ns from `rst_n`) and `electrical` (a slew of 0.803 ns at a history macro pin), both from its last round's `sg13g2_buf_1` buffers (engine trial R37e at dba40a7: every check passes, setup +0.104 ns, hold +0.046 ns); top SIGNOFF FAIL on `levels` alone (30 checks pass, setup +0.039 ns, hold +0.080 ns); power 146.36 mW (goal 150) and 32.90 mW an engine (goal 33); floorplan-checks passes (engine 52.4%); flat skew 0.527 ns and hold +0.049 ns keep 1.2's margins |
 
 Each release builds from its own commit.
 
@@ -104,8 +115,9 @@ Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
 the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
 09e7f5f, release 1.2, the last release that met every bar. The rows marked 1.3
-give run R32 (`make signoff` in a clean clone at commit 9404017, on the engine
-of that commit built from its tree stage), which misses two bars.
+give run R36 (`make release` in a clean clone of the release candidate 83da211,
+commit b6ef0ea with `signoff/pending` emptied), which misses the engine's
+sign-off.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -115,20 +127,20 @@ of that commit built from its tree stage), which misses two bars.
 | hold, top | at every corner | met in every mode and corner (+0.040 ns) | R21, 09e7f5f |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
-| power, block (1.3) | at most 150 mW (release 1.3 aim) | 145.78 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R32, 9404017 |
-| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.79 mW (32.792) for `u_ch0_primary`, the heavier channel (32.797 against `u_ch1_primary`'s 31.093 mW on their own activity); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R32, 9404017, `make power-channels`; by access R26, 39d93ef |
-| timing (1.3) | 115 MHz, hold at every corner; engine setup at least +0.05 ns (release 1.3) | engine setup -0.032 ns, a miss (engine trial R32y at e109492: +0.048 ns, SIGNOFF PASS), hold +0.051 ns; top setup +0.210 ns, hold +0.080 ns; electrical checks pass at both levels | R32, 9404017 |
-| utilisation, flat timing (1.3) | 51.0 to 53.0% at routing in the 1.3 outline; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 51.9% in 222 rows, passes; flat skew 0.641 ns at slow, a miss (R31 0.478 ns), 0.249 ns at fast; smallest flat hold +0.050 ns at fast, kept; each engine's own skew 0.401 to 0.408 ns (R31 0.304 ns) | R32, 9404017, `make floorplan-checks flat-timing` |
-| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R32, 9404017, `make floorplan-checks acceptance` |
+| power, block (1.3) | at most 150 mW (release 1.3 aim) | 146.36 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R36, 83da211 |
+| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.90 mW (32.899) at sign-off, on channel 0's activity, which `make power-channels` found the heavier in R32 (32.797 against 31.093 mW; not run on R36); engine trial R37e 32.93 mW; about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R36, 83da211; R37e, dba40a7; by access R26, 39d93ef |
+| timing (1.3) | 115 MHz, hold at every corner; engine setup at least +0.05 ns (release 1.3) | engine setup -0.182 ns from `rst_n` into `u_chain_walk.s2_limit1[0]`, a miss, and one slew over its limit (0.803 ns at `u_history.u_macro/A_BIST_WEN`); engine trial R37e: setup +0.104 ns, hold +0.046 ns, electrical checks pass; R36's engine hold +0.049 ns; top setup +0.039 ns, hold +0.080 ns, electrical checks pass | R36, 83da211; R37e, dba40a7 |
+| utilisation, flat timing (1.3) | 51.0 to 53.0% at routing in the 1.3 outline; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 52.4% in 222 rows, passes; flat skew 0.527 ns at slow (R32 0.641 ns), 0.256 ns at fast; smallest flat hold +0.049 ns at fast; flat setup +0.019 ns; each engine's own skew 0.313 to 0.320 ns (R32 0.401 to 0.408 ns) | R36, 83da211, `make floorplan-checks flat-timing` |
+| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R36, 83da211, `make floorplan-checks acceptance` |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R21, 09e7f5f, `make floorplan-checks` |
 | die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R21, 09e7f5f |
-| die (1.3) | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41 to 1 (engine 1,472.16 x 846.72 um, 222 rows); die-area goals pass at both levels | R32, 9404017 |
+| die (1.3) | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41 to 1 (engine 1,472.16 x 846.72 um, 222 rows); die-area goals pass at both levels | R32, 9404017; R36, 83da211 |
 | channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R21, 09e7f5f |
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R21, 09e7f5f |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.779 to 3.426 ns at slow, 1.207 to 1.507 ns at fast, every mode; skew 0.575 ns at slow and 0.270 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes); smallest hold +0.028 ns at fast (1.1: +0.005 ns) | R21, 09e7f5f, `make flat-timing` |
 | static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.060%) and VSS 11.9 mV (0.996%) against its 1.25%; 0.94% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R21, 09e7f5f, `make ir-drop` |
-| static IR drop (1.3) | as above | engine 0.49 mV (0.041%) and 0.64 mV (0.053%); top VDD 10.47 mV (0.872%), VSS 9.98 mV (0.832%); 0.772% and 0.763% summed to the worst engine pins | R32, 9404017, `make ir-drop` |
+| static IR drop (1.3) | as above | engine 0.49 mV (0.041%) and 0.65 mV (0.054%); top VDD 11.86 mV (0.988%), VSS 10.09 mV (0.841%); 0.775% and 0.766% summed to the worst engine pins | R36, 83da211, `make ir-drop` |
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R21, 09e7f5f |
 | spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R21, 09e7f5f |
 | revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R21, 09e7f5f |
