@@ -102,12 +102,13 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R31, the latest run of release 1.3. They
-come from ``make flat-timing`` on the final netlists of both levels in
-``func`` mode, with the sign-off capacitance factor of each corner. The
-typical corner was not run. The port registers are the flops that capture
-``inN_data``, ``inN_valid`` and ``tokN_ready``, and those that launch
-``inN_ready`` and the token outputs.
+The table gives the figures of run R36, the latest run of release 1.3 (its
+first release run; release 1.3 is not made). They come from
+``make flat-timing`` on the final netlists of both levels in ``func`` mode,
+with the sign-off capacitance factor of each corner. The typical corner was
+not run. The port registers are the flops that capture ``inN_data``,
+``inN_valid`` and ``tokN_ready``, and those that launch ``inN_ready`` and the
+token outputs.
 
 .. list-table::
    :header-rows: 1
@@ -117,30 +118,32 @@ typical corner was not run. The port registers are the flops that capture
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.078 ns
-     - 1.315 ns
+     - 3.114 ns
+     - 1.346 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.847 to 3.338 ns
-     - 1.253 to 1.481 ns
+     - 2.856 to 3.334 ns
+     - 1.283 to 1.498 ns
    * - allowed later by
-     - 0.390 ns (``tok1_ready`` setup)
-     - 0.182 ns (``tok1_data`` hold)
+     - 0.019 ns (``tok0_ready`` setup)
+     - 0.193 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.627 ns (``in0_data`` hold)
-     - 0.190 ns (``in0_data`` hold)
+     - 0.546 ns (``in0_data`` hold)
+     - 0.156 ns (``in0_data`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.451 and 3.468 ns after our ``clk`` pin at the slow corner and
-between 1.125 and 1.497 ns at the fast corner. The window at the fast corner is
-0.372 ns (run R29: 0.205 ns; release 1.2: 0.203 ns, from 1.305 to 1.508 ns;
-run R26 of release 1.3 had no window there, its ``in0_valid`` hold reading
--0.014 ns at L).
+between 2.568 and 3.133 ns after our ``clk`` pin at the slow corner and
+between 1.190 and 1.539 ns at the fast corner. The window at the fast corner is
+0.349 ns (run R31: 0.372 ns; release 1.2: 0.203 ns, from 1.305 to 1.508 ns).
+At the slow corner the later side shrank from 0.390 ns in R31 to 0.019 ns in
+R36, set by ``tok0_ready`` into ``u_ch0_compare.tok_data[3]`` (the top's
+sign-off reads +0.039 ns on that path at its own budget); the cause was not
+examined.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.804 to 3.354 ns at the slow corner and 1.191 to 1.495 ns at the
-fast corner over every mode. The skew is 0.478 ns at slow (0.473 ns in
-``func`` and ``bist``) and 0.274 ns at fast (0.262 ns in ``capture``; run R31,
-``make flat-timing``; release 1.2 read 0.575 and 0.270 ns in every mode). The clock pin is on the west edge
+included, is 2.816 to 3.442 ns at the slow corner and 1.215 to 1.503 ns at the
+fast corner over every mode. The skew is 0.527 ns at slow and 0.256 ns at fast
+in every mode (run R36, ``make flat-timing``; R31 0.478 and 0.274 ns; release
+1.2 read 0.575 and 0.270 ns). The clock pin is on the west edge
 60 um above the south-west corner, on Metal3. The table above is what binds
 the chip's tree.
 
@@ -175,8 +178,8 @@ edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
 corners. In run R21 (release 1.2) the block draws 176.32 mW on the sustained
 workload, from the sign-off power check at the typical corner with the bench's
-activity (each engine 38.67 mW), and in run R31 (release 1.3) 145.63 mW (each
-engine 32.95 mW). During the memory test release 1.2 draws
+activity (each engine 38.67 mW), and in run R36 (release 1.3) 146.36 mW (each
+engine 32.90 mW; R31 145.63 and 32.95 mW). During the memory test release 1.2 draws
 134 mW (the top's own cells 32.3 mW and 25.4 mW an engine, ``make ir-drop`` in
 run R21); in R31 an engine draws 18.12 mW in the memory test and the top's own
 cells 23.83 mW. Release 1.2's heavier of the two for each cell gives

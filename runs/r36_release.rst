@@ -248,4 +248,9 @@ Not run, and left as they are
   clock gate on its own; left as they are.
 * The hold stage's leftover cells are judged for setup on the extraction read
   again, with no parasitics yet for the nets that the repair made.
+* At the slow corner the chip's clock may now reach the port registers only
+  0.019 ns later than their mean arrival (R31 0.390 ns), set by ``tok0_ready``
+  into ``u_ch0_compare.tok_data[3]``, where the top's sign-off reads +0.039 ns
+  (R32's top +0.210 ns); flat setup is +0.019 ns there. Both stay positive and
+  the integration notes give the new window; the cause was not examined.
 * The metal-only trial is release 1.2's; it was not run on 1.3.
