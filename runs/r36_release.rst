@@ -166,8 +166,8 @@ Every bench run keeps its 1.2 cycle count: both sign-offs' bench reads 48,977
 cycles on the workload's channel 0, 1.993 cycles a byte. ``make ir-drop`` was
 stopped with the run, which release-top could only fail, and then ran on its
 own on R36's build
-(``runs/signoff/r36_summary.txt``). ``make power-channels`` and
-``make power-breakdown`` were not run on R36.
+(``runs/signoff/r36_summary.txt``). ``make power-channels`` ran on
+R36's netlists afterwards (below); ``make power-breakdown`` was not run.
 
 Both engine misses come from buffers of the third repair round, which no later
 round times: ``repair_design`` put ``sg13g2_buf_1`` cells on the reset tree
@@ -193,9 +193,21 @@ antenna pass. Trial R37t builds the top on it (section below).
 Top trial R37t
 ==============
 
-R37t is ``make top-final`` on R37e's engine in the same clone, then
-``make flat-timing`` and ``signoff run signoff/lzmf_top.toml``. It had not
-finished when this record was written.
+R37t is ``make top-final`` on R37e's engine in the same clone (commit
+dba40a7), then ``make flat-timing`` and ``signoff run signoff/lzmf_top.toml``.
+The balancing added 147 ``sg13g2_buf_2`` in its fine steps; global route
+converged after 6 extra iterations, TopMetal1 12.93%. With R37e's views the
+balancing left the engine pins within 0.051 ns in the first round, and the
+clock trim took no pad in any round. The hold stage put a delay cell at
+``u_regs.u_ack_sync.q``'s SCD (+0.010 ns, 0.386 ns of setup with it).
+
+Flat timing (``runs/flat/r37t_func_slow.txt``): skew 0.536 ns at slow in every
+mode (bar 0.575 ns), 0.240 ns at fast; smallest hold +0.045 ns at fast (bar
++0.028 ns); setup +0.104 ns (the engine's own path) and +0.440 ns in shift
+and capture; each engine's own skew 0.309 to 0.316 ns, the top's 0.457 ns.
+The port window: at slow the outside clock may come 0.131 ns later and
+0.496 ns earlier than L, at fast 0.145 ns later and 0.085 ns earlier.
+The top's sign-off of R37t had not finished when this record was written.
 
 Pictures
 ========
@@ -222,6 +234,8 @@ R35e     the engine at 344bff1 with the trim of 912c275, and the top on it;     
 R36      ``make release`` of the candidate 83da211 (b6ef0ea)                     above
 R37e     the engine at dba40a7 from R36's tree stage                             every sign-off check passes; setup +0.104 ns,
                                                                                  hold +0.046 ns, 32.926 mW
+R37t     the top on R37e's engine, ``make flat-timing``, the top's sign-off      flat skew 0.536 ns, hold +0.045 ns, setup
+                                                                                 +0.104 ns; top sign-off below
 =======  ======================================================================  ==============================================
 
 Not run, and left as they are
@@ -230,10 +244,11 @@ Not run, and left as they are
 * Release 1.3 is not made. The flow at the last commit (dba40a7 and the
   records after it) was not run whole from a clean clone: its engine change is
   measured by trial R37e alone.
-* ``make power-channels`` and ``make power-breakdown`` were not run on R36 or
-  R37e; the engine's power figure is sign-off's, on channel 0's activity, which
-  R32's ``make power-channels`` found the heavier (32.797 against
-  31.093 mW). R37e's 32.926 mW leaves 0.074 mW under the goal of 33 mW; the
+* ``make power-channels`` ran on R36's final netlists in a clone of its own
+  (``runs/power/r36_channels.txt``): ``u_ch0_primary`` 32.898 mW,
+  ``u_ch1_primary`` 31.187 mW (0.948), so channel 0, which sign-off measures
+  (32.899 mW), stays the heavier. It was not run on R37e, and
+  ``make power-breakdown`` was not run. R37e's 32.926 mW leaves 0.074 mW under the goal of 33 mW; the
   third tree correction's 14 clock buffers and the rounds' extra buffers cost
   about 0.09 mW against R33t.
 * The antenna probes were not run on R36's GDS.

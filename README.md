@@ -35,7 +35,9 @@ the engine's does, so neither `--release` run passes. Commit dba40a7 keeps the
 rounds to `sg13g2_buf_2` and larger: engine trial R37e (that commit, from R36's
 tree stage) passes every sign-off check with setup +0.104 ns, hold +0.046 ns
 and 32.93 mW; its one failing item is the pending row that its pass makes
-stale. A release run at the last commit was not made. The 1.3 layouts read
+stale. With the top built on it (trial R37t), flat timing reads a skew of
+0.536 ns and a smallest hold of +0.045 ns. A release run at the last commit was
+not made. The 1.3 layouts read
 IDCODE `0x44C5A001` (version 4).
 
 Run R32 (commit 9404017, `runs/r32_release.rst`) first built the 222-row
@@ -128,9 +130,9 @@ sign-off.
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
 | power, block (1.3) | at most 150 mW (release 1.3 aim) | 146.36 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R36, 83da211 |
-| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.90 mW (32.899) at sign-off, on channel 0's activity, which `make power-channels` found the heavier in R32 (32.797 against 31.093 mW; not run on R36); engine trial R37e 32.93 mW; about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R36, 83da211; R37e, dba40a7; by access R26, 39d93ef |
+| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.90 mW (32.899) at sign-off for `u_ch0_primary`, the heavier channel (`make power-channels`: 32.898 against `u_ch1_primary`'s 31.187 mW on their own activity); engine trial R37e 32.93 mW; about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R36, 83da211, `make power-channels`; R37e, dba40a7; by access R26, 39d93ef |
 | timing (1.3) | 115 MHz, hold at every corner; engine setup at least +0.05 ns (release 1.3) | engine setup -0.182 ns from `rst_n` into `u_chain_walk.s2_limit1[0]`, a miss, and one slew over its limit (0.803 ns at `u_history.u_macro/A_BIST_WEN`); engine trial R37e: setup +0.104 ns, hold +0.046 ns, electrical checks pass; R36's engine hold +0.049 ns; top setup +0.039 ns, hold +0.080 ns, electrical checks pass | R36, 83da211; R37e, dba40a7 |
-| utilisation, flat timing (1.3) | 51.0 to 53.0% at routing in the 1.3 outline; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 52.4% in 222 rows, passes; flat skew 0.527 ns at slow (R32 0.641 ns), 0.256 ns at fast; smallest flat hold +0.049 ns at fast; flat setup +0.019 ns; each engine's own skew 0.313 to 0.320 ns (R32 0.401 to 0.408 ns) | R36, 83da211, `make floorplan-checks flat-timing` |
+| utilisation, flat timing (1.3) | 51.0 to 53.0% at routing in the 1.3 outline; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 52.4% in 222 rows, passes; flat skew 0.527 ns at slow (R32 0.641 ns), 0.256 ns at fast; smallest flat hold +0.049 ns at fast; flat setup +0.019 ns; each engine's own skew 0.313 to 0.320 ns (R32 0.401 to 0.408 ns); trial R37t (the top on R37e's engine): skew 0.536 ns, hold +0.045 ns | R36, 83da211, `make floorplan-checks flat-timing` |
 | scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R36, 83da211, `make floorplan-checks acceptance` |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R21, 09e7f5f, `make floorplan-checks` |
