@@ -44,7 +44,7 @@ only a buffer speeds them up, and the rounds held data slews to 0.7 ns. On
 R32y's routed engine 4 pins exceed 0.70 ns at the slow corner, 34 exceed
 0.63 ns and 562 exceed 0.56 ns. The same engine (tree stage of 5135443) was
 routed twice. Held to 0.63 ns (the first start of R33, stopped), the rounds
-buffered 312 nets and the third round's setup repair ended at -0.006 ns. Held
+inserted 312 buffers and the third round's setup repair ended at -0.006 ns. Held
 to 0.56 ns (trial R33t), they inserted 422 buffers, the second and third rounds
 found no setup path under their 0.1 ns margin, and sign-off read setup
 +0.180 ns (``state[1]`` into ``position[9]``), hold +0.028 ns and 32.840 mW
@@ -52,9 +52,11 @@ found no setup path under their 0.1 ns margin, and sign-off read setup
 
 R33t's sign-off failed ``electrical`` on one pin: ``u_history.u_macro``
 ``B_DOUT[22]`` drove 65.07 fF against the SRAM view's 64 fF, 309 um from its
-capture flop. ``repair_design`` counted it among its capacitance violations in
-every round (53.3, 60.5 and 62.4 fF extracted) and cannot resize or buffer an
-SRAM's output. The rounds now put a buffer at each SRAM output whose net
+capture flop. Each round's ``repair_design`` found capacitance violations (10, 4 and 4)
+while that net stood over the limit less its 30% margin (53.3, 60.5 and
+62.4 fF extracted), and left it: replayed on the third round's input, it
+reported the pin and did not change its net. It cannot resize an SRAM's output,
+and it did not buffer one. The rounds now put a buffer at each SRAM output whose net
 passes the view's limit less 30%; on R33t's third-round input that takes
 ``B_DOUT[19]`` to ``[22]`` (46.6 to 65.0 fF).
 
@@ -126,12 +128,12 @@ step                          result  figures
 engine-final                  pass    tree correction: 10 flops to leaves, 1 balancing buffer out,
                                       14 buffers ahead of early sinks; rounds: 391, 22 and 5
                                       buffers, 6 and 1 SRAM outputs buffered, 4 launch flops moved
-signoff-engine                FAIL    28 checks pass; ``slack``: setup -0.182 ns from ``rst_n`` into
+signoff-engine                FAIL    27 checks pass; ``slack``: setup -0.182 ns from ``rst_n`` into
                                       ``u_chain_walk.s2_limit1[0]`` (4 of 4,936 endpoints);
                                       ``electrical``: 0.803 ns of slew at
                                       ``u_history.u_macro/A_BIST_WEN`` (limit 0.595 ns); hold
                                       +0.049 ns, 32.899 mW, cell area 3.6221e5 um2
-release-engine                FAIL    the same two checks
+release-engine                FAIL    the same two checks (28 pass)
 top-final                     pass    balancing: 9 delay cells, 181 ``sg13g2_buf_2``; global route
                                       converged after 6 extra iterations, TopMetal1 12.74%; clock
                                       trim: round 1 read the checkers 0.065 and 0.075 ns after

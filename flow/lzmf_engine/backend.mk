@@ -19,7 +19,7 @@ export SETUP_SLACK_MARGIN = 0.15
 # state[1] into window_pos[7]) still had an sg13g2_o21ai_1 at 0.70 ns into 44 fF and an
 # sg13g2_nand3_1 at 0.64 ns into 46 fF, one-size cells that only a buffer can speed up. The same
 # engine (tree stage of commit 5135443) was routed twice: held to 0.63 ns (0.9, stopped start of
-# run R33), the rounds buffered 312 nets' drivers and the third round's setup repair ended at
+# run R33), the rounds inserted 312 buffers and the third round's setup repair ended at
 # -0.006 ns; held to 0.56 ns (0.8, trial R33t), they inserted 422 buffers and the second and third
 # rounds found no setup path under their 0.1 ns margin. R32y's 240 buffers (against R32's 83 at
 # 1.5 ns) had cost 0.017 mW.
