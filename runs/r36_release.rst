@@ -209,7 +209,13 @@ mode (bar 0.575 ns), 0.240 ns at fast; smallest hold +0.045 ns at fast (bar
 and capture; each engine's own skew 0.309 to 0.316 ns, the top's 0.457 ns.
 The port window: at slow the outside clock may come 0.131 ns later and
 0.496 ns earlier than L, at fast 0.145 ns later and 0.085 ns earlier.
-The top's sign-off of R37t had not finished when this record was written.
+The top's sign-off (``runs/signoff/r37t_lzmf_top.txt``) passes 30 checks,
+DRC, LVS, antenna, electrical and slack among them: setup +0.192 ns, hold
++0.080 ns, 146.35 mW. ``levels`` reads OPEN, because the clone's
+``signoff/pending`` still held R32's rows and the engine's report there fails
+only on its stale row, and ``record`` fails on one figure, 6,228 excepted
+endpoints against the 6,236 of the clone's recorded run (R32's
+``runs/signoff.csv``).
 
 Pictures
 ========
@@ -237,7 +243,8 @@ R36      ``make release`` of the candidate 83da211 (b6ef0ea)                    
 R37e     the engine at dba40a7 from R36's tree stage                             every sign-off check passes; setup +0.104 ns,
                                                                                  hold +0.046 ns, 32.926 mW
 R37t     the top on R37e's engine, ``make flat-timing``, the top's sign-off      flat skew 0.536 ns, hold +0.045 ns, setup
-                                                                                 +0.104 ns; top sign-off below
+                                                                                 +0.104 ns; top: 30 checks pass, setup
+                                                                                 +0.192 ns, hold +0.080 ns, 146.35 mW
 =======  ======================================================================  ==============================================
 
 Not run, and left as they are

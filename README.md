@@ -36,7 +36,8 @@ rounds to `sg13g2_buf_2` and larger: engine trial R37e (that commit, from R36's
 tree stage) passes every sign-off check with setup +0.104 ns, hold +0.046 ns
 and 32.93 mW; its one failing item is the pending row that its pass makes
 stale. With the top built on it (trial R37t), flat timing reads a skew of
-0.536 ns and a smallest hold of +0.045 ns. A release run at the last commit was
+0.536 ns and a smallest hold of +0.045 ns, and the top's sign-off passes its
+own checks (setup +0.192 ns, hold +0.080 ns, DRC and LVS clean, 146.35 mW). A release run at the last commit was
 not made. The 1.3 layouts read
 IDCODE `0x44C5A001` (version 4).
 
