@@ -222,7 +222,9 @@ Pictures
 
 R36's routed engine with the spare clusters highlighted (``flow/spare_picture.tcl``,
 2 um a pixel) is ``runs/pictures/r36_engine_spares.png``, and the routed top
-(4 um a pixel) is ``runs/pictures/r36_top_spares.png``.
+(4 um a pixel) is ``runs/pictures/r36_top_spares.png``. Trial R37e's routed
+engine is ``runs/pictures/r37e_engine_spares.png`` and trial R37t's routed top
+``runs/pictures/r37t_top_spares.png``, drawn the same way.
 
 Development runs
 ================
@@ -277,4 +279,17 @@ Not run, and left as they are
   into ``u_ch0_compare.tok_data[3]``, where the top's sign-off reads +0.039 ns
   (R32's top +0.210 ns); flat setup is +0.019 ns there. Both stay positive and
   the integration notes give the new window; the cause was not examined.
+* Read again after R37t (``git diff b6ef0ea`` of ``flow/eco.tcl`` and
+  ``flow/lzmf_engine/backend.mk``, the rest of that diff being records and
+  documents) and left, since R37e and R37t ran on these files: the top
+  already answers the same cause, a last round's weak buffer that no round
+  times again, with its resize-only last stage (``flow/eco_resize.tcl``,
+  ``TOP_RESIZE``), which the engine does not run (``ENGINE_RESIZE`` unset).
+  ``ECO_DONT_USE`` is a second guard for that cause in the engine; the resize
+  stage would have mended the slew at ``A_BIST_WEN`` but not, by itself, the
+  setup miss from ``rst_n``, since it mends slew and load only. The comment
+  above ``ECO_DONT_USE`` in ``flow/eco.tcl`` says that the last round's
+  buffers are never timed again, which holds for the engine, not for the top.
+  ``set_dont_use`` there also keeps the rounds' resizing off
+  ``sg13g2_buf_1``.
 * The metal-only trial is release 1.2's; it was not run on 1.3.

@@ -108,6 +108,7 @@ R32y   lzmf_engine  routed     +0.048      0           +0.046    \-        0    
 R32z   lzmf_engine  cts        \-          \-          \-        \-        \-     \-              r32_release.rst
 R33    lzmf_engine  routed     \-          \-          \-        \-        \-     \-              r36_release.rst
 R33t   lzmf_engine  routed     +0.180      0           +0.028    \-        0      361,895         r36_release.rst
+R34    lzmf_engine  routed     \-          \-          \-        \-        \-     \-              r36_release.rst
 R35e   lzmf_engine  routed     -0.241      -0.706      \-        \-        \-     \-              r36_release.rst
 R35e   lzmf_top     routed     \-          \-          \-        \-        \-     \-              r36_release.rst
 R36    lzmf_engine  routed     -0.182      -0.499      +0.049    \-        0      362,210         r36_release.rst
