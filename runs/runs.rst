@@ -115,4 +115,6 @@ R36    lzmf_engine  routed     -0.182      -0.499      +0.049    \-        0    
 R36    lzmf_top     routed     +0.039      0           +0.080    0         0      332,110         r36_release.rst
 R37e   lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r36_release.rst
 R37t   lzmf_top     routed     +0.192      0           +0.080    0         0      332,470         r36_release.rst
+R38    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r38_release.rst
+R38    lzmf_top     routed     +0.192      0           +0.080    0         0      332,470         r38_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

@@ -2,31 +2,31 @@ name,figure,value
 lzmf_engine,bench_cycles,48977
 lzmf_engine,bench_cycles_per_byte,1.9929
 lzmf_engine,bench_workload_end_ns,430578
-lzmf_engine,cell_area_um2,362205
+lzmf_engine,cell_area_um2,363564
 lzmf_engine,core_area_um2,1.23095e+06
 lzmf_engine,die_area_um2,1.24651e+06
 lzmf_engine,excepted_endpoints,0
 lzmf_engine,exceptions,7
-lzmf_engine,hold_slack_ns,0.04912
+lzmf_engine,hold_slack_ns,0.045681
 lzmf_engine,period_ns,8.695
-lzmf_engine,power_mw,32.8991
-lzmf_engine,setup_slack_ns,-0.181694
+lzmf_engine,power_mw,32.9265
+lzmf_engine,setup_slack_ns,0.104136
 lzmf_engine,synth_cells,19720
 lzmf_engine,timed_endpoints,17980
-lzmf_engine,wire_length_um,1.29438e+06
+lzmf_engine,wire_length_um,1.2938e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
-lzmf_top,cell_area_um2,332108
+lzmf_top,cell_area_um2,332469
 lzmf_top,core_area_um2,6.23992e+06
 lzmf_top,die_area_um2,6.66343e+06
-lzmf_top,excepted_endpoints,6232
+lzmf_top,excepted_endpoints,6228
 lzmf_top,exceptions,21
-lzmf_top,hold_slack_ns,0.080097
+lzmf_top,hold_slack_ns,0.080064
 lzmf_top,max_delays_ns,8.695
 lzmf_top,period_ns,8.695
-lzmf_top,power_mw,146.362
-lzmf_top,setup_slack_ns,0.039268
+lzmf_top,power_mw,146.351
+lzmf_top,setup_slack_ns,0.191656
 lzmf_top,synth_cells,8860
-lzmf_top,timed_endpoints,34614
-lzmf_top,wire_length_um,1.35426e+06
+lzmf_top,timed_endpoints,34612
+lzmf_top,wire_length_um,1.36375e+06
