@@ -514,7 +514,8 @@ Release 1.3 outline findings
 ============================
 
 The engine outline of release 1.3 was reviewed in the same way before its
-first layout. The status gives the result of release run R36.
+first layout. The status gives the result of release run R38, which made
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +541,7 @@ first layout. The status gives the result of release run R36.
        (14.88 um at 222 rows). ``make floorplan-checks`` tests both overlaps.
      - Top DRC of the release run, and the floorplan check failing on an
        offset that leaves one rail off the channel.
-     - closed: release run R36 (``make release`` of the candidate 83da211) derives the offset of 14.88 um, with VSS 9.76 um and VDD 12.34 um of their 20 um straps over the channel; its ``make floorplan-checks`` passes and its top DRC passes. The same check fails on a floorplan with the old 30 um offset (trial R32t: VSS wholly over the channel, a 5 um VDD strap of the grid generator's). R36 is not a release: its engine's sign-off fails (run record R36)
+     - closed: release run R38 (``make release`` of the candidate 33319ff, commit e3a408f; release 1.3) derives the offset of 14.88 um, with VSS 9.76 um and VDD 12.34 um of their 20 um straps over the channel; its ``make floorplan-checks`` passes and its top DRC passes with ``--release`` (run record R38). The same check fails on a floorplan with the old 30 um offset (trial R32t: VSS wholly over the channel, a 5 um VDD strap of the grid generator's). Release run R36 read the same overlaps
    * - O2
      - The power plan kept "utilization within a point of 52% in the 1.2
        outline" as a bar while the outline moves, so one stated bar always
@@ -549,4 +550,4 @@ first layout. The status gives the result of release run R36.
      - The bar reads 51.0 to 53.0% in the outline derived from the 1.3 cells.
        The pending row goes when the release run meets it.
      - ``make floorplan-checks`` of the release run.
-     - closed: release run R36's ``make floorplan-checks`` reads 52.4% (362,004 um2 of cells over 690,515 um2) and passes at both levels; the pending row is gone (R32 51.9%). R36 is not a release: its engine's sign-off fails (run record R36)
+     - closed: release run R38's ``make floorplan-checks`` reads 52.6% (363,297 um2 of cells over 690,515 um2) and passes at both levels, with ``signoff/pending`` empty (run record R38; R32 51.9%, R36 52.4%)

@@ -127,7 +127,8 @@ Metal3 tracks. The engine therefore has 222 rows and is 1,472.16 x 846.72 um
 global route, which is 51.6% of the new core (R31 read 50.4% of the old core at
 the same stage), with no gcell over capacity after 4 extra iterations. Routed,
 run R32's engine held 358,045 um2 of cells, 51.9%, within the check's window of
-51.0 to 53.0%.
+51.0 to 53.0%. The release run of 1.3, R38, holds 363,297 um2 of cells, 52.6%
+(run record R38).
 
 The macros keep their places against the core's edges, so the band is 15.1 um
 shorter (399.6 um). The signal pins keep their x positions on the lowered north
@@ -422,7 +423,11 @@ after ``u_ch0_primary`` and took one pad from each; the second round read the
 four pins at 1.697 to 1.736 ns, and flat timing read a skew of 0.520 ns. In
 run R36 both changes gave a flat skew of 0.527 ns at slow and 0.256 ns at
 fast, each engine's own skew 0.313 to 0.320 ns, and a smallest flat hold of
-+0.049 ns (run record R36).
++0.049 ns (run record R36). In release run R38 the clock trim took no pad,
+the four engine pins coming within 0.051 ns of each other in the first round,
+and flat timing read 0.536 ns at slow and 0.240 ns at fast, each engine's own
+skew 0.309 to 0.316 ns, and a smallest flat hold of +0.045 ns (run record
+R38).
 
 Power grid
 ==========
@@ -662,7 +667,8 @@ R33t then read +0.180 ns of setup where R32y, at 0.7 ns, read +0.048 ns with an
 ``sg13g2_buf_2`` and larger (``ECO_DONT_USE``): in run R36 the third round's
 ``sg13g2_buf_1`` cells on the reset tree and ahead of
 ``u_history.u_macro/A_BIST_WEN`` gave sign-off -0.182 ns from ``rst_n`` and
-0.803 ns of slew at that pin, and engine trial R37e, without them, passed.
+0.803 ns of slew at that pin, and engine trial R37e and release run R38,
+without them, passed (setup +0.104 ns).
 And a buffer at the pin takes the loads of each SRAM output whose net passes
 the view's 64 fF less 30% (``ECO_MACRO_MAX_CAP``), which ``repair_design``
 counts but cannot mend: trial R33t left ``B_DOUT[22]`` at 65.07 fF
@@ -688,7 +694,9 @@ router's estimates in their place: in engine trial R33t the second pass read
 ``u_link1`` ``B_DIN[4]`` at +0.060 ns on the estimates and found nothing, where
 the extraction and sign-off read +0.028 ns. In run R36 the top's stage put a
 delay cell at ``u_reg_clock_reset_sync.release_n``'s SCD (+0.037 ns, 0.349 ns
-of setup with it), and engine trial R37e reads +0.046 ns of hold at sign-off.
+of setup with it). In release run R38 it put one at ``u_regs.u_ack_sync.q``'s
+SCD (+0.010 ns, 0.386 ns of setup with it), and the engine's sign-off reads
++0.046 ns of hold, at ``u_link1`` ``B_DIN[17]``.
 
 Loop timing
 ===========

@@ -102,8 +102,7 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R36, the latest run of release 1.3 (its
-first release run; release 1.3 is not made). They come from
+The table gives the figures of run R38, the release run of release 1.3. They come from
 ``make flat-timing`` on the final netlists of both levels in ``func`` mode,
 with the sign-off capacitance factor of each corner. The typical corner was
 not run. The port registers are the flops that capture ``inN_data``,
@@ -118,31 +117,33 @@ token outputs.
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.114 ns
-     - 1.346 ns
+     - 3.081 ns
+     - 1.328 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.856 to 3.334 ns
-     - 1.283 to 1.498 ns
+     - 2.808 to 3.335 ns
+     - 1.242 to 1.475 ns
    * - allowed later by
-     - 0.019 ns (``tok0_ready`` setup)
-     - 0.193 ns (``tok1_data`` hold)
+     - 0.131 ns (``tok0_ready`` setup)
+     - 0.145 ns (``tok1_data`` hold)
    * - allowed earlier by
-     - 0.546 ns (``in0_data`` hold)
-     - 0.156 ns (``in0_data`` hold)
+     - 0.496 ns (``in1_data`` hold)
+     - 0.085 ns (``in1_data`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.568 and 3.133 ns after our ``clk`` pin at the slow corner and
-between 1.190 and 1.539 ns at the fast corner. The window at the fast corner is
-0.349 ns (run R31: 0.372 ns; release 1.2: 0.203 ns, from 1.305 to 1.508 ns).
-At the slow corner the later side shrank from 0.390 ns in R31 to 0.019 ns in
-R36, set by ``tok0_ready`` into ``u_ch0_compare.tok_data[3]`` (the top's
-sign-off reads +0.039 ns on that path at its own budget); the cause was not
-examined.
+between 2.585 and 3.212 ns after our ``clk`` pin at the slow corner and
+between 1.243 and 1.473 ns at the fast corner. The window at the fast corner is
+0.230 ns (run R31: 0.372 ns; run R36: 0.349 ns; release 1.2: 0.203 ns, from
+1.305 to 1.508 ns); its earlier side, 0.085 ns, is set by the hold of
+``in1_data[29]`` into its port register, and why it narrowed from R36's
+0.156 ns was not examined. At the slow corner the later side is 0.131 ns
+(R31 0.390 ns, R36 0.019 ns), set by the setup of ``tok0_ready``; the top's
+sign-off reads +0.192 ns from ``tok0_ready`` into ``u_ch0_compare.tok_data[2]``
+at its own budget.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.816 to 3.442 ns at the slow corner and 1.215 to 1.503 ns at the
-fast corner over every mode. The skew is 0.527 ns at slow and 0.256 ns at fast
-in every mode (run R36, ``make flat-timing``; R31 0.478 and 0.274 ns; release
+included, is 2.766 to 3.376 ns at the slow corner and 1.209 to 1.489 ns at the
+fast corner over every mode. The skew is 0.536 ns at slow and 0.240 ns at fast
+in every mode (run R38, ``make flat-timing``; R31 0.478 and 0.274 ns; release
 1.2 read 0.575 and 0.270 ns). The clock pin is on the west edge
 60 um above the south-west corner, on Metal3. The table above is what binds
 the chip's tree.
@@ -178,8 +179,8 @@ edge, joined to the block's core ring. The tap positions are in the block's
 LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
 corners. In run R21 (release 1.2) the block draws 176.32 mW on the sustained
 workload, from the sign-off power check at the typical corner with the bench's
-activity (each engine 38.67 mW), and in run R36 (release 1.3) 146.36 mW (each
-engine 32.90 mW; R31 145.63 and 32.95 mW). During the memory test release 1.2 draws
+activity (each engine 38.67 mW), and in run R38 (release 1.3) 146.35 mW (each
+engine 32.93 mW; R31 145.63 and 32.95 mW). During the memory test release 1.2 draws
 134 mW (the top's own cells 32.3 mW and 25.4 mW an engine, ``make ir-drop`` in
 run R21); in R31 an engine draws 18.12 mW in the memory test and the top's own
 cells 23.83 mW. Release 1.2's heavier of the two for each cell gives

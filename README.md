@@ -9,37 +9,30 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, run R36 (engines of 222 rows): the band with both block buffers across the north, the four engines below, the centre column between them with rows only beside the south engines' clock pins, spare clusters and the revision tie pairs highlighted](runs/pictures/r36_top_spares.png)
+![lzmf_top routed, release run R38 (release 1.3, engines of 222 rows): the band with both block buffers across the north, the four engines below, the centre column between them with rows only beside the south engines' clock pins, spare clusters and the revision tie pairs highlighted](runs/pictures/r38_top_spares.png)
 
-**Status: release 1.3 is not released; release 1.2 (commit 09e7f5f, run R21)
-is the last release that met every bar.** Release 1.3 lowers the power on the
-sustained workload at the typical corner from 176.32 to 146.36 mW for the
-block and from 38.67 to 32.90 mW an engine (run R36), at 115 MHz, with every
-bench run at its 1.2 cycle count and the testbench locked. Its engine outline
-follows its cells: 222 rows (1,472.16 x 846.72 um) instead of 226, and a die of
-3,065.76 x 2,173.50 um.
+**Status: release 1.3 is released, from commit e3a408f, run R38.** R38 is
+`make release` in a clean clone of the release candidate 33319ff, which is
+commit e3a408f with `signoff/pending` emptied (`runs/r38_release.rst`). It
+gives SIGNOFF PASS with `--release` at both levels (engine 30 checks, top 32)
+and every own check passes. Release 1.3 lowers the power on the sustained
+workload at the typical corner from 176.32 to 146.35 mW for the block and from
+38.67 to 32.93 mW an engine, at 115 MHz, with every bench run at its 1.2 cycle
+count and the testbench locked. Its engine outline follows its cells: 222 rows
+(1,472.16 x 846.72 um) instead of 226, filled to 52.6%, and a die of
+3,065.76 x 2,173.50 um (1.41:1). Sign-off reads engine setup +0.104 ns and
+hold +0.046 ns, top setup +0.192 ns and hold +0.080 ns. Flat timing keeps
+release 1.2's margins: skew 0.536 ns at slow (bar 0.575 ns) and smallest hold
++0.045 ns (bar +0.028 ns). The 1.3 layouts read IDCODE `0x44C5A001`
+(version 4). R38's final netlists are byte for byte those of trials R37e
+and R37t, and so are the engine's routed and tree databases.
 
-Run R36 (`make release` in a clean clone of the release candidate 83da211,
-which is commit b6ef0ea with `signoff/pending` emptied; `runs/r36_release.rst`)
-is release 1.3's first release run. It meets release 1.2's flat margins again,
-skew 0.527 ns (bar 0.575 ns; R32 0.641 ns) and smallest hold +0.049 ns (bar
-+0.028 ns), now that the engine's tree correction delays its earliest sinks and
-the top's routed rounds trim the engine branches; the engine's utilisation
-reads 52.4%, and floorplan-checks, acceptance, four-state, views and ir-drop
-pass. The engine's sign-off fails on two items that its last repair round made
-with `sg13g2_buf_1` buffers: setup -0.182 ns from `rst_n` into
-`u_chain_walk.s2_limit1[0]` and a slew of 0.803 ns at
-`u_history.u_macro/A_BIST_WEN` (limit 0.595 ns). The top's sign-off passes all
-its own checks (setup +0.039 ns, hold +0.080 ns) and fails on `levels`, since
-the engine's does, so neither `--release` run passes. Commit dba40a7 keeps the
-rounds to `sg13g2_buf_2` and larger: engine trial R37e (that commit, from R36's
-tree stage) passes every sign-off check with setup +0.104 ns, hold +0.046 ns
-and 32.93 mW; its one failing item is the pending row that its pass makes
-stale. With the top built on it (trial R37t), flat timing reads a skew of
-0.536 ns and a smallest hold of +0.045 ns, and the top's sign-off passes its
-own checks (setup +0.192 ns, hold +0.080 ns, DRC and LVS clean, 146.35 mW). A release run at the last commit was
-not made. The 1.3 layouts read
-IDCODE `0x44C5A001` (version 4).
+Run R36 (`make release` of the earlier candidate 83da211, commit b6ef0ea;
+`runs/r36_release.rst`) was release 1.3's first release run. It met the flat
+margins, but its engine's sign-off failed on setup (-0.182 ns from `rst_n`) and
+on a slew of 0.803 ns at `u_history.u_macro/A_BIST_WEN`, both through
+`sg13g2_buf_1` buffers of its last repair round. Commit dba40a7 keeps the
+engine's rounds to `sg13g2_buf_2` and larger.
 
 Run R32 (commit 9404017, `runs/r32_release.rst`) first built the 222-row
 outline: utilisation 51.9%, engine setup -0.032 ns, flat skew 0.641 ns.
@@ -64,19 +57,20 @@ again, `[frozen]` passes, and the trial configuration gave SIGNOFF PASS with
 32 checks (T2b, `runs/signoff/t2b_lzmf_top_eco.txt`). The trial's database is
 not a release.
 
-| group (mW, typical corner, workload) | engine, 1.2 (R21, 09e7f5f) | engine, 1.3 (R31, 711ee52) | top's own cells, 1.2 | top's own cells, 1.3 |
+| group (mW, typical corner, workload) | engine, 1.2 (R21, 09e7f5f) | engine, 1.3 (R38, e3a408f) | top's own cells, 1.2 | top's own cells, 1.3 |
 |---|---|---|---|---|
-| macros | 17.133 | 17.254 | 0.370 | 0.368 |
-| clock network | 8.952 | 5.358 | 11.076 | 7.160 |
-| registers | 7.862 | 5.961 | 9.242 | 5.460 |
-| combinational logic | 4.726 | 4.378 | 0.939 | 0.832 |
-| total | 38.674 | 32.951 | 21.626 | 13.821 |
-| block, four engines and the top | | | 176.320 | 145.625 |
+| macros | 17.133 | 17.244 | 0.370 | 0.372 |
+| clock network | 8.952 | 5.287 | 11.076 | 8.004 |
+| registers | 7.862 | 5.934 | 9.242 | 5.423 |
+| combinational logic | 4.726 | 4.461 | 0.939 | 0.849 |
+| total | 38.674 | 32.926 | 21.626 | 14.647 |
+| block, four engines and the top | | | 176.320 | 146.351 |
 
 The groups are sign-off's, split by `make power-breakdown` (runs R22 and
-R31). Channel 1's primary draws 31.23 mW on its own activity against channel
-0's 32.95 mW (`make power-channels` on R31, `runs/power/r31_channels.txt`), so
-the engine figure is the heavier channel's.
+R38; `runs/power/r38_engine_breakdown.txt`, `runs/power/r38_top_breakdown.txt`).
+Channel 1's primary draws 31.21 mW on its own activity against channel 0's
+32.93 mW (`make power-channels` on R38's final netlists,
+`runs/power/r38_channels.txt`), so the engine figure is the heavier channel's.
 
 | release | commit | run | IDCODE | sign-off |
 |---|---|---|---|---|
@@ -88,6 +82,7 @@ the engine figure is the heavier channel's.
 | 1.3, not released | 711ee52 | R31 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31); power 145.63 mW (goal 150) and 32.95 mW an engine (goal 33); flat skew 0.478 ns and hold +0.034 ns keep 1.2's margins; floorplan-checks fails on the engine's utilisation (50.5%) |
 | 1.3, not released | 9404017 | R32 | `0x44C5A001` | engines of 222 rows; engine SIGNOFF FAIL on `slack` alone (setup -0.032 ns; engine trial R32y at e109492: SIGNOFF PASS, +0.048 ns); top SIGNOFF FAIL on `levels` alone (30 checks pass, setup +0.210 ns, hold +0.080 ns); power 145.78 mW (goal 150) and 32.79 mW an engine (goal 33); floorplan-checks passes (engine 51.9%); flat hold +0.050 ns keeps 1.2's margin, flat skew 0.641 ns does not |
 | 1.3, not released | 83da211 (b6ef0ea) | R36 | `0x44C5A001` | first `make release` of 1.3; engine SIGNOFF FAIL on `slack` (setup -0.182 ns from `rst_n`) and `electrical` (a slew of 0.803 ns at a history macro pin), both from its last round's `sg13g2_buf_1` buffers (engine trial R37e at dba40a7: every check passes, setup +0.104 ns, hold +0.046 ns); top SIGNOFF FAIL on `levels` alone (30 checks pass, setup +0.039 ns, hold +0.080 ns); power 146.36 mW (goal 150) and 32.90 mW an engine (goal 33); floorplan-checks passes (engine 52.4%); flat skew 0.527 ns and hold +0.049 ns keep 1.2's margins |
+| 1.3 | 33319ff (e3a408f) | R38 | `0x44C5A001` | SIGNOFF PASS at both levels in `--record` (engine 29 checks, top 31) and `--release` (engine 30, top 32), every own check passes; power 146.35 mW (goal 150) and 32.93 mW an engine (goal 33); engine 52.6% in 222 rows; engine setup +0.104 ns (bar +0.05 ns), hold +0.046 ns; flat skew 0.536 ns and hold +0.045 ns keep 1.2's margins |
 
 Each release builds from its own commit.
 
@@ -117,10 +112,9 @@ and was not rebased or run on 1.3.
 Figures name the run (records in `runs/`) and the commit that made them.
 Routed timing is the sign-off command's, at the slow corner with 1.12 times
 the extracted capacitance. Run R21 is `make signoff` in a clean clone at commit
-09e7f5f, release 1.2, the last release that met every bar. The rows marked 1.3
-give run R36 (`make release` in a clean clone of the release candidate 83da211,
-commit b6ef0ea with `signoff/pending` emptied), which misses the engine's
-sign-off.
+09e7f5f, release 1.2. The rows marked 1.3 give release run R38 (`make release`
+in a clean clone of the release candidate 33319ff, commit e3a408f with
+`signoff/pending` emptied), release 1.3.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -130,20 +124,20 @@ sign-off.
 | hold, top | at every corner | met in every mode and corner (+0.040 ns) | R21, 09e7f5f |
 | throughput | at most 2 cycles a byte a channel | 1.993 (bench workload, slower channel) | R21 sign-off bench, 09e7f5f |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 20,057 an engine, 10,357 top, 90,585 in all | R21, 09e7f5f |
-| power, block (1.3) | at most 150 mW (release 1.3 aim) | 146.36 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R36, 83da211 |
-| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.90 mW (32.899) at sign-off for `u_ch0_primary`, the heavier channel (`make power-channels`: 32.898 against `u_ch1_primary`'s 31.187 mW on their own activity); engine trial R37e 32.93 mW; about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R36, 83da211, `make power-channels`; R37e, dba40a7; by access R26, 39d93ef |
-| timing (1.3) | 115 MHz, hold at every corner; engine setup at least +0.05 ns (release 1.3) | engine setup -0.182 ns from `rst_n` into `u_chain_walk.s2_limit1[0]`, a miss, and one slew over its limit (0.803 ns at `u_history.u_macro/A_BIST_WEN`); engine trial R37e: setup +0.104 ns, hold +0.046 ns, electrical checks pass; R36's engine hold +0.049 ns; top setup +0.039 ns, hold +0.080 ns, electrical checks pass | R36, 83da211; R37e, dba40a7 |
-| utilisation, flat timing (1.3) | 51.0 to 53.0% at routing in the 1.3 outline; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 52.4% in 222 rows, passes; flat skew 0.527 ns at slow (R32 0.641 ns), 0.256 ns at fast; smallest flat hold +0.049 ns at fast; flat setup +0.019 ns; each engine's own skew 0.313 to 0.320 ns (R32 0.401 to 0.408 ns); trial R37t (the top on R37e's engine): skew 0.536 ns, hold +0.045 ns | R36, 83da211, `make floorplan-checks flat-timing` |
-| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R36, 83da211, `make floorplan-checks acceptance` |
+| power, block (1.3) | at most 150 mW (release 1.3 aim) | 146.35 mW on the workload at the typical corner (1.2: 176.32 mW); goal passes | R38, e3a408f |
+| power, engine (1.3) | at most 33 mW (release 1.3 aim) | 32.93 mW (32.926) at sign-off for `u_ch0_primary`, the heavier channel (`make power-channels`: 32.925 against `u_ch1_primary`'s 31.213 mW on their own activity); about 36.3 mW counted by access (1.2: 42.6 mW, R26); goal passes | R38, e3a408f, `make power-channels`; by access R26, 39d93ef |
+| timing (1.3) | 115 MHz, hold at every corner; engine setup at least +0.05 ns (release 1.3) | engine setup +0.104 ns (`u_chain_walk.best_length[0]` into `window_pos[6]`; R31 +0.012 ns), hold +0.046 ns (R31 +0.031 ns); top setup +0.192 ns, hold +0.080 ns; electrical checks pass at both levels | R38, e3a408f |
+| utilisation, flat timing (1.3) | 51.0 to 53.0% at routing in the 1.3 outline; skew 0.575 ns and hold +0.028 ns (1.2's margins) | engine 52.6% in 222 rows (363,297 um2 of cells over 690,515 um2; R31 50.5% in 226), passes; flat skew 0.536 ns at slow, 0.240 ns at fast; smallest flat hold +0.045 ns at fast; flat setup +0.104 ns; each engine's own skew 0.309 to 0.316 ns | R38, e3a408f, `make floorplan-checks flat-timing` |
+| scan, memory test (1.3) | as above | 30 chains, longest 390, mean 389.2 (0.21% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts, the memory test ends done with all 18 fail bits clear, SVF matched, `0x44C5A001` | R38, e3a408f, `make floorplan-checks acceptance` |
 | compare width | 2 to 4 bytes | 4 bytes, fixed | R06, 5ea9b9b |
 | partition utilisation | 52% at routing | 52.4% with the spares (own measure: cells over core less macros; within a point of 52%) | R21, 09e7f5f, `make floorplan-checks` |
 | die | rectangle near 1.4:1 | 3,065.76 x 2,203.74 um, 1.39 to 1 (engine 1,472.16 x 861.84 um) | R21, 09e7f5f |
-| die (1.3) | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41 to 1 (engine 1,472.16 x 846.72 um, 222 rows); die-area goals pass at both levels | R32, 9404017; R36, 83da211 |
+| die (1.3) | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41 to 1 (engine 1,472.16 x 846.72 um, 222 rows); die-area goals pass at both levels | R38, e3a408f |
 | channels | at most 40 um | 39.84 um between columns, 39.90 um between rows | R21, 09e7f5f |
 | scan | 30 chains, longest at most 5% over the mean | 30 chains: longest 388, mean 387.3 (0.18% over), 29 lockup latches; engine 7 chains of 310 or 311; spare flops (24 an engine, 12 in the top) on none | R21, 09e7f5f |
 | insertion delay, skew | at most 5.1 ns, 0.7 ns, flat | insertion 2.779 to 3.426 ns at slow, 1.207 to 1.507 ns at fast, every mode; skew 0.575 ns at slow and 0.270 ns at fast in every mode (release 1.1: 0.620 ns in the scan modes); smallest hold +0.028 ns at fast (1.1: +0.005 ns) | R21, 09e7f5f, `make flat-timing` |
 | static IR drop | 2% a rail at 1.25 times the heavier load | engine 0.62 mV (0.05%) and 0.49 mV against its 0.75% share; top VDD 12.7 mV (1.060%) and VSS 11.9 mV (0.996%) against its 1.25%; 0.94% and 0.89% summed to the worst engine pins, against 2%; sign-off's IR check passes at both levels | R21, 09e7f5f, `make ir-drop` |
-| static IR drop (1.3) | as above | engine 0.49 mV (0.041%) and 0.65 mV (0.054%); top VDD 11.86 mV (0.988%), VSS 10.09 mV (0.841%); 0.775% and 0.766% summed to the worst engine pins | R36, 83da211, `make ir-drop` |
+| static IR drop (1.3) | as above | engine 0.49 mV (0.041%) and 0.64 mV (0.053%); top VDD 10.86 mV (0.905%), VSS 10.03 mV (0.836%); 0.775% and 0.766% summed to the worst engine pins | R38, e3a408f, `make ir-drop` |
 | DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass at both levels | R21, 09e7f5f |
 | spare cells | a late logic fix in metal | twelve clusters an engine (2,939 um2), six in the top (1,470 um2), each two NAND2, two NOR2, two inverters, two buffers, a MUX2, an AO21, an XOR2 and two scan flops with reset | R21, 09e7f5f |
 | revision | version bits movable in metal | IDCODE bits 31:28 from four tie pairs beside the TAP, version 2 (`0x24C5A001`) read by the bench, the gate-level memory test and the SVF | R21, 09e7f5f |
