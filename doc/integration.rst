@@ -378,5 +378,10 @@ listed for integration.
        a flop of ``u_link0``'s column decoder on the macro's
        ``B_BIST_ADDR[0]``, whose net the router had hopped onto Metal5 near
        its driver; since run R32 a diode sits at that pin, and the probe on
-       R32's engine GDS lists no item (run record R32, section Antenna). The
-       probes were not run on R32's top GDS.
+       R32's engine GDS lists no item (run record R32, section Antenna). On
+       release run R38 (release 1.3) the second probe, on the top's GDS and
+       on the engine's, lists two gates at a ratio of 228.6 in each engine,
+       inside ``u_history``'s macro, and none in the band; by its wire
+       lengths the net is the one on the macro's ``B_ADDR[1]`` (run record
+       R38, section Antenna probe). The diode-only probe was not run on R38.
+       Nothing is needed from the chip.

@@ -163,6 +163,39 @@ fast corner 0.145 ns later (``tok1_data[29]`` hold) and 0.085 ns earlier
 hold of ``in1_data[29]`` into its port register. The integration notes give
 these figures.
 
+Antenna probe
+=============
+
+After the release, ``make antenna-probe-driver`` (the kit's antenna deck
+edited so that a driver protects a gate only from the metal on which it joins
+the net; a probe that sign-off does not make) ran on R38's top GDS and on its
+engine GDS alone. Both list the same 8 items: two gate polygons (0.201 um2 in
+all) at x = 743.0 to 743.1 um, y = 662.1 to 664.6 um in the engine's
+coordinates, each under the four accumulating rules from Metal4 to TopMetal2,
+at a summed ratio of 228.6 (Metal4 147.1, Metal2 63.5, Metal3 17.0). The top
+GDS lists them once, in the engine cell, so they stand in each of the four
+engines; the band's two gates at 201.5 of R31 are not listed.
+
+The place lies inside ``u_history.u_macro``, 39 um above its south edge, so the
+gates are the kit's, inside the SRAM. The deck names no net. The macro pins
+within 3 um in x are ``B_ADDR[0]``, ``B_ADDR[1]``, ``B_CLK``, ``B_MEN``,
+``B_BIST_EN``, ``B_BIST_MEN`` and ``B_BIST_CLK``; of their nets in R38's
+routed DEF (written from the final database), only ``B_ADDR[1]``'s
+net (``net9000``, from ``place9001`` to the pin and to
+``u_history.b_addr_q[1]``) matches the deck's areas, with 155.0 um of Metal4
+and 16.8 um of Metal3 (29.6 and 3.4 um2 at the deck's ratios), and 250.6 um of
+Metal5. The match is by these lengths alone. The design's Metal2 on that net
+(15.8 um) is about a quarter of the deck's Metal2 area; the rest would be the
+macro's own wiring, which the router's antenna count leaves out, as with R31's
+``B_BIST_ADDR[0]`` (run record R32, section Antenna). By that arithmetic the
+router counted about 181 against 200 and left the net as it is.
+
+This is not a sign-off item: sign-off's antenna check and the kit's deck pass
+at both levels. R32's diode on ``u_link0``'s ``B_BIST_ADDR[0]`` answered the
+one net that R31's probe showed; the same cause on another SRAM input is left
+for a later revision, where a diode at that pin or a margin for the macros'
+own wiring in the router's antenna repair would answer it. Neither was tried.
+
 Pictures
 ========
 
@@ -174,8 +207,8 @@ R38's routed engine with the spare clusters highlighted
 Not run, and left as they are
 =============================
 
-* The antenna probes (``make antenna-probe``, ``make antenna-probe-driver``)
-  were not run on R38's GDS; sign-off's antenna check passes at both levels.
+* The diode-only antenna probe (``make antenna-probe``) was not run on R38's
+  GDS; the driver probe's finding is in section Antenna probe.
 * The metal-only trial (T1, T2, T2b) stays release 1.2's; ``eco/trial.patch``
   was not rebased or run on 1.3.
 * The typical corner was not run in flat timing.
