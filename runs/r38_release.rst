@@ -134,8 +134,9 @@ block                                                145.625                 146
 ========================  ===========  ===========  ======================  ======================
 
 The engine keeps 0.074 mW under its goal of 33 mW. Its combinational logic
-draws 0.083 mW more than R31's, with the buffers of the rounds that hold data
-slews to 0.56 ns; its clock network 0.071 mW less. The top's clock network
+draws 0.083 mW more than R31's and its clock network 0.071 mW less; the rounds
+that hold data slews to 0.56 ns add buffers (run record R36), but their share
+of the 0.083 mW was not measured. The top's clock network
 draws 0.844 mW more than R31's; by unit the staggers' clock rose by 0.472 mW
 (``u_ch0_stagger`` 1.281 to 1.444 mW, ``u_ch1_stagger`` 1.330 to 1.639 mW),
 the compares' by 0.169 mW and the block buffers' by 0.104 mW. Why the

@@ -66,10 +66,11 @@ not a release.
 | total | 38.674 | 32.926 | 21.626 | 14.647 |
 | block, four engines and the top | | | 176.320 | 146.351 |
 
-The groups are sign-off's, split by `make power-breakdown` (runs R22 and
-R38; `runs/power/r38_engine_breakdown.txt`, `runs/power/r38_top_breakdown.txt`).
+The groups are sign-off's, split by `make power-breakdown` (run R22 on R21's
+sign-off folders, 09e7f5f; run R38's, e3a408f:
+`runs/power/r38_engine_breakdown.txt`, `runs/power/r38_top_breakdown.txt`).
 Channel 1's primary draws 31.21 mW on its own activity against channel 0's
-32.93 mW (`make power-channels` on R38's final netlists,
+32.93 mW (`make power-channels` on R38's final netlists, e3a408f,
 `runs/power/r38_channels.txt`), so the engine figure is the heavier channel's.
 
 | release | commit | run | IDCODE | sign-off |
