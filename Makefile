@@ -3,7 +3,8 @@
 #   make test        what CI runs (see README)
 #   make cases       regenerate tests/cases from the reference model
 #   make model       Murphi models of the replay protocol (outside CI)
-#   make signoff     every level from RTL to GDS, the sign-off runs and the project's own checks
+#   make signoff     every level from RTL to GDS, release 1.4's metal-only change, the sign-off runs
+#                    and the project's own checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -17,19 +18,21 @@ include flow/checks.mk
 include flow/ir.mk
 include flow/power.mk
 include flow/power_channels.mk
-include flow/eco_trial.mk
+include flow/eco.mk
 include model/model.mk
 
 .PHONY: test ci designs cases check-cases model-test function-engine function-top early-engine early-top
 
 test: ci
 
-# CI places only the engine, so the top's early check takes the engine views from global placement
+# CI places only the engine, so the top's early check takes the engine views from global placement.
+# The last step checks release 1.4's patched RTL and bench in a copy (flow/eco.mk).
 ci:
 	$(MAKE) check-cases model-test designs
 	$(MAKE) function-top function-engine
 	$(MAKE) flow-ci early-engine
 	$(MAKE) early-top ENGINE_ABSTRACT_SOURCE=3_3_place_gp
+	$(MAKE) eco-ci
 
 # generated design descriptions for sign-off
 designs:
@@ -60,19 +63,21 @@ early-engine: $(ENGINE_RESULTS)/3_3_place_gp.odb
 early-top: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/lzmf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
-# Every level to GDS, engine first, then the sign-off command at each level and our own checks.
-# A failing step does not stop the others, and the summary lists each step's result. Steps run side
-# by side where their inputs allow, SIGNOFF_JOBS at a time: the engine's sign-off beside the top's
-# flow, the own checks beside the top's sign-off. Each step runs its own commands one at a time (the
-# flow's stage lists must not run side by side), and its output goes to build/steps/STEP.log and
-# comes in one piece when it ends.
+# Every level to GDS, engine first, then release 1.4's metal-only change on the rebuilt 1.3 top
+# (flow/eco.mk), the sign-off command at the engine and at the changed top, and our own checks on
+# the changed top. A failing step does not stop the others, and the summary lists each step's
+# result. Steps run side by side where their inputs allow, SIGNOFF_JOBS at a time: the engine's
+# sign-off beside the top's flow, the own checks beside the top's sign-off. Each step runs its own
+# commands one at a time (the flow's stage lists must not run side by side), and its output goes
+# to build/steps/STEP.log and comes in one piece when it ends.
 # make release adds signoff run --release at both levels, each in a folder of its own. A release
 # compares its figures with the record, so each level's release run waits for its recorded run.
 # That also keeps two whole runs of the top apart: a DRC deck of trial R15a, beside other runs,
 # was killed by the kernel at 25.6 GB resident.
-SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
-	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
-RELEASE_STEPS = $(SIGNOFF_STEPS) release-engine release-top
+SIGNOFF_STEPS = engine-final engine-abstract top-final scan-chains eco-copy eco-top eco-signoff-engine \
+	eco-signoff-top eco-floorplan-checks eco-flat-timing eco-acceptance eco-four-state \
+	eco-four-state-netlist eco-ir-drop eco-views
+RELEASE_STEPS = $(SIGNOFF_STEPS) eco-release-engine eco-release-top
 SIGNOFF_JOBS ?= 3
 .PHONY: signoff release signoff-engine signoff-top release-engine release-top floorplan-checks
 
@@ -85,19 +90,23 @@ signoff release:
 	@cat build/signoff.summary
 	@! grep -q ' FAIL ' build/signoff.summary
 
-step-engine-abstract step-signoff-engine: step-engine-final
+step-engine-abstract: step-engine-final
 step-top-final: step-engine-abstract
 step-scan-chains: step-top-final
-step-signoff-top: step-scan-chains step-signoff-engine
-step-release-top: step-signoff-top
-step-floorplan-checks step-flat-timing step-acceptance step-four-state-netlist step-views: step-scan-chains
-step-ir-drop: step-signoff-top
-step-release-engine: step-signoff-engine
+step-eco-copy: step-engine-abstract
+step-eco-top: step-scan-chains step-eco-copy
+step-eco-signoff-engine: step-eco-copy
+step-eco-signoff-top: step-eco-top step-eco-signoff-engine
+step-eco-floorplan-checks step-eco-flat-timing step-eco-acceptance step-eco-four-state-netlist step-eco-views: step-eco-top
+step-eco-four-state: step-eco-copy
+step-eco-ir-drop: step-eco-signoff-top
+step-eco-release-engine: step-eco-signoff-engine
+step-eco-release-top: step-eco-signoff-top
 
 # A step after a failed flow step does not run, since its own make would otherwise rebuild that
 # step's targets from what the failed step left (seen in run R17's third stopped start). A failed
 # sign-off step does not hold back the steps after it, which read its reports.
-FLOW_STEPS = engine-final engine-abstract top-final scan-chains
+FLOW_STEPS = engine-final engine-abstract top-final scan-chains eco-copy eco-top
 step-%:
 	@echo "== $* from $$(date +%H:%M:%S)"
 	@start=$$(date +%s); failed=""; \
@@ -127,12 +136,15 @@ release-engine:
 release-top:
 	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/lzmf_top.release
 
-# Utilization, macros, keep-outs, pins, channels and chains of the routed levels
-floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+# Utilization, macros, keep-outs, pins, channels and chains of the routed levels. After a metal-only
+# change, CHECK_BASE_DIGEST names the digest of the base top, whose pins must all be in place.
+TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+CHECK_BASE_DIGEST ?=
+floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
 	CHECK_LEVEL=lzmf_engine CHECK_ODB=$(ENGINE_RESULTS)/6_final.odb \
 		openroad -no_splash -exit -log $(ENGINE_WORK)/check_final.log scripts/check_floorplan.tcl > /dev/null; \
 	engine=$$?; \
-	CHECK_LEVEL=lzmf_top CHECK_ODB=$(TOP_RESULTS)/6_final.odb \
+	CHECK_LEVEL=lzmf_top CHECK_ODB=$(TOP_FINAL_ODB) $(if $(CHECK_BASE_DIGEST),CHECK_BASE_DIGEST=$(CHECK_BASE_DIGEST)) \
 		openroad -no_splash -exit -log $(TOP_WORK)/check_final.log scripts/check_floorplan.tcl > /dev/null; \
 	top=$$?; \
 	grep -h -E '^(FLOORPLAN |Error)' $(ENGINE_WORK)/check_final.log $(TOP_WORK)/check_final.log; \

@@ -1,5 +1,6 @@
-# Trial metal-only change on the routed top of release 1.2, in the copy that make eco-trial builds.
-# The release's top is linked under build/release, and its engine and views under build/flow.
+# lzmf_top of release 1.4: release 1.3's routed top with the fault output added in metal only.
+# make eco-top builds it in a copy of the project with eco/fault.patch applied, on 1.3's routed top
+# linked under build/base after eco-start has compared that with eco/base_digest.txt.
 include = "signoff/lzmf_top.limits.toml"
 design = "designs/lzmf_top.json"
 patience = 6
@@ -11,8 +12,9 @@ gds = "build/flow/lzmf_top/results/ihp-sg13g2/lzmf_top/eco/6_final.gds"
 
 # Only metal and via masks may change
 [frozen]
-start = "build/release/results/6_final.odb"
-keep = ["base_layers", "pins", "outline", "ports"]
+start = "build/base/results/6_final.odb"
+keep = ["base_layers", "outline"]
+reason = "the change adds the fault pin, so the pins and ports of release 1.3 are compared by make floorplan-checks against eco/base_digest.txt (every 1.3 pin in place, fault on the north edge) instead of by the pins and ports items, which fail on any added pin"
 
 [[goal]]
 figure = "cells_added"
@@ -128,3 +130,18 @@ scheme = "other"
 from = ["reg_addr", "reg_rst_n", "reg_write", "rst_n", "trst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronisers and runs the reg_clk registers on clk; the tester holds these inputs static in capture"
+
+# Runs for mutants that the main bench leaves alive: a memory test right
+# after traffic, parity on a literal skipped by a walk started ahead, and the
+# register port in test mode
+[[extra_bench]]
+top = "lzmf_extra_tb"
+files = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "tb/models/sg13g2_tie.v", "tb/lzmf_tb_model.sv", "tests/bench/lzmf_extra_tb.sv"]
+inc = ["tb/models"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist_after_traffic", "+test=parity_skipped", "+test=test_mode_registers"]
+
+# Release 1.3: power on the sustained workload at the typical corner, 176.32 mW in release 1.2
+[[goal]]
+figure = "power_mw"
+max = 150

@@ -67,7 +67,7 @@ proc eco::is_scan_load {iterm} {
     return [expr {[[$iterm getMTerm] getName] eq "SCD"}]
 }
 
-# A spare is free while its input sits on its cluster's low tie and its output is open
+# A spare is free while its inputs sit on its cluster's ties and its output is open
 proc eco::free_spare {name} {
     set inst [eco::inst $name]
     if {![string match spare_* $name]} {
@@ -79,7 +79,7 @@ proc eco::free_spare {name} {
         if {[$iterm isOutputSignal] && $net ne "NULL"} {
             utl::error FLW 984 "eco: spare $name already drives [$net getName]"
         }
-        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp {^spare_.*_(low|high)$} [$net getName]])} {
             utl::error FLW 984 "eco: spare $name is already in use"
         }
     }
@@ -113,43 +113,126 @@ proc eco::move_loads {from_name to_name} {
     eco::hold
 }
 
-# The register resets to the other value: an inverter ahead of D and one behind Q. The
-# functional loads of Q move to the second inverter, and the scan load stays on the flop's own
-# output, so the chain shifts exactly as before.
-proc eco::invert_register {stem flop_name d_spare q_spare} {
-    set flop [eco::inst $flop_name]
-    set d_inverter [eco::free_spare $d_spare]
-    set q_inverter [eco::free_spare $q_spare]
-    set d_pin [eco::pin $flop D]
-    set q_pin [eco::pin $flop Q]
-    set d_net [$d_pin getNet]
-    set q_net [$q_pin getNet]
-    if {[llength [$q_net getBTerms]] > 0} {
-        utl::error FLW 987 "eco: $flop_name drives a port"
-    }
-    utl::info FLW 988 "eco: $flop_name, $d_spare [eco::distance $flop $d_inverter] um and $q_spare [eco::distance $flop $q_inverter] um away"
+proc eco::location {inst} {
+    set box [$inst getBBox]
+    set dbu [$::block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
-    set inverted_d [odb::dbNet_create $::block eco_${stem}_d]
-    set raw_q [odb::dbNet_create $::block eco_${stem}_q]
+proc eco::span {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
 
-    eco::reconnect [eco::pin $d_inverter A] $d_net
-    eco::reconnect [eco::pin $d_inverter Y] $inverted_d
-    eco::reconnect $d_pin $inverted_d
-
-    set scan_loads {}
-    foreach iterm [$q_net getITerms] {
-        if {[eco::is_scan_load $iterm]} {
-            lappend scan_loads $iterm
+proc eco::loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
         }
     }
-    eco::reconnect $q_pin $raw_q
-    eco::reconnect [eco::pin $q_inverter A] $raw_q
-    foreach iterm $scan_loads {
-        eco::reconnect $iterm $raw_q
+    return $loads
+}
+
+proc eco::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
     }
-    eco::reconnect [eco::pin $q_inverter Y] $q_net
-    utl::info FLW 989 "eco: [$q_net getName] has [expr {[llength [$q_net getITerms]] - 1}] loads behind $q_spare, [llength $scan_loads] scan loads stay on the flop"
-    eco::hold
+    return ""
+}
+
+# A plain buffer passes a clock or a reset unchanged; clock gates, muxes and inverters don't
+proc eco::is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} $master]
+}
+
+# Walk from a net back through plain buffers. Returns {root_net cells}, where the root net is
+# driven by a port or by something other than a buffer.
+proc eco::trace_back {net} {
+    set cells {}
+    while {1} {
+        set output [eco::driver $net]
+        if {$output eq "" || ![eco::is_buffer [$output getInst]]} {
+            return [list $net $cells]
+        }
+        set inst [$output getInst]
+        lappend cells [$inst getName]
+        set net [[eco::pin $inst A] getNet]
+    }
+}
+
+# The clock path of a leaf net up to the clk port. Any cell on it but a plain buffer, such as a
+# clock gate or the test clock mux, gives an error message instead of a path.
+proc eco::clock_path {net} {
+    lassign [eco::trace_back $net] root cells
+    set ports [lmap bterm [$root getBTerms] {$bterm getName}]
+    if {$ports ne "clk"} {
+        set output [eco::driver $root]
+        set what [expr {$output eq "" ? "no driver" : "[[$output getInst] getName] ([[[$output getInst] getMaster] getName])"}]
+        return -code error "[$net getName] reaches [$root getName], driven by $what, not the clk port"
+    }
+    return $cells
+}
+
+proc eco::sinks {net} {
+    return [llength [eco::loads $net]]
+}
+
+# Of the nets given, the one with a load nearest to a point, among those below the fanout limit
+proc eco::nearest_net {nets point limit} {
+    set best ""
+    set best_span 1e12
+    foreach net $nets {
+        if {[eco::sinks $net] >= $limit} continue
+        foreach iterm [eco::loads $net] {
+            set span [eco::span $point [eco::location [$iterm getInst]]]
+            if {$span < $best_span} {
+                set best $net
+                set best_span $span
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 800 "eco: no net below $limit loads among [llength $nets]"
+    }
+    return $best
+}
+
+# Every net that a root feeds through plain buffers
+proc eco::tree_nets {root} {
+    set nets [list $root]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found $net
+        foreach iterm [eco::loads $net] {
+            set inst [$iterm getInst]
+            if {[eco::is_buffer $inst]} {
+                lappend nets [[eco::pin $inst X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# A new output port with one pin box, on a layer and at an x in microns on the north edge
+proc eco::north_pin {name net layer x width depth} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set top [[$::block getDieArea] yMax]
+    set half [expr {int(round($width * $dbu / 2.0))}]
+    set centre [expr {int(round($x * $dbu))}]
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType OUTPUT
+    $bterm setSigType SIGNAL
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus PLACED
+    odb::dbBox_create $bpin $layer [expr {$centre - $half}] [expr {$top - int(round($depth * $dbu))}] [expr {$centre + $half}] $top
+    lappend ::eco::touched $net
+    return $bterm
 }
 
 # Cells and wires as they start, for the figures at the end
@@ -183,6 +266,13 @@ set start_wires [eco::wires]
 
 # Fill stays exactly as placed. Filler cells are base layers, so the fillers are neither
 # removed nor placed again: no cell is added or moved, so no gap opens for them.
+# ECO_PLAN_ONLY makes the connections and stops before any routing
+if {[info exists ::env(ECO_PLAN_ONLY)]} {
+    source $::env(ECO_CHANGES)
+    utl::info FLW 812 "eco: [llength [lsort -unique $eco::touched]] nets changed, no routing (ECO_PLAN_ONLY)"
+    exit 0
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 source $::env(ECO_CHANGES)
