@@ -65,6 +65,7 @@ FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 FLAT_MODES ?= func shift capture bist
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS ?= 2
+FLAT_WATCH ?=
 FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(addsuffix .$(corner),$(FLAT_MODES)))
 WRITE_NETLIST = openroad -no_init -exit -threads 1 scripts/flat_timing/write_netlist.tcl
 
@@ -106,21 +107,35 @@ $(FLAT_DIR)/report_%.txt:
 	FLAT_MODE=$(basename $*) FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_CAP_SCALE=$(FLAT_CAP_SCALE_$(subst .,,$(suffix $*))) \
 		FLAT_REPORT=$@ FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
 		FLAT_TOP_SPEF=$(FLAT_DIR)/lzmf_top$(suffix $*).spef FLAT_ENGINE_SPEF=$(FLAT_DIR)/lzmf_engine$(suffix $*).spef \
-		sta -no_init -exit -threads 1 scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$*.log 2>&1 || true
+		FLAT_WATCH="$(FLAT_WATCH)" sta -no_init -exit -threads 1 scripts/flat_timing/flat_timing.tcl > $(FLAT_DIR)/sta_$*.log 2>&1 || true
 
-# The chain check skips the spares by their prefix only. Run once on a scratch copy of the
-# routed engine in which one spare flop has lost the prefix, it must fail on that flop.
+# The scan checks skip a spare flop only while its outputs are open. Each case runs on a scratch
+# copy of a routed level. With the flop's Q loading a spare inverter the chain check must fail on
+# that flop, and with Q on a net without a load the flop must still be left off.
+#   make spare-probe SPARE_PROBE_LEVEL=lzmf_top SPARE_PROBE_ODB=$(TOP_RESULTS)/6_final.odb
+# probes the top, which reads the engine's chain file.
 .PHONY: spare-probe
 SPARE_PROBE_DIR = build/probes/spare
+SPARE_PROBE_LEVEL ?= lzmf_engine
+SPARE_PROBE_ODB ?= $(ENGINE_RESULTS)/6_final.odb
+SPARE_PROBE_CHAINS ?= $(ENGINE_CHAINS)
 spare-probe:
 	rm -rf $(SPARE_PROBE_DIR)
 	mkdir -p $(SPARE_PROBE_DIR)
-	PROBE_ODB=$(ENGINE_RESULTS)/6_final.odb PROBE_OUT=$(SPARE_PROBE_DIR)/renamed.odb \
-		openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/rename.log scripts/probes/rename_spare.tcl > /dev/null
-	CHECK_LEVEL=lzmf_engine CHECK_ODB=$(SPARE_PROBE_DIR)/renamed.odb \
-		openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/check.log scripts/check_floorplan.tcl > /dev/null; \
-	status=$$?; grep -h '^FLOORPLAN \(scan_flops\|chain_flops\)' $(SPARE_PROBE_DIR)/check.log; \
-	test $$status -ne 0 && grep -q '^FLOORPLAN chain_flops *FAIL .*probe_flop' $(SPARE_PROBE_DIR)/check.log
+	for use in used open; do \
+		PROBE_ODB=$(SPARE_PROBE_ODB) PROBE_OUT=$(SPARE_PROBE_DIR)/$$use.odb PROBE_USE=$$use \
+			openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/$$use.probe.log scripts/probes/use_spare.tcl > /dev/null \
+			|| { tail -3 $(SPARE_PROBE_DIR)/$$use.probe.log; exit 1; }; \
+		CHECK_LEVEL=$(SPARE_PROBE_LEVEL) CHECK_ODB=$(SPARE_PROBE_DIR)/$$use.odb CHECK_BLOCK_CHAINS=$(SPARE_PROBE_CHAINS) \
+			openroad -no_splash -exit -log $(SPARE_PROBE_DIR)/$$use.log scripts/check_floorplan.tcl > /dev/null; \
+		echo $$? > $(SPARE_PROBE_DIR)/$$use.status; \
+		grep -h 'probe_spare_q' $(SPARE_PROBE_DIR)/$$use.probe.log; \
+		grep -h '^FLOORPLAN \(scan_flops\|chain_flops\)' $(SPARE_PROBE_DIR)/$$use.log; \
+	done
+	test $$(cat $(SPARE_PROBE_DIR)/used.status) -ne 0
+	grep -q '^FLOORPLAN chain_flops *FAIL .* 1 on none spare_[a-z0-9_]*_flop_0' $(SPARE_PROBE_DIR)/used.log
+	grep -q '^FLOORPLAN scan_flops *PASS' $(SPARE_PROBE_DIR)/open.log
+	grep -q '^FLOORPLAN chain_flops *PASS' $(SPARE_PROBE_DIR)/open.log
 
 # Antenna probe with a stricter count than the kit's deck: only a recognised diode, not the
 # diffusion of a driver, lets a gate take the higher ratio of a protected one. The kit's deck is

@@ -337,6 +337,110 @@ if {$level eq "lzmf_engine"} {
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 5]"
 
+# Pins against the base digest of a metal-only change: every base pin kept at its layer and box,
+# and any added pin on the north edge, at a free track of the base's north pins
+if {$level eq "lzmf_top" && [info exists ::env(CHECK_BASE_DIGEST)]} {
+    set digest $::env(CHECK_BASE_DIGEST)
+    set base [dict create]
+    set base_total 0
+    set problems {}
+    if {[catch {open $digest} handle]} {
+        lappend problems "digest '$digest' unreadable"
+    } else {
+        while {[gets $handle line] >= 0} {
+            set fields [regexp -all -inline {\S+} $line]
+            if {[lindex $fields 0] ne "pin"} continue
+            if {[llength $fields] != 7 || [llength [lsearch -all -not -regexp [lrange $fields 3 6] {^-?\d+$}]]} {
+                lappend problems "unread digest line '$line'"
+                continue
+            }
+            dict incr base [join [lrange $fields 1 6]]
+            incr base_total
+        }
+        close $handle
+        if {$base_total == 0 && [llength $problems] == 0} {
+            lappend problems "no pin line in '$digest'"
+        }
+    }
+
+    if {[llength $problems]} {
+        result base_pins 0 [join [lrange $problems 0 3] {; }]
+    } else {
+        set present [dict create]
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    dict incr present "[$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                }
+            }
+        }
+        set lost {}
+        set lost_count 0
+        dict for {pin count} $base {
+            set found [expr {[dict exists $present $pin] ? [dict get $present $pin] : 0}]
+            if {$found < $count} {
+                lappend lost $pin
+                incr lost_count [expr {$count - $found}]
+            }
+        }
+        set base_names [lsort -unique [lmap pin [dict keys $base] {lindex [split $pin] 0}]]
+        set moved {}
+        set added {}
+        dict for {pin count} $present {
+            set known [expr {[dict exists $base $pin] ? [dict get $base $pin] : 0}]
+            if {$count <= $known} continue
+            if {[lindex [split $pin] 0] in $base_names} {
+                lappend moved $pin
+            } else {
+                lappend added $pin
+            }
+        }
+
+        # The base's north pins give the layer, width, depth and track grid for an added pin
+        set north {}
+        dict for {pin count} $base {
+            if {[lindex [split $pin] 5] == [$die yMax]} {
+                lappend north [split $pin]
+            }
+        }
+        set shapes [lsort -unique [lmap pin $north {list [lindex $pin 1] [expr {[lindex $pin 4] - [lindex $pin 2]}] [expr {[lindex $pin 5] - [lindex $pin 3]}]}]]
+        set tracks [lsort -integer -unique [lmap pin $north {lindex $pin 2}]]
+        set pitch 0
+        foreach left [lrange $tracks 0 end-1] right [lrange $tracks 1 end] {
+            if {$pitch == 0 || $right - $left < $pitch} {
+                set pitch [expr {$right - $left}]
+            }
+        }
+        set new_pins {}
+        foreach pin $added {
+            lassign [split $pin] name layer px0 py0 px1 py1
+            set where [format "%s %s x %.3f um" $name $layer [um [expr {($px0 + $px1) / 2.0}]]]
+            lappend new_pins $where
+            if {[llength $shapes] != 1 || $pitch == 0} {
+                lappend problems "$where: [llength $north] base north pins in [llength $shapes] shapes give no grid"
+                continue
+            }
+            lassign [lindex $shapes 0] north_layer width depth
+            if {$py1 != [$die yMax] || $layer ne $north_layer || $px1 - $px0 != $width || $py1 - $py0 != $depth} {
+                lappend problems [format "%s not a %s north pin %.2f by %.2f um" $where $north_layer [um $width] [um $depth]]
+            } elseif {($px0 - [lindex $tracks 0]) % $pitch != 0} {
+                lappend problems [format "%s off the %.2f um north grid" $where [um $pitch]]
+            } elseif {$px0 in $tracks} {
+                lappend problems "$where on a base pin's track"
+            }
+        }
+        set detail "$base_total base pins, [expr {$base_total - $lost_count}] in place, $lost_count lost [join [lrange $lost 0 2] {, }], "
+        append detail "[llength $moved] moved [join [lrange $moved 0 2] {, }], [llength $added] new"
+        if {[llength $new_pins]} {
+            append detail " ([join [lrange $new_pins 0 7] {, }])"
+        }
+        if {[llength $problems]} {
+            append detail "; [join [lrange $problems 0 3] {; }]"
+        }
+        result base_pins [expr {[llength $problems] == 0 && $lost_count == 0 && [llength $moved] == 0}] $detail
+    }
+}
+
 # Routing layers: the flow's setting, every signal pin, and the supply's top layer. Routed signal
 # wires above the limit are judged by sign-off's routing check; walking them here took over half
 # an hour on a routed engine.
@@ -371,14 +475,33 @@ set supply_name [expr {$supply_top eq "" ? "none" : [$supply_top getName]}]
 set ok [expr {$setting eq $routing_layer && [llength $above] == 0 && $supply_name eq $supply_layer}]
 result routing_layers $ok "signals to $setting (target $routing_layer), [llength $above] above it, supply to $supply_name (target $supply_layer)"
 
-# Scan: every flop but the excluded ones and the spares a scan flop, and the chain count as set
+# Scan: every flop but the excluded ones and the unused spares a scan flop, and the chain count
+# as set. A spare that a change has wired in counts as a scan flop and must be on a chain.
+source scripts/scan_chains.tcl
+
+# A spare cell stays off the chains only while it is unused, with every output open (no net, or
+# a net without another pin). Once a change wires one in, it is checked like any other cell.
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set excluded [setting SCAN_EXCLUDE]
 set plain {}
 set scan_flops {}
 set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[unused_spare $inst]} {
         incr spare_flops [regexp {^sg13g2_s?df} $master]
     } elseif {[regexp {^sg13g2_sdf} $master]} {
         lappend scan_flops $inst
@@ -390,7 +513,6 @@ result scan_flops [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flo
 result scan_chains [expr {[setting SCAN_CHAINS] == $chains}] "SCAN_CHAINS [setting SCAN_CHAINS], target $chains"
 
 # Chains, traced from each scan_in port. The top reads the partition's own chain file.
-source scripts/scan_chains.tcl
 set block_chains [dict create]
 if {$level eq "lzmf_top"} {
     set block_file build/flow/lzmf_engine/chains.txt

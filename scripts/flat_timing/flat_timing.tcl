@@ -564,4 +564,35 @@ foreach side {max min} {
     }
 }
 
+# Watched pins and ports: clk arrival at a register's clock pin, worst slack to an output port
+if {[info exists ::env(FLAT_WATCH)] && $::env(FLAT_WATCH) ne ""} {
+    note ""
+    foreach name $::env(FLAT_WATCH) {
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            foreach side {max min} label {setup hold} {
+                set worst [worst_path $side -to $port]
+                if {![llength $worst]} {
+                    miss "watched port $name has no constrained $label path"
+                    continue
+                }
+                note "Watch $name: $label slack [lindex $worst 0] ns from [lindex $worst 1]"
+            }
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            miss "watched $name is neither a pin nor a port"
+            continue
+        }
+        set early [lindex [clk_arrival $pin min] 0]
+        set late [lindex [clk_arrival $pin max] 0]
+        if {$early eq "" || $late eq ""} {
+            miss "watched pin $name has no clk arrival"
+            continue
+        }
+        note "Watch $name: clk arrival early [ns $early] late [ns $late] ns"
+    }
+}
+
 finish
