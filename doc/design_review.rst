@@ -551,3 +551,78 @@ release 1.3.
        The pending row goes when the release run meets it.
      - ``make floorplan-checks`` of the release run.
      - closed: release run R38's ``make floorplan-checks`` reads 52.6% (363,297 um2 of cells over 690,515 um2) and passes at both levels, with ``signoff/pending`` empty (run record R38; R32 51.9%, R36 52.4%)
+
+Release 1.4 findings
+====================
+
+The fault output of release 1.4, made in metal on release 1.3's routed top,
+was reviewed in the same way against the released design 1.3. The rows stay
+open until the run of the changed top gives their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The fault flop's clock pin is joined to the nearest leaf, which can be
+       a gated branch (the replay and block-buffer staging banks sit behind
+       ``lzmf_clock_gate`` since 1.3) or the ``reg_clk`` side of the test
+       clock mux. A one-cycle divergence or parity pulse in a cycle when that
+       gate is closed gives the flop no edge, so ``fault`` stays low while the
+       counter counts. Flat timing passes either way. A leaf chosen by
+       distance may also not be the branch of the flop's chain neighbours,
+       which would need a lockup latch that the spares do not hold.
+     - serious
+     - The clock pin joins an ungated ``clk`` leaf, with no gate or mux
+       between root and leaf, on the branch of the flop's two chain
+       neighbours. The change script traces the flop's clock path and stops
+       before routing on a gate, a mux or another branch.
+     - The patched bench on the changed top's final netlist, raising
+       ``fault`` on an event of the other channel while its replay bank is
+       idle. The change script's trace seen to stop once on a gated leaf.
+     - open
+   * - F2
+     - ``make signoff`` rebuilds 1.3 and applies the change to that rebuild,
+       and ``[frozen]`` compares the changed copy with the same rebuild. If
+       the tools or the thread count drift, the rebuilt base differs from the
+       released masks and ``[frozen]`` still passes, so the metal masks would
+       not fit 1.3's base layers.
+     - serious
+     - A digest of 1.3's routed top (each instance's master, place and
+       orientation, the pins and each non-metal GDS layer) is committed from
+       R38's database (``eco/base_digest.txt``). ``make eco-start`` compares
+       the rebuilt start with it and stops on any difference.
+     - The digest comparison in the release run, and a start with one
+       instance moved seen to fail it.
+     - open
+   * - F3
+     - The project's scan, chain and spare checks skip cells by the
+       ``spare_`` prefix and expect spare flops on tied clocks. 1.4 puts a
+       spare flop on a chain and on the clock tree, so the chain check
+       reports 390 flops against the definition's 391, or a broken chain, or
+       leaves the flop out silently.
+     - moderate
+     - A spare is skipped only while it is unused (outputs open), never by
+       its name alone. A used spare is checked like any other cell.
+     - ``make floorplan-checks`` and ``make acceptance`` on the changed top,
+       counting 391 on that chain and shifting through the new flop.
+     - open
+   * - F4
+     - 1.3's constraints stay as they are, so ``fault`` has no output delay
+       in any mode (an unconstrained endpoint at sign-off). Adding it to the
+       shared constraint files instead fails 1.3's build and CI on a
+       constraint that matches nothing, and the handed-off SDC then lacks the
+       pin.
+     - moderate
+     - The ``eco/`` patch adds ``fault``'s output delay, 45% of the ``clk``
+       period, in all four modes to the copy's constraints, and the copy's
+       SDC is the one handed off.
+     - The ECO configuration's ``constrained`` and ``sdc`` checks on the
+       changed top, and a hand-off SDC that names ``fault``.
+     - open

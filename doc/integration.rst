@@ -59,6 +59,12 @@ edge.
      - north
      - ``clk``
      - 18 ns (45% of 40 ns)
+   * - fault (release 1.4)
+     - ``fault`` out
+     - north, beside the register port
+     - ``clk``
+     - 45% of the period: 3.91 ns in ``func`` and ``bist``, 18 ns in
+       ``shift`` and ``capture``
    * - supply
      - ``VDD``, ``VSS``
      - south, TopMetal2
@@ -68,6 +74,43 @@ edge.
 The minimum delay outside the block is 0 ns on every input. Each port is
 timed with an ``sg13g2_buf_4`` driving it and a 10 fF load, and the chip must
 stay within that drive and load.
+
+Fault output
+------------
+
+From release 1.4 the block tells the chip's safety manager of a fault on one
+wire, ``fault``. It goes high one ``clk`` cycle after the block counts a
+divergence or a parity error and stays high until ``rst_n`` (the
+specification, section Fault output). ``reg_rst_n`` and ``trst_n`` do not
+clear it.
+
+``fault`` leaves a flop on ``clk`` and is timed like the stream outputs, from
+the mean clock arrival L at the block's registers (section Port timing). The
+safety manager can sample it with a register on the same ``clk`` at that
+latency, or bring it into its own clock through a two-flop synchronizer. It
+is sticky, so a synchronizer costs only its own latency. In ``shift`` and
+``capture`` it carries a scan chain's value, so the safety manager must ignore
+it while ``test_mode`` is high.
+
+After ``fault`` rises, software reads ``CH0_DIVERGENCES``,
+``CH1_DIVERGENCES`` and ``PARITY_ERRORS`` to find the channel or the engine
+that reported it, and only then applies ``rst_n``, which clears the counters
+as well as ``fault``.
+
+The path can be tested end to end at start-up, through the register port:
+
+1. Apply ``rst_n``, wait for the sweeps and check that ``fault`` is low.
+2. Write ``INJECT_TOKEN`` (a channel, mode 1 and a bit) or ``INJECT_PARITY``
+   (an engine and a memory), and send a block on that channel. The injected
+   fault costs the block one replay, as a real one would. A parity injection
+   shows only once the engine reads and checks the word that carries it (the
+   specification, section Parity).
+3. Check that ``fault`` is high and that the matching counter has counted.
+4. Apply ``rst_n``. ``fault`` and the counters are cleared, and traffic can
+   start.
+
+A start-up memory test can run between steps 3 and 4, since it must be
+followed by ``rst_n`` anyway.
 
 Clocks
 ======
@@ -229,8 +272,10 @@ Scan
 
 Every flop but the TAP's and the spares (``spare_*``, 24 in each engine and
 12 in the top, with tied clocks) is a scan flop, on 30 chains from
-``scan_in[i]`` to ``scan_out[i]``. Each engine has seven chains, each extended by a segment of
-top flops, and two chains hold top flops alone. A lockup latch sits at every
+``scan_in[i]`` to ``scan_out[i]``. In release 1.4 the spare flop that drives
+``fault`` is clocked and on a chain, which grows by one flop. Each engine has
+seven chains, each extended by a segment of top flops, and two chains hold top
+flops alone. A lockup latch sits at every
 crossing between an engine and the top and between the top's clock branches.
 Patterns are shifted at 25 MHz.
 
@@ -276,7 +321,8 @@ The memory test runs March C- on all 18 macros at once at 115 MHz, started and
 read through the TAP. The instruction register is 4 bits.
 
 1. Hold ``trst_n`` low for at least two ``tck`` cycles, or clock ``tms`` high
-   five times, to reach Test-Logic-Reset. IDCODE (``0x44C5A001`` in release 1.3) is selected.
+   five times, to reach Test-Logic-Reset. IDCODE is selected (each
+   release's value is in the Interface document, section Test access port).
 2. Shift ``0010`` (MBIST_START) into the instruction register, then shift a 1
    into the data register. Update-DR starts the test.
 3. Wait for the test. The engines run two passes of 5,120 ``clk`` cycles
@@ -327,11 +373,10 @@ no clock tree.
 The IDCODE version (bits 31:28) comes from four pairs of tie cells beside the
 TAP, ``u_revision.g_bit[N].u_high`` (``sg13g2_tiehi``) and ``u_low``
 (``sg13g2_tielo``). Each bit's net is on one cell of its pair, and the other
-cell's output is open. Release 1.3 reads version 4 (release 1.2 read 2, and
-its metal-only trial 3). A metal-only revision
-moves the nets of the bits that change to the other cell of their pair, so the
-version that a tester reads tells the revisions apart without a new base
-layer.
+cell's output is open. A metal-only revision moves the nets of the bits that
+change to the other cell of their pair, so the version that a tester reads
+tells the revisions apart without a new base layer. Each release's version is
+in the Interface document, section Test access port.
 
 A metal-only change is made on the routed top's final database as a flow
 variant of its own. A short change list maps the new logic onto the nearest
@@ -344,16 +389,227 @@ the variant, and sign-off runs with ``[frozen]`` from the release's final
 database, keeping the base layers, pins, outline and ports. The change must
 also pass equivalence against the changed RTL, resynthesised. The engine's
 sources include the package that holds the IDCODE, so the engine is signed off
-again on the changed sources, its layout unchanged. Trials of this method on
-copies of release 1.2 are recorded as runs T1 (on R20) and T2 (on R21, the
-release run); T2's sign-off under ``[frozen]``, run again as T2b, gives
-SIGNOFF PASS with 32 checks.
+again on the changed sources, its layout unchanged.
+
+The method was tried on copies of release 1.2, as runs T1 (on R20) and T2 (on
+R21, the release run). The trial moved the IDCODE to version 3 and made
+``INJECT_TOKEN`` bit 3 reset to 1, on spares and a tie pair, and its bench and
+acceptance read ``0x34C5A001``. Its other figures are in section Release
+history. The trial's database is not a release. Its patch applies to release
+1.2's package only, so the trial and its make targets stay at release 1.2's
+commit 09e7f5f.
+
+Release 1.4 adds ``fault`` in this way on release 1.3's routed top, and the
+work is in progress. Because it adds a pin, ``[frozen]`` keeps only the base
+layers and the outline, and ``make floorplan-checks`` shows every pin of 1.3 in
+its place. A digest of release 1.3's routed top (``eco/base_digest.txt``, from
+run R38's database) holds each instance's master, place and orientation, the
+pins and every non-metal GDS layer. ``make eco-start`` compares the rebuilt
+1.3 top with it and stops on any difference, so that the change is made on the
+released base layers and not on whatever a rebuild gives.
+
+Release history
+===============
+
+Each release builds from its own commit. The table gives each release's
+sign-off run, and the runs of release 1.3 that were not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 6 12 58
+
+   * - release
+     - commit
+     - run
+     - IDCODE
+     - sign-off
+   * - 1.0
+     - 3a535b4
+     - R17
+     - ``0x14C5A001``
+     - SIGNOFF PASS at both levels; the own IR check missed (top 1.79% against
+       1.25%)
+   * - 1.1
+     - d87075d
+     - R18
+     - ``0x14C5A001``
+     - SIGNOFF PASS at both levels in ``--record`` and ``--release``, every own
+       check passes
+   * - 1.2
+     - 09e7f5f
+     - R21
+     - ``0x24C5A001``
+     - SIGNOFF PASS at both levels in ``--record`` (engine 29 checks, top 31),
+       every own check passes, release 1.1's skew and hold margins kept (a
+       first run, R20 at 7b6939d, read 0.664 ns of skew)
+   * - 1.3, first run
+     - 39d93ef
+     - R26
+     - ``0x44C5A001``
+     - engine SIGNOFF PASS (29 checks); top SIGNOFF FAIL on ``electrical`` (6
+       loads, 8 slews over); floorplan-checks, flat-timing and ir-drop fail;
+       power 145.60 mW (goal 150) and 32.95 mW an engine (goal 33)
+   * - 1.3, not released
+     - 6475e5b
+     - R29
+     - ``0x44C5A001``
+     - SIGNOFF PASS at both levels in ``--record`` (engine 29 checks, top 31);
+       power 145.48 mW (goal 150) and 32.95 mW an engine (goal 33);
+       floorplan-checks fails on the engine's utilisation (50.5%); flat hold
+       +0.047 ns keeps 1.2's margin, flat skew 0.642 ns does not (1.2: 0.575
+       ns)
+   * - 1.3, not released
+     - 711ee52
+     - R31
+     - ``0x44C5A001``
+     - SIGNOFF PASS at both levels in ``--record`` (engine 29 checks, top 31);
+       power 145.63 mW (goal 150) and 32.95 mW an engine (goal 33); flat skew
+       0.478 ns and hold +0.034 ns keep 1.2's margins; floorplan-checks fails
+       on the engine's utilisation (50.5%)
+   * - 1.3, not released
+     - 9404017
+     - R32
+     - ``0x44C5A001``
+     - engines of 222 rows; engine SIGNOFF FAIL on ``slack`` alone (setup
+       -0.032 ns; engine trial R32y at e109492: SIGNOFF PASS, +0.048 ns); top
+       SIGNOFF FAIL on ``levels`` alone (30 checks pass, setup +0.210 ns, hold
+       +0.080 ns); power 145.78 mW (goal 150) and 32.79 mW an engine (goal 33);
+       floorplan-checks passes (engine 51.9%); flat hold +0.050 ns keeps 1.2's
+       margin, flat skew 0.641 ns does not
+   * - 1.3, not released
+     - 83da211 (b6ef0ea)
+     - R36
+     - ``0x44C5A001``
+     - first ``make release`` of 1.3; engine SIGNOFF FAIL on ``slack`` (setup
+       -0.182 ns from ``rst_n``) and ``electrical`` (a slew of 0.803 ns at a
+       history macro pin), both from its last round's ``sg13g2_buf_1`` buffers
+       (engine trial R37e at dba40a7: every check passes, setup +0.104 ns, hold
+       +0.046 ns); top SIGNOFF FAIL on ``levels`` alone (30 checks pass, setup
+       +0.039 ns, hold +0.080 ns); power 146.36 mW (goal 150) and 32.90 mW an
+       engine (goal 33); floorplan-checks passes (engine 52.4%); flat skew
+       0.527 ns and hold +0.049 ns keep 1.2's margins
+   * - 1.3
+     - 33319ff (e3a408f)
+     - R38
+     - ``0x44C5A001``
+     - SIGNOFF PASS at both levels in ``--record`` (engine 29 checks, top 31)
+       and ``--release`` (engine 30, top 32), every own check passes; power
+       146.35 mW (goal 150) and 32.93 mW an engine (goal 33); engine 52.6% in
+       222 rows; engine setup +0.104 ns (bar +0.05 ns), hold +0.046 ns; flat
+       skew 0.536 ns and hold +0.045 ns keep 1.2's margins
+
+Release 1.3 is released from commit e3a408f, run R38. R38 is ``make release``
+in a clean clone of the release candidate 33319ff, which is commit e3a408f
+with ``signoff/pending`` emptied (run record R38). It gives SIGNOFF PASS with
+``--release`` at both levels (engine 30 checks, top 32) and every own check
+passes. Release 1.3 lowers the power on the sustained workload at the typical
+corner from 176.32 to 146.35 mW for the block and from 38.67 to 32.93 mW an
+engine, at 115 MHz, with every bench run at its 1.2 cycle count and the
+testbench locked. Its engine outline follows its cells: 222 rows
+(1,472.16 x 846.72 um) instead of 226, filled to 52.6%, and a die of
+3,065.76 x 2,173.50 um (1.41:1). Sign-off reads engine setup +0.104 ns and
+hold +0.046 ns, top setup +0.192 ns and hold +0.080 ns. Flat timing keeps
+release 1.2's margins: skew 0.536 ns at slow (bar 0.575 ns) and smallest hold
++0.045 ns (bar +0.028 ns). R38's final netlists are byte for byte those of
+trials R37e and R37t, and so are the engine's routed and tree databases.
+
+Run R36 (``make release`` of the earlier candidate 83da211, commit b6ef0ea,
+run record R36) was release 1.3's first release run. It met the flat margins,
+but its engine's sign-off failed on setup (-0.182 ns from ``rst_n``) and on a
+slew of 0.803 ns at ``u_history.u_macro/A_BIST_WEN``, both through
+``sg13g2_buf_1`` buffers of its last repair round. Commit dba40a7 keeps the
+engine's rounds to ``sg13g2_buf_2`` and larger.
+
+Run R32 (commit 9404017, run record R32) first built the 222-row outline:
+utilisation 51.9%, engine setup -0.032 ns, flat skew 0.641 ns.
+
+Run R31 (commit 711ee52), in release 1.2's outline of 226 rows, gave SIGNOFF
+PASS at both levels (engine setup +0.012 ns, hold +0.031 ns, top +0.402 and
++0.043 ns), flat skew 0.478 ns and hold +0.034 ns, and 145.63 mW and 32.95 mW
+an engine, but 50.5% of engine utilisation (run record R31).
+
+Release 1.2, run R21 (run record R21, ``runs/signoff/r21_*``), gave SIGNOFF
+PASS at both levels, the engine with 29 checks (setup +0.061 ns, hold
++0.022 ns) and the top with 31 (setup +0.448 ns, hold +0.040 ns), and every
+own check passed. It adds spare clusters at both levels (twelve an engine, six
+in the top) and takes the IDCODE version from tie pairs, so that a fault found
+after the base layers are made can be mended in metal. The metal-only method
+was tried on a copy of R21 (run T2): 0 cells added, removed or moved, 41 nets
+routed again, ``[frozen]`` passes, and the trial configuration gave SIGNOFF
+PASS with 32 checks (T2b, ``runs/signoff/t2b_lzmf_top_eco.txt``). Release
+1.2's figures are in run record R21.
+
+The RTL is frozen at commit bab0580. Two changes were made since, each with
+its reason in its commit message. ``COMPARE_BYTES``, which no unit read, was
+removed from the package (the synthesised engine is identical before and
+after, and R14 was built after it), and for release 1.2 the TAP takes its
+version bits from ``lzmf_revision``'s tie pairs (commit bb4d879), the hand-off
+need of a metal-programmable revision. Release 1.3 changed the RTL for power
+(commits df55e3f, e7eb029, d3ceae7 and 39d93ef, each with the breakdown's
+figures as its reason): memory enables from flops, clock gates, held compare
+windows and IDCODE version 4. Every bench run keeps its 1.2 cycle count.
+
+Power by release
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - group (mW, typical corner, workload)
+     - engine, 1.2 (R21, 09e7f5f)
+     - engine, 1.3 (R38, e3a408f)
+     - top's own cells, 1.2
+     - top's own cells, 1.3
+   * - macros
+     - 17.133
+     - 17.244
+     - 0.370
+     - 0.372
+   * - clock network
+     - 8.952
+     - 5.287
+     - 11.076
+     - 8.004
+   * - registers
+     - 7.862
+     - 5.934
+     - 9.242
+     - 5.423
+   * - combinational logic
+     - 4.726
+     - 4.461
+     - 0.939
+     - 0.849
+   * - total
+     - 38.674
+     - 32.926
+     - 21.626
+     - 14.647
+   * - block, four engines and the top
+     - \-
+     - \-
+     - 176.320
+     - 146.351
+
+The groups are sign-off's, split by ``make power-breakdown`` (run R22 on R21's
+sign-off folders, 09e7f5f, and run R38's, e3a408f, in
+``runs/power/r38_engine_breakdown.txt`` and
+``runs/power/r38_top_breakdown.txt``). Channel 1's primary draws 31.21 mW on
+its own activity against channel 0's 32.93 mW (``make power-channels`` on
+R38's final netlists, e3a408f, ``runs/power/r38_channels.txt``), so the engine
+figure is the heavier channel's.
+
+Counted by access instead of the timer's weighing of the macros' ``when``
+terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only
+ports of the heads and link macros have MEN and WEN on one net (run record
+R26).
 
 Open items
 ==========
 
-Release 1.2 is signed off at both levels (run R21), and every check of the
-project's own passes; the pending list holds no item. The finding below is
+Release 1.3 is signed off at both levels (run R38), every check of the
+project's own passes, and the pending list holds no item. The finding below is
 listed for integration.
 
 .. list-table::

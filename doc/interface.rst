@@ -30,6 +30,8 @@ port                 dir  clock    function
 ``reg_wdata[31:0]``  in   reg_clk  write data
 ``reg_ack``          out  reg_clk  acknowledge
 ``reg_rdata[31:0]``  out  reg_clk  read data, stable while ``reg_ack`` is high
+``fault``            out  clk      from release 1.4: high from the cycle after a counted divergence
+                                   or parity error until ``rst_n`` (specification, Fault output)
 ``tck``              in   \-       TAP clock, 20 MHz
 ``trst_n``           in   async    TAP reset, active low
 ``tms``, ``tdi``     in   tck      IEEE 1149.1
@@ -112,7 +114,7 @@ The instruction register is 4 bits. Test-Logic-Reset selects ``IDCODE``.
 ============  ========  =========  ============================================================
 instruction   code      DR length  function
 ============  ========  =========  ============================================================
-IDCODE        ``0001``  32         ``0x24C5A001`` in release 1.2, fields below
+IDCODE        ``0001``  32         the release's value (table below), fields below
 MBIST_START   ``0010``  1          Update-DR with 1 starts the memory test of all 18 macros
 MBIST_STATUS  ``0011``  20         ``[0]`` done, ``[1]`` running, ``[19:2]`` fail bit per macro
 BYPASS        ``1111``  1          every other code selects BYPASS too
@@ -123,17 +125,35 @@ The IDCODE register holds these fields:
 =======  ==================  ================================================================
 bits     field               value
 =======  ==================  ================================================================
-31:28    version             2 in release 1.2 (1 in release 1.1), from the revision tie cells
+31:28    version             the release's version, from the revision tie cells since 1.2
 27:12    part number         ``0x4C5A``
 11:1     manufacturer        0
 0        fixed               1
 =======  ==================  ================================================================
 
-The version bits are not a constant of the logic. Each comes from one cell of
-a pair of tie cells (``u_revision``), so a metal-only revision can move any bit
-to the other cell of its pair without a new base layer. The value for each
-release is set once, as ``IDCODE_VERSION`` in ``rtl/lzmf_pkg.sv``, and the
-testbenches and the memory-test SVF sequence read it from there.
+Each release reads its own version:
+
+=======  =======  ==============
+release  version  IDCODE
+=======  =======  ==============
+1.0      1        ``0x14C5A001``
+1.1      1        ``0x14C5A001``
+1.2      2        ``0x24C5A001``
+1.3      4        ``0x44C5A001``
+1.4      5        ``0x54C5A001``
+=======  =======  ==============
+
+Releases 1.0 and 1.1 hold the whole value as a constant of the TAP. Version 3
+was read only by the metal-only trial on a copy of release 1.2, which is not a
+release.
+
+From release 1.2 on the version bits are not a constant of the logic. Each
+comes from one cell of a pair of tie cells (``u_revision``), so a metal-only
+revision can move any bit to the other cell of its pair without a new base
+layer. The value is set once, as ``IDCODE_VERSION`` in ``rtl/lzmf_pkg.sv``,
+and the testbenches and the memory-test SVF sequence read it from there. The
+sources give release 1.3's version. Release 1.4's comes from the patch in
+``eco/`` that its metal-only change applies to a copy of the sources.
 
 Fail bits, counting from bit 2 of the status: 0 channel 0 block buffer, 1
 channel 1 block buffer, 2 to 5 ``u_ch0_primary`` (history, heads, link 0,
@@ -193,4 +213,12 @@ a TAP instruction in the first cycle after ``trst_n``  taken normally
 memory test started during traffic                     traffic is undefined, the test result is valid, and
                                                         ``rst_n`` is required afterwards
 ``MBIST_START`` while a memory test runs               ignored; the running test completes
+a divergence or parity error as ``rst_n`` falls        counted by neither the counter nor ``fault``, because the
+                                                       core reset holds both
+a divergence or parity error as ``rst_n`` rises        counted by neither, because the core reset is released
+                                                       two ``clk`` edges later
+both channels' divergences and a parity error at once  ``fault`` is set once, and each counter counts its own
+                                                       event
+a divergence or parity error during a memory test      counted and raises ``fault`` as at any other time, and
+                                                       ``rst_n`` is required after the test anyway
 =====================================================  ===========================================================

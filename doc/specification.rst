@@ -529,6 +529,44 @@ requester lowers ``reg_req`` and the register file lowers ``reg_ack``. The map
 and the fault injection controls are in the Interface document, section
 Register map.
 
+Fault output
+------------
+
+Release 1.4 adds one output, ``fault``, for the chip's safety manager. Up to
+release 1.3 a divergence or a parity error shows only in the counters, which
+software has to poll, and the safety manager needs a wire. The output is made
+in metal on release 1.3's routed top, so the sources of release 1.3 do not
+hold it. Its RTL is the patch in ``eco/``.
+
+``fault`` comes straight from one flop in the ``clk`` domain, through the port
+buffer that every port has. The flop is set at the ``clk`` edge at which a
+counter takes an event: a divergence that ``CHn_DIVERGENCES`` counts, on
+either channel, or a parity error that ``PARITY_ERRORS`` counts, from any
+engine. A parity error also sets it while that engine's field is saturated at
+0xFF and no longer counts. ``fault`` is therefore high from the first cycle
+after the event's cycle at the counters' inputs, which is the cycle in which
+the counter shows its new value. The latency is exactly one ``clk`` cycle.
+For example, a divergence flag at the counters' inputs in cycle n gives
+``CH0_DIVERGENCES`` its new value and ``fault`` high in cycle n+1.
+
+Once set, ``fault`` stays high until ``rst_n``. The flop is reset by the core
+reset after its synchronizer, so ``fault`` is low while ``rst_n`` is asserted
+and in the first cycle after its release (the synchronizer releases the core
+two ``clk`` edges later). ``reg_rst_n`` alone and ``trst_n`` alone leave it
+unchanged. Faults injected through ``INJECT_TOKEN`` and ``INJECT_PARITY``
+raise it like any other, so software can test the path end to end and then
+apply ``rst_n``, as it already must after a memory test. An event during a
+memory test is counted and raises ``fault`` too.
+
+The flop is a spare scan flop of the top. Its clock comes from a ``clk`` leaf
+with no clock gate and no clock mux between the root and the leaf, because an
+event is a one-cycle pulse that a closed gate would miss. In ``shift`` and
+``capture`` the flop is on a scan chain, and ``fault`` carries the chain's
+value. ``fault`` is a control output for the four-state check. Its output
+delay is the general port budget, 45% of the ``clk`` period in every mode
+(``func``, ``bist``, ``shift`` and ``capture``), with no exception. Release 1.4
+reads IDCODE version 5 (Interface, section Test access port).
+
 Test access port and memory test
 --------------------------------
 

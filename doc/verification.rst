@@ -107,8 +107,12 @@ run                        stimulus                                             
                            access in the first cycle after it
 ``reset_reg``              ``reg_rst_n`` alone in mid-transfer, a request in the first   request served, registers kept
                            ``reg_clk`` cycle after it
-``reset_tap``              ``trst_n`` alone during a TAP scan, an IDCODE read from the   IDCODE reads ``0x24C5A001``
-                           first ``tck`` cycle after it
+``reset_tap``              ``trst_n`` alone during a TAP scan, an IDCODE read from the   IDCODE reads the value of
+                           first ``tck`` cycle after it                                  ``IDCODE_VERSION`` (Interface,
+                                                                                         section Test access port):
+                                                                                         version 4 in the sources,
+                                                                                         version 5 with the ``eco/``
+                                                                                         patch
 ``reset_all``              all three resets at their minimum lengths from a random       zero divergences afterwards         R3, S2
                            start state, repeated in each cycle of a register-port
                            transfer
@@ -330,7 +334,8 @@ model                          what it checks
 ``make model`` builds both with rumur, compiles the generated C with ``-O2
 -mcx16`` and fails on any error. It runs outside CI. A model that runs past
 five minutes is cut down, and what it leaves out is stated here once it has
-run. Each counterexample becomes a testbench case.
+run. Each counterexample becomes a testbench case. At commit 7415bb9 both
+models pass, with 125,840 and 350,049 states.
 
 Scripts of our own
 ==================
@@ -379,6 +384,20 @@ not measure. Each runs in ``make signoff``, and a miss stands in
 The acceptance test of a TAP-started memory test on the final netlists is the
 ``mbist`` run, which the sign-off command repeats on the synthesised and final
 netlists.
+
+Each of these checks can be shown to fail:
+
+* ``make spare-probe`` renames one spare flop of the routed engine and must see
+  the chain check fail on it.
+* ``make four-state FOUR_STATE_HOLD_OFF=rst_n``, and the same for
+  ``four-state-netlist``.
+* ``make scan-shift mbist-gate mbist-svf GATE_FAULT=1``. ``scan-breaks`` and
+  ``mbist-faults`` plant their faults themselves.
+* ``make ir-drop IR_SCALE=40``. For the memory-test annotation, the engine's
+  scope on the top's database: ``scripts/ir/memory_test_power.tcl`` run so on
+  R26's data fails with 47,468 pins unannotated.
+* ``make flat-timing FLAT_ENGINE_NETLIST=<the flow's 6_final.v>``, which lacks
+  the antenna diodes that the SPEF names.
 
 Sign-off
 ========

@@ -23,9 +23,10 @@ ECO_SYNTH_RESULTS = $(ECO_TOP_WORK)/results/ihp-sg13g2/lzmf_top/base
 ECO_RESULTS = $(ECO_TOP_WORK)/results/ihp-sg13g2/lzmf_top/$(ECO_VARIANT)
 ECO_CHAINS = $(ECO_TOP_WORK)/chains.txt
 
-# The folder beside the project root whose lock/ the lock check reads; the copy needs it beside
-# its own root
-LOCK_PARENT = $(abspath $(dir $(firstword $(wildcard $(LZMF_ROOT)/../*/lock/signoff/*.toml)))../..)
+# The folder beside the project root whose lock/ the lock check reads, where there is one; the
+# copy needs it beside its own root
+LOCK_FILES = $(wildcard $(LZMF_ROOT)/../*/lock/signoff/*.toml)
+LOCK_PARENT = $(if $(LOCK_FILES),$(abspath $(dir $(firstword $(LOCK_FILES)))../..))
 
 ECO_TOP_RTL = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_ROOT)/designs/lzmf_top.json)
 ECO_ORFS = cd $(ECO_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_CORES) \
@@ -76,7 +77,7 @@ $(ECO_HOME)/copy.done: $(ECO_HOME)/revision.hash
 	ln -sfn $(LZMF_ROOT)/$(VIEWS) $(ECO_ROOT)/$(VIEWS)
 	ln -sfn $(LZMF_ROOT)/$(ENGINE_WORK) $(ECO_ROOT)/$(ENGINE_WORK)
 	ln -sfn $(ECO_START) $(ECO_ROOT)/build/base/results
-	ln -sfn $(LOCK_PARENT) $(LZMF_ROOT)/$(ECO_HOME)/$(notdir $(LOCK_PARENT))
+	$(if $(LOCK_PARENT),ln -sfn $(LOCK_PARENT) $(LZMF_ROOT)/$(ECO_HOME)/$(notdir $(LOCK_PARENT)))
 	touch $@
 
 # Resynthesis of the patched RTL, for the equivalence check of the changed top
