@@ -555,9 +555,8 @@ release 1.3.
 Release 1.4 findings
 ====================
 
-The fault output of release 1.4, made in metal on release 1.3's routed top,
-was reviewed in the same way against the released design 1.3. The rows stay
-open until the run of the changed top gives their figures.
+These findings concern the fault output of release 1.4, made in metal on
+release 1.3's routed top. Each row closes with the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

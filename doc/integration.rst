@@ -110,7 +110,10 @@ The path can be tested end to end at start-up, through the register port:
    start.
 
 A start-up memory test can run between steps 3 and 4, since it must be
-followed by ``rst_n`` anyway.
+followed by ``rst_n`` anyway. Note that a memory test raises ``fault`` by
+itself, because it counts two divergences on each channel, so the safety
+manager must ignore ``fault`` from the start of a memory test until the
+``rst_n`` that follows it.
 
 Clocks
 ======

@@ -556,7 +556,9 @@ two ``clk`` edges later). ``reg_rst_n`` alone and ``trst_n`` alone leave it
 unchanged. Faults injected through ``INJECT_TOKEN`` and ``INJECT_PARITY``
 raise it like any other, so software can test the path end to end and then
 apply ``rst_n``, as it already must after a memory test. An event during a
-memory test is counted and raises ``fault`` too.
+memory test is counted and raises ``fault`` too. Every memory test counts two
+divergences on each channel by itself, so ``fault`` is high after any memory
+test until ``rst_n``.
 
 The flop is a spare scan flop of the top. Its clock comes from a ``clk`` leaf
 with no clock gate and no clock mux between the root and the leaf, because an

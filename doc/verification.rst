@@ -134,6 +134,63 @@ run                        stimulus                                             
 Resets are applied at the minimum lengths of the specification's Clocks and
 resets section.
 
+Fault output (release 1.4)
+--------------------------
+
+The bench of ``eco/fault.patch`` checks ``fault`` in every run. It was written
+from the specification's section Fault output, not from the patched RTL, and
+runs on the patched RTL in ``make eco-ci`` and, with the netlists, in the
+sign-off of ``signoff/lzmf_top_eco.toml``.
+
+A monitor in every run requires ``fault`` low while ``rst_n`` is asserted and
+at the first two ``clk`` samples after its release, never unknown after reset,
+never falling while ``rst_n`` stays high, and never rising unless the bench has
+written ``INJECT_TOKEN`` (a mode other than 0) or ``INJECT_PARITY``, or started
+a memory test, since the last ``rst_n``. A memory test counts two divergences
+on each channel by itself, so ``fault`` is high after every memory test until
+``rst_n``.
+
+==================  ======================================================================
+run                 what is checked of ``fault``
+==================  ======================================================================
+``inject_token``    each round starts from ``rst_n``; ``fault`` rises exactly 2 cycles
+                    before the abort word of the same divergence is taken, where
+                    ``tokN_ready`` allows it, and at least 2 cycles before otherwise; two
+                    rounds inject on one channel while the other is idle with its banks
+                    gated (design review F1); one more ``rst_n`` clears it
+``inject_parity``   all 16 engine and memory pairs of ``INJECT_PARITY``, each after
+                    ``rst_n``, 3 cycles ahead of the abort word; one round with the heads
+                    of all four engines armed at once, so four parity errors in one cycle
+                    and both channels' divergences in the next
+``reset_core``      ``rst_n`` in the cycle after, in and before the cycle in which the
+                    counter takes a divergence (high then cleared, never raised, never
+                    raised); ``reg_rst_n`` and ``trst_n`` held across an event leave the
+                    rise at the measured cycle
+``reset_reg``,      the first reset with ``fault`` low, later ones with it high after an
+``reset_tap``       injection; ``fault`` stays high and one divergence is counted
+``mbist``,          after the memory tests and before ``rst_n``, ``fault`` agrees with the
+``mbist_fault``     counters
+every run           at the end of each counter check, any non-zero ``CHn_DIVERGENCES`` or
+                    ``PARITY_ERRORS`` means ``fault`` high, all zero means low
+==================  ======================================================================
+
+The 2 and 3 cycles to the abort word are those of the RTL, since the
+specification does not give the depth of the abort path; the netlists must
+match them. Not observable at the ports: a parity error while that engine's
+field is saturated (``fault`` is already high from the first error), and an
+event in the cycle in which ``rst_n`` is released (the core is still held in
+reset).
+
+Each check was seen to fail on a copy of the patched RTL broken one way at a
+time: ``fault`` never set, cleared by ``reg_rst_n``, cleared by ``trst_n``,
+set one cycle late, without reset (``make four-state`` fails too, with 757
+unknown samples), XOR in place of OR (only the four-engine round fails),
+clocked behind channel 1's input-beat gate (``inject_token`` fails at the
+round with channel 0 alone), behind the replay hold gate, or by ``reg_clock``.
+On the patched RTL the mutants check draws 29 of 30 (survivor 5, the
+queue-slot bit of ``u_ch1_checker.u_token_out``, as on the 1.3 sources) and
+20 of 20 in control.
+
 Planted faults
 --------------
 

@@ -75,9 +75,9 @@ The test command is `make test`, which `.ci/run` calls.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: case and model checks, `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
-| `make signoff` | rebuilds every level from a clean checkout to GDS (engine, its views, then the top), runs `signoff run` in full at both levels with `--record`, and the project's own checks; steps run side by side where their inputs allow (`SIGNOFF_JOBS`, 3), each step's output comes when it ends, and `build/signoff.summary` gives each step's result and time; a step after a failed flow step is not run and counts as failed |
-| `make release` | the same, with `signoff run --release` at both levels (folders `build/signoff/*.release`) |
+| `make test` | what CI runs: case and model checks, `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, `signoff --early` at both levels, and `make eco-ci` (lock, design and bench of release 1.4's patched copy) |
+| `make signoff` | rebuilds every level of release 1.3 from a clean checkout to GDS (engine, its views, then the top), compares the rebuilt top with `eco/base_digest.txt`, makes release 1.4's change on a copy, runs `signoff run` in full with `--record` at the engine and at the changed top in the copy, and the project's own checks on the changed top; steps run side by side where their inputs allow (`SIGNOFF_JOBS`, 3), each step's output comes when it ends, and `build/signoff.summary` gives each step's result and time; a step after a failed flow step is not run and counts as failed |
+| `make release` | the same, with `signoff run --release` at the engine and the changed top (folders `build/eco/src/build/signoff/*.release`) |
 | `make engine-final`, `make top-final` | the flow of one level to GDS; `flow/flow.mk` lists every stage (`-place`, `-cts`, `-grt`, `-route`, `-eco`) |
 | `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, every mode at the slow and fast corners with sign-off's capacitance factors, with insertion delay and skew of `clk` across the engines and the top, and the port timing table |
 | `make acceptance` | on the final netlists (Verilator): shift through every chain at both levels, the TAP-started memory test of all 18 macros, the same test played from the handed-off SVF, and each chain and each macro seen to fail on a planted break or fault |
@@ -88,7 +88,7 @@ The test command is `make test`, which `.ci/run` calls.
 | `make power-channels` | power of `u_ch0_primary` and `u_ch1_primary` on their own activity: the locked bench's workload run at gate level on the final netlists, each primary's dump on the engine's final database and typical parasitics, in `build/power_channels/summary.txt` |
 | `make repair-picture` | the routed top's band with the hold stage's buffers and the last repair stage's drive buffers highlighted (`build/flow/pictures/lzmf_top_repair.png`) |
 | `make floorplan-checks` | utilisation, macros, keep-outs, pins, channels and chains of the routed levels |
-| `make spare-probe` | renames one spare flop of the routed engine in a scratch copy and must see the chain check fail on it |
+| `make spare-probe` | wires one spare flop's output to a load in a scratch copy of a routed level and must see the chain check fail on it, then leaves it open and must see it skipped (`SPARE_PROBE_LEVEL`, `SPARE_PROBE_ODB`) |
 | `make clock-groups-probe` | late `clk` arrival at the slow corner of each group that the top's clock tree script balances, on the routed top or with the placement estimate, optionally against another run's; a probe for tuning the tree, not a check (flat timing gives the figures that count) |
 | `make antenna-probe` | the kit's antenna deck with only recognised diodes counted as protection, edited at run time; lists what it finds and does not judge (a probe that sign-off does not make) |
 | `make antenna-probe-driver` | the kit's antenna deck edited at run time so that a driver protects a gate only from the metal on which it joins the net; lists what it finds and does not judge (a probe that sign-off does not make) |
@@ -98,7 +98,11 @@ The test command is `make test`, which `.ci/run` calls.
 | `make eco-top` | the change on the rebuilt 1.3 top, in the copy |
 | `make eco-signoff-engine` | sign-off of the engine in the copy, whose package the patch changes |
 | `make eco-signoff-top` | sign-off of the changed top (`signoff/lzmf_top_eco.toml` in the copy) |
-| `make eco-checks` | the project's own checks on the changed top, one by one (floorplan, flat timing, acceptance, four-state, IR drop, views) |
+| `make eco-checks` | the project's own checks on the changed top, one by one (floorplan against the digest's pins, flat timing with the fault path and clock leaf watched, acceptance, four-state, IR drop, views) |
+| `make eco-release-engine`, `make eco-release-top` | `signoff run --release` in the copy |
+| `make eco-start-probe`, `make eco-clock-probe` | the digest comparison on a scratch start with one cell moved, and the change planned on a scan link behind a clock gate; each must fail (design review F2, F1) |
+| `make eco-picture` | the changed top with the used spares and the change's nets highlighted, whole and around the change |
+| `make eco-ci` | the ECO configuration's lock, design and bench checks on the patched copy |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
 
