@@ -571,7 +571,9 @@ A cluster is 244.8 um2 in one row, about 65 um long. Every input is tied
 through the cluster's own tie cells (the flops' ``RESET_B`` high, everything
 else low, clock pins included) and every output is left open. The spares are
 created after global placement and the scan stitch, under the prefix
-``spare_``, which the stitch and the project's chain checks skip. They are
+``spare_``, which the stitch skips. The project's chain checks skip a spare
+only while its outputs are open, so a spare that a change wires in is checked
+like any other cell (design review F3). They are
 joined to the supply by ``global_connect`` before the gates and ties are set
 dont_touch, since ``global_connect`` skips dont_touch cells. The flops stay
 free, because a dont_touch flop stops the clock tree builder, and their tied

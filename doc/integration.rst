@@ -371,7 +371,7 @@ inputs on its own tie cells and its outputs open. The cells are named
 ``spare_<site>_<role>`` (for example ``spare_tap_regs_inv_0``), so a change
 list can find the nearest cluster by name and place. The gates and ties are
 dont_touch, and the flops have their clocks tied, so they are on no chain and
-no clock tree.
+no clock tree until a change uses them.
 
 The IDCODE version (bits 31:28) comes from four pairs of tie cells beside the
 TAP, ``u_revision.g_bit[N].u_high`` (``sg13g2_tiehi``) and ``u_low``
