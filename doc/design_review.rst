@@ -585,7 +585,12 @@ release 1.3's routed top. Each row closes with the test or run that covers it.
      - The patched bench on the changed top's final netlist, raising
        ``fault`` on an event of the other channel while its replay bank is
        idle. The change script's trace seen to stop once on a gated leaf.
-     - open
+     - closed: the leaf is ``clknet_leaf_12_clk_band_regs``, 22 plain buffers
+       from ``clk``, shared by both chain neighbours (runs E1 and R39); the
+       gate-level runs of the patched bench pass on the changed top's
+       netlists, the rounds with one channel idle among them (E1 24 of 24,
+       R39's sign-off); ``make eco-clock-probe`` stops with FLW-0806 at
+       ``u_ch0_buffer.u_beat_gate.u_cell`` before routing
    * - F2
      - ``make signoff`` rebuilds 1.3 and applies the change to that rebuild,
        and ``[frozen]`` compares the changed copy with the same rebuild. If
@@ -599,7 +604,9 @@ release 1.3's routed top. Each row closes with the test or run that covers it.
        the rebuilt start with it and stops on any difference.
      - The digest comparison in the release run, and a start with one
        instance moved seen to fail it.
-     - open
+     - closed: R39's rebuilt top matches the digest (614 lines) and its
+       top netlist is R38's byte for byte; ``make eco-start-probe`` fails on
+       bucket 3a with ``_05610_`` moved by one site
    * - F3
      - The project's scan, chain and spare checks skip cells by the
        ``spare_`` prefix and expect spare flops on tied clocks. 1.4 puts a
@@ -611,7 +618,11 @@ release 1.3's routed top. Each row closes with the test or run that covers it.
        its name alone. A used spare is checked like any other cell.
      - ``make floorplan-checks`` and ``make acceptance`` on the changed top,
        counting 391 on that chain and shifting through the new flop.
-     - open
+     - closed: R39's changed top has 2,936 of 2,936 scan flops on a chain,
+       11 unused spares left off; the nearest link was on chain 12 of 389
+       flops, which now counts 390 (not 391 as planned), and acceptance
+       shifts it at 390 and sees its planted break at 389; ``make
+       spare-probe`` fails on a used spare flop at both levels
    * - F4
      - 1.3's constraints stay as they are, so ``fault`` has no output delay
        in any mode (an unconstrained endpoint at sign-off). Adding it to the
@@ -624,4 +635,6 @@ release 1.3's routed top. Each row closes with the test or run that covers it.
        SDC is the one handed off.
      - The ECO configuration's ``constrained`` and ``sdc`` checks on the
        changed top, and a hand-off SDC that names ``fault``.
-     - open
+     - closed: ``constrained`` and ``sdc`` pass on the changed top (E1, R39);
+       R39's hand-off SDC of each of the four modes sets ``fault``'s output
+       delay (3.9127 ns max in func)

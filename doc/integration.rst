@@ -402,8 +402,10 @@ history. The trial's database is not a release. Its patch applies to release
 1.2's package only, so the trial and its make targets stay at release 1.2's
 commit 09e7f5f.
 
-Release 1.4 adds ``fault`` in this way on release 1.3's routed top, and the
-work is in progress. Because it adds a pin, ``[frozen]`` keeps only the base
+Release 1.4 adds ``fault`` in this way on release 1.3's routed top (run
+record R39): one spare cluster of the band, ``tap_regs``, gives the gates, the
+port buffer and the flop, 67 nets are routed again, and no cell is added,
+moved or removed. Because it adds a pin, ``[frozen]`` keeps only the base
 layers and the outline, and ``make floorplan-checks`` shows every pin of 1.3 in
 its place. A digest of release 1.3's routed top (``eco/base_digest.txt``, from
 run R38's database) holds each instance's master, place and orientation, the
@@ -500,6 +502,19 @@ sign-off run, and the runs of release 1.3 that were not released.
        146.35 mW (goal 150) and 32.93 mW an engine (goal 33); engine 52.6% in
        222 rows; engine setup +0.104 ns (bar +0.05 ns), hold +0.046 ns; flat
        skew 0.536 ns and hold +0.045 ns keep 1.2's margins
+   * - 1.4
+     - 8eba7e7
+     - R39
+     - ``0x54C5A001``
+     - the fault output in metal on 1.3's routed top; SIGNOFF PASS at the
+       engine and the changed top in ``--record`` (engine 29 checks, top 32)
+       and ``--release`` (engine 30, top 33), every own check passes; cells
+       added, removed and moved 0, 67 nets routed again; power 146.17 mW and
+       32.88 mW an engine; flat skew 0.536 ns and hold +0.045 ns as 1.3
+
+Release 1.4 is made from commit 8eba7e7, run R39 (run record R39), on the
+base layers of release 1.3: ``make release`` rebuilt 1.3 and found it equal to
+R38's digest before the change.
 
 Release 1.3 is released from commit e3a408f, run R38. R38 is ``make release``
 in a clean clone of the release candidate 33319ff, which is commit e3a408f
@@ -603,6 +618,11 @@ its own activity against channel 0's 32.93 mW (``make power-channels`` on
 R38's final netlists, e3a408f, ``runs/power/r38_channels.txt``), so the engine
 figure is the heavier channel's.
 
+Release 1.4 (run R39) draws 146.17 mW for the block and 32.88 mW for
+``u_ch0_primary`` at sign-off. Its layouts draw as 1.3's, and the patched
+bench's workload run ends with three more register reads, which moves the
+engine's figure. ``make power-breakdown`` was not run on R39.
+
 Counted by access instead of the timer's weighing of the macros' ``when``
 terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only
 ports of the heads and link macros have MEN and WEN on one net (run record
@@ -611,8 +631,9 @@ R26).
 Open items
 ==========
 
-Release 1.3 is signed off at both levels (run R38), every check of the
-project's own passes, and the pending list holds no item. The finding below is
+Release 1.4 is signed off at the engine and at the changed top (run R39),
+every check of the project's own passes on the changed top, and the pending
+list holds no item. The finding below is
 listed for integration.
 
 .. list-table::

@@ -84,13 +84,69 @@ acceptance                     SCAN PASS, 30 chains, 11,676 flops, chain 12 390;
                                the SVF's IDCODE compare reads ``54C5A001``
 views                          ``fault`` in the top's LEF, Liberty, netlist, SPEF and the SDC
                                of all four modes
+four-state-netlist             FOUR-STATE PASS on E1's final netlist with the patched bench;
+                               ``fault`` sampled 19,794 times, never unknown
 =============================  ==============================================================
+
+Release run R39
+===============
+
+R39 is ``make release`` in a clean clone of commit 8eba7e7, with its own
+empty build folder, each flow step and sign-off at 8 threads and three steps
+side by side (``SIGNOFF_JOBS`` 3), from 23:22 to 02:36 (194 minutes); ``make release`` ended with exit status 0. Its engine is
+R38's byte for byte (final netlist and DEF) and so is its rebuilt 1.3 top
+(final netlist), and its changed top is E1's byte for byte (final netlist and
+DEF), so the change's figures above are R39's. Step results are in
+``runs/signoff/r39_summary.txt``.
+
+=============================  ======  =========================================================
+step                           result  figures
+=============================  ======  =========================================================
+engine-final                   pass    3,073 s (R38 2,534 s, beside other runs this time)
+top-final                      pass    4,814 s
+eco-copy                       pass    the copy with ``eco/fault.patch``; resynthesis 8,945 cells
+eco-top                        pass    265 s; ``eco-start``: the rebuilt top matches
+                                       ``eco/base_digest.txt`` (614 lines); cells_added 0,
+                                       removed 0, moved 0, nets_rerouted 67; 0 router and 0
+                                       antenna violations
+eco-signoff-engine             PASS    29 checks (``--record``); setup +0.104 ns, hold +0.046 ns,
+                                       32.88 mW (R38 32.926 mW: the patched bench's workload run
+                                       ends with three more counter reads)
+eco-release-engine             PASS    30 checks with ``--release``
+eco-signoff-top                PASS    32 checks (``--record``), 2,812 s: frozen, equiv, rtl,
+                                       levels, gatesim 24 of 24, DRC (2,716 s), LVS, antenna,
+                                       electrical, constrained, sdc; goals cells_added 0 and
+                                       cells_moved 0, nets_rerouted 67; setup +0.191 ns, hold
+                                       +0.080 ns, 146.17 mW
+eco-release-top                PASS    33 checks with ``--release``, ``record`` among them (18 of
+                                       18 figures within the record's bars), 672 s
+eco-floorplan-checks           pass    engine 52.6%; top ``base_pins`` 296 of 296 in place, 1 new
+                                       (``fault`` Metal4 x 1499.040 um); 2,936 of 2,936 scan flops
+                                       on a chain, 11 spares left off; 30 chains, longest 390,
+                                       0.21% over, 29 lockups
+eco-flat-timing                pass    skew 0.536 ns slow, 0.246 ns fast; hold +0.045 ns; setup
+                                       +0.104 ns; ``fault`` setup +3.682 ns, hold +0.288 ns
+                                       (``runs/flat/r39_watch.txt``); port window as R38's (slow
+                                       later 0.130, earlier 0.496 ns; fast 0.145, 0.085 ns)
+eco-acceptance                 pass    SCAN PASS 30 chains, 11,676 flops, 908 shift cycles (chain
+                                       12: 390); every planted break seen (chain 12 reads 389
+                                       against 390); MBIST PASS within 10,464 cycles; the SVF's 4
+                                       compares match, IDCODE ``54C5A001``
+eco-four-state, -netlist       pass    RTL and final netlists, ``fault`` a control output
+eco-ir-drop                    pass    engine 0.490 mV VDD, 0.642 mV VSS; changed top 10.854 mV
+                                       VDD (0.905%), 10.020 mV VSS (0.835%); sums to the worst
+                                       engine pins 0.774% and 0.765% (R38 10.862, 10.028 mV;
+                                       0.775%, 0.766%)
+eco-views                      pass    ``fault`` in the top's LEF, Liberty, netlist, SPEF and the
+                                       SDC of all four modes (3.9127 ns max in func and bist,
+                                       18 ns in shift and capture)
+=============================  ======  =========================================================
 
 Before and after
 ================
 
 ============================  =================  ==================
-figure                        R38                E1
+figure                        R38                E1 and R39
 ============================  =================  ==================
 ``fault`` setup slack         no ``fault``       +3.682 ns (func, slow); +4.140 ns (fast)
 ``fault`` hold slack          no ``fault``       +0.689 ns (func, slow); +0.288 ns (fast)
@@ -102,7 +158,7 @@ leaf driver arrival, slow     3.019 to 3.337 ns  3.030 to 3.349 ns
 leaf driver arrival, fast     1.345 to 1.487 ns  1.350 to 1.492 ns
 nets rerouted                 \-                 67
 chain 12                      389                390
-block power                   146.35 mW          146.36 mW
+block power                   146.35 mW          146.36 mW (E1), 146.17 mW (R39)
 ============================  =================  ==================
 
 The leaf driver is ``clkbuf_leaf_12_clk_band_regs/X``; the new flop's clock pin
@@ -127,3 +183,29 @@ Probes
   shifted by 0.96 um, without pin lines, and with no digest file.
 - ``make flat-timing FLAT_WATCH=no_such_pin`` (func, fast, R38) failed with
   "watched no_such_pin is neither a pin nor a port".
+- ``make antenna-probe-driver`` on E1's top GDS (a probe, not a sign-off item)
+  lists the same 8 items as on R38's: the two gate polygons inside each
+  engine's ``u_history`` at a summed ratio of 228.6 (``B_ADDR[1]``, run record
+  R38, section Antenna probe). The 67 nets that the change routed again add
+  none.
+
+Left open and not run
+=====================
+
+- The nearest scan link is on a chain of 389 flops, so the stitched chain
+  counts 390, not the 391 of the plan; the longest chain stays 390.
+- ``flow/spares.tcl`` still says in its header that the chain checks skip the
+  spares by their prefix. It is an input of 1.3's flow stages, whose hashes
+  would change with it, so it stays as 1.3 built it; the checks themselves
+  judge spares by use (``scripts/check_floorplan.tcl``).
+- A memory test counts two divergences a channel by itself, so ``fault`` is
+  high after every memory test until ``rst_n`` (specification, section Fault
+  output; integration notes, section Fault output).
+- From release 1.3, listed with R38's figures and unchanged by R39: the
+  driver-aware antenna probe's two gates on ``B_ADDR[1]`` inside each
+  engine's ``u_history`` (228.6, also on E1's changed top), the fast-corner
+  port window's earlier side of 0.085 ns (``in1_data[29]``), and the
+  staggers' clock power, 0.472 mW over R31's.
+- Not run on R39: ``make power-breakdown``, ``make power-channels``, the
+  strict-diode antenna probe, flat timing at the typical corner.
+

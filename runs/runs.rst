@@ -118,4 +118,6 @@ R37t   lzmf_top     routed     +0.192      0           +0.080    0         0    
 R38    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r38_release.rst
 R38    lzmf_top     routed     +0.192      0           +0.080    0         0      332,470         r38_release.rst
 E1     lzmf_top     eco        +0.191      0           +0.080    \-        0      332,469         r39_release.rst
+R39    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r39_release.rst
+R39    lzmf_top     eco        +0.191      0           +0.080    \-        0      332,469         r39_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

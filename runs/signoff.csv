@@ -9,7 +9,7 @@ lzmf_engine,excepted_endpoints,0
 lzmf_engine,exceptions,7
 lzmf_engine,hold_slack_ns,0.045681
 lzmf_engine,period_ns,8.695
-lzmf_engine,power_mw,32.9265
+lzmf_engine,power_mw,32.8798
 lzmf_engine,setup_slack_ns,0.104136
 lzmf_engine,synth_cells,19720
 lzmf_engine,timed_endpoints,17980
@@ -30,3 +30,19 @@ lzmf_top,setup_slack_ns,0.191656
 lzmf_top,synth_cells,8860
 lzmf_top,timed_endpoints,34612
 lzmf_top,wire_length_um,1.36375e+06
+lzmf_top_eco,bench_cycles,48977
+lzmf_top_eco,bench_cycles_per_byte,1.9929
+lzmf_top_eco,bench_workload_end_ns,430578
+lzmf_top_eco,cell_area_um2,332469
+lzmf_top_eco,core_area_um2,6.23992e+06
+lzmf_top_eco,die_area_um2,6.66343e+06
+lzmf_top_eco,excepted_endpoints,6232
+lzmf_top_eco,exceptions,21
+lzmf_top_eco,hold_slack_ns,0.080109
+lzmf_top_eco,max_delays_ns,8.695
+lzmf_top_eco,period_ns,8.695
+lzmf_top_eco,power_mw,146.168
+lzmf_top_eco,setup_slack_ns,0.190822
+lzmf_top_eco,synth_cells,8945
+lzmf_top_eco,timed_endpoints,34629
+lzmf_top_eco,wire_length_um,1.36636e+06

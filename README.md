@@ -9,62 +9,74 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top routed, release run R38 (release 1.3, engines of 222 rows): the band with both block buffers across the north, the four engines below, the centre column between them with rows only beside the south engines' clock pins, spare clusters and the revision tie pairs highlighted](runs/pictures/r38_top_spares.png)
+![lzmf_top of release 1.4, release run R39: release 1.3's routed top with the spare clusters highlighted, the cluster that the metal-only change uses apart from the unused ones, and the nets of the change (the fault output to its pin on the north edge, and the six event nets)](runs/pictures/r39_top_spares.png)
+
+![The change on R39's top, 0.5 um a pixel, x 1,000 to 1,800 um and y 1,780 um to the north edge: the used cluster tap_regs (magenta), the unused ones (green), and the change's nets in red, the six event nets from the staggers and compares, and fault up to its pin](runs/pictures/r39_top_change.png)
 
 ## Status
 
-**Release 1.3 is released, from commit e3a408f, run R38.** R38 is
-`make release` in a clean clone of the release candidate 33319ff, which is
-commit e3a408f with `signoff/pending` emptied (`runs/r38_release.rst`). It
-gives SIGNOFF PASS with `--release` at both levels (engine 30 checks, top 32),
-every own check passes, and `signoff/pending` holds no row. Release 1.3 meets
-its power goals and keeps release 1.2's flat margins in an engine outline of
-222 rows. The 1.3 layouts read IDCODE version 4.
+**Release 1.4 is made from commit 8eba7e7, run R39** (`runs/r39_release.rst`).
+R39 is `make release` in a clean clone of that commit: it rebuilds release
+1.3 from its unchanged scripts, finds the rebuilt top equal to the digest of
+1.3's release run R38 (`eco/base_digest.txt`), makes the metal-only change on
+it, and gives SIGNOFF PASS with `--release` at the engine and at the changed
+top, with every own check passing on the changed top and `signoff/pending`
+empty. Design review rows F1 to F4 are closed by R39 and its probes.
 
-Release 1.4 is work in progress. It adds one output, `fault`, for the chip's
-safety manager, made as a metal-only change on release 1.3's routed top (the
-patch, change script and sign-off configuration are in `eco/`). Its design
-review rows F1 to F4 are open, and its figures will come from its own run. Release 1.2's metal-only trial (runs T1, T2 and
-T2b) stays at release 1.2's commit 09e7f5f. The integration notes list one
-finding of an antenna probe that sign-off does not make, which needs nothing
-from the chip.
+Release 1.4 adds one output, `fault`, for the chip's safety manager (the
+specification, section Fault output), and reads IDCODE version 5
+(`0x54C5A001`). The change is made in metal on 1.3's routed top: 0 cells
+added, removed or moved, 67 nets routed again, the spare cluster `tap_regs`
+(eight gates, the port buffer and a scan flop) wired in, the flop stitched
+into scan chain 12 on an ungated `clk` leaf, and the pin `fault` placed on the
+north edge beside the register port. `eco/fault.patch` is its RTL, bench and
+constraints, and `eco/fault_changes.tcl` its change list. Release 1.3 (commit
+e3a408f, run R38) is the base. Release 1.2's metal-only trial stays at release
+1.2's commit 09e7f5f.
 
-The release history, the power of each release and the RTL changes since the
+Open and listed, with R38's figures, which R39 does not change: the
+driver-aware antenna probe's two gates on `B_ADDR[1]` inside each engine's
+`u_history` (summed ratio 228.6, also on R39's changed top; not a sign-off
+item), the fast-corner port window's earlier side of 0.085 ns
+(`in1_data[29]`), and the staggers' clock power, 0.472 mW over R31's. The
+release history, the power of each release and the RTL changes since the
 freeze are in the integration notes, section Release history.
 
 ## Targets and results
 
-Every figure below is from release run R38 (commit e3a408f, candidate
-33319ff). Routed timing is the sign-off command's, at the slow corner with
-1.12 times the extracted capacitance.
+Every figure below is from release run R39 (commit 8eba7e7). Routed timing is
+the sign-off command's, at the slow corner with 1.12 times the extracted
+capacitance. R39's engine and base top are R38's byte for byte, so the worst
+paths are R38's.
 
-| target | specification | measured in R38 | source |
+| target | specification | measured in R39 | source |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns (release 1.3) | setup WNS +0.104 ns (`u_chain_walk.best_length[0]` into `window_pos[6]`) | `runs/signoff/r38_lzmf_engine_release.txt`, `runs/r38_release.rst` |
-| hold, engine | at every corner | +0.046 ns (`heads_captured[10]` into `u_link1` `B_DIN[17]`, fast corner) | `runs/signoff/r38_lzmf_engine_release.txt`, `runs/r38_release.rst` |
-| core clock, top | 115 MHz | setup WNS +0.192 ns (`tok0_ready` into `u_ch0_compare.tok_data[2]`) | `runs/signoff/r38_lzmf_top_release.txt`, `runs/r38_release.rst` |
-| hold, top | at every corner | +0.080 ns (fast corner) | `runs/signoff/r38_lzmf_top_release.txt`, `runs/r38_release.rst` |
-| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r38_*_release.txt` |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns (release 1.2's margins) | insertion 2.766 to 3.376 ns at slow and 1.209 to 1.489 ns at fast, every mode; skew 0.536 ns at slow and 0.240 ns at fast; smallest flat hold +0.045 ns at fast; flat setup +0.104 ns | `runs/flat/r38_func_slow.txt`, `runs/r38_release.rst` (`make flat-timing`) |
-| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r38_*_release.txt` |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 8,860 top, 87,740 in all | `runs/signoff/r38_*_release.txt` |
-| power, block | at most 150 mW (release 1.3) | 146.35 mW on the workload at the typical corner | `runs/signoff/r38_lzmf_top_release.txt`, `runs/r38_release.rst` |
-| power, engine | at most 33 mW, heavier channel (release 1.3) | 32.926 mW at sign-off for `u_ch0_primary`; `make power-channels`: 32.925 mW against `u_ch1_primary`'s 31.213 mW | `runs/signoff/r38_lzmf_engine_release.txt`, `runs/power/r38_channels.txt` |
-| partition utilisation | 52% at routing, 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows (363,297 um2 of cells over 690,515 um2) | `runs/r38_release.rst` (`make floorplan-checks`) |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r38_release.rst` |
-| channels | at most 40 um | 39.84 and 39.90 um | `runs/r38_release.rst` (`make floorplan-checks`) |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains of 389 or 390 (0.21% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen | `runs/r38_release.rst` (`make floorplan-checks acceptance`) |
-| memory test | TAP-started March C- of all 18 macros passes on the final netlists | done within 10,464 clk cycles, all 18 fail bits clear, the SVF's 4 compares match | `runs/r38_release.rst` (`make acceptance`) |
-| revision | IDCODE version movable in metal | version 4 (`0x44C5A001`) from the tie pairs; the bench's IDCODE reads and the SVF's compares pass | `runs/signoff/r38_lzmf_top_release.txt`, `runs/r38_release.rst` (`make acceptance`) |
-| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.905% and 0.836%; 0.775% and 0.766% summed to the worst engine pins | `runs/r38_release.rst` (`make ir-drop`) |
-| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r38_*_release.txt` |
-| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r38_*_release.txt` |
-| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r38_*_release.txt` |
-| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r38_*_release.txt` |
-| four-state reset | no unknown control output after reset | RTL and final netlists pass | `runs/signoff/r38_summary.txt` |
-| compare width | 2 to 4 bytes | not measured in R38 (4 bytes, fixed in the RTL) | specification, section Pipeline |
-| spare cells | a late logic fix in metal | not measured in R38 | floorplan document, section Spare cells |
-| replay protocol | model-checked | not measured in R38 | verification plan, section Murphi models |
+| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.104 ns (`u_chain_walk.best_length[0]` into `window_pos[6]`) | `runs/signoff/r39_lzmf_engine_release.txt` |
+| hold, engine | at every corner | +0.046 ns (`heads_captured[10]` into `u_link1` `B_DIN[17]`, fast corner) | `runs/signoff/r39_lzmf_engine_release.txt` |
+| core clock, top | 115 MHz | setup WNS +0.191 ns | `runs/signoff/r39_lzmf_top_eco_release.txt` |
+| hold, top | at every corner | +0.080 ns (fast corner) | `runs/signoff/r39_lzmf_top_eco_release.txt` |
+| `fault` output | 45% of the `clk` period in every mode | setup +3.682 ns, hold +0.288 ns (fast corner), flat | `runs/flat/r39_watch.txt` |
+| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r39_*_release.txt` |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.766 to 3.376 ns at slow and 1.209 to 1.496 ns at fast, every mode; skew 0.536 ns at slow and 0.246 ns at fast; smallest flat hold +0.045 ns; flat setup +0.104 ns | `runs/flat/r39_watch.txt` (`make eco-flat-timing`) |
+| metal-only change | base layers of release 1.3 | `eco-start` finds R39's rebuilt top equal to R38's digest; cells added 0, removed 0, moved 0, nets rerouted 67; `[frozen]` base layers and outline pass; every 1.3 pin in place, `fault` Metal4 at x = 1499.04 um | `runs/r39_release.rst` |
+| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r39_*_release.txt` |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 8,945 top (79,859 placed and logic cells at all levels, sign-off's count) | `runs/signoff/r39_*_release.txt` |
+| power, block | at most 150 mW | 146.17 mW on the workload at the typical corner | `runs/signoff/r39_lzmf_top_eco_release.txt` |
+| power, engine | at most 33 mW, heavier channel | 32.88 mW at sign-off for `u_ch0_primary` | `runs/signoff/r39_lzmf_engine_release.txt` |
+| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r39_release.rst` (`make eco-floorplan-checks`) |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r39_release.rst` |
+| channels | at most 40 um | 39.84 and 39.90 um | `runs/r39_release.rst` |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains of 389 or 390 (0.21% over), chain 12 with the fault flop at 390, 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen | `runs/r39_release.rst` (`make eco-floorplan-checks eco-acceptance`) |
+| memory test | TAP-started March C- of all 18 macros passes on the final netlists | done within 10,464 clk cycles, all 18 fail bits clear, the SVF's 4 compares match | `runs/r39_release.rst` (`make eco-acceptance`) |
+| revision | IDCODE version movable in metal | version 5 (`0x54C5A001`), one tie pair's bit moved; the bench's IDCODE reads and the SVF's compares pass | `runs/r39_release.rst` |
+| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.905% and 0.835%; 0.774% and 0.765% summed to the worst engine pins | `runs/signoff/r39_summary.txt` (`make eco-ir-drop`) |
+| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r39_*_release.txt` |
+| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels, with the patched bench's checks of `fault` | `runs/signoff/r39_*_release.txt` |
+| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r39_*_release.txt` |
+| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r39_*_release.txt` |
+| four-state reset | no unknown control output after reset | RTL and final netlists pass, `fault` among the control outputs | `runs/signoff/r39_summary.txt` (`make eco-four-state eco-four-state-netlist`) |
+| compare width | 2 to 4 bytes | not measured in R39 (4 bytes, fixed in the RTL) | specification, section Pipeline |
+| replay protocol | model-checked | not measured in R39 | verification plan, section Murphi models |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off excerpts
 of the runs are in `runs/signoff/`, and the table of runs is `runs/runs.rst`.
