@@ -35,6 +35,9 @@ module lzmf_top (
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
 
+  // Fault for the chip's safety manager, in the clk domain, from a flop
+  output logic        fault,
+
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -736,5 +739,19 @@ module lzmf_top (
   assign divergence[1] = ch1_divergence;
   assign par_err[2] = ch1_primary_par_err_late;
   assign par_err[3] = ch1_checker_par_err_arrived;
+
+  // Fault output: set in the cycle after any event that the counters count as a divergence or
+  // a parity error (also while a parity counter is saturated), held until the core reset
+  logic fault_event;
+
+  assign fault_event = (|divergence) || (|par_err);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fault <= 1'b0;
+    end else begin
+      fault <= fault || fault_event;
+    end
+  end
 
 endmodule

@@ -70,6 +70,10 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*] scan_en test_mode}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# Fault to the chip's safety manager: an ordinary clk output at 45% of the period in every mode
+set_output_delay {*}$core -max [expr {0.45 * $clk_period}] [get_ports fault]
+set_output_delay {*}$core -min 0 [get_ports fault]
+
 # Resets
 # Each reset is asserted asynchronously and released through lzmf_reset_sync in its own domain,
 # so the ports keep only a bound on their paths, as the clock crossings do.

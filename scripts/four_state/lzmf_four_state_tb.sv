@@ -61,6 +61,8 @@ module lzmf_four_state_tb;
   logic        tdi = 1'b0;
   wire         tdo;
 
+  wire         fault;
+
   logic [29:0] scan_in = '0;
   wire  [29:0] scan_out;
   logic        scan_en = 1'b0;
@@ -93,6 +95,7 @@ module lzmf_four_state_tb;
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
+    .fault(fault),
     .tck(tck),
     .trst_n(trst_n),
     .tms(tms),
@@ -129,8 +132,8 @@ module lzmf_four_state_tb;
   end
 
   // Checks
-  localparam int OUTPUTS = 14;
-  localparam int CONTROL_OUTPUTS = 11;
+  localparam int OUTPUTS = 15;
+  localparam int CONTROL_OUTPUTS = 12;
   string output_names[OUTPUTS];
 
   initial begin
@@ -145,9 +148,10 @@ module lzmf_four_state_tb;
     output_names[8] = "scan_out";
     output_names[9] = "reg_ack";
     output_names[10] = "tdo";
-    output_names[11] = "tok0_data with tok0_valid";
-    output_names[12] = "tok1_data with tok1_valid";
-    output_names[13] = "reg_rdata with reg_ack";
+    output_names[11] = "fault";
+    output_names[12] = "tok0_data with tok0_valid";
+    output_names[13] = "tok1_data with tok1_valid";
+    output_names[14] = "reg_rdata with reg_ack";
   end
 
   bit core_armed = 1'b0;
@@ -199,11 +203,12 @@ module lzmf_four_state_tb;
       check(6, tok1_commit, 1);
       check(7, tok1_abort, 1);
       check(8, scan_out, 30);
+      check(11, fault, 1);
       if (tok0_valid === 1'b1) begin
-        check(11, tok0_data, 32);
+        check(12, tok0_data, 32);
       end
       if (tok1_valid === 1'b1) begin
-        check(12, tok1_data, 32);
+        check(13, tok1_data, 32);
       end
     end
   end
@@ -213,7 +218,7 @@ module lzmf_four_state_tb;
     if (reg_armed) begin
       check(9, reg_ack, 1);
       if (reg_ack === 1'b1) begin
-        check(13, reg_rdata, 32);
+        check(14, reg_rdata, 32);
       end
     end
   end

@@ -12,6 +12,7 @@
   wire        tok1_abort;
   wire        reg_ack;
   wire [31:0] reg_rdata;
+  wire        fault;
   wire        tdo;
   wire [29:0] scan_out;
 
@@ -42,6 +43,7 @@
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
     .reg_rdata   (reg_rdata),
+    .fault       (fault),
     .tck         (tck),
     .trst_n      (trst_n),
     .tms         (tms),

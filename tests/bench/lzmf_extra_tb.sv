@@ -60,6 +60,8 @@ module lzmf_extra_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
+  wire fault;
+
   logic tms = 1'b1;
   logic tdi = 1'b0;
   wire tdo;
@@ -96,6 +98,7 @@ module lzmf_extra_tb;
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
     .reg_rdata  (reg_rdata),
+    .fault      (fault),
     .tck        (tck),
     .trst_n     (trst_n),
     .tms        (tms),
