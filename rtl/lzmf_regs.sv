@@ -9,7 +9,6 @@ module lzmf_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        handshake_rst_n,
   input  logic        reg_clock,
   input  logic        reg_clock_rst_n,
 
@@ -56,12 +55,15 @@ module lzmf_regs (
   // Request synchronizer
   logic request;
   logic ack_core;
+  logic ack_taken;
+  logic taken;
+  logic taken_late;
   logic access;
   logic write_access;
 
   lzmf_sync #(.WIDTH(1)) u_request_sync (
     .clk(clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(rst_n),
     .d(reg_req),
     .q(request)
   );
@@ -69,14 +71,14 @@ module lzmf_regs (
   logic [23:0] unused_wdata;
 
   assign unused_wdata = reg_wdata[31:8];
-  assign access = request && !ack_core;
+  assign access = request && !ack_core && !taken && !taken_late;
   assign write_access = access && reg_write;
 
   // Acknowledge and read data
   logic [31:0] read_value;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ack_core <= 1'b0;
       reg_rdata <= '0;
     end else if (access) begin
@@ -93,6 +95,28 @@ module lzmf_regs (
     .d(ack_core),
     .q(reg_ack)
   );
+
+  // Acknowledge taken by the requester. This flop samples reg_ack at the same
+  // reg_clk edge as the requester and keeps it until reg_req falls. Neither
+  // reset clears it, so a request that was acknowledged before rst_n is not
+  // served again after it, while one whose acknowledge rst_n cut off still is.
+  // It falls a reg_clk cycle after reg_req, and taken_late holds it one more
+  // clk cycle, so the synchronized request always falls first, also when the
+  // requester's reset lowers reg_req between edges.
+  always_ff @(posedge reg_clock) begin
+    ack_taken <= reg_req && (ack_taken || reg_ack);
+  end
+
+  lzmf_sync #(.WIDTH(1)) u_taken_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(ack_taken),
+    .q(taken)
+  );
+
+  always_ff @(posedge clk) begin
+    taken_late <= taken;
+  end
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,9 +146,11 @@ module lzmf_regs (
   logic       inject_restarted;
   logic       channel_used;
   logic       channel_restart;
+  logic       channel_stored;
 
   assign channel_used = inject_used[inject_channel];
   assign channel_restart = checker_restart[inject_channel];
+  assign channel_stored = (inject_channel ? channel_state[3:2] : channel_state[1:0]) == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,11 +175,13 @@ module lzmf_regs (
             inject_mode <= 2'd0;
           end
         end
+        // A restart that enters STORED also ends the injection, so that one
+        // written during a replay ends with its block
         2'd3: begin
           if (channel_restart) begin
             inject_restarted <= 1'b1;
 
-            if (inject_restarted) begin
+            if (inject_restarted || channel_stored) begin
               inject_mode <= 2'd0;
             end
           end

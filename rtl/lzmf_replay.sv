@@ -122,7 +122,6 @@ module lzmf_replay (
       if (storing && (store_phase == STORE_END) && insert_taken) begin
         block_open <= 1'b0;
         committed_state <= STORED;
-        restart <= 1'b1;
       end
 
       if (release_block) begin

@@ -52,8 +52,6 @@ module lzmf_top (
 
   // Resets
   logic core_rst_n;
-  logic reg_reset_core_n;
-  logic handshake_rst_n;
   logic reg_clock;
   logic reg_clock_rst_n;
 
@@ -64,15 +62,6 @@ module lzmf_top (
     .rst_n_out(core_rst_n)
   );
 
-  lzmf_reset_sync u_reg_reset_sync (
-    .clk(clk),
-    .rst_n_in(reg_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(reg_reset_core_n)
-  );
-
-  assign handshake_rst_n = core_rst_n && reg_reset_core_n;
-
   lzmf_test_clock_mux u_reg_clock_mux (
     .func_clk(reg_clk),
     .test_clk(clk),
@@ -80,8 +69,11 @@ module lzmf_top (
     .clk_out(reg_clock)
   );
 
-  // The core reset also clears the acknowledge side, so that reg_ack falls
-  // even for a core reset shorter than one reg_clk cycle.
+  // reg_rst_n resets only the acknowledge side. The clk side follows reg_req,
+  // which the requester lowers in its own reset, so no clk flop is cleared at
+  // an arbitrary point of the clk period. The core reset also clears the
+  // acknowledge, so that reg_ack falls even for a core reset shorter than one
+  // reg_clk cycle.
   lzmf_reset_sync u_reg_clock_reset_sync (
     .clk(reg_clock),
     .rst_n_in(reg_rst_n && rst_n),
@@ -108,7 +100,6 @@ module lzmf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .handshake_rst_n(handshake_rst_n),
     .reg_clock(reg_clock),
     .reg_clock_rst_n(reg_clock_rst_n),
     .reg_req(reg_req),

@@ -73,15 +73,15 @@ reason = "the register request enters clk through lzmf_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_sync.q", "u_regs.ack_core", "u_tap.mbist_request"]
-reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the core's acknowledge into reg_clk, each through lzmf_sync"
+from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_sync.q", "u_regs.ack_core", "u_regs.ack_taken", "u_tap.mbist_request"]
+reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the core's acknowledge into reg_clk and the requester's taken acknowledge back into clk, each through lzmf_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage", "u_reg_reset_sync.release_n", "u_reg_reset_sync.stage"]
+to = ["u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously, released through lzmf_reset_sync in reg_clk and in clk"
+reason = "asserted asynchronously, released through lzmf_reset_sync in reg_clk; the clk side of the handshake follows reg_req and is not reset by it"
 
 [[crossing]]
 scheme = "reset"

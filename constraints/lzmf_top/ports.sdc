@@ -75,8 +75,9 @@ set_output_delay {*}$core -max [expr {0.45 * $clk_period}] [get_ports fault]
 set_output_delay {*}$core -min 0 [get_ports fault]
 
 # Resets
-# Each reset is asserted asynchronously and released through lzmf_reset_sync in its own domain,
-# so the ports keep only a bound on their paths, as the clock crossings do.
+# rst_n and reg_rst_n are asserted asynchronously and released through lzmf_reset_sync in their own
+# domain. trst_n reaches the TAP directly, with tms held high across its release. The ports keep only
+# a bound on their paths, as the clock crossings do.
 set resets [get_ports {rst_n reg_rst_n trst_n}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $resets
 # Resets: no hold check on an asynchronous assertion
