@@ -3,8 +3,7 @@
 #   make test        what CI runs (see README)
 #   make cases       regenerate tests/cases from the reference model
 #   make model       Murphi models of the replay protocol (outside CI)
-#   make signoff     every level from RTL to GDS, release 1.4's metal-only change, the sign-off runs
-#                    and the project's own checks
+#   make signoff     every level from RTL to GDS, the sign-off runs and the project's own checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -18,21 +17,19 @@ include flow/checks.mk
 include flow/ir.mk
 include flow/power.mk
 include flow/power_channels.mk
-include flow/eco.mk
+include flow/rdc.mk
 include model/model.mk
 
 .PHONY: test ci designs cases check-cases model-test function-engine function-top early-engine early-top
 
 test: ci
 
-# CI places only the engine, so the top's early check takes the engine views from global placement.
-# The last step checks release 1.4's patched RTL and bench in a copy (flow/eco.mk).
+# CI places only the engine, so the top's early check takes the engine views from global placement
 ci:
-	$(MAKE) check-cases model-test designs
+	$(MAKE) check-cases model-test designs rdc
 	$(MAKE) function-top function-engine
 	$(MAKE) flow-ci early-engine
 	$(MAKE) early-top ENGINE_ABSTRACT_SOURCE=3_3_place_gp
-	$(MAKE) eco-ci
 
 # generated design descriptions for sign-off
 designs:
@@ -63,21 +60,19 @@ early-engine: $(ENGINE_RESULTS)/3_3_place_gp.odb
 early-top: $(TOP_RESULTS)/1_synth.odb
 	signoff run signoff/lzmf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES)
 
-# Every level to GDS, engine first, then release 1.4's metal-only change on the rebuilt 1.3 top
-# (flow/eco.mk), the sign-off command at the engine and at the changed top, and our own checks on
-# the changed top. A failing step does not stop the others, and the summary lists each step's
-# result. Steps run side by side where their inputs allow, SIGNOFF_JOBS at a time: the engine's
-# sign-off beside the top's flow, the own checks beside the top's sign-off. Each step runs its own
-# commands one at a time (the flow's stage lists must not run side by side), and its output goes
-# to build/steps/STEP.log and comes in one piece when it ends.
+# Every level to GDS, engine first, the sign-off command at both levels and our own checks. A
+# failing step does not stop the others, and the summary lists each step's result. Steps run side by
+# side where their inputs allow, SIGNOFF_JOBS at a time: the engine's sign-off beside the top's flow,
+# the own checks beside the top's sign-off. Each step runs its own commands one at a time (the flow's
+# stage lists must not run side by side), and its output goes to build/steps/STEP.log and comes in
+# one piece when it ends.
 # make release adds signoff run --release at both levels, each in a folder of its own. A release
 # compares its figures with the record, so each level's release run waits for its recorded run.
 # That also keeps two whole runs of the top apart: a DRC deck of trial R15a, beside other runs,
 # was killed by the kernel at 25.6 GB resident.
-SIGNOFF_STEPS = engine-final engine-abstract top-final scan-chains eco-copy eco-top eco-signoff-engine \
-	eco-signoff-top eco-floorplan-checks eco-flat-timing eco-acceptance eco-four-state \
-	eco-four-state-netlist eco-ir-drop eco-views
-RELEASE_STEPS = $(SIGNOFF_STEPS) eco-release-engine eco-release-top
+SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
+	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
+RELEASE_STEPS = $(SIGNOFF_STEPS) release-engine release-top
 SIGNOFF_JOBS ?= 3
 .PHONY: signoff release signoff-engine signoff-top release-engine release-top floorplan-checks
 
@@ -90,23 +85,19 @@ signoff release:
 	@cat build/signoff.summary
 	@! grep -q ' FAIL ' build/signoff.summary
 
-step-engine-abstract: step-engine-final
+step-engine-abstract step-signoff-engine: step-engine-final
 step-top-final: step-engine-abstract
 step-scan-chains: step-top-final
-step-eco-copy: step-engine-abstract
-step-eco-top: step-scan-chains step-eco-copy
-step-eco-signoff-engine: step-eco-copy
-step-eco-signoff-top: step-eco-top step-eco-signoff-engine
-step-eco-floorplan-checks step-eco-flat-timing step-eco-acceptance step-eco-four-state-netlist step-eco-views: step-eco-top
-step-eco-four-state: step-eco-copy
-step-eco-ir-drop: step-eco-signoff-top
-step-eco-release-engine: step-eco-signoff-engine
-step-eco-release-top: step-eco-signoff-top
+step-signoff-top: step-scan-chains step-signoff-engine
+step-release-top: step-signoff-top
+step-floorplan-checks step-flat-timing step-acceptance step-four-state-netlist step-views: step-scan-chains
+step-ir-drop: step-signoff-top
+step-release-engine: step-signoff-engine
 
 # A step after a failed flow step does not run, since its own make would otherwise rebuild that
 # step's targets from what the failed step left (seen in run R17's third stopped start). A failed
 # sign-off step does not hold back the steps after it, which read its reports.
-FLOW_STEPS = engine-final engine-abstract top-final scan-chains eco-copy eco-top
+FLOW_STEPS = engine-final engine-abstract top-final scan-chains
 step-%:
 	@echo "== $* from $$(date +%H:%M:%S)"
 	@start=$$(date +%s); failed=""; \

@@ -65,7 +65,7 @@ FLAT_ENGINE_SPEF ?= $(ENGINE_RESULTS)/6_final.spef
 FLAT_MODES ?= func shift capture bist
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS ?= 2
-FLAT_WATCH ?=
+FLAT_WATCH ?= fault
 FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(addsuffix .$(corner),$(FLAT_MODES)))
 WRITE_NETLIST = openroad -no_init -exit -threads 1 scripts/flat_timing/write_netlist.tcl
 

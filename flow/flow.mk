@@ -43,7 +43,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(FLOW_COMMON) flow/lzmf_top/config.mk constraints
 	constraints/lzmf_top/clocks.sdc constraints/lzmf_top/ports.sdc $(VIEWS)/lzmf_engine.lef \
 	$(VIEWS)/lzmf_engine_slow.lib $(VIEWS)/lzmf_engine_typ.lib $(VIEWS)/lzmf_engine_fast.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/outline.mk flow/lzmf_top/macros.tcl flow/lzmf_top/fastroute.tcl \
-	flow/lzmf_top/pins.tcl flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl \
+	flow/lzmf_top/pins.tcl flow/lzmf_top/pin_positions.txt flow/lzmf_top/pdn.tcl flow/lzmf_top/taps.tcl flow/lzmf_top/straps.tcl flow/lzmf_top/floorplan.tcl flow/scan_replace.tcl \
 	flow/lzmf_top/revision.tcl flow/lzmf_top/pre_floorplan.tcl flow/lzmf_top/column_rows.tcl flow/lzmf_top/column_stacks.tcl $(VIEWS)/lzmf_engine.lef $(VIEWS)/lzmf_engine_slow.lib \
 	$(VIEWS)/lzmf_engine_fast.lib
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(FLOW_COMMON) flow/lzmf_top/config.mk flow/lzmf_top/place.tcl \

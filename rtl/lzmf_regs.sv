@@ -86,6 +86,8 @@ module lzmf_regs (
       reg_rdata <= reg_write ? 32'd0 : read_value;
     end else if (!request) begin
       ack_core <= 1'b0;
+    end else if (taken || taken_late) begin
+      ack_core <= 1'b1;
     end
   end
 
@@ -100,9 +102,11 @@ module lzmf_regs (
   // reg_clk edge as the requester and keeps it until reg_req falls. Neither
   // reset clears it, so a request that was acknowledged before rst_n is not
   // served again after it, while one whose acknowledge rst_n cut off still is.
-  // It falls a reg_clk cycle after reg_req, and taken_late holds it one more
-  // clk cycle, so the synchronized request always falls first, also when the
-  // requester's reset lowers reg_req between edges.
+  // Such a request is acknowledged again without an access, which also ends
+  // it should a reset within a flop's aperture of that edge leave this flop
+  // and the requester disagreeing. It falls a reg_clk cycle after reg_req, and
+  // taken_late holds it one more clk cycle, so the synchronized request always
+  // falls first, also when the requester's reset lowers reg_req between edges.
   always_ff @(posedge reg_clock) begin
     ack_taken <= reg_req && (ack_taken || reg_ack);
   end

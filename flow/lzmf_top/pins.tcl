@@ -1,34 +1,39 @@
 # Top pins
+# Every signal pin stays where release 1.4 has it (flow/lzmf_top/pin_positions.txt): clock and core
+# reset on the west edge near the clock generator's corner, streams at the band's height on the west
+# and east edges, register port, TAP, scan and fault on the north edge.
 
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / $dbu}]
-set die_y1 [expr {[$die yMax] / $dbu}]
 
-proc ports {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
+set positions [dict create]
+set stream [open $::env(LZMF_ROOT)/flow/lzmf_top/pin_positions.txt]
+foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
     }
-    return $names
+    if {[llength $line] != 6} {
+        utl::error FLW 910 "pin_positions.txt: unparsed line '$line'"
+    }
+    dict set positions [lindex $line 0] [lrange $line 1 end]
 }
+close $stream
 
-# The band starts above the engine array
-set band_y [expr {$die_y1 - $::env(TOP_MARGIN_Y) - $::env(TOP_BAND)}]
-set north_end [format "%.2f-%.2f" $band_y [expr {$die_y1 - $::env(TOP_MARGIN_Y)}]]
-
-# Clock and core reset on the west edge, 60 um and 80 um above the corner where the clock
-# generator sits
-place_pin -pin_name clk -layer Metal3 -location {0 60} -pin_size {2.0 0.3} -force_to_die_boundary
-place_pin -pin_name rst_n -layer Metal3 -location {0 80} -pin_size {2.0 0.3} -force_to_die_boundary
-
-# Streams at the band's height, register port, TAP and scan on the north edge
-set_io_pin_constraint -pin_names [ports {in0_* in1_*}] -region left:$north_end
-set_io_pin_constraint -pin_names [ports {tok0_* tok1_*}] -region right:$north_end
-set_io_pin_constraint -pin_names [ports {reg_* tck trst_n tms tdi tdo scan_* test_mode}] \
-    -region [format "top:%.2f-%.2f" $::env(TOP_MARGIN_X) [expr {$die_x1 - $::env(TOP_MARGIN_X)}]]
+set placed 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $positions $name]} {
+        utl::error FLW 911 "pin_positions.txt has no position for $name"
+    }
+    lassign [dict get $positions $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+        -force_to_die_boundary
+    dict unset positions $name
+    incr placed
+}
+if {[dict size $positions] > 0} {
+    utl::error FLW 912 "pin_positions.txt names pins the design lacks: [dict keys $positions]"
+}
+utl::info FLW 913 "$placed signal pins placed at their release 1.4 positions."
