@@ -13,7 +13,9 @@ Ports
 =====
 
 N is 0 or 1. Every data port is registered inside the block. Ports on ``clk``
-and ``reg_clk`` are launched and sampled on the rising edge. ``tdo`` changes on
+and ``reg_clk`` are launched and sampled on the rising edge, except
+``reg_rdata``, which leaves ``clk`` flops and is sampled only while ``reg_ack``
+is high. ``tdo`` changes on
 the falling edge of ``tck``, and the other TAP inputs are sampled on the rising
 edge.
 
@@ -197,9 +199,10 @@ the chip's tree.
 Resets
 ======
 
-All three resets are active low, asserted asynchronously and released
-synchronously inside the block, each in its own domain. The chip may release
-them at any time.
+All three resets are active low and asserted asynchronously. ``rst_n`` and
+``reg_rst_n`` are released synchronously inside the block, each in its own
+domain. ``trst_n`` acts on the TAP directly, with ``tms`` held high across its
+release. The chip may release them at any time.
 
 =============  ==================  ============================================================
 reset          minimum length      after release
@@ -207,13 +210,17 @@ reset          minimum length      after release
 ``rst_n``      4 ``clk`` cycles    the streams stay closed (``inN_ready`` low) while both
                                    engines of each channel sweep their memories, 512 cycles
 ``reg_rst_n``  2 ``reg_clk``       a request may be raised in the first ``reg_clk`` cycle,
-               cycles              and the registers keep their values
+               cycles              and the registers keep their values; ``reg_req`` is low
+                                   while ``reg_rst_n`` is asserted, because the requester is
+                                   reset with the port
 ``trst_n``     2 ``tck`` cycles    the TAP is in Test-Logic-Reset with IDCODE selected, and a
                                    memory test under way runs on
 =============  ==================  ============================================================
 
-``rst_n`` must also be applied after a memory test and before traffic, because
-the test overwrites every macro. In ``shift`` and ``capture`` the reset
+``rst_n`` abandons the blocks in progress without an end word, so the flash
+path drops every word since the last commit, and the DMA sends those blocks
+again from their first beat. ``rst_n`` must also be applied after a memory
+test and before traffic, because the test overwrites every macro. In ``shift`` and ``capture`` the reset
 synchronizers are bypassed by ``test_mode``, so the tester drives the resets
 directly and must hold them released while it shifts.
 

@@ -29,9 +29,9 @@ port                 dir  clock    function
 ``reg_addr[7:0]``    in   reg_clk  word address
 ``reg_wdata[31:0]``  in   reg_clk  write data
 ``reg_ack``          out  reg_clk  acknowledge
-``reg_rdata[31:0]``  out  reg_clk  read data, stable while ``reg_ack`` is high
-``fault``            out  clk      from release 1.4: high from the cycle after a counted divergence
-                                   or parity error until ``rst_n`` (specification, Fault output)
+``reg_rdata[31:0]``  out  clk      read data, valid and stable only while ``reg_ack`` is high
+``fault``            out  clk      high from the cycle after a counted divergence or parity error
+                                   until ``rst_n`` (specification, Fault output), from release 1.4
 ``tck``              in   \-       TAP clock, 20 MHz
 ``trst_n``           in   async    TAP reset, active low
 ``tms``, ``tdi``     in   tck      IEEE 1149.1
@@ -70,13 +70,14 @@ Register map
 ============
 
 Addresses are word addresses. Reads of unmapped addresses return 0, and writes
-to them and to read-only registers are ignored.
+to them and to read-only registers are ignored. Bits outside a register's
+fields read 0 and ignore writes, and ``INJECT_PARITY`` reads 0.
 
 ======  ===================  ====  ========  ===========================================================
 addr    name                 type  reset     fields
 ======  ===================  ====  ========  ===========================================================
 ``00``  ``ID``               RO    4C5A4D46  block identifier
-``01``  ``CTRL``             RW    00000004  ``[3:0]`` walk depth, 0 taken as 1
+``01``  ``CTRL``             RW    00000004  ``[3:0]`` walk depth, read as written, 0 taken as 1
 ``02``  ``STATUS``           RO    \-        ``[1:0]`` channel 0 state (0 first attempt, 1 replay,
                                              2 stored), ``[3:2]`` channel 1 state, ``[4]`` channel 0
                                              sweeping, ``[5]`` channel 1 sweeping
@@ -101,7 +102,12 @@ addr    name                 type  reset     fields
                                              2 ``u_ch1_primary``, 3 ``u_ch1_checker``); ``[3:2]``
                                              memory (0 history, 1 heads, 2 link 0, 3 link 1). A write
                                              inverts the parity bit of that memory's next write.
+                                             Further writes for that memory before that write add
+                                             nothing.
 ======  ===================  ====  ========  ===========================================================
+
+``CHn_COMMITTED``, ``CHn_REPLAYED`` and ``CHn_STORED`` count when the block's
+committing end word is taken on ``tokN``, the event that releases the buffer.
 
 Token injection acts on the checker's token word before the compare, on words
 that the checker emits with ``tok_valid`` high and taken.
@@ -141,6 +147,7 @@ release  version  IDCODE
 1.2      2        ``0x24C5A001``
 1.3      4        ``0x44C5A001``
 1.4      5        ``0x54C5A001``
+1.5      6        ``0x64C5A001``
 =======  =======  ==============
 
 Releases 1.0 and 1.1 hold the whole value as a constant of the TAP. Version 3
@@ -152,8 +159,7 @@ comes from one cell of a pair of tie cells (``u_revision``), so a metal-only
 revision can move any bit to the other cell of its pair without a new base
 layer. The value is set once, as ``IDCODE_VERSION`` in ``rtl/lzmf_pkg.sv``,
 and the testbenches and the memory-test SVF sequence read it from there. The
-sources give release 1.3's version. Release 1.4's comes from the patch in
-``eco/`` that its metal-only change applies to a copy of the sources.
+sources give release 1.5's version.
 
 Fail bits, counting from bit 2 of the status: 0 channel 0 block buffer, 1
 channel 1 block buffer, 2 to 5 ``u_ch0_primary`` (history, heads, link 0,
@@ -198,7 +204,8 @@ Where requests meet
 =====================================================  ===========================================================
 case                                                   outcome
 =====================================================  ===========================================================
-``CTRL`` written during a block                        the new depth applies from each channel's next block start
+``CTRL`` written during a block                        the new depth applies from each channel's next first beat,
+                                                       of a new block or of a replay
 ``INJECT_TOKEN`` written while an injection is armed   the new value replaces the old from the next checker token
 ``INJECT_PARITY`` during a sweep                       on the heads, the next sweep write carries the bad parity
                                                        and the read that finds it causes one divergence; on the
@@ -208,11 +215,18 @@ a counter read in the cycle it changes                 the old or the new value;
 input beats during a replay or stored emission         written to the block buffer as usual
 input of the next block before the commit is taken     not accepted (``inN_ready`` low)
 a request in the first cycle after ``rst_n``           served once the core is out of reset
+a request still high across ``rst_n``                  served again after it only if ``reg_ack`` had not been
+                                                       high at a ``reg_clk`` edge before ``rst_n``; a request
+                                                       already acknowledged is not served again, and its write
+                                                       does not hold, because ``rst_n`` resets the registers
 a request in the first cycle after ``reg_rst_n``       served normally
 a TAP instruction in the first cycle after ``trst_n``  taken normally
 memory test started during traffic                     traffic is undefined, the test result is valid, and
                                                         ``rst_n`` is required afterwards
 ``MBIST_START`` while a memory test runs               ignored; the running test completes
+``rst_n`` during a memory test                         stops the test
+``MBIST_START``'s Update-DR just before ``rst_n``      less than three ``tck`` cycles before it, the test can
+                                                       run after the reset instead
 a divergence or parity error as ``rst_n`` falls        counted by neither the counter nor ``fault``, because the
                                                        core reset holds both
 a divergence or parity error as ``rst_n`` rises        counted by neither, because the core reset is released

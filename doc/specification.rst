@@ -38,8 +38,9 @@ Compression
 
 This section defines the token stream exactly. The RTL, the reference model in
 ``model/`` and the testbench all follow it, and the tokens of a block depend
-only on its bytes and on the walk depth in force at the block's start. Timing
-and backpressure change cycle counts, never tokens.
+only on its bytes and on the walk depth in force at the first beat of the
+attempt that emits them (the block's first attempt or its replay). Timing and
+backpressure change cycle counts, never tokens.
 
 Blocks
 ------
@@ -100,7 +101,7 @@ constant           value   origin
 ``MIN_LENGTH``     3       shortest match
 ``MAX_LENGTH``     258     longest match
 ``MAX_DISTANCE``   2032    2048-byte history less the 16-byte lookahead (see below)
-``DEPTH``          1..15   ``CTRL.depth`` sampled at block start, 0 taken as 1; reset 4
+``DEPTH``          1..15   ``CTRL.depth`` sampled at an attempt's first beat, 0 taken as 1; reset 4
 =================  ======  ==========================================================
 
 The history holds the last 2048 bytes received, and it is written on the input
@@ -374,8 +375,9 @@ Configuration
 -------------
 
 ``cfg_depth`` is sampled when the first beat of a block is accepted and holds
-for the whole block. A register write in mid-block therefore reaches the
-primary and the checker at the same point of their streams.
+for the whole block. A replay samples it again with its first beat. A register
+write in mid-block therefore reaches the primary and the checker at the same
+point of their streams.
 
 Top
 ===
@@ -529,14 +531,24 @@ requester lowers ``reg_req`` and the register file lowers ``reg_ack``. The map
 and the fault injection controls are in the Interface document, section
 Register map.
 
+We serve each request once. The ``reg_clk`` side keeps a flop that samples
+``reg_ack`` at the same edge as the requester and holds it until ``reg_req``
+falls, and neither reset clears it. A request that ``rst_n`` meets after the
+requester has seen ``reg_ack`` is therefore not served again, and its write
+does not hold, since ``rst_n`` resets the registers. A request whose
+acknowledge ``rst_n`` cut off is served once the core is out of reset, and
+its write holds. A request that ``reg_rst_n`` cuts off before its acknowledge
+can still be served in the two or three ``clk`` cycles that the request's
+synchronizer takes to see ``reg_req`` fall, with the address and data then at
+the port.
+
 Fault output
 ------------
 
-Release 1.4 adds one output, ``fault``, for the chip's safety manager. Up to
-release 1.3 a divergence or a parity error shows only in the counters, which
-software has to poll, and the safety manager needs a wire. The output is made
-in metal on release 1.3's routed top, so the sources of release 1.3 do not
-hold it. Its RTL is the patch in ``eco/``.
+``fault`` tells the chip's safety manager of a divergence or a parity error
+on one wire, so that it need not poll the counters. Release 1.4 added it in
+metal on release 1.3's routed top. From release 1.5 it is part of the sources
+and of the layout.
 
 ``fault`` comes straight from one flop in the ``clk`` domain, through the port
 buffer that every port has. The flop is set at the ``clk`` edge at which a
@@ -560,14 +572,12 @@ memory test is counted and raises ``fault`` too. Every memory test counts two
 divergences on each channel by itself, so ``fault`` is high after any memory
 test until ``rst_n``.
 
-The flop is a spare scan flop of the top. Its clock comes from a ``clk`` leaf
-with no clock gate and no clock mux between the root and the leaf, because an
-event is a one-cycle pulse that a closed gate would miss. In ``shift`` and
-``capture`` the flop is on a scan chain, and ``fault`` carries the chain's
-value. ``fault`` is a control output for the four-state check. Its output
-delay is the general port budget, 45% of the ``clk`` period in every mode
-(``func``, ``bist``, ``shift`` and ``capture``), with no exception. Release 1.4
-reads IDCODE version 5 (Interface, section Test access port).
+The flop is clocked by ``clk`` with no clock gate, because an event is a
+one-cycle pulse that a closed gate would miss. In ``shift`` and ``capture`` the
+flop is on a scan chain, and ``fault`` carries the chain's value. ``fault`` is
+a control output for the four-state check. Its output delay is the general
+port budget, 45% of the ``clk`` period in every mode (``func``, ``bist``,
+``shift`` and ``capture``), with no exception.
 
 Test access port and memory test
 --------------------------------
@@ -582,7 +592,9 @@ reads through port B, because the function reads history through port B as
 well. Read data is compared one cycle after the flops at the macro pins.
 
 A memory test overwrites every macro. Functional operation during a test is
-undefined, and ``rst_n`` must be applied after it before traffic.
+undefined, and ``rst_n`` must be applied after it before traffic. ``rst_n``
+stops a memory test under way. A start whose Update-DR comes less than three
+``tck`` cycles before ``rst_n`` can run after the reset instead.
 
 Clocks and resets
 =================
@@ -608,18 +620,27 @@ reset          minimum length    what a reset of this domain alone does
                                  ``inN_ready``, ``tokN_valid`` and ``reg_ack`` are low until
                                  it is released, and the streams stay closed until both
                                  engines of a channel have swept (512 cycles); a register
-                                 request still high afterwards is served then
-``reg_rst_n``  2 ``reg_clk``     resets both halves of the register handshake; registers keep
-               cycles            their values; a request may be raised in the first
-                                 ``reg_clk`` cycle after release
+                                 request still high afterwards is served then, unless
+                                 ``reg_ack`` was already high for it at a ``reg_clk`` edge
+                                 before ``rst_n`` (section Registers); ``rst_n`` abandons
+                                 the blocks in progress without an end word, so the flash
+                                 path drops every word since the last commit, and the DMA
+                                 sends those blocks again from their first beat
+``reg_rst_n``  2 ``reg_clk``     resets the ``reg_clk`` half of the register handshake, and
+               cycles            the ``clk`` half follows ``reg_req``; ``reg_req`` is low
+                                 while ``reg_rst_n`` is asserted, because the requester is
+                                 reset with the port; registers keep their values; a
+                                 request may be raised in the first ``reg_clk`` cycle after
+                                 release
 ``trst_n``     2 ``tck`` cycles  resets the TAP to Test-Logic-Reset with IDCODE selected; a
                                  memory test under way runs on and its status stays readable
 =============  ================  ===========================================================
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-``lzmf_reset_sync`` in their own domain (``reg_rst_n`` also in ``clk`` for the
-handshake, and ``rst_n`` also clears the ``reg_clk`` half, so ``reg_ack`` falls
-at once even for a reset shorter than a ``reg_clk`` cycle). ``trst_n`` acts on
+``lzmf_reset_sync`` in their own domain (``rst_n`` also clears the ``reg_clk``
+half, so ``reg_ack`` falls at once even for a reset shorter than a ``reg_clk``
+cycle). ``reg_rst_n`` clears no ``clk`` flop, so a register write in its access
+cycle completes whatever the phase of ``reg_rst_n``. ``trst_n`` acts on
 the TAP directly, asserted and released asynchronously as IEEE 1149.1 defines
 it, so the TAP takes the first ``tck`` edge after release; ``tms`` is held high
 across the release. ``test_mode`` bypasses the reset synchronizers and puts the
