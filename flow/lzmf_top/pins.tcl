@@ -12,7 +12,7 @@ foreach line [split [read $stream] "\n"] {
         continue
     }
     if {[llength $line] != 6} {
-        utl::error FLW 910 "pin_positions.txt: unparsed line '$line'"
+        utl::error FLW 921 "pin_positions.txt: unparsed line '$line'"
     }
     dict set positions [lindex $line 0] [lrange $line 1 end]
 }
@@ -25,7 +25,7 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     if {![dict exists $positions $name]} {
-        utl::error FLW 911 "pin_positions.txt has no position for $name"
+        utl::error FLW 922 "pin_positions.txt has no position for $name"
     }
     lassign [dict get $positions $name] layer x y width height
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
@@ -34,6 +34,6 @@ foreach bterm [$block getBTerms] {
     incr placed
 }
 if {[dict size $positions] > 0} {
-    utl::error FLW 912 "pin_positions.txt names pins the design lacks: [dict keys $positions]"
+    utl::error FLW 923 "pin_positions.txt names pins the design lacks: [dict keys $positions]"
 }
-utl::info FLW 913 "$placed signal pins placed at their release 1.4 positions."
+utl::info FLW 924 "$placed signal pins placed at their release 1.4 positions."
