@@ -77,6 +77,12 @@ from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_syn
 reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the core's acknowledge into reg_clk and the requester's taken acknowledge back into clk, each through lzmf_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["reg_req"]
+to = ["u_regs.ack_taken"]
+reason = "reg_req is launched on reg_clk by the requester, and ack_taken takes it on reg_clk beside reg_ack, so the path stays in the port's own clock; the SDC bounds it like the other register inputs with no hold check, and a capture one edge early only clears ack_taken a reg_clk cycle sooner, which taken_late still orders after the synchronized request"
+
+[[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage"]

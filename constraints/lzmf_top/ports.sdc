@@ -33,8 +33,9 @@ set_output_delay {*}$core -min 0 $token_outputs
 
 # Register port
 # The register file is in the clk domain: reg_req enters through lzmf_sync, and reg_write,
-# reg_addr and reg_wdata are read only under the synchronized request. These inputs reach no
-# reg_clk register, so each keeps a bound of one core period in place of a budget.
+# reg_addr and reg_wdata are read only under the synchronized request. Each keeps a bound of one
+# core period in place of a budget. reg_req also reaches u_regs.ack_taken on reg_clk, well inside
+# that bound, and a change taken there one edge early only clears it a cycle sooner.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $register_inputs
 # Register port inputs: no hold check on inputs asynchronous to clk

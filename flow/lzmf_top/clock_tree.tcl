@@ -425,12 +425,64 @@ set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enabl
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
 utl::info FLW 933 "Clock trees on [llength $tree_nets] nets below the trunk."
 
+# Tree buffers over the fanout limit
+# The tree builder leaves out a level's buffers where its branches are short, and the root of
+# u_ch1_replay.hold_clk then drove 16 buffers (trial R40d). Such a buffer's loads are split along
+# their wider spread among new tree buffers, each at the centre of its share.
+proc split_clock_fanout {limit} {
+    global block
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [centre [$iterm getBBox]] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -real -index $axis $loads]
+        set parts [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $parts - 1) / $parts}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set share [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $share {lindex $load 0}]] / [llength $share]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $share {lindex $load 1}]] / [llength $share]}]
+            set name clk_split_[incr ::clock_splits]
+            set output [clock_net $name]
+            place_buffer $name $x $y $net $output
+            move_sinks [lmap load $share {lindex $load 2}] $output
+            incr added
+        }
+        utl::info FLW 925 "[$inst getName]: [llength $loads] loads split among $parts buffers."
+    }
+    if {$added > 0} {
+        set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+            -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+        detailed_placement
+    }
+}
+
 # The groups can be measured only once their trees are built, so the balancing follows the flow's
 # own call of the tree builder
 if {[info commands lzmf_clock_tree_synthesis] eq ""} {
     rename clock_tree_synthesis lzmf_clock_tree_synthesis
     proc clock_tree_synthesis {args} {
         lzmf_clock_tree_synthesis {*}$args
+        split_clock_fanout 8
         balance_clock_groups
     }
 }
