@@ -638,3 +638,64 @@ release 1.3's routed top. Each row closes with the test or run that covers it.
      - closed: ``constrained`` and ``sdc`` pass on the changed top (E1, R39);
        R39's hand-off SDC of each of the four modes sets ``fault``'s output
        delay (3.9127 ns max in func)
+
+Release 1.5 findings
+====================
+
+These faults were found in release 1.4's sources after its release. Release
+1.5 mends them in a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A block goes stored after two aborts. When its committing end word is
+       taken into the FIFO, the sequencer restarts both engines again, so
+       the next block waits for a second sweep (its first token 521 cycles
+       after its first beat instead of 19). The extra restart also spends a
+       mode 2 injection written during the stored emission, and counts as
+       the first restart of a mode 3 one.
+     - serious
+     - No restart at the stored commit. Mode 3 also ends at a checker
+       restart while its channel is in ``STORED``, so one written during a
+       replay still ends with that block.
+     - ``inject_token``: first-token delays after each kind of commit,
+       ``STATUS`` after a stored commit, modes 2 and 3 written during a
+       stored emission and mode 3 during a replay, on each channel.
+     - closed: fails on 40e8d69, passes from commit dbf86bb on (run R40)
+   * - G2
+     - The requester keeps ``reg_req`` high after it has seen ``reg_ack``,
+       and ``rst_n`` comes in between. ``rst_n`` clears the ``clk`` side of
+       the handshake, which then serves the still-high request again, so
+       ``INJECT_TOKEN`` or ``CTRL`` holds a write that was made before the
+       reset.
+     - serious
+     - A ``reg_clk`` flop records that the requester has seen ``reg_ack``
+       and holds it until ``reg_req`` falls, cleared by neither reset. Its
+       synchronized copy blocks a second access, and the request is
+       acknowledged again without one. A request whose acknowledge ``rst_n``
+       cut off is still served after it.
+     - ``reset_core``: held writes with ``rst_n`` after the acknowledge is
+       seen and in every ``clk`` cycle of the transfer.
+     - closed: fails on 40e8d69, passes from commit 9b24668 on (run R40)
+   * - G3
+     - ``reg_rst_n`` clears the ``clk`` side of the handshake at any point of
+       the ``clk`` period, while ``access`` enables registers that only
+       ``rst_n`` resets. A write in its access cycle can leave a register
+       with a mix of old and new bits, and clearing the two handshake flops
+       in the wrong order repeats a held write.
+     - serious
+     - ``reg_rst_n`` clears no ``clk`` flop. The ``clk`` side follows
+       ``reg_req``, which the requester lowers in its own reset.
+     - ``make rdc``, which lists every reset-domain crossing of the top's
+       RTL against its allow list.
+     - closed: ``make rdc`` fails on 40e8d69 with twelve crossings into
+       ``cfg_depth`` and the injection registers, and passes from commit
+       9b24668 on

@@ -99,20 +99,31 @@ run                        stimulus                                             
 ``random_backpressure``    random case, random gaps on the inputs and random ready       zero divergences, every block       R1
                            on both token streams                                         round-trips
 ``inject_token``           ``INJECT_TOKEN`` once, until the restart, and on both         one replay, one replay, one stored  R4, R7, S1,
-                           attempts, with ``tokN_ready`` low at one divergence,          block, counters agree, zero         S5
-                           then more than eight block attempts                           further divergences
+                           attempts, with ``tokN_ready`` low at one divergence,          block, counters agree, zero         S5, G1
+                           then more than eight block attempts; on each channel          further divergences; after every
+                           alone, blocks back to back around an ordinary, a              kind of commit the next block's
+                           replayed and a stored commit, and mode 2 or 3 written         first token leaves 19 cycles after
+                           during a stored emission or mode 3 during a replay            its first beat (at most 64),
+                                                                                         ``STATUS`` shows no sweep after a
+                                                                                         stored commit, and each injection
+                                                                                         acts on the next block as in any
+                                                                                         other commit gap
 ``inject_parity``          ``INJECT_PARITY`` on history, heads, link 0 and link 1 of     one replay and a compressed commit  R6, R15
                            one engine, one at a time                                     each
-``reset_core``             ``rst_n`` alone in mid-traffic, traffic and a register        zero divergences, access served     R3, S2
-                           access in the first cycle after it
+``reset_core``             ``rst_n`` alone in mid-traffic, traffic and a register        zero divergences, access served;    R3, S2, G2
+                           access in the first cycle after it; writes held two           a write acknowledged before
+                           ``reg_clk`` cycles past their acknowledge, with               ``rst_n`` is not made again
+                           ``rst_n`` 18 ns after the acknowledge is seen and in          (``INJECT_TOKEN`` reads 0,
+                           every ``clk`` cycle of the transfer (``reg_clk`` 25 MHz)      ``CTRL`` 4, no divergence,
+                                                                                         ``fault`` low), one not yet seen
+                                                                                         acknowledged is served after
+                                                                                         it and reads back
 ``reset_reg``              ``reg_rst_n`` alone in mid-transfer, a request in the first   request served, registers kept
                            ``reg_clk`` cycle after it
 ``reset_tap``              ``trst_n`` alone during a TAP scan, an IDCODE read from the   IDCODE reads the value of
                            first ``tck`` cycle after it                                  ``IDCODE_VERSION`` (Interface,
-                                                                                         section Test access port):
-                                                                                         version 4 in the sources,
-                                                                                         version 5 with the ``eco/``
-                                                                                         patch
+                                                                                         section Test access port),
+                                                                                         version 6
 ``reset_all``              all three resets at their minimum lengths from a random       zero divergences afterwards         R3, S2
                            start state, repeated in each cycle of a register-port
                            transfer
@@ -134,13 +145,26 @@ run                        stimulus                                             
 Resets are applied at the minimum lengths of the specification's Clocks and
 resets section.
 
-Fault output (release 1.4)
---------------------------
+The stored-commit rounds of ``inject_token`` and the held writes of
+``reset_core`` (design review G1, G2) were written from the specification by a
+second engineer, not from the repaired RTL. On commit 40e8d69, before the
+repairs, ``inject_token`` fails with ``STATUS`` reading ``00000010`` after
+channel 0's stored commit, and ``reset_core`` with ``INJECT_TOKEN`` reading
+``0000007a`` after ``rst_n``. In a copy of the bench whose failures do not
+stop the run, every later check failed there too (first token 521 cycles after
+the first beat, one abort where two were due and the reverse, ``CTRL`` reading
+9, ``fault`` high, and the sweep at 123, 131 and 139 ns), except the next
+block's abort count in the round with mode 3 written during a replay, which
+the old restart at the stored commit also ends. That check is there for a
+repair that only deletes the restart. Design review G3 is covered by ``make
+rdc`` (section Scripts of our own), since a zero-delay run cannot show the
+race.
 
-The bench of ``eco/fault.patch`` checks ``fault`` in every run. It was written
-from the specification's section Fault output, not from the patched RTL, and
-runs on the patched RTL in ``make eco-ci`` and, with the netlists, in the
-sign-off of ``signoff/lzmf_top_eco.toml``.
+Fault output
+------------
+
+The bench checks ``fault`` in every run. These checks were written from the
+specification's section Fault output, not from the RTL.
 
 A monitor in every run requires ``fault`` low while ``rst_n`` is asserted and
 at the first two ``clk`` samples after its release, never unknown after reset,
@@ -181,8 +205,8 @@ field is saturated (``fault`` is already high from the first error), and an
 event in the cycle in which ``rst_n`` is released (the core is still held in
 reset).
 
-Each check was seen to fail on a copy of the patched RTL broken one way at a
-time: ``fault`` never set, cleared by ``reg_rst_n``, cleared by ``trst_n``,
+Each check was seen to fail on a copy of release 1.4's patched RTL broken one
+way at a time: ``fault`` never set, cleared by ``reg_rst_n``, cleared by ``trst_n``,
 set one cycle late, without reset (``make four-state`` fails too, with 757
 unknown samples), XOR in place of OR (only the four-engine round fails),
 clocked behind channel 1's input-beat gate (``inject_token`` fails at the
@@ -437,6 +461,15 @@ not measure. Each runs in ``make signoff``, and a miss stands in
        current by 1.25 and adds the drops of both levels. Passes at 2% per
        rail.
      - ``make signoff``
+   * - reset-domain crossings
+     - Yosys reads the top's RTL in functional mode (``test_mode`` and
+       ``scan_en`` at 0, engines and macros as black boxes). For each reset
+       port it finds the flops whose asynchronous clear the port can reach,
+       and lists every path from such a flop through logic into a flop of the
+       same clock that the port does not clear. Each listed crossing must
+       match an entry of ``scripts/rdc/allowed.toml``, which gives its reason,
+       and every entry must match something.
+     - CI (``make rdc``)
 
 The acceptance test of a TAP-started memory test on the final netlists is the
 ``mbist`` run, which the sign-off command repeats on the synthesised and final
@@ -455,6 +488,12 @@ Each of these checks can be shown to fail:
   R26's data fails with 47,468 pins unannotated.
 * ``make flat-timing FLAT_ENGINE_NETLIST=<the flow's 6_final.v>``, which lacks
   the antenna diodes that the SPEF names.
+* ``make rdc`` on the sources of commit 40e8d69, where ``reg_rst_n`` cleared the
+  ``clk`` side of the register handshake, fails on twelve crossings from
+  ``u_regs.ack_core`` and ``u_regs.u_request_sync.q`` into ``cfg_depth`` and
+  the injection registers. A missing file, a Yosys error, an unknown reset
+  port, a truncated netlist and an allow entry that matches nothing each fail
+  it too.
 
 Sign-off
 ========
