@@ -8,7 +8,11 @@ row, next to the band, and each checker sits diagonally opposite its primary,
 as the safety concept requires. Streams come in on the west edge, tokens leave
 on the east edge, and the register port, TAP and scan are on the north edge.
 The clock enters at the lower-left corner beside the chip's clock generator,
-and the supply comes in through five taps per rail on the south edge.
+and the supply comes in through five taps per rail on the south edge. Every
+signal pin of the top stays where release 1.4 put it
+(``flow/lzmf_top/pin_positions.txt``, written by ``scripts/top_pins.py`` from
+release 1.3's digest and the ``fault`` pin), so a new layout keeps the block's
+footprint for chip integration.
 
 ::
 

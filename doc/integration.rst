@@ -282,8 +282,8 @@ Scan
 
 Every flop but the TAP's and the spares (``spare_*``, 24 in each engine and
 12 in the top, with tied clocks) is a scan flop, on 30 chains from
-``scan_in[i]`` to ``scan_out[i]``. In release 1.4 the spare flop that drives
-``fault`` is clocked and on a chain, which grows by one flop. Each engine has
+``scan_in[i]`` to ``scan_out[i]``. The flop that drives ``fault`` is an
+ordinary scan flop. Each engine has
 seven chains, each extended by a segment of top flops, and two chains hold top
 flops alone. A lockup latch sits at every
 crossing between an engine and the top and between the top's clock branches.
@@ -419,6 +419,11 @@ run R38's database) holds each instance's master, place and orientation, the
 pins and every non-metal GDS layer. ``make eco-start`` compares the rebuilt
 1.3 top with it and stops on any difference, so that the change is made on the
 released base layers and not on whatever a rebuild gives.
+
+Release 1.5 lays the top out anew with ``fault`` in its sources, at release
+1.4's pin positions. The change of release 1.4, its digest and its make
+targets (``flow/eco.mk``, which the Makefile no longer includes) stay in
+``eco/`` and ``flow/`` as they were, and run at commit d894337.
 
 Release history
 ===============
