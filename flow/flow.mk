@@ -284,15 +284,21 @@ $$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_rout
 
 # The top's last repair only resizes or buffers drivers, on wires extracted after the rounds above
 # (flow/eco_resize.tcl). Its result takes the place of the fill stage, which only copies the
-# database when no fill rules are set.
+# database when no fill rules are set. The extraction is read at sign-off's slow capacitance, 1.12
+# times, since the limits bind there: in run R40 the resize stage, timed on the extraction as it
+# was, left wire6936/X at 300.2 fF against 300 fF at sign-off.
+ECO_SLOW_CAP_UNIT = 1.12
 $$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
-	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,eco).hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl)
+	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,eco).hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$(ECO_SLOW_CAP_UNIT))
 
 $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_resize_extract \
 		ECO_INPUT=$$($(1)_ROUTED) ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(ECO_SLOW_CAP_UNIT) PF/' $$($(1)_RESULTS)/5_5_resize.spef \
+		> $$($(1)_RESULTS)/5_5_resize_slow.spef
+	grep -q '^\*C_UNIT $$(ECO_SLOW_CAP_UNIT) PF$$$$' $$($(1)_RESULTS)/5_5_resize_slow.spef
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_resize \
-		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize.spef
+		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize_slow.spef
 
 # The last repair's result, with its fill, takes the place of the fill stage
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_LAST),$$($(1)_RESULTS)/$$($(1)_LAST).odb)
