@@ -127,10 +127,10 @@ release-engine:
 release-top:
 	signoff run signoff/lzmf_top.toml -j $(SIGNOFF_CORES) --release --out build/signoff/lzmf_top.release
 
-# Utilization, macros, keep-outs, pins, channels and chains of the routed levels. After a metal-only
-# change, CHECK_BASE_DIGEST names the digest of the base top, whose pins must all be in place.
+# Utilization, macros, keep-outs, pins, channels and chains of the routed levels. The top's pins
+# are held to release 1.3's digest, every one in place, with fault as the one pin added since.
 TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
-CHECK_BASE_DIGEST ?=
+CHECK_BASE_DIGEST ?= eco/base_digest.txt
 floorplan-checks: $(ENGINE_RESULTS)/6_final.odb $(TOP_FINAL_ODB)
 	CHECK_LEVEL=lzmf_engine CHECK_ODB=$(ENGINE_RESULTS)/6_final.odb \
 		openroad -no_splash -exit -log $(ENGINE_WORK)/check_final.log scripts/check_floorplan.tcl > /dev/null; \
