@@ -669,7 +669,7 @@ These faults were found in release 1.4's sources after its release. Release
      - ``inject_token``: first-token delays after each kind of commit,
        ``STATUS`` after a stored commit, modes 2 and 3 written during a
        stored emission and mode 3 during a replay, on each channel.
-     - closed: fails on 40e8d69, passes from commit dbf86bb on (run R40)
+     - closed: fails on 40e8d69, passes from commit dbf86bb on (run R41)
    * - G2
      - The requester keeps ``reg_req`` high after it has seen ``reg_ack``,
        and ``rst_n`` comes in between. ``rst_n`` clears the ``clk`` side of
@@ -684,7 +684,7 @@ These faults were found in release 1.4's sources after its release. Release
        cut off is still served after it.
      - ``reset_core``: held writes with ``rst_n`` after the acknowledge is
        seen and in every ``clk`` cycle of the transfer.
-     - closed: fails on 40e8d69, passes from commit 9b24668 on (run R40)
+     - closed: fails on 40e8d69, passes from commit 9b24668 on (run R41)
    * - G3
      - ``reg_rst_n`` clears the ``clk`` side of the handshake at any point of
        the ``clk`` period, while ``access`` enables registers that only

@@ -150,12 +150,12 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R38, the release run of release 1.3. They come from
-``make flat-timing`` on the final netlists of both levels in ``func`` mode,
-with the sign-off capacitance factor of each corner. The typical corner was
-not run. The port registers are the flops that capture ``inN_data``,
-``inN_valid`` and ``tokN_ready``, and those that launch ``inN_ready`` and the
-token outputs.
+The table gives the figures of run R41, the release run of release 1.5. They
+come from ``make flat-timing`` on the final netlists of both levels in
+``func`` mode, with the sign-off capacitance factor of each corner. The
+typical corner was not run. The port registers are the flops that capture
+``inN_data``, ``inN_valid`` and ``tokN_ready``, and those that launch
+``inN_ready`` and the token outputs.
 
 .. list-table::
    :header-rows: 1
@@ -165,36 +165,31 @@ token outputs.
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.081 ns
-     - 1.328 ns
+     - 3.091 ns
+     - 1.338 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.808 to 3.335 ns
-     - 1.242 to 1.475 ns
+     - 2.835 to 3.283 ns
+     - 1.256 to 1.487 ns
    * - allowed later by
-     - 0.131 ns (``tok0_ready`` setup)
-     - 0.145 ns (``tok1_data`` hold)
+     - 0.378 ns (``tok1_data[4]`` hold)
+     - 0.165 ns (``tok1_data[4]`` hold)
    * - allowed earlier by
-     - 0.496 ns (``in1_data`` hold)
-     - 0.085 ns (``in1_data`` hold)
+     - 0.416 ns (``in1_data[31]`` hold)
+     - 0.064 ns (``in1_data[31]`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.585 and 3.212 ns after our ``clk`` pin at the slow corner and
-between 1.243 and 1.473 ns at the fast corner. The window at the fast corner is
-0.230 ns (run R31: 0.372 ns; run R36: 0.349 ns; release 1.2: 0.203 ns, from
-1.305 to 1.508 ns); its earlier side, 0.085 ns, is set by the hold of
-``in1_data[29]`` into its port register, and why it narrowed from R36's
-0.156 ns was not examined. At the slow corner the later side is 0.131 ns
-(R31 0.390 ns, R36 0.019 ns), set by the setup of ``tok0_ready``; the top's
-sign-off reads +0.192 ns from ``tok0_ready`` into ``u_ch0_compare.tok_data[2]``
-at its own budget.
+between 2.675 and 3.469 ns after our ``clk`` pin at the slow corner and
+between 1.274 and 1.503 ns at the fast corner. The window at the fast corner
+is 0.229 ns (release 1.4: 0.230 ns). Its earlier side, 0.064 ns, is set by the
+hold of ``in1_data[31]`` into its port register (release 1.4: 0.085 ns at
+``in1_data[29]``), and why that side is narrow was not examined.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.766 to 3.376 ns at the slow corner and 1.209 to 1.489 ns at the
-fast corner over every mode. The skew is 0.536 ns at slow and 0.240 ns at fast
-in every mode (run R38, ``make flat-timing``; R31 0.478 and 0.274 ns; release
-1.2 read 0.575 and 0.270 ns). The clock pin is on the west edge
-60 um above the south-west corner, on Metal3. The table above is what binds
-the chip's tree.
+included, is 2.769 to 3.377 ns at the slow corner and 1.215 to 1.500 ns at the
+fast corner over every mode. The skew is 0.534 ns at slow and 0.253 ns at fast
+in every mode (run R41, ``make flat-timing``; release 1.4 read 0.536 and
+0.246 ns). The clock pin is on the west edge 60 um above the south-west
+corner, on Metal3. The table above is what binds the chip's tree.
 
 Resets
 ======
@@ -233,7 +228,8 @@ LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
 corners. In run R21 (release 1.2) the block draws 176.32 mW on the sustained
 workload, from the sign-off power check at the typical corner with the bench's
 activity (each engine 38.67 mW), and in run R38 (release 1.3) 146.35 mW (each
-engine 32.93 mW; R31 145.63 and 32.95 mW). During the memory test release 1.2 draws
+engine 32.93 mW; R31 145.63 and 32.95 mW), and in run R41 (release 1.5)
+145.26 mW (each engine 32.88 mW). During the memory test release 1.2 draws
 134 mW (the top's own cells 32.3 mW and 25.4 mW an engine, ``make ir-drop`` in
 run R21); in R31 an engine draws 18.12 mW in the memory test and the top's own
 cells 23.83 mW. Release 1.2's heavier of the two for each cell gives
@@ -523,6 +519,20 @@ sign-off run, and the runs of release 1.3 that were not released.
        and ``--release`` (engine 30, top 33), every own check passes; cells
        added, removed and moved 0, 67 nets routed again; power 146.17 mW and
        32.88 mW an engine; flat skew 0.536 ns and hold +0.045 ns as 1.3
+   * - 1.5
+     - fed100a
+     - R41
+     - ``0x64C5A001``
+     - a new layout of the top with three repairs of 1.4's RTL (design review
+       G1 to G3) and ``fault`` in the sources, every pin at 1.4's position;
+       SIGNOFF PASS at both levels in ``--record`` (engine 29 checks, top 31)
+       and ``--release`` (engine 30, top 32), every own check passes;
+       top setup +0.187 ns, hold +0.080 ns; power 145.26 mW and 32.88 mW an
+       engine; flat skew 0.534 ns and hold +0.045 ns
+
+Release 1.5 is made from commit fed100a, run R41 (run record R41). The engine
+is release 1.3's, figure for figure, and the top is laid out anew from the
+repaired sources with release 1.4's pins.
 
 Release 1.4 is made from commit 8eba7e7, run R39 (run record R39), on the
 base layers of release 1.3: ``make release`` rebuilt 1.3 and found it equal to
@@ -634,6 +644,11 @@ Release 1.4 (run R39) draws 146.17 mW for the block and 32.88 mW for
 ``u_ch0_primary`` at sign-off. Its layouts draw as 1.3's, and the patched
 bench's workload run ends with three more register reads, which moves the
 engine's figure. ``make power-breakdown`` was not run on R39.
+
+Release 1.5 (run R41) draws 145.26 mW for the block and 32.88 mW for
+``u_ch0_primary`` at sign-off. Its engine is 1.3's, and its top is laid out
+anew. ``make power-breakdown`` and ``make power-channels`` were not run on
+R41.
 
 Counted by access instead of the timer's weighing of the macros' ``when``
 terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only
