@@ -180,15 +180,15 @@ typical corner was not run. The port registers are the flops that capture
 The chip must therefore deliver ``clk`` to its registers at these ports
 between 2.675 and 3.469 ns after our ``clk`` pin at the slow corner and
 between 1.274 and 1.503 ns at the fast corner. The window at the fast corner
-is 0.229 ns (release 1.4: 0.230 ns). Its earlier side, 0.064 ns, is set by the
-hold of ``in1_data[31]`` into its port register (release 1.4: 0.085 ns at
+is 0.229 ns (release 1.4, run R39: 0.230 ns). Its earlier side, 0.064 ns, is set
+by the hold of ``in1_data[31]`` into its port register (R39: 0.085 ns at
 ``in1_data[29]``), and why that side is narrow was not examined.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
 included, is 2.769 to 3.377 ns at the slow corner and 1.215 to 1.500 ns at the
 fast corner over every mode. The skew is 0.534 ns at slow and 0.253 ns at fast
-in every mode (run R41, ``make flat-timing``; release 1.4 read 0.536 and
-0.246 ns). The clock pin is on the west edge 60 um above the south-west
+in every mode (run R41, ``make flat-timing``; release 1.4's run R39 read 0.536
+and 0.246 ns). The clock pin is on the west edge 60 um above the south-west
 corner, on Metal3. The table above is what binds the chip's tree.
 
 Resets

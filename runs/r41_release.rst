@@ -125,6 +125,11 @@ extraction with ``C_UNIT`` 1.12 (commit 840d4d6)::
     [INFO FLW-0953] wire6938/X: wire6938 sg13g2_buf_1 to sg13g2_buf_2.
     [INFO FLW-0954] 3 cells resized or buffered (0 buffers), 6 nets routed again.
 
+R40e's database is R40's, and neither printed sign-off figures (R40's top run
+was stopped after its electrical failure), so their rows in ``runs/runs.rst``
+carry the router's count alone. The router ended every stage of R40d, R40e and
+R41 with 0 violations (``DRT-0199``).
+
 Run R41
 =======
 

@@ -122,6 +122,7 @@ R39    lzmf_engine  routed     +0.104      0           +0.046    \-        0    
 R39    lzmf_top     eco        +0.191      0           +0.080    \-        0      332,469         r39_release.rst
 R40d   lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r41_release.rst
 R40d   lzmf_top     routed     +0.435      0           +0.058    \-        0      330,210         r41_release.rst
+R40e   lzmf_top     routed     \-          \-          \-        \-        0      \-              r41_release.rst
 R40    lzmf_top     routed     \-          \-          \-        \-        0      \-              r41_release.rst
 R41    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r41_release.rst
 R41    lzmf_top     routed     +0.187      0           +0.080    \-        0      329,820         r41_release.rst

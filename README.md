@@ -27,7 +27,7 @@ Release 1.5 lays the top out anew with three repairs of release 1.4's RTL
 (design review G1 to G3): a stored block's commit no longer restarts the
 engines, a register write acknowledged before `rst_n` is not made again after
 it, and `reg_rst_n` no longer clears any `clk` flop. `fault` is now part of
-the sources. Every pin stays where release 1.4 has it (`make
+the sources. Every pin stays where release 1.4 has it (R41's `make
 floorplan-checks` finds all 296 pins of release 1.3 in place and `fault` on
 Metal4 at x = 1499.04 um), and the block reads IDCODE version 6
 (`0x64C5A001`). The engine is release 1.3's, figure for figure.
