@@ -199,6 +199,14 @@ and ``--release`` (engine 30, top 32); the excerpts are
 and 0.054% (VSS), top 0.873% and 0.825%, summed to the worst engine pins
 0.769% and 0.760%, against 2%.
 
+Open, found on reading the change again: ``reg_req`` now also reaches
+``u_regs.ack_taken`` on ``reg_clk``, and ``ports.sdc``'s existing
+``set_false_path -hold -from`` the register inputs covers that path inside one
+clock. Only the reason in the crossing entry argues it safe (a capture one edge
+early clears the flop a cycle sooner); no proof or bench assertion covers it
+yet. Giving ``reg_req`` a ``reg_clk`` input budget for that path changes the
+top's constraints and needs a new top run.
+
 Not run on R41: ``make power-breakdown``, ``make power-channels``, the
 antenna probes (``make antenna-probe``, ``make antenna-probe-driver``) and
 typical-corner flat timing. R41 is not a build from an empty folder: each

@@ -36,6 +36,10 @@ Open and listed: the fast-corner port window's earlier side is 0.064 ns in
 R41 (`in1_data[31]`; 0.085 ns in R39), and the driver-aware antenna probe was
 not run on R41 (release 1.3's two gates on `B_ADDR[1]` inside each engine's
 `u_history`, summed ratio 228.6, are in the engine, which is unchanged). The
+hold path from `reg_req` into the new `reg_clk` flop `u_regs.ack_taken` lies
+under the register inputs' existing hold exception and is argued safe only by
+the reason of its crossing entry, with no proof or bench assertion yet
+(`runs/r41_release.rst`). The
 release history, the power of each release and the RTL changes since the
 freeze are in the integration notes, section Release history.
 
