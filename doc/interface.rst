@@ -215,10 +215,16 @@ a counter read in the cycle it changes                 the old or the new value;
 input beats during a replay or stored emission         written to the block buffer as usual
 input of the next block before the commit is taken     not accepted (``inN_ready`` low)
 a request in the first cycle after ``rst_n``           served once the core is out of reset
-a request still high across ``rst_n``                  served again after it only if ``reg_ack`` had not been
-                                                       high at a ``reg_clk`` edge before ``rst_n``; a request
-                                                       already acknowledged is not served again, and its write
-                                                       does not hold, because ``rst_n`` resets the registers
+a request still high across ``rst_n``                  served once after it, unless it was answered before
+                                                       ``rst_n`` or its acknowledge rises at the first or second
+                                                       ``reg_clk`` edge after ``rst_n`` falls (specification,
+                                                       Registers); an answered request is not served again and
+                                                       gets no second acknowledge, and its write does not hold,
+                                                       because ``rst_n`` resets the registers
+a request raised just after ``reg_ack`` fell in reset  taken like any other and served once after the reset
+a request that ``reg_rst_n`` cuts off                  served with its own fields, in the two or three ``clk``
+                                                       cycles that the ``clk`` side takes to see it withdrawn,
+                                                       or not served
 a request in the first cycle after ``reg_rst_n``       served normally
 a TAP instruction in the first cycle after ``trst_n``  taken normally
 memory test started during traffic                     traffic is undefined, the test result is valid, and

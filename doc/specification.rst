@@ -531,16 +531,48 @@ requester lowers ``reg_req`` and the register file lowers ``reg_ack``. The map
 and the fault injection controls are in the Interface document, section
 Register map.
 
-We serve each request once. The ``reg_clk`` side keeps a flop that samples
-``reg_ack`` at the same edge as the requester and holds it until ``reg_req``
-falls, and neither reset clears it. A request that ``rst_n`` meets after the
-requester has seen ``reg_ack`` is therefore not served again, and its write
-does not hold, since ``rst_n`` resets the registers. A request whose
-acknowledge ``rst_n`` cut off is served once the core is out of reset, and
-its write holds. A request that ``reg_rst_n`` cuts off before its acknowledge
-can still be served in the two or three ``clk`` cycles that the request's
-synchronizer takes to see ``reg_req`` fall, with the address and data then at
-the port.
+Each request is served once. The register port's ``reg_clk`` side takes a
+request at the first ``reg_clk`` edge at which it sees ``reg_req`` high and the
+request not yet answered, and at that edge it takes ``reg_write``,
+``reg_addr`` and ``reg_wdata[7:0]`` into ``reg_clk`` flops. It then raises its
+request to the ``clk`` side, which makes the access once, reading the
+request's fields only from those flops and only while its synchronized
+request is high. The access's completion crosses back into ``reg_clk``, and at
+the next edge the ``reg_clk`` side answers: ``reg_ack`` rises, if ``reg_req``
+is still high. ``reg_ack`` falls at the first ``reg_clk`` edge at which
+``reg_req`` is low. So ``reg_ack`` changes only at ``reg_clk`` edges, rises
+only while ``reg_req`` is high and only for a request not yet answered, and the
+requester sees it high five ``reg_clk`` edges after the edge at which it raised
+``reg_req`` (six when a synchronizer resolves a cycle late), and low again at
+the second edge after the one at which it lowered ``reg_req``. A request raised
+in the first ``reg_clk`` cycle after the requester sees ``reg_ack`` low is
+taken like any other.
+
+``rst_n`` resets the ``clk`` side at once. The ``reg_clk`` side sees the core
+reset through a synchronizer: from the third ``reg_clk`` edge after ``rst_n``
+falls until the fourth edge after it rises (each one edge later when a
+synchronizer resolves late), it holds ``reg_ack`` low, answers nothing and
+withdraws its request from the ``clk`` side. After ``rst_n`` the ``clk`` side
+makes no access until it has seen the ``reg_clk`` side enter and leave this
+state. Hence, for a request that is high across ``rst_n``:
+
+- If it was answered before ``rst_n``, it is not served again, and
+  ``reg_ack`` does not rise again for it.
+- If ``reg_ack`` rises for it at the first or second ``reg_clk`` edge after
+  ``rst_n`` falls, its access came before ``rst_n``. It is not served again.
+  Its write does not hold, since ``rst_n`` resets the registers, and a read
+  returns the value that its access read.
+- Otherwise ``reg_ack`` rises for it only after the fourth edge after
+  ``rst_n`` rises, for an access made after the release: the request is served
+  once, and its write holds. So is a request raised while ``rst_n`` is
+  asserted.
+
+``reg_rst_n`` resets the ``reg_clk`` side at once, as the requester's own
+reset lowers ``reg_req``. It clears no ``clk`` flop and not the fields' flops,
+so a request that ``reg_rst_n`` cuts off is either not served or served with
+its own fields, in the two or three ``clk`` cycles that the ``clk`` side takes
+to see its request withdrawn. A register changes only by a write that a
+request carried.
 
 Fault output
 ------------
@@ -603,49 +635,55 @@ Clocks and resets
 clock        frequency     domain
 ===========  ============  ===============================================================
 ``clk``      115 MHz       engines, buffers, compare, replay, register file, memory test
-``reg_clk``  25 MHz        the register port's acknowledge synchronizer
+``reg_clk``  25 MHz        the register port's request, fields and acknowledge
 ``tck``      20 MHz        the TAP
 ===========  ============  ===============================================================
 
 The three clocks are asynchronous to each other. Every crossing goes through
 ``lzmf_sync`` (two flops), and held data crosses only under a synchronized
-qualifier: ``reg_addr``, ``reg_wdata`` and ``reg_write`` under the synchronized
-``reg_req``; ``reg_rdata`` under ``reg_ack``; the memory-test status under its
+qualifier: the request's fields, in ``reg_clk`` flops, under the synchronized
+request; ``reg_rdata`` under ``reg_ack``; the memory-test status under its
 synchronized done.
 
 =============  ================  ===========================================================
 reset          minimum length    what a reset of this domain alone does
 =============  ================  ===========================================================
-``rst_n``      4 ``clk`` cycles  resets the core and its half of the register handshake;
-                                 ``inN_ready``, ``tokN_valid`` and ``reg_ack`` are low until
-                                 it is released, and the streams stay closed until both
-                                 engines of a channel have swept (512 cycles); a register
-                                 request still high afterwards is served then, unless
-                                 ``reg_ack`` was already high for it at a ``reg_clk`` edge
-                                 before ``rst_n`` (section Registers); ``rst_n`` abandons
-                                 the blocks in progress without an end word, so the flash
-                                 path drops every word since the last commit, and the DMA
-                                 sends those blocks again from their first beat
-``reg_rst_n``  2 ``reg_clk``     resets the ``reg_clk`` half of the register handshake, and
-               cycles            the ``clk`` half follows ``reg_req``; ``reg_req`` is low
-                                 while ``reg_rst_n`` is asserted, because the requester is
-                                 reset with the port; registers keep their values; a
-                                 request may be raised in the first ``reg_clk`` cycle after
-                                 release
+``rst_n``      4 ``clk`` cycles  resets the core and the ``clk`` half of the register
+                                 handshake; ``inN_ready`` and ``tokN_valid`` are low until it
+                                 is released, and the streams stay closed until both
+                                 engines of a channel have swept (512 cycles); the
+                                 ``reg_clk`` half holds ``reg_ack`` low from the third
+                                 ``reg_clk`` edge after ``rst_n`` falls until the fourth
+                                 after it rises, and a register request still high then is
+                                 served after it unless it was answered first (section
+                                 Registers); ``rst_n`` abandons the blocks in
+                                 progress without an end word, so the flash path drops
+                                 every word since the last commit, and the DMA sends those
+                                 blocks again from their first beat
+``reg_rst_n``  2 ``reg_clk``     resets the ``reg_clk`` half of the register handshake
+               cycles            (``reg_ack`` low at once), and the ``clk`` half follows its
+                                 withdrawn request; ``reg_req`` is low while ``reg_rst_n`` is
+                                 asserted, because the requester is reset with the port;
+                                 registers keep their values; a request that it cuts off is
+                                 served with its own fields or not at all; a request may be
+                                 raised in the first ``reg_clk`` cycle after release
 ``trst_n``     2 ``tck`` cycles  resets the TAP to Test-Logic-Reset with IDCODE selected; a
                                  memory test under way runs on and its status stays readable
 =============  ================  ===========================================================
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-``lzmf_reset_sync`` in their own domain (``rst_n`` also clears the ``reg_clk``
-half, so ``reg_ack`` falls at once even for a reset shorter than a ``reg_clk``
-cycle). ``reg_rst_n`` clears no ``clk`` flop, so a register write in its access
-cycle completes whatever the phase of ``reg_rst_n``. ``trst_n`` acts on
+``lzmf_reset_sync`` in their own domain. ``rst_n`` also enters ``reg_clk``
+through a second ``lzmf_reset_sync``, which catches a reset shorter than a
+``reg_clk`` cycle, and the register file takes it from there through
+``lzmf_sync``, so that ``reg_ack`` changes only at ``reg_clk`` edges and the
+requester and the register port never see it differently (section Registers).
+``reg_rst_n`` clears no ``clk`` flop, so a register write in its access cycle
+completes whatever the phase of ``reg_rst_n``. ``trst_n`` acts on
 the TAP directly, asserted and released asynchronously as IEEE 1149.1 defines
 it, so the TAP takes the first ``tck`` edge after release; ``tms`` is held high
 across the release. ``test_mode`` bypasses the reset synchronizers and puts the
 ``reg_clk`` registers on ``clk``. The engines receive a synchronous reset from
-a flop behind the top's single ``rst_n`` synchronizer, the checker's released
+a flop behind the top's ``rst_n`` synchronizer in ``clk``, the checker's released
 two cycles after the primary's through the stagger.
 
 Port timing

@@ -1,9 +1,10 @@
-// Register file in the clk domain behind a four-phase request/acknowledge port.
-// The request is synchronized into clk, and address, data and direction are
-// sampled only while the synchronized request is high. The acknowledge is a clk
-// flop synchronized back into the register port clock, and the read data is
-// held in clk flops while it is high. The file also keeps the block counters
-// and arms the token and parity injection.
+// Register file in the clk domain behind a four-phase request/acknowledge port
+// on reg_clk. The reg_clk side takes each new request with its direction,
+// address and data into reg_clk flops and hands it to the clk side, which makes
+// the access once and reads only those flops while its synchronized request is
+// high. The access's completion crosses back to reg_clk, where reg_ack is set
+// while reg_req is high. The file also keeps the block counters and arms the
+// token and parity injection.
 
 module lzmf_regs (
   input  logic        clk,
@@ -11,6 +12,7 @@ module lzmf_regs (
   input  logic        scan_en,
   input  logic        reg_clock,
   input  logic        reg_clock_rst_n,
+  input  logic        core_seen_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -52,82 +54,134 @@ module lzmf_regs (
   localparam logic [7:0] ADDR_INJECT_TOKEN = 8'h10;
   localparam logic [7:0] ADDR_INJECT_PARITY = 8'h11;
 
-  // Request synchronizer
+  // reg_clk side. reg_clock_rst_n comes from reg_rst_n alone; rst_n reaches
+  // this side only through core_up, a synchronized copy of the core reset as
+  // core_seen_rst_n catches it, so every flop here changes at a reg_clk edge
+  // and the requester and this side always see the same reg_ack.
+  logic        core_up;
+  logic        done_seen;
+  logic        pending;
+  logic        answered;
+  logic        handed;
+  logic        answer;
+  logic        take;
+  logic        field_write;
+  logic [7:0]  field_addr;
+  logic [7:0]  field_wdata;
+  logic [23:0] unused_wdata;
+
+  assign unused_wdata = reg_wdata[31:8];
+
+  lzmf_sync #(.WIDTH(1)) u_core_up_sync (
+    .clk(reg_clock),
+    .rst_n(1'b1),
+    .d(core_seen_rst_n),
+    .q(core_up)
+  );
+
+  // A request is taken once, at the first edge that sees it high and not yet
+  // answered, with its fields. The fields change at no other edge, so the clk
+  // side reads the request's own fields for as long as it sees the request.
+  assign take = reg_req && !answered && !pending;
+
+  always_ff @(posedge reg_clock) begin
+    if (take) begin
+      field_write <= reg_write;
+      field_addr <= reg_addr;
+      field_wdata <= reg_wdata[7:0];
+    end
+  end
+
+  // The request goes to clk as handed. It rises only once the completion of
+  // the previous hand-over has fallen, so a completion seen while it is high
+  // is this hand-over's own. It falls at the answer, and also while the core
+  // is seen in reset: a completion that has not been answered by then is
+  // dropped, and the request is handed again after the reset.
+  assign answer = pending && handed && done_seen && core_up;
+
+  always_ff @(posedge reg_clock or negedge reg_clock_rst_n) begin
+    if (!reg_clock_rst_n) begin
+      pending <= 1'b0;
+      handed <= 1'b0;
+      answered <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      pending <= (pending && !answer) || take;
+      handed <= ((pending && !answer) || take) && core_up && (handed || !done_seen);
+      answered <= reg_req && (answered || answer);
+      reg_ack <= reg_req && core_up && (reg_ack || answer);
+    end
+  end
+
+  // clk side. The core reset clears this side, and after it the side makes no
+  // access until it has seen core_up fall and rise again, so that the reg_clk
+  // side has settled every request that the reset met. core_up_seen also
+  // blocks the cycles in which handed has not yet fallen behind core_up.
   logic request;
-  logic ack_core;
-  logic ack_taken;
-  logic taken;
-  logic taken_late;
+  logic core_up_seen;
+  logic waiting;
+  logic done;
   logic access;
   logic write_access;
 
   lzmf_sync #(.WIDTH(1)) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(reg_req),
+    .d(handed),
     .q(request)
   );
 
-  logic [23:0] unused_wdata;
-
-  assign unused_wdata = reg_wdata[31:8];
-  assign access = request && !ack_core && !taken && !taken_late;
-  assign write_access = access && reg_write;
-
-  // Acknowledge and read data
-  logic [31:0] read_value;
+  // Not reset, so that after the core reset it shows core_up as it is
+  lzmf_sync #(.WIDTH(1)) u_core_up_back_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(core_up),
+    .q(core_up_seen)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_core <= 1'b0;
-      reg_rdata <= '0;
-    end else if (access) begin
-      ack_core <= 1'b1;
-      reg_rdata <= reg_write ? 32'd0 : read_value;
-    end else if (!request) begin
-      ack_core <= 1'b0;
-    end else if (taken || taken_late) begin
-      ack_core <= 1'b1;
+      waiting <= 1'b1;
+    end else if (!core_up_seen) begin
+      waiting <= 1'b0;
     end
   end
 
-  lzmf_sync #(.WIDTH(1)) u_ack_sync (
-    .clk(reg_clock),
-    .rst_n(reg_clock_rst_n),
-    .d(ack_core),
-    .q(reg_ack)
-  );
+  assign access = request && !done && core_up_seen && !waiting;
+  assign write_access = access && field_write;
 
-  // Acknowledge taken by the requester. This flop samples reg_ack at the same
-  // reg_clk edge as the requester and keeps it until reg_req falls. Neither
-  // reset clears it, so a request that was acknowledged before rst_n is not
-  // served again after it, while one whose acknowledge rst_n cut off still is.
-  // Such a request is acknowledged again without an access, which also ends
-  // it should a reset within a flop's aperture of that edge leave this flop
-  // and the requester disagreeing. It falls a reg_clk cycle after reg_req, and
-  // taken_late holds it one more clk cycle, so the synchronized request always
-  // falls first, also when the requester's reset lowers reg_req between edges.
-  always_ff @(posedge reg_clock) begin
-    ack_taken <= reg_req && (ack_taken || reg_ack);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= request && (done || access);
+    end
   end
 
-  lzmf_sync #(.WIDTH(1)) u_taken_sync (
-    .clk(clk),
+  lzmf_sync #(.WIDTH(1)) u_done_sync (
+    .clk(reg_clock),
     .rst_n(1'b1),
-    .d(ack_taken),
-    .q(taken)
+    .d(done),
+    .q(done_seen)
   );
 
+  // Read data, taken at the access and held until the next one. No reset
+  // clears it, so a read answered while rst_n is asserted returns the value
+  // that its access read.
+  logic [31:0] read_value;
+
   always_ff @(posedge clk) begin
-    taken_late <= taken;
+    if (access) begin
+      reg_rdata <= field_write ? 32'd0 : read_value;
+    end
   end
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_depth <= 4'd4;
-    end else if (write_access && (reg_addr == ADDR_CTRL)) begin
-      cfg_depth <= reg_wdata[3:0];
+    end else if (write_access && (field_addr == ADDR_CTRL)) begin
+      cfg_depth <= field_wdata[3:0];
     end
   end
 
@@ -138,8 +192,8 @@ module lzmf_regs (
     end else begin
       for (int i = 0; i < 16; i++) begin
         inject_parity[i] <= write_access
-                            && (reg_addr == ADDR_INJECT_PARITY)
-                            && ({reg_wdata[1:0], reg_wdata[3:2]} == 4'(i));
+                            && (field_addr == ADDR_INJECT_PARITY)
+                            && ({field_wdata[1:0], field_wdata[3:2]} == 4'(i));
       end
     end
   end
@@ -162,10 +216,10 @@ module lzmf_regs (
       inject_mode <= 2'd0;
       inject_bit <= 5'd0;
       inject_restarted <= 1'b0;
-    end else if (write_access && (reg_addr == ADDR_INJECT_TOKEN)) begin
-      inject_channel <= reg_wdata[0];
-      inject_mode <= reg_wdata[2:1];
-      inject_bit <= reg_wdata[7:3];
+    end else if (write_access && (field_addr == ADDR_INJECT_TOKEN)) begin
+      inject_channel <= field_wdata[0];
+      inject_mode <= field_wdata[2:1];
+      inject_bit <= field_wdata[7:3];
       inject_restarted <= 1'b0;
     end else begin
       case (inject_mode)
@@ -266,7 +320,7 @@ module lzmf_regs (
 
   // Read multiplexer
   always_comb begin
-    case (reg_addr)
+    case (field_addr)
       ADDR_ID: read_value = BLOCK_ID;
       ADDR_CTRL: read_value = {28'd0, cfg_depth};
       ADDR_STATUS: read_value = {26'd0, sweeping, channel_state};

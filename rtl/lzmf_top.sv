@@ -69,16 +69,25 @@ module lzmf_top (
     .clk_out(reg_clock)
   );
 
-  // reg_rst_n resets only the acknowledge side. The clk side follows reg_req,
-  // which the requester lowers in its own reset, so no clk flop is cleared at
-  // an arbitrary point of the clk period. The core reset also clears the
-  // acknowledge, so that reg_ack falls even for a core reset shorter than one
-  // reg_clk cycle.
+  // reg_rst_n resets the reg_clk half of the register handshake, and the clk
+  // half follows the request that it lowers. The core reset reaches the reg_clk
+  // half only through u_core_seen_sync and a synchronizer in the register file,
+  // so that reg_ack changes only at reg_clk edges; u_core_seen_sync's
+  // asynchronous assertion catches a core reset shorter than a reg_clk cycle.
+  logic core_seen_rst_n;
+
   lzmf_reset_sync u_reg_clock_reset_sync (
     .clk(reg_clock),
-    .rst_n_in(reg_rst_n && rst_n),
+    .rst_n_in(reg_rst_n),
     .test_mode(test_mode),
     .rst_n_out(reg_clock_rst_n)
+  );
+
+  lzmf_reset_sync u_core_seen_sync (
+    .clk(reg_clock),
+    .rst_n_in(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_seen_rst_n)
   );
 
   // Register file
@@ -102,6 +111,7 @@ module lzmf_top (
     .scan_en(scan_en),
     .reg_clock(reg_clock),
     .reg_clock_rst_n(reg_clock_rst_n),
+    .core_seen_rst_n(core_seen_rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
