@@ -14,7 +14,7 @@ package lzmf_pkg;
 
   // IDCODE: version, part number 0x4C5A, manufacturer 0 and the mandatory 1. The version
   // bits come from tie cells (lzmf_revision) so that a metal-only change can move them.
-  parameter logic [3:0] IDCODE_VERSION = 4'd7;
+  parameter logic [3:0] IDCODE_VERSION = 4'd6;
   parameter logic [27:0] IDCODE_PART = 28'h4C5A001;
   parameter logic [31:0] IDCODE_VALUE = {IDCODE_VERSION, IDCODE_PART};
 

@@ -62,6 +62,7 @@ module lzmf_regs (
   logic        done_seen;
   logic        pending;
   logic        answered;
+  logic        busy;
   logic        handed;
   logic        answer;
   logic        take;
@@ -82,7 +83,14 @@ module lzmf_regs (
   // A request is taken once, at the first edge that sees it high and not yet
   // answered, with its fields. The fields change at no other edge, so the clk
   // side reads the request's own fields for as long as it sees the request.
-  assign take = reg_req && !answered && !pending;
+  // busy is pending or answered without a reset: reg_rst_n clears those two at
+  // any point of the cycle, and busy keeps take low until the edge after that,
+  // by which time the requester's own reset has lowered reg_req.
+  assign take = reg_req && !busy;
+
+  always_ff @(posedge reg_clock) begin
+    busy <= (pending && !answer) || take || (reg_req && (answered || answer));
+  end
 
   always_ff @(posedge reg_clock) begin
     if (take) begin

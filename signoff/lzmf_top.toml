@@ -67,39 +67,27 @@ reason = "the widest register field is eight bits (INJECT_TOKEN), and the regist
 # Clock and reset crossings (specification, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-to = ["u_regs.u_request_sync.stage"]
-reason = "the register request enters clk through lzmf_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_sync.q", "u_regs.ack_core", "u_regs.ack_taken", "u_tap.mbist_request"]
-reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the core's acknowledge into reg_clk and the requester's taken acknowledge back into clk, each through lzmf_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["reg_req"]
-to = ["u_regs.ack_taken"]
-reason = "reg_req is launched on reg_clk by the requester, and ack_taken takes it on reg_clk beside reg_ack, so the path stays in the port's own clock; the SDC bounds it like the other register inputs with no hold check, and a capture one edge early only clears ack_taken a reg_clk cycle sooner, which taken_late still orders after the synchronized request"
+from = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_mbist_ctrl.u_request_sync.q", "u_regs.done", "u_regs.handed", "u_regs.u_core_up_sync.q", "u_tap.mbist_request"]
+reason = "memory-test status and acknowledge into tck, the TAP's start request into clk, the register request and the core reset state from reg_clk into clk, and the access's completion back into reg_clk, each through lzmf_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously, released through lzmf_reset_sync in reg_clk; the clk side of the handshake follows reg_req and is not reset by it"
+reason = "asserted asynchronously, released through lzmf_reset_sync in reg_clk; the clk side of the handshake follows the withdrawn request and is not reset by it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.release_n", "u_core_reset_sync.stage", "u_reg_clock_reset_sync.release_n", "u_reg_clock_reset_sync.stage"]
+to = ["u_core_reset_sync.release_n", "u_core_reset_sync.stage", "u_core_seen_sync.release_n", "u_core_seen_sync.stage"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously, released through lzmf_reset_sync in clk, and it also clears the reg_clk half of the handshake"
+reason = "asserted asynchronously, released through lzmf_reset_sync in clk, and caught by a second lzmf_reset_sync in reg_clk whose output the register port synchronizes again"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_write", "reg_wdata"]
-reason = "held stable while reg_req is high, and used only under the synchronised request"
+from = ["u_regs.field_addr", "u_regs.field_wdata", "u_regs.field_write"]
+reason = "taken on reg_clk with the request and held until the next request is taken, and used in clk only under the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,7 +102,7 @@ reason = "IEEE 1149.1 asynchronous TAP reset, asserted and released directly, wi
 
 [[crossing]]
 scheme = "other"
-from = ["reg_addr", "reg_rst_n", "reg_write", "rst_n", "trst_n"]
+from = ["reg_rst_n", "rst_n", "trst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronisers and runs the reg_clk registers on clk; the tester holds these inputs static in capture"
 

@@ -29,11 +29,16 @@ set_timing_derate -late -net_delay 1.05
 # Clock crossings
 # The three clocks are asynchronous. Every crossing passes lzmf_sync or is held stable under a
 # synchronized qualifier, so each direction keeps a bound of one core period and no hold check.
-# The register port's inputs cross from their pins (ports.sdc), and no reg_clk register feeds a
-# clk register outside the scan path (below).
 set crossing_bound 8.695
 
-# reg_ack back through lzmf_sync
+# Register request, fields and core reset state from reg_clk into clk. The same bound covers the
+# scan path out of the reg_clk flops into a clk scan input through its lockup latch, which the timer
+# checks in func and bist too with scan_en held low (run R14: hold -0.509 ns at the slow corner).
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk to clk: hold is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Access completion back into reg_clk through lzmf_sync
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_clk]
 # clk to reg_clk: hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -47,14 +52,3 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks tck]
 # clk to tck: hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
-
-# The scan path out of the reg_clk flops reaches a clk scan input through its lockup latch,
-# which the flow inserts with the chains. Shift and capture put both on clk. In func and bist
-# that input carries no data, but the timer still checks it with scan_en held low (run R14: hold
-# -0.509 ns at the slow corner), so it is bounded like the other crossings. Before the chains
-# exist there is no such path, and the bound is left out.
-if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
-    # reg_clk to clk: hold is meaningless between asynchronous clocks
-    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-}

@@ -32,30 +32,26 @@ set_output_delay {*}$core -max $token_budget $token_outputs
 set_output_delay {*}$core -min 0 $token_outputs
 
 # Register port
-# The register file is in the clk domain: reg_req enters through lzmf_sync, and reg_write,
-# reg_addr and reg_wdata are read only under the synchronized request. Each keeps a bound of one
-# core period in place of a budget. reg_req also reaches u_regs.ack_taken on reg_clk, well inside
-# that bound, and a change taken there one edge early only clears it a cycle sooner.
+# reg_req and the fields are taken by reg_clk flops, and reg_ack leaves one. lzmf_test_clock_mux
+# puts these flops on clk in scan modes. The budget is 45% of the period, 18 ns of reg_clk.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_max_delay -ignore_clock_latency $crossing_bound -from $register_inputs
-# Register port inputs: no hold check on inputs asynchronous to clk
-set_false_path -hold -from $register_inputs
-
-# reg_rdata leaves clk flops and is held stable while reg_ack is high, so it keeps a bound too
-set_max_delay -ignore_clock_latency $crossing_bound -to [get_ports {reg_rdata[*]}]
-# reg_rdata: no hold check toward the asynchronous requester
-set_false_path -hold -to [get_ports {reg_rdata[*]}]
-
-# reg_ack leaves the reg_clk synchronizer, which lzmf_test_clock_mux puts on clk in scan modes.
-# Its budget is 45% of the period, 18 ns of reg_clk.
 if {$tester_clock} {
+    set_input_delay {*}$core -max [expr {0.45 * $clk_period}] $register_inputs
+    set_input_delay {*}$core -min 0 $register_inputs
     set_output_delay {*}$core -max [expr {0.45 * $clk_period}] [get_ports reg_ack]
     set_output_delay {*}$core -min 0 [get_ports reg_ack]
 } else {
     set register [at_mean_arrival reg_clk]
+    set_input_delay {*}$register -max 18.0 $register_inputs
+    set_input_delay {*}$register -min 0 $register_inputs
     set_output_delay {*}$register -max 18.0 [get_ports reg_ack]
     set_output_delay {*}$register -min 0 [get_ports reg_ack]
 }
+
+# reg_rdata leaves clk flops and is held stable while reg_ack is high, so it keeps a bound
+set_max_delay -ignore_clock_latency $crossing_bound -to [get_ports {reg_rdata[*]}]
+# reg_rdata: no hold check toward the asynchronous requester
+set_false_path -hold -to [get_ports {reg_rdata[*]}]
 
 # TAP, 45% of 50 ns; tdo leaves on the falling edge of tck and is taken on the next rising one
 set tap [at_mean_arrival tck]
