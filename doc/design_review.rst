@@ -677,11 +677,12 @@ These faults were found in release 1.4's sources after its release. Release
        ``INJECT_TOKEN`` or ``CTRL`` holds a write that was made before the
        reset.
      - serious
-     - A ``reg_clk`` flop records that the requester has seen ``reg_ack``
-       and holds it until ``reg_req`` falls, cleared by neither reset. Its
-       synchronized copy blocks a second access, and the request is
-       acknowledged again without one. A request whose acknowledge ``rst_n``
-       cut off is still served after it.
+     - Release 1.5 recorded on ``reg_clk`` that the requester had seen
+       ``reg_ack`` and acknowledged the request again without an access
+       (see G4). From release 1.6 the ``reg_clk`` side answers each request
+       once, keeps the answer across ``rst_n`` and sees ``rst_n`` only
+       through a synchronizer, and the ``clk`` side makes no access after
+       ``rst_n`` until the ``reg_clk`` side has settled.
      - ``reset_core``: held writes with ``rst_n`` after the acknowledge is
        seen and in every ``clk`` cycle of the transfer.
      - closed: fails on 40e8d69, passes from commit 9b24668 on (run R41)
@@ -699,3 +700,53 @@ These faults were found in release 1.4's sources after its release. Release
      - closed: ``make rdc`` fails on 40e8d69 with twelve crossings into
        ``cfg_depth`` and the injection registers, and passes from commit
        9b24668 on
+
+Release 1.6 findings
+====================
+
+These faults were found in release 1.5's sources after its release. Release
+1.6 mends them in a new layout of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G4
+     - ``rst_n`` comes while the requester holds ``reg_req`` after seeing
+       ``reg_ack``. The ``clk`` side acknowledges the still-high request
+       again without an access, and the acknowledge reaches ``reg_ack``
+       after ``reg_req`` has fallen, where the requester takes it for its
+       next request. That write is never made, and a read returns 0.
+     - serious
+     - ``reg_ack`` is set and cleared on ``reg_clk`` only, while ``reg_req``
+       is high, for a request taken and not yet answered. ``rst_n`` reaches
+       ``reg_clk`` through a synchronizer instead of clearing ``reg_ack``,
+       so the requester and the port never see it differently, and no
+       acknowledge without an access is needed.
+     - ``reset_core``: writes held one or three ``reg_clk`` cycles past
+       the acknowledge, ``rst_n`` in every ``clk`` cycle of that phase and
+       the next request raised as ``reg_ack`` is seen low; the bench-wide
+       register port monitor.
+     - closed: fails with 813cb6d's RTL, passes with the RTL of commit
+       fa9ce00 on (run record R42)
+   * - G5
+     - ``reg_rst_n`` cuts a request off before the register file has seen
+       it, and the requester's reset moves ``reg_write``, ``reg_addr`` and
+       ``reg_wdata``. The synchronized request still lasts two or three
+       ``clk`` cycles and is served with the moved fields, a write that no
+       request carried.
+     - serious
+     - The ``reg_clk`` side takes the fields into ``reg_clk`` flops with the
+       request, and the ``clk`` side reads only those. ``reg_rst_n`` clears
+       neither them nor any ``clk`` flop.
+     - ``reset_reg``: a read of ``ID`` cut off by ``reg_rst_n`` with the
+       fields moved to a write of ``CTRL``, at 38 points from 0.5 ns after
+       the request to the cycle before its acknowledge.
+     - closed: fails with 813cb6d's RTL, passes with the RTL of commit
+       fa9ce00 on (run record R42)

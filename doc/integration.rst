@@ -207,7 +207,8 @@ reset          minimum length      after release
 ``reg_rst_n``  2 ``reg_clk``       a request may be raised in the first ``reg_clk`` cycle,
                cycles              and the registers keep their values; ``reg_req`` is low
                                    while ``reg_rst_n`` is asserted, because the requester is
-                                   reset with the port
+                                   reset with the port, and a request that it cuts off is
+                                   served with its own fields or not at all
 ``trst_n``     2 ``tck`` cycles    the TAP is in Test-Logic-Reset with IDCODE selected, and a
                                    memory test under way runs on
 =============  ==================  ============================================================

@@ -565,7 +565,8 @@ state. Hence, for a request that is high across ``rst_n``:
 - Otherwise ``reg_ack`` rises for it only after the fourth edge after
   ``rst_n`` rises, for an access made after the release: the request is served
   once, and its write holds. So is a request raised while ``rst_n`` is
-  asserted.
+  asserted. If such a request had its access before ``rst_n``, the reset undoes
+  it, and the access is made again after the release.
 
 ``reg_rst_n`` resets the ``reg_clk`` side at once, as the requester's own
 reset lowers ``reg_req``. It clears no ``clk`` flop and not the fields' flops,

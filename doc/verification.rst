@@ -110,16 +110,25 @@ run                        stimulus                                             
                                                                                          other commit gap
 ``inject_parity``          ``INJECT_PARITY`` on history, heads, link 0 and link 1 of     one replay and a compressed commit  R6, R15
                            one engine, one at a time                                     each
-``reset_core``             ``rst_n`` alone in mid-traffic, traffic and a register        zero divergences, access served;    R3, S2, G2
-                           access in the first cycle after it; writes held two           a write acknowledged before
-                           ``reg_clk`` cycles past their acknowledge, with               ``rst_n`` is not made again
-                           ``rst_n`` 18 ns after the acknowledge is seen and in          (``INJECT_TOKEN`` reads 0,
-                           every ``clk`` cycle of the transfer (``reg_clk`` 25 MHz)      ``CTRL`` 4, no divergence,
-                                                                                         ``fault`` low), one not yet seen
-                                                                                         acknowledged is served after
-                                                                                         it and reads back
-``reset_reg``              ``reg_rst_n`` alone in mid-transfer, a request in the first   request served, registers kept
-                           ``reg_clk`` cycle after it
+``reset_core``             ``rst_n`` alone in mid-traffic, traffic and a register        zero divergences, access served;    R3, S2, G2,
+                           access in the first cycle after it; writes held two           a write answered before ``rst_n``   G4
+                           ``reg_clk`` cycles past their acknowledge, with               or at the first or second
+                           ``rst_n`` 18 ns after the acknowledge is seen and in          ``reg_clk`` edge after it falls
+                           every ``clk`` cycle of the transfer (``reg_clk`` 25 MHz);     is not made again (``INJECT_TOKEN``
+                           a write of 8 to ``CTRL`` held one or three ``reg_clk``        reads 0, ``CTRL`` 4, no
+                           cycles past its acknowledge, with ``rst_n`` in every          divergence, ``fault`` low), any
+                           ``clk`` cycle of that phase and the next request, a write     other is served after it with
+                           of 11 or a read, raised in the cycle in which the             ``reg_ack`` rising after the fourth
+                           requester sees ``reg_ack`` low                                edge after ``rst_n`` rises; the
+                                                                                         next request is served once (a
+                                                                                         write of 11 holds, a read returns
+                                                                                         ``CTRL``), and each request gets
+                                                                                         exactly one acknowledge
+``reset_reg``              ``reg_rst_n`` alone in mid-transfer, a request in the first   request served, registers kept;     G5
+                           ``reg_clk`` cycle after it; a read of ``ID`` cut off by       ``CTRL`` keeps its value at every
+                           ``reg_rst_n`` while the requester's reset moves the fields    point
+                           to a write of 9 to ``CTRL``, from 0.5 ns after the request
+                           to the cycle before its acknowledge
 ``reset_tap``              ``trst_n`` alone during a TAP scan, an IDCODE read from the   IDCODE reads the value of
                            first ``tck`` cycle after it                                  ``IDCODE_VERSION`` (Interface,
                                                                                          section Test access port),
@@ -159,6 +168,19 @@ the old restart at the stored commit also ends. That check is there for a
 repair that only deletes the restart. Design review G3 is covered by ``make
 rdc`` (section Scripts of our own), since a zero-delay run cannot show the
 race.
+
+Register port
+-------------
+
+A monitor in every run judges ``reg_ack`` at each ``reg_clk`` edge, from the
+specification's section Registers. ``reg_ack`` may change only at a
+``reg_clk`` edge, except that ``reg_rst_n`` clears it at once. It must not
+rise at an edge at which ``reg_req`` was low, nor stay high past the edge after
+``reg_req`` is seen low, nor rise again for a request already answered, nor
+be set from the third ``reg_clk`` edge after ``rst_n`` falls to the fourth
+after it rises. ``reg_rdata`` must not change while ``reg_ack`` stays high. A
+transfer clear of every reset must see ``reg_ack`` five or six edges after its
+request.
 
 Fault output
 ------------
