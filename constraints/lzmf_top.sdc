@@ -10,9 +10,11 @@ source constraints/lzmf_top/ports.sdc
 # for the branches it selects, it starts no path that repair should chase.
 set_false_path -from [get_ports test_mode]
 
-# With test_mode free, lzmf_test_clock_mux also passes clk to the reg_clk flops. reg_ack is
-# timed against clk only in the scan modes, whose own constraints do that.
+# With test_mode free, lzmf_test_clock_mux also passes clk to the reg_clk flops. The register
+# port is timed against clk only in the scan modes, whose own constraints do that; here its
+# inputs, given on reg_clk, would otherwise meet those flops under the crossing bound.
 set_false_path -from [get_clocks clk] -to [get_ports reg_ack]
+set_false_path -from [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
 
 # scan_en changes only between shift and capture, at least one 40 ns tester cycle ahead of the
 # next edge, so the flow gives it four core periods.
