@@ -11,10 +11,12 @@ source constraints/lzmf_top/ports.sdc
 set_false_path -from [get_ports test_mode]
 
 # With test_mode free, lzmf_test_clock_mux also passes clk to the reg_clk flops. The register
-# port is timed against clk only in the scan modes, whose own constraints do that; here its
-# inputs, given on reg_clk, would otherwise meet those flops under the crossing bound.
+# inputs are given here on clk at 45% of its period, as in the scan modes, so that repair meets
+# their hold into those flops; this replaces the 18 ns on reg_clk, which it also covers. reg_ack
+# is timed against clk only in the scan modes, whose own constraints do that.
+set_input_delay {*}$core -max [expr {0.45 * $clk_period}] $register_inputs
+set_input_delay {*}$core -min 0 $register_inputs
 set_false_path -from [get_clocks clk] -to [get_ports reg_ack]
-set_false_path -from [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
 
 # scan_en changes only between shift and capture, at least one 40 ns tester cycle ahead of the
 # next edge, so the flow gives it four core periods.
