@@ -33,17 +33,22 @@ set_output_delay {*}$core -min 0 $token_outputs
 
 # Register port
 # reg_req and the fields are taken by reg_clk flops, and reg_ack leaves one. lzmf_test_clock_mux
-# puts these flops on clk in scan modes. The budget is 45% of the period, 18 ns of reg_clk.
+# puts these flops on clk in scan modes. The budget is 45% of the period, 18 ns of reg_clk. The
+# flow's constraints set register_inputs_on_clk to give the inputs on clk, as the scan modes do.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-if {$tester_clock} {
+if {$tester_clock || [info exists register_inputs_on_clk]} {
     set_input_delay {*}$core -max [expr {0.45 * $clk_period}] $register_inputs
     set_input_delay {*}$core -min 0 $register_inputs
-    set_output_delay {*}$core -max [expr {0.45 * $clk_period}] [get_ports reg_ack]
-    set_output_delay {*}$core -min 0 [get_ports reg_ack]
 } else {
     set register [at_mean_arrival reg_clk]
     set_input_delay {*}$register -max 18.0 $register_inputs
     set_input_delay {*}$register -min 0 $register_inputs
+}
+if {$tester_clock} {
+    set_output_delay {*}$core -max [expr {0.45 * $clk_period}] [get_ports reg_ack]
+    set_output_delay {*}$core -min 0 [get_ports reg_ack]
+} else {
+    set register [at_mean_arrival reg_clk]
     set_output_delay {*}$register -max 18.0 [get_ports reg_ack]
     set_output_delay {*}$register -min 0 [get_ports reg_ack]
 }
