@@ -679,7 +679,7 @@ These faults were found in release 1.4's sources after its release. Release
      - serious
      - Release 1.5 recorded on ``reg_clk`` that the requester had seen
        ``reg_ack`` and acknowledged the request again without an access
-       (see G4). From release 1.6 the ``reg_clk`` side answers each request
+       (see G4). Since commit fa9ce00 the ``reg_clk`` side answers each request
        once, keeps the answer across ``rst_n`` and sees ``rst_n`` only
        through a synchronizer, and the ``clk`` side makes no access after
        ``rst_n`` until the ``reg_clk`` side has settled.
@@ -701,11 +701,11 @@ These faults were found in release 1.4's sources after its release. Release
        ``cfg_depth`` and the injection registers, and passes from commit
        9b24668 on
 
-Release 1.6 findings
-====================
+Findings after release 1.5
+==========================
 
-These faults were found in release 1.5's sources after its release. Release
-1.6 mends them in a new layout of the top.
+These faults were found in release 1.5's sources after its release. The
+sources mend them, and run R43 lays out the top anew with the mend.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +733,8 @@ These faults were found in release 1.5's sources after its release. Release
        the acknowledge, ``rst_n`` in every ``clk`` cycle of that phase and
        the next request raised as ``reg_ack`` is seen low; the bench-wide
        register port monitor.
-     - closed: fails with 813cb6d's RTL, passes with the RTL of commit
-       fa9ce00 on (run record R42)
+     - closed in the sources: fails with 813cb6d's RTL, passes with the
+       RTL of commit fa9ce00 on (run record R43, not released)
    * - G5
      - ``reg_rst_n`` cuts a request off before the register file has seen
        it, and the requester's reset moves ``reg_write``, ``reg_addr`` and
@@ -748,5 +748,5 @@ These faults were found in release 1.5's sources after its release. Release
      - ``reset_reg``: a read of ``ID`` cut off by ``reg_rst_n`` with the
        fields moved to a write of ``CTRL``, at 38 points from 0.5 ns after
        the request to the cycle before its acknowledge.
-     - closed: fails with 813cb6d's RTL, passes with the RTL of commit
-       fa9ce00 on (run record R42)
+     - closed in the sources: fails with 813cb6d's RTL, passes with the
+       RTL of commit fa9ce00 on (run record R43, not released)

@@ -150,7 +150,8 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R41, the release run of release 1.5. They
+The table gives the figures of run R43, the layout of the mended register port
+(not released; see Release history). They
 come from ``make flat-timing`` on the final netlists of both levels in
 ``func`` mode, with the sign-off capacitance factor of each corner. The
 typical corner was not run. The port registers are the flops that capture
@@ -165,30 +166,30 @@ typical corner was not run. The port registers are the flops that capture
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.091 ns
-     - 1.338 ns
+     - 3.164 ns
+     - 1.367 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.835 to 3.283 ns
-     - 1.256 to 1.487 ns
+     - 2.945 to 3.381 ns
+     - 1.293 to 1.523 ns
    * - allowed later by
-     - 0.378 ns (``tok1_data[4]`` hold)
-     - 0.165 ns (``tok1_data[4]`` hold)
+     - 0.434 ns (``tok1_data[16]`` hold)
+     - 0.193 ns (``tok1_data[16]`` hold)
    * - allowed earlier by
-     - 0.416 ns (``in1_data[31]`` hold)
-     - 0.064 ns (``in1_data[31]`` hold)
+     - 0.420 ns (``in1_data[19]`` hold)
+     - 0.050 ns (``in1_data[19]`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.675 and 3.469 ns after our ``clk`` pin at the slow corner and
-between 1.274 and 1.503 ns at the fast corner. The window at the fast corner
-is 0.229 ns (release 1.4, run R39: 0.230 ns). Its earlier side, 0.064 ns, is set
-by the hold of ``in1_data[31]`` into its port register (R39: 0.085 ns at
-``in1_data[29]``), and why that side is narrow was not examined.
+between 2.744 and 3.598 ns after our ``clk`` pin at the slow corner and
+between 1.317 and 1.560 ns at the fast corner. The window at the fast corner
+is 0.243 ns (release 1.5, run R41: 0.229 ns). Its earlier side, 0.050 ns, is set
+by the hold of ``in1_data[19]`` into its port register (R41: 0.064 ns at
+``in1_data[31]``), and why that side is narrow was not examined.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.769 to 3.377 ns at the slow corner and 1.215 to 1.500 ns at the
-fast corner over every mode. The skew is 0.534 ns at slow and 0.253 ns at fast
-in every mode (run R41, ``make flat-timing``; release 1.4's run R39 read 0.536
-and 0.246 ns). The clock pin is on the west edge 60 um above the south-west
+included, is 2.900 to 3.423 ns at the slow corner and 1.254 to 1.535 ns at the
+fast corner over every mode. The skew is 0.445 ns at slow and 0.249 ns at fast
+in every mode (run R43, ``make flat-timing``; release 1.5's run R41 read 0.534
+and 0.253 ns). The clock pin is on the west edge 60 um above the south-west
 corner, on Metal3. The table above is what binds the chip's tree.
 
 Resets
@@ -531,6 +532,13 @@ sign-off run, and the runs of release 1.3 that were not released.
        top setup +0.187 ns, hold +0.080 ns; power 145.26 mW and 32.88 mW an
        engine; flat skew 0.534 ns and hold +0.045 ns
 
+The sources after release 1.5 mend the register port's handshake (design
+review G4 and G5), and run R43 lays out the top anew with them at commit
+10adb21 (run record R43). R43 gives SIGNOFF PASS with ``--release`` at both
+levels, but the four-state check on its final netlists finds ``scan_out``
+unknown after reset on three chains that end on ``reg_rdata`` flops, which no
+reset clears now, so R43 is not released.
+
 Release 1.5 is made from commit fed100a, run R41 (run record R41). The engine
 is release 1.3's, figure for figure, and the top is laid out anew from the
 repaired sources with release 1.4's pins.
@@ -650,6 +658,10 @@ Release 1.5 (run R41) draws 145.26 mW for the block and 32.88 mW for
 ``u_ch0_primary`` at sign-off. Its engine is 1.3's, and its top is laid out
 anew. ``make power-breakdown`` and ``make power-channels`` were not run on
 R41.
+
+Run R43 (not released) draws 145.46 mW for the block and 32.85 mW for
+``u_ch0_primary`` at sign-off, on release 1.5's engine layout and a new top.
+``make power-breakdown`` and ``make power-channels`` were not run on R43.
 
 Counted by access instead of the timer's weighing of the macros' ``when``
 terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only

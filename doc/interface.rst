@@ -159,7 +159,7 @@ comes from one cell of a pair of tie cells (``u_revision``), so a metal-only
 revision can move any bit to the other cell of its pair without a new base
 layer. The value is set once, as ``IDCODE_VERSION`` in ``rtl/lzmf_pkg.sv``,
 and the testbenches and the memory-test SVF sequence read it from there. The
-sources give release 1.5's version.
+sources give version 6, which releases 1.5 and 1.6 share.
 
 Fail bits, counting from bit 2 of the status: 0 channel 0 block buffer, 1
 channel 1 block buffer, 2 to 5 ``u_ch0_primary`` (history, heads, link 0,

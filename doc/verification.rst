@@ -462,7 +462,9 @@ not measure. Each runs in ``make signoff``, and a miss stands in
    * - four-state simulation
      - A short Icarus run on the RTL and the final netlist from unknown
        state. After reset no control output (``inN_ready``, ``tokN_valid``,
-       ``tokN_commit``, ``tokN_abort``, ``reg_ack``) may be unknown.
+       ``tokN_commit``, ``tokN_abort``, ``scan_out``, ``reg_ack``, ``tdo``,
+       ``fault``) may be unknown, nor ``tokN_data`` and ``reg_rdata`` while
+       their qualifier is high.
      - ``make signoff``
    * - flat timing
      - OpenSTA on the final netlists of both levels with each level's

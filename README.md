@@ -9,75 +9,84 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top of release 1.5, run R41: the four engines, the band with both block buffers, and the top's spare clusters (green)](runs/pictures/r41_top.png)
+![lzmf_top of run R43 (not released): the four engines, the band with both block buffers, and the top's spare clusters (green)](runs/pictures/r43_top.png)
 
-![The band of R41's top around the register file, 0.5 um a pixel, x 1,300 to 1,800 um and y 1,780 um to the north edge: the nets of the register handshake's new flops (ack_taken and its synchronizer), reg_req and reg_ack to their pins, and the fault flop's output, in red; unused spares in green](runs/pictures/r41_top_band.png)
+![The band of R43's top around the register file, 0.5 um a pixel, x 1,200 to 1,800 um and y 1,780 um to the north edge: the nets of the register port's handshake and field flops, reg_req and reg_ack to their pins, and the fault flop's output, in red; unused spares in green](runs/pictures/r43_top_band.png)
 
 ## Status
 
-**Release 1.5 is made from commit fed100a, run R41** (`runs/r41_release.rst`).
-R41 is `make release` in a clean clone of that commit. It gives SIGNOFF PASS
-with `--release` at the engine (30 checks) and at the top (32 checks),
-every own check passes, and `signoff/pending` is empty. The build folder was
-seeded from the trials before it, whose stages have the same inputs, so make
-ran again only the top's last repair stage and what follows it (the record
-says which run built each stage).
+**Release 1.5 (commit fed100a, run R41, `runs/r41_release.rst`) is the
+latest release.** Main holds the register port's handshake mended (design
+review G4 and G5), laid out anew in run R43 (`runs/r43_release.rst`), `make
+release` in a clean clone of commit 10adb21. R43 gives SIGNOFF PASS with
+`--release` at the engine (30 checks) and at the top (32 checks), and
+every own check passes but one: the four-state check on the final netlists
+(`make four-state-netlist`) finds `scan_out` unknown after reset on chains 12,
+13 and 27. Their last flops are bits of `reg_rdata` (`u_regs.reg_rdata[17]`,
+`[1]` and `[12]`), which no reset clears now, so in `func` mode those outputs
+are unknown from the first release until the first register read (727
+samples). The RTL four-state check passes, since the RTL has no chains. The
+miss stands in `signoff/pending`, and R43 is not released.
 
-Release 1.5 lays the top out anew with three repairs of release 1.4's RTL
-(design review G1 to G3): a stored block's commit no longer restarts the
-engines, a register write acknowledged before `rst_n` is not made again after
-it, and `reg_rst_n` no longer clears any `clk` flop. `fault` is now part of
-the sources. Every pin stays where release 1.4 has it (R41's `make
-floorplan-checks` finds all 296 pins of release 1.3 in place and `fault` on
-Metal4 at x = 1499.04 um), and the block reads IDCODE version 6
-(`0x64C5A001`). The engine is release 1.3's, figure for figure.
+In the mended handshake `reg_ack` is set and cleared only at `reg_clk` edges,
+only while `reg_req` is high and only for a request not yet answered, and
+`rst_n` reaches the `reg_clk` side through a synchronizer instead of clearing
+`reg_ack`. Each request's fields are taken into `reg_clk` flops with it, so a
+request that `reg_rst_n` cuts off is served with its own fields or not at
+all. The requester now sees `reg_ack` five `reg_clk` edges after its request
+(three in release 1.5), and the register inputs are timed at their 18 ns
+budget with hold checked. Every pin stays where release 1.4 has it, and the
+engine is release 1.5's layout. The IDCODE version stays 6 (`0x64C5A001`),
+because the package that holds it is also compiled into the engine, which
+this change does not touch.
 
-Open and listed: the fast-corner port window's earlier side is 0.064 ns in
-R41 (`in1_data[31]`; 0.085 ns in R39), and the driver-aware antenna probe was
-not run on R41 (release 1.3's two gates on `B_ADDR[1]` inside each engine's
-`u_history`, summed ratio 228.6, are in the engine, which is unchanged). The
-hold path from `reg_req` into the new `reg_clk` flop `u_regs.ack_taken` lies
-under the register inputs' existing hold exception and is argued safe only by
-the reason of its crossing entry, with no proof or bench assertion yet
-(`runs/r41_release.rst`). The
-release history, the power of each release and the RTL changes since the
-freeze are in the integration notes, section Release history.
+Also open and listed: the fast-corner port window's earlier side is 0.050 ns
+in R43 (`in1_data[19]`; 0.064 ns in R41, 0.085 ns in R39), cause not
+examined, and the driver-aware antenna probe was not run on R43 (release
+1.3's two gates on `B_ADDR[1]` inside each engine's `u_history`, summed ratio
+228.6, are in the engine, which is unchanged). `scripts/rdc/allowed.toml`
+allows three reset-domain crossings of the new handshake with reasons that
+rest on a flop's aperture at a reset's assertion (`reg_rdata` and `busy`) or
+on a synchronizer (`u_core_up_sync`). The release history, the power of each
+release and the RTL changes since the freeze are in the integration notes,
+section Release history.
 
 ## Targets and results
 
-Every figure below is from release run R41 (commit fed100a). Routed timing is
-the sign-off command's, at the slow corner with 1.12 times the extracted
-capacitance.
+Every figure below is from run R43 (commit 10adb21, not released), whose
+engine is release 1.5's. Routed timing is the sign-off command's, at the slow
+corner with 1.12 times the extracted capacitance.
 
-| target | specification | measured in R41 | source |
+| target | specification | measured in R43 | source |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.104 ns | `runs/signoff/r41_lzmf_engine_release.txt` |
-| hold, engine | at every corner | +0.046 ns (fast corner) | `runs/signoff/r41_lzmf_engine_release.txt` |
-| core clock, top | 115 MHz | setup WNS +0.187 ns | `runs/signoff/r41_lzmf_top_release.txt` |
-| hold, top | at every corner | +0.080 ns (fast corner) | `runs/signoff/r41_lzmf_top_release.txt` |
-| `fault` output | 45% of the `clk` period in every mode | setup +3.835 ns, hold +0.210 ns (fast corner), flat | `runs/flat/r41_watch.txt` |
-| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r41_*_release.txt` |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.769 to 3.377 ns at slow and 1.215 to 1.500 ns at fast, every mode; skew 0.534 ns at slow and 0.253 ns at fast; smallest flat hold +0.045 ns; flat setup +0.104 ns | `runs/flat/r41_watch.txt` |
-| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r41_release.rst` (`make floorplan-checks`) |
-| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r41_*_release.txt` |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 8,986 top | `runs/signoff/r41_*_release.txt` |
-| power, block | at most 150 mW | 145.26 mW on the workload at the typical corner | `runs/signoff/r41_lzmf_top_release.txt` |
-| power, engine | at most 33 mW, heavier channel | 32.88 mW at sign-off for `u_ch0_primary` | `runs/signoff/r41_lzmf_engine_release.txt` |
-| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r41_release.rst` (`make floorplan-checks`) |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r41_release.rst` |
-| channels | at most 40 um | 39.84 and 39.90 um | `runs/r41_release.rst` |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains of 389 or 390 (0.19% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen | `runs/r41_release.rst` (`make floorplan-checks acceptance`) |
-| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r41_release.rst` (`make acceptance`) |
-| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs; the bench's IDCODE reads and the SVF's compares pass | `runs/r41_release.rst` |
-| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.054% (VSS); top 0.873% and 0.825%; 0.769% and 0.760% summed to the worst engine pins | `runs/signoff/r41_summary.txt` (`make ir-drop`) |
-| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r41_*_release.txt` |
-| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r41_*_release.txt` |
-| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r41_*_release.txt` |
-| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r41_*_release.txt` |
-| four-state reset | no unknown control output after reset | RTL and final netlists pass, `fault` among the control outputs | `runs/signoff/r41_summary.txt` (`make four-state four-state-netlist`) |
-| reset-domain crossings | none unlisted | 384 crossings, each allowed with its reason | `make rdc` (CI) |
-| compare width | 2 to 4 bytes | not measured in R41 (4 bytes, fixed in the RTL) | specification, section Pipeline |
-| replay protocol | model-checked | not measured in R41 | verification plan, section Murphi models |
+| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.104 ns | `runs/signoff/r43_lzmf_engine_release.txt` |
+| hold, engine | at every corner | +0.046 ns (fast corner) | `runs/signoff/r43_lzmf_engine_release.txt` |
+| core clock, top | 115 MHz | setup WNS +0.223 ns | `runs/signoff/r43_lzmf_top_release.txt` |
+| hold, top | at every corner | +0.080 ns (fast corner) | `runs/signoff/r43_lzmf_top_release.txt` |
+| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r43_lzmf_top_release.txt` |
+| `fault` output | 45% of the `clk` period in every mode | setup +3.725 ns, hold +0.239 ns (fast corner), flat | `runs/flat/r43_watch.txt` |
+| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r43_*_release.txt` |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.900 to 3.423 ns at slow and 1.254 to 1.535 ns at fast, every mode; skew 0.445 ns at slow and 0.249 ns at fast; smallest flat hold +0.045 ns; flat setup +0.104 ns | `runs/flat/r43_watch.txt` |
+| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r43_release.rst` (`make floorplan-checks`) |
+| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r43_*_release.txt` |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r43_*_release.txt` |
+| power, block | at most 150 mW | 145.46 mW on the workload at the typical corner | `runs/signoff/r43_lzmf_top_release.txt` |
+| power, engine | at most 33 mW, heavier channel | 32.85 mW at sign-off for `u_ch0_primary` | `runs/signoff/r43_lzmf_engine_release.txt` |
+| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r43_release.rst` (`make floorplan-checks`) |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r43_release.rst` |
+| channels | at most 40 um | 39.84 and 39.90 um | `runs/r43_release.rst` |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen | `runs/r43_release.rst` (`make floorplan-checks acceptance`) |
+| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r43_release.rst` (`make acceptance`) |
+| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads and the SVF's compares pass | `runs/r43_release.rst` |
+| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.869% and 0.820%; 0.771% and 0.762% summed to the worst engine pins | `runs/signoff/r43_summary.txt` (`make ir-drop`) |
+| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r43_*_release.txt` |
+| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r43_*_release.txt` |
+| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r43_*_release.txt` |
+| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r43_*_release.txt` |
+| four-state reset | no unknown control output after reset | RTL passes; final netlists **miss**: `scan_out` unknown on chains 12, 13 and 27 in `func` from the first release to the first register read (727 samples), every other output known | `runs/signoff/r43_summary.txt` (`make four-state four-state-netlist`), `signoff/pending` |
+| reset-domain crossings | none unlisted | 411 crossings, each allowed with its reason | `make rdc` (CI) |
+| compare width | 2 to 4 bytes | not measured in R43 (4 bytes, fixed in the RTL) | specification, section Pipeline |
+| replay protocol | model-checked | not measured in R43 | verification plan, section Murphi models |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off excerpts
 of the runs are in `runs/signoff/`, and the table of runs is `runs/runs.rst`.
