@@ -108,7 +108,10 @@ structure, electrical, clocks, corners, parasitics, SDC, exceptions,
 constrained, setup +0.185 ns; and in a second run size, equivalence with the
 synthesized netlist and with the RTL, and the planted fault.
 
-The first ``make release`` of 9fb4737 stopped at the top's clock tree stage,
+A top flow of commit e00dbbe, whose SDC cut the register inputs from ``clk``
+altogether, was stopped during its detailed routing once the scan-mode hold
+above was found, since that SDC hides the path; it printed no figures. R43a,
+the first ``make release`` of 9fb4737, stopped at the top's clock tree stage,
 because ``at_mean_arrival`` gives the ``reg_clk`` input delay a reference pin
 once the tree exists, and the later input delay on ``clk`` may not replace
 it::

@@ -127,6 +127,7 @@ R40    lzmf_top     routed     \-          \-          \-        \-        0    
 R41    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r41_release.rst
 R41    lzmf_top     routed     +0.187      0           +0.080    \-        0      329,820         r41_release.rst
 R42    lzmf_top     routed     +0.185      0           -0.024    \-        0      \-              r43_release.rst
+R43a   lzmf_top     cts        \-          \-          \-        \-        \-     \-              r43_release.rst
 R43    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r43_release.rst
 R43    lzmf_top     routed     +0.223      0           +0.080    \-        0      334,660         r43_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
