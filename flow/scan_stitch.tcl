@@ -83,15 +83,17 @@ proc scan_stitch::sweep {insts anchor} {
     return [list $start [lsort -real -index 1 $entries]]
 }
 
-# Flops that synthesis built with a reset, by the cell name it gave them
+# Flops that synthesis built with an asynchronous reset, by the cell name it gave them. A
+# synchronous reset ($_SDFF*_) is only a condition on the data input, on any signal, and clears
+# nothing while the resets are asserted.
 proc scan_stitch::has_reset {inst} {
-    return [regexp {\$_(SDFF\w*|DFF_[NP][NP][01]|DFFE_[NP][NP][01][NP])_$} [$inst getName]]
+    return [regexp {\$_(DFF_[NP][NP][01]|DFFE_[NP][NP][01][NP])_$} [$inst getName]]
 }
 
 # A synchronizer's first stage must not be the last flop before a latch or a scan_out port. Where
-# chains end on the level's scan_out ports (SCAN_END_RESET), the last flop should also have a
-# reset, because in functional mode the port shows it, and one without a reset leaves the port
-# unknown after reset (make four-state-netlist, run R14).
+# chains end on the level's scan_out ports (SCAN_END_RESET), the last flop must also have an
+# asynchronous reset, because in functional mode the port shows it, and one without leaves the
+# port unknown after reset (make four-state-netlist).
 set ::scan_stitch::end_reset [expr {[info exists ::env(SCAN_END_RESET)] && $::env(SCAN_END_RESET)}]
 
 proc scan_stitch::settle_end {flops} {
@@ -432,6 +434,19 @@ dict for {name chains} $groups {
             dict set runs $chain $run
             dict set runs $other $other_run
             break
+        }
+    }
+}
+
+# Every chain that ends on a port of this level ends on a flop that a reset clears
+if {$::scan_stitch::end_reset} {
+    foreach chain [dict keys $runs] {
+        set run [dict get $runs $chain]
+        if {[llength $run] == 0} {
+            utl::error FLW 916 "scan: chain $chain has no flop of this level to end on"
+        }
+        if {![scan_stitch::has_reset [lindex $run end]]} {
+            utl::error FLW 917 "scan: chain $chain ends on [[lindex $run end] getName], which no reset clears"
         }
     }
 }
