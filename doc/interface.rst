@@ -225,7 +225,7 @@ a request raised just after ``reg_ack`` fell in reset  taken like any other and 
 a request that ``reg_rst_n`` cuts off                  served with its own fields, in the two or three ``clk``
                                                        cycles that the ``clk`` side takes to see it withdrawn,
                                                        or not served
-a request in the first cycle after ``reg_rst_n``       served normally
+a request in the first cycle after ``reg_rst_n``       served
 a TAP instruction in the first cycle after ``trst_n``  taken normally
 memory test started during traffic                     traffic is undefined, the test result is valid, and
                                                         ``rst_n`` is required afterwards

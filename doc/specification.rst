@@ -543,10 +543,11 @@ is still high. ``reg_ack`` falls at the first ``reg_clk`` edge at which
 ``reg_req`` is low. So ``reg_ack`` changes only at ``reg_clk`` edges, rises
 only while ``reg_req`` is high and only for a request not yet answered, and the
 requester sees it high five ``reg_clk`` edges after the edge at which it raised
-``reg_req`` (six when a synchronizer resolves a cycle late), and low again at
-the second edge after the one at which it lowered ``reg_req``. A request raised
-in the first ``reg_clk`` cycle after the requester sees ``reg_ack`` low is
-taken like any other.
+``reg_req`` (six when a synchronizer resolves a cycle late, seven for a
+request raised at the first ``reg_clk`` edge after ``reg_rst_n`` is released),
+and low again at the second edge after the one at which it lowered
+``reg_req``. A request raised in the first ``reg_clk`` cycle after the
+requester sees ``reg_ack`` low is taken like any other.
 
 ``rst_n`` resets the ``clk`` side at once. The ``reg_clk`` side sees the core
 reset through a synchronizer: from the third ``reg_clk`` edge after ``rst_n``
