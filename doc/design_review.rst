@@ -704,8 +704,9 @@ These faults were found in release 1.4's sources after its release. Release
 Findings after release 1.5
 ==========================
 
-These faults were found in release 1.5's sources after its release. The
-sources mend them, and run R43 lays out the top anew with the mend.
+These faults were found in release 1.5's sources after its release, and G6
+in the first layout of their mend. Release 1.6 (run R44) holds the mend of
+all three.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +734,8 @@ sources mend them, and run R43 lays out the top anew with the mend.
        the acknowledge, ``rst_n`` in every ``clk`` cycle of that phase and
        the next request raised as ``reg_ack`` is seen low; the bench-wide
        register port monitor.
-     - closed in the sources: fails with 813cb6d's RTL, passes with the
-       RTL of commit fa9ce00 on (run record R43, not released)
+     - closed: fails with 813cb6d's RTL, passes with the RTL of commit
+       fa9ce00 on; laid out in release 1.6 (run R44)
    * - G5
      - ``reg_rst_n`` cuts a request off before the register file has seen
        it, and the requester's reset moves ``reg_write``, ``reg_addr`` and
@@ -748,5 +749,19 @@ sources mend them, and run R43 lays out the top anew with the mend.
      - ``reset_reg``: a read of ``ID`` cut off by ``reg_rst_n`` with the
        fields moved to a write of ``CTRL``, at 38 points from 0.5 ns after
        the request to the cycle before its acknowledge.
-     - closed in the sources: fails with 813cb6d's RTL, passes with the
-       RTL of commit fa9ce00 on (run record R43, not released)
+     - closed: fails with 813cb6d's RTL, passes with the RTL of commit
+       fa9ce00 on; laid out in release 1.6 (run R44)
+   * - G6
+     - The scan stitch ends a top chain on a flop that only a synchronous
+       reset clears: three chains of the mend's first layout (run R43) end
+       on ``reg_rdata``, which has no reset since G4's mend. In ``func``
+       mode ``scan_out`` shows that flop, and it is unknown after reset
+       until the first register read.
+     - minor
+     - The stitch counts only flops with an asynchronous reset as ending a
+       chain, for every chain of the top, and stops (``FLW-0917``) if a
+       chain would end on any other flop.
+     - ``make four-state-netlist``, which samples ``scan_out`` in ``func``
+       after reset.
+     - closed: fails on R43's final netlists (727 unknown samples), passes
+       on R44's (release 1.6)

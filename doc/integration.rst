@@ -150,8 +150,7 @@ outside clock (by d) takes d from the input setup slack and the output hold
 slack, and an earlier one takes d from the input hold slack and the output
 setup slack. The allowed window is therefore the smaller slack of each pair.
 
-The table gives the figures of run R43, the layout of the mended register port
-(not released; see Release history). They
+The table gives the figures of run R44 (release 1.6). They
 come from ``make flat-timing`` on the final netlists of both levels in
 ``func`` mode, with the sign-off capacitance factor of each corner. The
 typical corner was not run. The port registers are the flops that capture
@@ -166,29 +165,29 @@ typical corner was not run. The port registers are the flops that capture
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
    * - L, mean arrival at the registers
-     - 3.164 ns
-     - 1.367 ns
+     - 3.248 ns
+     - 1.403 ns
    * - ``clk`` at the port registers, earliest to latest
-     - 2.945 to 3.381 ns
-     - 1.293 to 1.523 ns
+     - 3.006 to 3.433 ns
+     - 1.319 to 1.557 ns
    * - allowed later by
-     - 0.434 ns (``tok1_data[16]`` hold)
-     - 0.193 ns (``tok1_data[16]`` hold)
+     - 0.210 ns (``in1_valid`` setup)
+     - 0.154 ns (``tok1_data[16]`` hold)
    * - allowed earlier by
-     - 0.420 ns (``in1_data[19]`` hold)
-     - 0.050 ns (``in1_data[19]`` hold)
+     - 0.518 ns (``tok0_ready`` hold)
+     - 0.081 ns (``in1_data[23]`` hold)
 
 The chip must therefore deliver ``clk`` to its registers at these ports
-between 2.744 and 3.598 ns after our ``clk`` pin at the slow corner and
-between 1.317 and 1.560 ns at the fast corner. The window at the fast corner
-is 0.243 ns (release 1.5, run R41: 0.229 ns). Its earlier side, 0.050 ns, is set
-by the hold of ``in1_data[19]`` into its port register (R41: 0.064 ns at
+between 2.730 and 3.458 ns after our ``clk`` pin at the slow corner and
+between 1.322 and 1.557 ns at the fast corner. The window at the fast corner
+is 0.235 ns (release 1.5, run R41: 0.229 ns). Its earlier side, 0.081 ns, is set
+by the hold of ``in1_data[23]`` into its port register (R41: 0.064 ns at
 ``in1_data[31]``), and why that side is narrow was not examined.
 
 The insertion of ``clk`` from our pin to any register of the block, engines
-included, is 2.900 to 3.423 ns at the slow corner and 1.254 to 1.535 ns at the
-fast corner over every mode. The skew is 0.445 ns at slow and 0.249 ns at fast
-in every mode (run R43, ``make flat-timing``; release 1.5's run R41 read 0.534
+included, is 2.942 to 3.523 ns at the slow corner and 1.280 to 1.557 ns at the
+fast corner over every mode. The skew is 0.506 ns at slow and 0.245 ns at fast
+in every mode (run R44, ``make flat-timing``; release 1.5's run R41 read 0.534
 and 0.253 ns). The clock pin is on the west edge 60 um above the south-west
 corner, on Metal3. The table above is what binds the chip's tree.
 
@@ -230,8 +229,9 @@ LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
 corners. In run R21 (release 1.2) the block draws 176.32 mW on the sustained
 workload, from the sign-off power check at the typical corner with the bench's
 activity (each engine 38.67 mW), and in run R38 (release 1.3) 146.35 mW (each
-engine 32.93 mW; R31 145.63 and 32.95 mW), and in run R41 (release 1.5)
-145.26 mW (each engine 32.88 mW). During the memory test release 1.2 draws
+engine 32.93 mW; R31 145.63 and 32.95 mW), in run R41 (release 1.5)
+145.26 mW (each engine 32.88 mW), and in run R44 (release 1.6) 145.38 mW
+(each engine 32.85 mW). During the memory test release 1.2 draws
 134 mW (the top's own cells 32.3 mW and 25.4 mW an engine, ``make ir-drop`` in
 run R21); in R31 an engine draws 18.12 mW in the memory test and the top's own
 cells 23.83 mW. Release 1.2's heavier of the two for each cell gives
@@ -285,7 +285,8 @@ ordinary scan flop. Each engine has
 seven chains, each extended by a segment of top flops, and two chains hold top
 flops alone. A lockup latch sits at every
 crossing between an engine and the top and between the top's clock branches.
-Patterns are shifted at 25 MHz.
+Every chain ends on a top flop with an asynchronous reset, so ``scan_out``
+is known after reset in ``func`` mode. Patterns are shifted at 25 MHz.
 
 ========================  ====================================  =================================
 mode                      settings                              clocks
@@ -531,13 +532,30 @@ sign-off run, and the runs of release 1.3 that were not released.
        and ``--release`` (engine 30, top 32), every own check passes;
        top setup +0.187 ns, hold +0.080 ns; power 145.26 mW and 32.88 mW an
        engine; flat skew 0.534 ns and hold +0.045 ns
+   * - 1.6
+     - ba4780f
+     - R44
+     - ``0x64C5A001``
+     - the register port's handshake mended (design review G4, G5) and every
+       top chain ending on a flop with an asynchronous reset (G6), in a new
+       layout of the top, every pin at 1.4's position; both levels built from
+       an empty folder, the engine equal to 1.5's; SIGNOFF PASS at both
+       levels in ``--record`` (engine 29 checks, top 31) and ``--release``
+       (engine 30, top 32), every own check passes; top setup +0.172 ns,
+       hold +0.077 ns; power 145.38 mW and 32.85 mW an engine; flat skew
+       0.506 ns and hold +0.045 ns
 
-The sources after release 1.5 mend the register port's handshake (design
-review G4 and G5), and run R43 lays out the top anew with them at commit
-10adb21 (run record R43). R43 gives SIGNOFF PASS with ``--release`` at both
-levels, but the four-state check on its final netlists finds ``scan_out``
-unknown after reset on three chains that end on ``reg_rdata`` flops, which no
-reset clears now, so R43 is not released.
+Release 1.6 is made from commit ba4780f, run R44 (run record R44), ``make
+release`` in a clean clone with an empty build folder. It mends release 1.5's
+register port: ``reg_ack`` is set and cleared only at ``reg_clk`` edges, only
+while ``reg_req`` is high and only for a request not yet answered, each
+request's fields are taken into ``reg_clk`` flops with it, and the requester
+sees ``reg_ack`` five ``reg_clk`` edges after its request (three in release
+1.5; see the specification, section Registers). The IDCODE version stays 6,
+because the package that holds it is also compiled into the engine. Every top
+chain ends on a flop with an asynchronous reset, so ``scan_out`` is known
+after reset in ``func`` mode. Run R43, a first layout of the mend, was not
+released (run record R43).
 
 Release 1.5 is made from commit fed100a, run R41 (run record R41). The engine
 is release 1.3's, figure for figure, and the top is laid out anew from the
@@ -659,9 +677,12 @@ Release 1.5 (run R41) draws 145.26 mW for the block and 32.88 mW for
 anew. ``make power-breakdown`` and ``make power-channels`` were not run on
 R41.
 
-Run R43 (not released) draws 145.46 mW for the block and 32.85 mW for
-``u_ch0_primary`` at sign-off, on release 1.5's engine layout and a new top.
-``make power-breakdown`` and ``make power-channels`` were not run on R43.
+Release 1.6 (run R44) draws 145.38 mW for the block and 32.85 mW for
+``u_ch0_primary`` at sign-off, on release 1.5's engine layout, built again
+from the same files, and a new top. Why the engine reads 0.03 mW below
+release 1.5 on the same layout was not examined; the bench's register
+transfers take longer since the register port's mend. ``make power-breakdown`` and ``make
+power-channels`` were not run on R44.
 
 Counted by access instead of the timer's weighing of the macros' ``when``
 terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only
@@ -671,10 +692,9 @@ R26).
 Open items
 ==========
 
-Release 1.4 is signed off at the engine and at the changed top (run R39),
-every check of the project's own passes on the changed top, and the pending
-list holds no item. The finding below is
-listed for integration.
+Release 1.6 is signed off at both levels (run R44), every check of the
+project's own passes on it, and the pending list holds no item. The finding
+below is listed for integration.
 
 .. list-table::
    :header-rows: 1

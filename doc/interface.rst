@@ -148,6 +148,7 @@ release  version  IDCODE
 1.3      4        ``0x44C5A001``
 1.4      5        ``0x54C5A001``
 1.5      6        ``0x64C5A001``
+1.6      6        ``0x64C5A001``
 =======  =======  ==============
 
 Releases 1.0 and 1.1 hold the whole value as a constant of the TAP. Version 3

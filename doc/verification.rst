@@ -110,20 +110,20 @@ run                        stimulus                                             
                                                                                          other commit gap
 ``inject_parity``          ``INJECT_PARITY`` on history, heads, link 0 and link 1 of     one replay and a compressed commit  R6, R15
                            one engine, one at a time                                     each
-``reset_core``             ``rst_n`` alone in mid-traffic, traffic and a register        zero divergences, access served;    R3, S2, G2,
-                           access in the first cycle after it; writes held two           a write answered before ``rst_n``   G4
-                           ``reg_clk`` cycles past their acknowledge, with               or at the first or second
-                           ``rst_n`` 18 ns after the acknowledge is seen and in          ``reg_clk`` edge after it falls
-                           every ``clk`` cycle of the transfer (``reg_clk`` 25 MHz);     is not made again (``INJECT_TOKEN``
-                           a write of 8 to ``CTRL`` held one or three ``reg_clk``        reads 0, ``CTRL`` 4, no
-                           cycles past its acknowledge, with ``rst_n`` in every          divergence, ``fault`` low), any
-                           ``clk`` cycle of that phase and the next request, a write     other is served after it with
-                           of 11 or a read, raised in the cycle in which the             ``reg_ack`` rising after the fourth
-                           requester sees ``reg_ack`` low                                edge after ``rst_n`` rises; the
-                                                                                         next request is served once (a
-                                                                                         write of 11 holds, a read returns
-                                                                                         ``CTRL``), and each request gets
-                                                                                         exactly one acknowledge
+``reset_core``             ``rst_n`` alone in mid-traffic, traffic and a register        zero divergences, access served; a  R3, S2, G2,
+                           access in the first cycle after it; writes held two           write answered before ``rst_n`` or  G4
+                           ``reg_clk`` cycles past their acknowledge, with               at the first or second ``reg_clk``
+                           ``rst_n`` 18 ns after the acknowledge is seen and in          edge after it falls is not made
+                           every ``clk`` cycle of the transfer (``reg_clk`` 25 MHz);     again (``INJECT_TOKEN`` reads 0,
+                           a write of 8 to ``CTRL`` held one or three ``reg_clk``        ``CTRL`` 4, no divergence,
+                           cycles past its acknowledge, with ``rst_n`` in every          ``fault`` low), any other is
+                           ``clk`` cycle of that phase and the next request, a write     served after it with ``reg_ack``
+                           of 11 or a read, raised in the cycle in which the             rising after the fourth edge after
+                           requester sees ``reg_ack`` low                                ``rst_n`` rises; the next request
+                                                                                         is served once (a write of 11
+                                                                                         holds, a read returns ``CTRL``),
+                                                                                         and each request gets exactly one
+                                                                                         acknowledge
 ``reset_reg``              ``reg_rst_n`` alone in mid-transfer, a request in the first   request served, registers kept;     G5
                            ``reg_clk`` cycle after it; a read of ``ID`` cut off by       ``CTRL`` keeps its value at every
                            ``reg_rst_n`` while the requester's reset moves the fields    point
@@ -505,6 +505,11 @@ Each of these checks can be shown to fail:
   the chain check fail on it.
 * ``make four-state FOUR_STATE_HOLD_OFF=rst_n``, and the same for
   ``four-state-netlist``.
+* ``four-state-netlist`` on run R43's final netlists, whose chains 12, 13 and
+  27 end on ``reg_rdata``, which no reset clears: 727 unknown samples of
+  ``scan_out``. The stitch's own end check (``FLW-0917``, ``flow/scan_stitch.tcl``)
+  stops on R43's database ahead of global placement when the ends are chosen
+  without regard to a reset, in a scratch copy of the script (run record R44).
 * ``make scan-shift mbist-gate mbist-svf GATE_FAULT=1``. ``scan-breaks`` and
   ``mbist-faults`` plant their faults themselves.
 * ``make ir-drop IR_SCALE=40``. For the memory-test annotation, the engine's

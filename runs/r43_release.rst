@@ -1,6 +1,6 @@
-===================================================================
+=====================================================================
 R43: the register port's handshake mended in a new top (not released)
-===================================================================
+=====================================================================
 
 Why
 ===
@@ -135,23 +135,23 @@ R43's summary (``build/signoff.summary``, seconds) is
 ``runs/signoff/r43_summary.txt``. Every step passes but
 ``four-state-netlist``.
 
-=====================================  ==========================  ==========================
-figure                                 R41 (release 1.5)           R43
-=====================================  ==========================  ==========================
-engine setup, hold                     +0.104 ns, +0.046 ns        +0.104 ns, +0.046 ns
-engine power                           32.88 mW                    32.85 mW
-top setup, hold (sign-off)             +0.187 ns, +0.080 ns        +0.223 ns, +0.080 ns
-block power (typical, workload)        145.26 mW                   145.46 mW
-top cell area                          329,820 um2                 334,660 um2
-top cells after synthesis              8,986                       9,121
-flat skew, slow and fast               0.534 ns, 0.253 ns          0.445 ns, 0.249 ns
-flat smallest hold, setup              +0.045 ns, +0.104 ns        +0.045 ns, +0.104 ns
-``fault``: setup, hold (flat)          +3.835 ns, +0.210 ns        +3.725 ns, +0.239 ns
-fast port window, earlier side         0.064 ns (``in1_data[31]``) 0.050 ns (``in1_data[19]``)
-scan                                   30 chains of 389 or 390,    30 chains of 390 or 391,
-                                       2,938 top scan flops        2,963 top scan flops
-IDCODE                                 ``0x64C5A001``              ``0x64C5A001``
-=====================================  ==========================  ==========================
+=====================================  ==============================  ==============================
+figure                                 R41 (release 1.5)               R43
+=====================================  ==============================  ==============================
+engine setup, hold                     +0.104 ns, +0.046 ns            +0.104 ns, +0.046 ns
+engine power                           32.88 mW                        32.85 mW
+top setup, hold (sign-off)             +0.187 ns, +0.080 ns            +0.223 ns, +0.080 ns
+block power (typical, workload)        145.26 mW                       145.46 mW
+top cell area                          329,820 um2                     334,660 um2
+top cells after synthesis              8,986                           9,121
+flat skew, slow and fast               0.534 ns, 0.253 ns              0.445 ns, 0.249 ns
+flat smallest hold, setup              +0.045 ns, +0.104 ns            +0.045 ns, +0.104 ns
+``fault``: setup, hold (flat)          +3.835 ns, +0.210 ns            +3.725 ns, +0.239 ns
+fast port window, earlier side         0.064 ns (``in1_data[31]``)     0.050 ns (``in1_data[19]``)
+scan                                   30 chains of 389 or 390,        30 chains of 390 or 391,
+                                       2,938 top scan flops            2,963 top scan flops
+IDCODE                                 ``0x64C5A001``                  ``0x64C5A001``
+=====================================  ==============================  ==============================
 
 Both levels give SIGNOFF PASS with ``--record`` (engine 29 checks, top 31)
 and ``--release`` (engine 30, top 32); the excerpts are
@@ -197,6 +197,13 @@ takes ``rst_n`` again, and a read answered in those first two edges returns 0,
 or the chains' outputs do not depend on flops that no reset clears. Neither
 was done in this run. The miss stands in ``signoff/pending``, and R43 is not
 released.
+
+Pictures: ``runs/pictures/r43_top.png`` is R43's whole top with the spare
+clusters (green), and ``runs/pictures/r43_top_band.png`` the band around the
+register file at 0.5 um a pixel, x 1,200 to 1,800 um and y 1,780 um to the
+north edge, with the nets of the register port's handshake and field flops,
+``reg_req`` and ``reg_ack`` to their pins, and the ``fault`` flop's output in
+red (``flow/spare_picture.tcl``).
 
 Not run on R43: ``make power-breakdown``, ``make power-channels``, the
 antenna probes and typical-corner flat timing. R43 is not a build from an

@@ -130,4 +130,6 @@ R42    lzmf_top     routed     +0.185      0           -0.024    \-        0    
 R43a   lzmf_top     cts        \-          \-          \-        \-        \-     \-              r43_release.rst
 R43    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r43_release.rst
 R43    lzmf_top     routed     +0.223      0           +0.080    \-        0      334,660         r43_release.rst
+R44    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r44_release.rst
+R44    lzmf_top     routed     +0.172      0           +0.077    \-        0      334,200         r44_release.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

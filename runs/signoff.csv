@@ -17,19 +17,19 @@ lzmf_engine,wire_length_um,1.2938e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
-lzmf_top,cell_area_um2,334664
+lzmf_top,cell_area_um2,334198
 lzmf_top,core_area_um2,6.23992e+06
 lzmf_top,die_area_um2,6.66343e+06
 lzmf_top,excepted_endpoints,5872
 lzmf_top,exceptions,19
-lzmf_top,hold_slack_ns,0.08024
+lzmf_top,hold_slack_ns,0.077082
 lzmf_top,max_delays_ns,8.695
 lzmf_top,period_ns,8.695
-lzmf_top,power_mw,145.464
-lzmf_top,setup_slack_ns,0.222935
+lzmf_top,power_mw,145.384
+lzmf_top,setup_slack_ns,0.172437
 lzmf_top,synth_cells,9121
 lzmf_top,timed_endpoints,34754
-lzmf_top,wire_length_um,1.37283e+06
+lzmf_top,wire_length_um,1.37069e+06
 lzmf_top_eco,bench_cycles,48977
 lzmf_top_eco,bench_cycles_per_byte,1.9929
 lzmf_top_eco,bench_workload_end_ns,430578

@@ -9,43 +9,41 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top of run R43 (not released): the four engines, the band with both block buffers, and the top's spare clusters (green)](runs/pictures/r43_top.png)
+![lzmf_top of release 1.6 (run R44): the four engines, the band with both block buffers, and the top's spare clusters (green)](runs/pictures/r44_top.png)
 
-![The band of R43's top around the register file, 0.5 um a pixel, x 1,200 to 1,800 um and y 1,780 um to the north edge: the nets of the register port's handshake and field flops, reg_req and reg_ack to their pins, and the fault flop's output, in red; unused spares in green](runs/pictures/r43_top_band.png)
+![The band of release 1.6's top, 1 um a pixel, x 400 um to the east edge and y 1,780 um to the north edge: the output nets of the 30 scan chains' last flops, each with an asynchronous reset, in red; unused spares in green](runs/pictures/r44_top_band.png)
 
 ## Status
 
-**Release 1.5 (commit fed100a, run R41, `runs/r41_release.rst`) is the
-latest release.** Main holds the register port's handshake mended (design
-review G4 and G5), laid out anew in run R43 (`runs/r43_release.rst`), `make
-release` in a clean clone of commit 10adb21. R43 gives SIGNOFF PASS with
-`--release` at the engine (30 checks) and at the top (32 checks), and
-every own check passes but one: the four-state check on the final netlists
-(`make four-state-netlist`) finds `scan_out` unknown after reset on chains 12,
-13 and 27. Their last flops are bits of `reg_rdata` (`u_regs.reg_rdata[17]`,
-`[1]` and `[12]`), which no reset clears now, so in `func` mode those outputs
-are unknown from the first release until the first register read (727
-samples). The RTL four-state check passes, since the RTL has no chains. The
-miss stands in `signoff/pending`, and R43 is not released.
+**Release 1.6 (commit ba4780f, run R44, `runs/r44_release.rst`) is the
+latest release.** It is `make release` in a clean clone with an empty build
+folder: every stage of both levels was built from the committed files. Both
+levels give SIGNOFF PASS with `--record` (engine 29 checks, top 31) and
+`--release` (engine 30, top 32), and every check of the project's own
+passes. The pending list is empty.
 
-In the mended handshake `reg_ack` is set and cleared only at `reg_clk` edges,
-only while `reg_req` is high and only for a request not yet answered, and
-`rst_n` reaches the `reg_clk` side through a synchronizer instead of clearing
-`reg_ack`. Each request's fields are taken into `reg_clk` flops with it, so a
-request that `reg_rst_n` cuts off is served with its own fields or not at
-all. The requester now sees `reg_ack` five `reg_clk` edges after its request
-(three in release 1.5), and the register inputs are timed at their 18 ns
-budget with hold checked. Every pin stays where release 1.4 has it, and the
-engine is release 1.5's layout. The IDCODE version stays 6 (`0x64C5A001`),
-because the package that holds it is also compiled into the engine, which
-this change does not touch.
+Release 1.6 mends release 1.5's register port. `reg_ack` is set and cleared
+only at `reg_clk` edges, only while `reg_req` is high and only for a request
+not yet answered, and `rst_n` reaches the `reg_clk` side through a
+synchronizer instead of clearing `reg_ack`. Each request's fields are taken
+into `reg_clk` flops with it, so a request that `reg_rst_n` cuts off is
+served with its own fields or not at all. The requester sees `reg_ack` five
+`reg_clk` edges after its request (three in release 1.5; specification,
+section Registers), and the register inputs are timed at their 18 ns budget
+with hold checked. Every top scan chain ends on a flop with an asynchronous
+reset, so `scan_out` is known after reset in `func` mode. Every pin stays
+where release 1.4 has it, and the engine is release 1.5's layout, built again
+from the same files to the same GDS. The IDCODE version stays 6
+(`0x64C5A001`), because the package that holds it is also compiled into the
+engine.
 
-Also open and listed: the fast-corner port window's earlier side is 0.050 ns
-in R43 (`in1_data[19]`; 0.064 ns in R41, 0.085 ns in R39), cause not
-examined, and the driver-aware antenna probe was not run on R43 (release
+Listed for integration: the fast-corner port window's earlier side is 0.081
+ns (`in1_data[23]`; 0.064 ns in release 1.5) and the slow-corner window's
+later side 0.210 ns (`in1_valid` setup; 0.434 ns in R43), causes not
+examined, and the driver-aware antenna probe was not run on R44 (release
 1.3's two gates on `B_ADDR[1]` inside each engine's `u_history`, summed ratio
 228.6, are in the engine, which is unchanged). `scripts/rdc/allowed.toml`
-allows three reset-domain crossings of the new handshake with reasons that
+allows three reset-domain crossings of the register port with reasons that
 rest on a flop's aperture at a reset's assertion (`reg_rdata` and `busy`) or
 on a synchronizer (`u_core_up_sync`). The release history, the power of each
 release and the RTL changes since the freeze are in the integration notes,
@@ -53,42 +51,42 @@ section Release history.
 
 ## Targets and results
 
-Every figure below is from run R43 (commit 10adb21, not released), whose
-engine is release 1.5's. Routed timing is the sign-off command's, at the slow
-corner with 1.12 times the extracted capacitance.
+Every figure below is from run R44 (release 1.6, commit ba4780f), whose
+engine is release 1.5's layout built again. Routed timing is the sign-off
+command's, at the slow corner with 1.12 times the extracted capacitance.
 
-| target | specification | measured in R43 | source |
+| target | specification | measured in R44 | source |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.104 ns | `runs/signoff/r43_lzmf_engine_release.txt` |
-| hold, engine | at every corner | +0.046 ns (fast corner) | `runs/signoff/r43_lzmf_engine_release.txt` |
-| core clock, top | 115 MHz | setup WNS +0.223 ns | `runs/signoff/r43_lzmf_top_release.txt` |
-| hold, top | at every corner | +0.080 ns (fast corner) | `runs/signoff/r43_lzmf_top_release.txt` |
-| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r43_lzmf_top_release.txt` |
-| `fault` output | 45% of the `clk` period in every mode | setup +3.725 ns, hold +0.239 ns (fast corner), flat | `runs/flat/r43_watch.txt` |
-| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r43_*_release.txt` |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.900 to 3.423 ns at slow and 1.254 to 1.535 ns at fast, every mode; skew 0.445 ns at slow and 0.249 ns at fast; smallest flat hold +0.045 ns; flat setup +0.104 ns | `runs/flat/r43_watch.txt` |
-| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r43_release.rst` (`make floorplan-checks`) |
-| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r43_*_release.txt` |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r43_*_release.txt` |
-| power, block | at most 150 mW | 145.46 mW on the workload at the typical corner | `runs/signoff/r43_lzmf_top_release.txt` |
-| power, engine | at most 33 mW, heavier channel | 32.85 mW at sign-off for `u_ch0_primary` | `runs/signoff/r43_lzmf_engine_release.txt` |
-| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r43_release.rst` (`make floorplan-checks`) |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r43_release.rst` |
-| channels | at most 40 um | 39.84 and 39.90 um | `runs/r43_release.rst` |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen | `runs/r43_release.rst` (`make floorplan-checks acceptance`) |
-| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r43_release.rst` (`make acceptance`) |
-| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads and the SVF's compares pass | `runs/r43_release.rst` |
-| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.869% and 0.820%; 0.771% and 0.762% summed to the worst engine pins | `runs/signoff/r43_summary.txt` (`make ir-drop`) |
-| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r43_*_release.txt` |
-| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r43_*_release.txt` |
-| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r43_*_release.txt` |
-| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r43_*_release.txt` |
-| four-state reset | no unknown control output after reset | RTL passes; final netlists **miss**: `scan_out` unknown on chains 12, 13 and 27 in `func` from the first release to the first register read (727 samples), every other output known | `runs/signoff/r43_summary.txt` (`make four-state four-state-netlist`), `signoff/pending` |
+| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.104 ns | `runs/signoff/r44_lzmf_engine_release.txt` |
+| hold, engine | at every corner | +0.046 ns (fast corner) | `runs/signoff/r44_lzmf_engine_release.txt` |
+| core clock, top | 115 MHz | setup WNS +0.172 ns | `runs/signoff/r44_lzmf_top_release.txt` |
+| hold, top | at every corner | +0.077 ns (fast corner) | `runs/signoff/r44_lzmf_top_release.txt` |
+| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r44_lzmf_top_release.txt` |
+| `fault` output | 45% of the `clk` period in every mode | setup +3.759 ns, hold +0.223 ns (fast corner), flat | `runs/flat/r44_watch.txt` |
+| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r44_*_release.txt` |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.942 to 3.523 ns at slow and 1.280 to 1.557 ns at fast, every mode; skew 0.506 ns at slow and 0.245 ns at fast; smallest flat hold +0.045 ns; flat setup +0.104 ns | `runs/flat/r44_watch.txt` |
+| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r44_release.rst` (`make floorplan-checks`) |
+| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r44_*_release.txt` |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r44_*_release.txt` |
+| power, block | at most 150 mW | 145.38 mW on the workload at the typical corner | `runs/signoff/r44_lzmf_top_release.txt` |
+| power, engine | at most 33 mW, heavier channel | 32.85 mW at sign-off for `u_ch0_primary` | `runs/signoff/r44_lzmf_engine_release.txt` |
+| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r44_release.rst` (`make floorplan-checks`) |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r44_release.rst` |
+| channels | at most 40 um | 39.84 and 39.90 um | `runs/r44_release.rst` |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen; every top chain ends on a flop with an asynchronous reset | `runs/r44_release.rst` (`make floorplan-checks acceptance`) |
+| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r44_release.rst` (`make acceptance`) |
+| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads and the SVF's compares pass | `runs/r44_release.rst` |
+| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.856% and 0.822%; 0.770% and 0.761% summed to the worst engine pins | `runs/signoff/r44_summary.txt` (`make ir-drop`) |
+| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r44_*_release.txt` |
+| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r44_*_release.txt` |
+| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r44_*_release.txt` |
+| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r44_*_release.txt` |
+| four-state reset | no unknown control output after reset | passes on the RTL and on the final netlists: no output unknown after reset (`scan_out` 0 of 19,794 samples) | `runs/signoff/r44_summary.txt` (`make four-state four-state-netlist`) |
 | reset-domain crossings | none unlisted | 411 crossings, each allowed with its reason | `make rdc` (CI) |
-| compare width | 2 to 4 bytes | not measured in R43 (4 bytes, fixed in the RTL) | specification, section Pipeline |
-| replay protocol | model-checked | not measured in R43 | verification plan, section Murphi models |
+| compare width | 2 to 4 bytes | not measured in R44 (4 bytes, fixed in the RTL) | specification, section Pipeline |
+| replay protocol | model-checked | not measured in R44 | verification plan, section Murphi models |
 
-Every miss stands in `signoff/pending` with its figure. The sign-off excerpts
+No target is missed, and `signoff/pending` lists no open item. The sign-off excerpts
 of the runs are in `runs/signoff/`, and the table of runs is `runs/runs.rst`.
 
 ## Using the repository
