@@ -679,7 +679,7 @@ R41.
 
 Release 1.6 (run R44) draws 145.38 mW for the block and 32.85 mW for
 ``u_ch0_primary`` at sign-off, on release 1.5's engine layout, built again
-from the same files, and a new top. Why the engine reads 0.03 mW below
+from its sources, and a new top. Why the engine reads 0.03 mW below
 release 1.5 on the same layout was not examined; the bench's register
 transfers take longer since the register port's mend. ``make power-breakdown`` and ``make
 power-channels`` were not run on R44.

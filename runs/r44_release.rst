@@ -18,8 +18,8 @@ The stitch (``flow/scan_stitch.tcl``) was meant to end every top chain on a
 flop with a reset (``SCAN_END_RESET = 1`` in ``flow/lzmf_top/config.mk``),
 but it took a flop's reset from the cell name that synthesis gave it, and it
 counted a synchronous reset (``$_SDFF*_``) as one. ``reg_rdata`` is
-``$_SDFFCE_PP0P_``: its synchronous reset is the write access's ``0`` on the
-data input, and nothing clears it while the resets are asserted. R43 had four
+``$_SDFFCE_PP0P_``: its synchronous reset is the ``0`` that a write access
+loads, and nothing clears it while the resets are asserted. R43 had four
 chains that ended on such flops::
 
     12 -> u_regs.reg_rdata\[17\]$_SDFFCE_PP0P_
@@ -27,8 +27,8 @@ chains that ended on such flops::
     26 -> u_mbist_ctrl.u_buffer_mbist.fail\[0\]$_SDFFE_PP0P_
     27 -> u_regs.reg_rdata\[12\]$_SDFFCE_PP0P_
 
-Chain 26 read known in the check, but only because of what that flop's data
-input happened to be during reset; no reset cleared it either.
+Chain 26's output read known in the check, although no reset clears that
+flop either; why it was known was not examined.
 
 The mend
 ========

@@ -32,8 +32,8 @@ served with its own fields or not at all. The requester sees `reg_ack` five
 section Registers), and the register inputs are timed at their 18 ns budget
 with hold checked. Every top scan chain ends on a flop with an asynchronous
 reset, so `scan_out` is known after reset in `func` mode. Every pin stays
-where release 1.4 has it, and the engine is release 1.5's layout, built again
-from the same files to the same GDS. The IDCODE version stays 6
+where release 1.4 has it, and the engine, built again from its sources, is
+release 1.5's layout to the same GDS. The IDCODE version stays 6
 (`0x64C5A001`), because the package that holds it is also compiled into the
 engine.
 
