@@ -547,15 +547,11 @@ sign-off run, and the runs of release 1.3 that were not released.
 
 Release 1.6 is made from commit ba4780f, run R44 (run record R44), ``make
 release`` in a clean clone with an empty build folder. It mends release 1.5's
-register port: ``reg_ack`` is set and cleared only at ``reg_clk`` edges, only
-while ``reg_req`` is high and only for a request not yet answered, each
-request's fields are taken into ``reg_clk`` flops with it, and the requester
-sees ``reg_ack`` five ``reg_clk`` edges after its request (three in release
-1.5; see the specification, section Registers). The IDCODE version stays 6,
-because the package that holds it is also compiled into the engine. Every top
-chain ends on a flop with an asynchronous reset, so ``scan_out`` is known
-after reset in ``func`` mode. Run R43, a first layout of the mend, was not
-released (run record R43).
+register port as the specification, section Registers, states it (the
+acknowledge comes five ``reg_clk`` edges after the request, three in release
+1.5), and its chains end as section Scan above states. The IDCODE version
+stays 6, because the package that holds it is also compiled into the engine.
+Run R43, a first layout of the mend, was not released (run record R43).
 
 Release 1.5 is made from commit fed100a, run R41 (run record R41). The engine
 is release 1.3's, figure for figure, and the top is laid out anew from the
@@ -681,8 +677,8 @@ Release 1.6 (run R44) draws 145.38 mW for the block and 32.85 mW for
 ``u_ch0_primary`` at sign-off, on release 1.5's engine layout, built again
 from its sources, and a new top. Why the engine reads 0.03 mW below
 release 1.5 on the same layout was not examined; the bench's register
-transfers take longer since the register port's mend. ``make power-breakdown`` and ``make
-power-channels`` were not run on R44.
+transfers take longer since the register port's mend. ``make
+power-breakdown`` and ``make power-channels`` were not run on R44.
 
 Counted by access instead of the timer's weighing of the macros' ``when``
 terms, an engine draws about 36.3 mW (1.2: 42.6 mW), because the write-only
