@@ -71,7 +71,8 @@ early-top: $(TOP_RESULTS)/1_synth.odb
 # That also keeps two whole runs of the top apart: a DRC deck of trial R15a, beside other runs,
 # was killed by the kernel at 25.6 GB resident.
 SIGNOFF_STEPS = engine-final engine-abstract signoff-engine top-final scan-chains signoff-top \
-	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views
+	floorplan-checks flat-timing acceptance four-state four-state-netlist ir-drop views \
+	antenna-check-engine antenna-check-top
 RELEASE_STEPS = $(SIGNOFF_STEPS) release-engine release-top
 SIGNOFF_JOBS ?= 3
 .PHONY: signoff release signoff-engine signoff-top release-engine release-top floorplan-checks
@@ -93,6 +94,9 @@ step-release-top: step-signoff-top
 step-floorplan-checks step-flat-timing step-acceptance step-four-state-netlist step-views: step-scan-chains
 step-ir-drop: step-signoff-top
 step-release-engine: step-signoff-engine
+# Each level's antenna check follows its sign-off runs, so that no two decks of the top run side by side
+step-antenna-check-engine: step-engine-final step-signoff-engine $(filter step-release-engine,$(MAKECMDGOALS))
+step-antenna-check-top: step-top-final step-signoff-top $(filter step-release-top,$(MAKECMDGOALS))
 
 # A step after a failed flow step does not run, since its own make would otherwise rebuild that
 # step's targets from what the failed step left (seen in run R17's third stopped start). A failed

@@ -141,19 +141,18 @@ spare-probe:
 # diffusion of a driver, lets a gate take the higher ratio of a protected one. The kit's deck is
 # edited at run time in a scratch folder. It is a probe that sign-off does not make, and it lists
 # what it finds without failing.
-.PHONY: antenna-probe
+.PHONY: antenna-probe antenna-check antenna-check-engine antenna-check-top
 ANTENNA_PROBE_DIR = build/probes/antenna
 ANTENNA_PROBE_GDS ?= $(TOP_RESULTS)/6_final.gds
 ANTENNA_PROBE_CELL ?= lzmf_top
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_TECH_JSON = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-# An edited deck $(1) on ANTENNA_PROBE_GDS, its report and log in $(2), then its items listed
+# An edited deck $(1) on the GDS $(3) with top cell $(4), its report and log in $(2)
 define antenna_deck_run
-klayout -b -r $(1) -rd input=$(abspath $(ANTENNA_PROBE_GDS)) \
-		-rd topcell=$(ANTENNA_PROBE_CELL) -rd report=$(abspath $(2))/antenna.lyrdb -rd threads=8 \
+klayout -b -r $(1) -rd input=$(abspath $(3)) \
+		-rd topcell=$(4) -rd report=$(abspath $(2))/antenna.lyrdb -rd threads=8 \
 		-rd drc_json_default=$(KIT_DRC)/sg13g2_tech_default.json -rd drc_json=$(KIT_TECH_JSON) \
 		> $(2)/klayout.log 2>&1 || { tail -20 $(2)/klayout.log; exit 1; }
-	$(PYTHON) scripts/probes/antenna_items.py $(2)/antenna.lyrdb
 endef
 antenna-probe:
 	rm -rf $(ANTENNA_PROBE_DIR)
@@ -161,26 +160,43 @@ antenna-probe:
 	sed "s/^diode_presence = evaluate_nets(gate, { 'd' => diode }/diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }/" \
 		$(KIT_DRC)/antenna.drc > $(ANTENNA_PROBE_DIR)/antenna_strict.drc
 	grep -q "^diode_presence = evaluate_nets(gate, { 'd' => dantenna.join(dpantenna) }" $(ANTENNA_PROBE_DIR)/antenna_strict.drc
-	$(call antenna_deck_run,$(ANTENNA_PROBE_DIR)/antenna_strict.drc,$(ANTENNA_PROBE_DIR))
+	$(call antenna_deck_run,$(ANTENNA_PROBE_DIR)/antenna_strict.drc,$(ANTENNA_PROBE_DIR),$(ANTENNA_PROBE_GDS),$(ANTENNA_PROBE_CELL))
+	$(PYTHON) scripts/probes/antenna_items.py $(ANTENNA_PROBE_DIR)/antenna.lyrdb
 
-# Antenna probe of a second kind: a driver's diffusion protects a gate only from the metal on which
-# it joins the gate's net, so a gate whose driver joins only on a higher metal is held to the plain
-# ratio for the metal below. The kit's deck is edited at run time in a scratch folder, with the
-# edits that the sign-off command's help gives (section closing, ihp-sg13g2): the diode flag is
-# dropped, and each layer's ratio counts only where no diffusion over 0.16 um2 is joined yet. That
-# help notes that a ratio up to 220 against the limit of 200 may stand. It lists what it finds
-# without failing, and stops if an edit did not take.
-.PHONY: antenna-probe-driver
-ANTENNA_DRIVER_DIR = build/probes/antenna_driver
-antenna-probe-driver:
-	rm -rf $(ANTENNA_DRIVER_DIR)
-	mkdir -p $(ANTENNA_DRIVER_DIR)
+# Antenna check on each level's GDS, with the metal and gates inside the macros and, at the top,
+# inside the engines, which the router's count and sign-off's antenna check do not see. The kit's
+# deck is edited at run time in a scratch folder with the edits that the sign-off command's help
+# gives (section closing, ihp-sg13g2): the diode flag is dropped, and each layer's ratio counts
+# only where no diffusion over 0.16 um2 (a diode or a driver) is joined yet, so that a driver or a
+# diode protects a gate only from the metal on which it joins the gate's net. The recipe stops if
+# an edit did not take. scripts/antenna_check.py then fails on every item of the report, except
+# one of the cumulative metal rules at a ratio up to ANTENNA_CHECK_STAND (220 against the limit
+# of 200, which that help says may stand), and lists those that stand.
+ANTENNA_CHECK_DIR = build/antenna_check
+ANTENNA_CHECK_STAND ?= 220
+ANTENNA_CHECK_ENGINE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
+ANTENNA_CHECK_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+# The edited deck in folder $(1)
+define antenna_check_deck
+rm -rf $(1)
+	mkdir -p $(1)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
-	grep -q "put('has_diode', 0)" $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
-	grep -q '{ "d" => diode, var => ' $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
-	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DRIVER_DIR)/antenna_driver.drc
-	$(call antenna_deck_run,$(ANTENNA_DRIVER_DIR)/antenna_driver.drc,$(ANTENNA_DRIVER_DIR))
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(1)/antenna_driver.drc
+	grep -q "put('has_diode', 0)" $(1)/antenna_driver.drc
+	grep -q '{ "d" => diode, var => ' $(1)/antenna_driver.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(1)/antenna_driver.drc
+endef
+antenna-check: antenna-check-engine antenna-check-top
+antenna-check-engine: $(ANTENNA_CHECK_ENGINE_GDS)
+	$(call antenna_check_deck,$(ANTENNA_CHECK_DIR)/lzmf_engine)
+	$(call antenna_deck_run,$(ANTENNA_CHECK_DIR)/lzmf_engine/antenna_driver.drc,$(ANTENNA_CHECK_DIR)/lzmf_engine,$<,lzmf_engine)
+	set -o pipefail; $(PYTHON) scripts/antenna_check.py --stand $(ANTENNA_CHECK_STAND) $(ANTENNA_CHECK_DIR)/lzmf_engine/antenna.lyrdb \
+		| tee $(ANTENNA_CHECK_DIR)/lzmf_engine/summary.txt
+antenna-check-top: $(ANTENNA_CHECK_TOP_GDS)
+	$(call antenna_check_deck,$(ANTENNA_CHECK_DIR)/lzmf_top)
+	$(call antenna_deck_run,$(ANTENNA_CHECK_DIR)/lzmf_top/antenna_driver.drc,$(ANTENNA_CHECK_DIR)/lzmf_top,$<,lzmf_top)
+	set -o pipefail; $(PYTHON) scripts/antenna_check.py --stand $(ANTENNA_CHECK_STAND) $(ANTENNA_CHECK_DIR)/lzmf_top/antenna.lyrdb \
+		| tee $(ANTENNA_CHECK_DIR)/lzmf_top/summary.txt
 
 # clk arrival of each group of the top's clock tree, as flow/lzmf_top/clock_tree.tcl groups its
 # sinks, slow corner. A probe for tuning the tree, not a check. By default the routed top with its
