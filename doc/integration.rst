@@ -688,9 +688,10 @@ R26).
 Open items
 ==========
 
-Release 1.6 is signed off at both levels (run R44), every check of the
-project's own passes on it, and the pending list holds no item. The finding
-below is listed for integration.
+Release 1.6 is signed off at both levels (run R44), and every check of the
+project's own that R44 ran passes on it. The antenna check on the GDS, added
+after it, fails on its engine (below), and ``signoff/pending`` lists it at both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -698,26 +699,17 @@ below is listed for integration.
 
    * - item
      - figure and what it means for integration
-   * - antenna probe
-     - A copy of the kit's antenna deck that takes only recognised diodes as
-       protection lists 810 gates without a diode in R20's engine GDS, which
-       is also R21's, most inside the SRAM macros (run record R20, section
-       Antenna probe). The probe was not run on the top's GDS. The
-       probe of release 1.1 listed two gates in the whole top with an edit
-       that was not kept, so the two are not the same count. Sign-off's
-       antenna check and the kit's deck pass both levels. Nothing is needed
-       from the chip. On release 1.3's run R31 the probe ran on the top's
-       GDS (8,631 items, not sorted), and a second probe that lets a driver
-       protect a gate only from the metal on which it joins the net
-       (``make antenna-probe-driver``) listed two gates at a ratio of 201.5 in
-       the band and two at 242.1 in each engine. The two engine gates are in
-       a flop of ``u_link0``'s column decoder on the macro's
-       ``B_BIST_ADDR[0]``, whose net the router had hopped onto Metal5 near
-       its driver; since run R32 a diode sits at that pin, and the probe on
-       R32's engine GDS lists no item (run record R32, section Antenna). On
-       release run R38 (release 1.3) the second probe, on the top's GDS and
-       on the engine's, lists two gates at a ratio of 228.6 in each engine,
-       inside ``u_history``'s macro, and none in the band; by its wire
-       lengths the net is the one on the macro's ``B_ADDR[1]`` (run record
-       R38, section Antenna probe). The diode-only probe was not run on R38.
-       Nothing is needed from the chip.
+   * - antennas on the GDS
+     - ``make antenna-check`` counts antennas on each level's GDS, with the
+       metal and gates inside the SRAM macros and the engines, and lets a
+       driver or a diode protect a gate only from the metal on which it joins
+       the net (the kit's deck, edited at run time). On release 1.6's engine
+       (run R45a, ``runs/r45_antenna.rst``) it fails: two gates inside
+       ``u_history``'s SRAM, on the net of its ``B_ADDR[1]`` pin, at a
+       cumulative ratio of 228.6 from Metal4 against the limit of 200 (up to
+       220 may stand). The top holds four such engines; the check was not run
+       on its GDS. Sign-off's antenna check and the kit's unedited deck pass
+       release 1.6 at both levels. The mend, a diode beside every SRAM input
+       pin, is not in release 1.6. A second probe
+       (``make antenna-probe``) takes only recognised diodes as protection
+       and lists what it finds without judging.

@@ -485,6 +485,15 @@ not measure. Each runs in ``make signoff``, and a miss stands in
        current by 1.25 and adds the drops of both levels. Passes at 2% per
        rail.
      - ``make signoff``
+   * - antennas on the GDS
+     - The kit's antenna deck, edited at run time as the sign-off command's
+       help gives (section closing, ihp-sg13g2), on each level's GDS with the
+       macros' and engines' own metal and gates: a driver or a diode
+       protects a gate only from the metal on which it joins the net.
+       ``scripts/antenna_check.py`` fails on every item, except a cumulative
+       metal ratio up to 220 against the limit of 200, which it lists as
+       standing; a report it cannot read or a value it cannot parse fails.
+     - ``make signoff``
    * - reset-domain crossings
      - Yosys reads the top's RTL in functional mode (``test_mode`` and
        ``scan_en`` at 0, engines and macros as black boxes). For each reset
@@ -510,6 +519,9 @@ Each of these checks can be shown to fail:
   ``scan_out``. The stitch's own end check (``FLW-0917``, ``flow/scan_stitch.tcl``)
   stops on R43's database ahead of global placement when the ends are chosen
   without regard to a reset, in a scratch copy of the script (run record R44).
+* ``make antenna-check-engine`` on release 1.6's engine GDS, built again
+  (run R45a): two gates at 228.6 (``runs/r45_antenna.rst``). The same report
+  passes with ``ANTENNA_CHECK_STAND=230``, and an empty report fails.
 * ``make scan-shift mbist-gate mbist-svf GATE_FAULT=1``. ``scan-breaks`` and
   ``mbist-faults`` plant their faults themselves.
 * ``make ir-drop IR_SCALE=40``. For the memory-test annotation, the engine's

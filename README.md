@@ -20,7 +20,11 @@ latest release.** It is `make release` in a clean clone with an empty build
 folder: every stage of both levels was built from the committed files. Both
 levels give SIGNOFF PASS with `--record` (engine 29 checks, top 31) and
 `--release` (engine 30, top 32), and every check of the project's own
-passes. The pending list is empty.
+that R44 ran passes. The project's antenna check on the GDS (`make
+antenna-check`), added after release 1.6, fails on its engine (run R45a,
+below); it is listed in `signoff/pending`, and `make signoff` and `make
+release` now fail on it until the flow puts a diode beside every SRAM input
+pin.
 
 Release 1.6 mends release 1.5's register port. `reg_ack` is set and cleared
 only at `reg_clk` edges, only while `reg_req` is high and only for a request
@@ -40,9 +44,14 @@ engine.
 Listed for integration: the fast-corner port window's earlier side is 0.081
 ns (`in1_data[23]`; 0.064 ns in release 1.5) and the slow-corner window's
 later side 0.210 ns (`in1_valid` setup; 0.434 ns in R43), causes not
-examined, and the driver-aware antenna probe was not run on R44 (release
-1.3's two gates on `B_ADDR[1]` inside each engine's `u_history`, summed ratio
-228.6, are in the engine, which is unchanged). `scripts/rdc/allowed.toml`
+examined. Counted on the GDS with a driver or diode protecting a gate only from
+the metal on which it joins the net (`make antenna-check`, a check of the
+project's own that sign-off does not make), release 1.6's engine breaks the
+antenna limit: two gates inside `u_history`'s SRAM on the net of its
+`B_ADDR[1]` pin at a cumulative ratio of 228.6 from Metal4, against 200 and
+the 220 that may stand (run R45a, `runs/r45_antenna.rst`); the top holds four
+such engines. Both are listed misses in `signoff/pending`, and the flow does
+not yet put a diode beside every SRAM input pin. `scripts/rdc/allowed.toml`
 allows three reset-domain crossings of the register port with reasons that
 rest on a flop's aperture at a reset's assertion (`reg_rdata` and `busy`) or
 on a synchronizer (`u_core_up_sync`). The release history, the power of each
@@ -77,7 +86,8 @@ command's, at the slow corner with 1.12 times the extracted capacitance.
 | memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r44_release.rst` (`make acceptance`) |
 | revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads and the SVF's compares pass | `runs/r44_release.rst` |
 | static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.856% and 0.822%; 0.770% and 0.761% summed to the worst engine pins | `runs/signoff/r44_summary.txt` (`make ir-drop`) |
-| DRC, LVS, antennas | clean | pass at both levels | `runs/signoff/r44_*_release.txt` |
+| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels | `runs/signoff/r44_*_release.txt` |
+| antennas on the GDS, macros included | no gate over the limit of 200 (up to 220 may stand) | MISS: engine 2 gates at 228.6 on `u_history`'s `B_ADDR[1]` (run R45a); top not run, it holds four such engines | `runs/r45_antenna.rst` (`make antenna-check`) |
 | testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r44_*_release.txt` |
 | coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r44_*_release.txt` |
 | mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r44_*_release.txt` |
@@ -112,7 +122,7 @@ The test command is `make test`, which `.ci/run` calls.
 | `make spare-probe` | wires one spare flop's output to a load in a scratch copy of a routed level and must see the chain check fail on it, then leaves it open and must see it skipped (`SPARE_PROBE_LEVEL`, `SPARE_PROBE_ODB`) |
 | `make clock-groups-probe` | late `clk` arrival at the slow corner of each group that the top's clock tree script balances, on the routed top or with the placement estimate, optionally against another run's; a probe for tuning the tree, not a check (flat timing gives the figures that count) |
 | `make antenna-probe` | the kit's antenna deck with only recognised diodes counted as protection, edited at run time; lists what it finds and does not judge (a probe that sign-off does not make) |
-| `make antenna-probe-driver` | the kit's antenna deck edited at run time so that a driver protects a gate only from the metal on which it joins the net; lists what it finds and does not judge (a probe that sign-off does not make) |
+| `make antenna-check` | the kit's antenna deck edited at run time so that a driver or a diode protects a gate only from the metal on which it joins the net, on each level's GDS with the macros' and engines' own metal; fails on every item except a cumulative metal ratio up to 220 (`ANTENNA_CHECK_STAND`), and lists those; `antenna-check-engine` and `antenna-check-top` run one level; a step of `make signoff` and `make release` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
 
