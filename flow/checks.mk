@@ -176,27 +176,24 @@ ANTENNA_CHECK_DIR = build/antenna_check
 ANTENNA_CHECK_STAND ?= 220
 ANTENNA_CHECK_ENGINE_GDS ?= $(ENGINE_RESULTS)/6_final.gds
 ANTENNA_CHECK_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
-# The edited deck in folder $(1)
-define antenna_check_deck
-rm -rf $(1)
-	mkdir -p $(1)
+# The edited deck on level $(1)'s GDS $(2), judged; deck, report, log and summary in its folder
+define antenna_check_run
+rm -rf $(ANTENNA_CHECK_DIR)/$(1)
+	mkdir -p $(ANTENNA_CHECK_DIR)/$(1)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(1)/antenna_driver.drc
-	grep -q "put('has_diode', 0)" $(1)/antenna_driver.drc
-	grep -q '{ "d" => diode, var => ' $(1)/antenna_driver.drc
-	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(1)/antenna_driver.drc
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(ANTENNA_CHECK_DIR)/$(1)/antenna_driver.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_CHECK_DIR)/$(1)/antenna_driver.drc
+	grep -q '{ "d" => diode, var => ' $(ANTENNA_CHECK_DIR)/$(1)/antenna_driver.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_CHECK_DIR)/$(1)/antenna_driver.drc
+	$(call antenna_deck_run,$(ANTENNA_CHECK_DIR)/$(1)/antenna_driver.drc,$(ANTENNA_CHECK_DIR)/$(1),$(2),$(1))
+	set -o pipefail; $(PYTHON) scripts/antenna_check.py --stand $(ANTENNA_CHECK_STAND) $(ANTENNA_CHECK_DIR)/$(1)/antenna.lyrdb \
+		| tee $(ANTENNA_CHECK_DIR)/$(1)/summary.txt
 endef
 antenna-check: antenna-check-engine antenna-check-top
 antenna-check-engine: $(ANTENNA_CHECK_ENGINE_GDS)
-	$(call antenna_check_deck,$(ANTENNA_CHECK_DIR)/lzmf_engine)
-	$(call antenna_deck_run,$(ANTENNA_CHECK_DIR)/lzmf_engine/antenna_driver.drc,$(ANTENNA_CHECK_DIR)/lzmf_engine,$<,lzmf_engine)
-	set -o pipefail; $(PYTHON) scripts/antenna_check.py --stand $(ANTENNA_CHECK_STAND) $(ANTENNA_CHECK_DIR)/lzmf_engine/antenna.lyrdb \
-		| tee $(ANTENNA_CHECK_DIR)/lzmf_engine/summary.txt
+	$(call antenna_check_run,lzmf_engine,$<)
 antenna-check-top: $(ANTENNA_CHECK_TOP_GDS)
-	$(call antenna_check_deck,$(ANTENNA_CHECK_DIR)/lzmf_top)
-	$(call antenna_deck_run,$(ANTENNA_CHECK_DIR)/lzmf_top/antenna_driver.drc,$(ANTENNA_CHECK_DIR)/lzmf_top,$<,lzmf_top)
-	set -o pipefail; $(PYTHON) scripts/antenna_check.py --stand $(ANTENNA_CHECK_STAND) $(ANTENNA_CHECK_DIR)/lzmf_top/antenna.lyrdb \
-		| tee $(ANTENNA_CHECK_DIR)/lzmf_top/summary.txt
+	$(call antenna_check_run,lzmf_top,$<)
 
 # clk arrival of each group of the top's clock tree, as flow/lzmf_top/clock_tree.tcl groups its
 # sinks, slow corner. A probe for tuning the tree, not a check. By default the routed top with its
