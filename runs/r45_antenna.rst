@@ -49,4 +49,21 @@ cells locked, the detailed placer moved none of the 936 new diodes ("Total
 cells: 0", with and without snapping them to the site grid first) and
 ``check_placement`` stopped (DPL-0033); with the routed cells left free it
 legalised them (27,366 cells considered, 16.3 um at most, 862 nets to route
-again). No figure of that layout is recorded here.
+again).
+
+Trial R45e
+==========
+
+R45e ran that stage in the flow of commit 70110db, which is not part of this
+commit's history, on the same routed engine: 936 diodes before the hold repair
+(862 nets routed again, 0 router violations, 0 nets over the router's antenna
+count) and 3 after it (18 nets). The hold stage's first pass read +0.105 ns
+setup and +0.049 ns hold on the extraction of the diodes' layout (the flow's
+own timing, not sign-off's). ``make antenna-check-engine`` on R45e's engine GDS
+passes with no gate listed (``runs/antenna/r45e_lzmf_engine.txt``). No
+sign-off run, flat timing or top was run on it.
+
+.. figure:: pictures/r45e_engine.png
+
+   R45e's final engine, 1 um a pixel (``flow/spare_picture.tcl``): antenna
+   diodes in red along the macros' pin edges, spare clusters in green.

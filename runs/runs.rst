@@ -132,4 +132,6 @@ R43    lzmf_engine  routed     +0.104      0           +0.046    \-        0    
 R43    lzmf_top     routed     +0.223      0           +0.080    \-        0      334,660         r43_release.rst
 R44    lzmf_engine  routed     +0.104      0           +0.046    \-        0      363,560         r44_release.rst
 R44    lzmf_top     routed     +0.172      0           +0.077    \-        0      334,200         r44_release.rst
+R45a   lzmf_engine  routed     \-          \-          \-        \-        \-     \-              r45_antenna.rst
+R45e   lzmf_engine  routed     +0.105      0           +0.049    \-        0      \-              r45_antenna.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
