@@ -191,8 +191,10 @@ BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/fastroute
 # again the nets that the router left on TopMetal2 (step layers, flow/lzmf_top/fastroute.tcl), which also sets TopMetal1
 # as the top layer in the database, and repairs twice more below it: routing again the nets that the
 # third round changed left a few long checker nets over the slew and load limits (run R14).
-# Each level then repairs hold once more, with the fast corner at its own capacitance (stage
-# 5_4_hold below, margins here), and the top's last stage resizes or buffers drivers (5_5_resize).
+# Each level then puts a diode beside every SRAM input pin (stage 5_4_diodes), repairs hold once
+# more, with the fast corner at its own capacitance (stage 5_4_hold, margins here), and puts diodes
+# beside the SRAM pins that a delay cell took from theirs (5_4_diodes_last); the top's last stage
+# resizes or buffers drivers (5_5_resize).
 ENGINE_ECO_STEPS = 1 2 3
 TOP_ECO_STEPS = 1 2 layers 3 4
 TOP_SIGNAL_TOP_LAYER = TopMetal1
@@ -200,10 +202,10 @@ TOP_RESIZE = yes
 TOP_HOLD_MARGIN = 0.08
 ENGINE_HOLD_MARGIN = 0.045
 ECO_FAST_CAP_UNIT = 0.785714
-ENGINE_ROUTED = $(if $(ENGINE_HOLD_MARGIN),5_4_hold,5_route)
-TOP_ROUTED = $(if $(TOP_HOLD_MARGIN),5_4_hold,5_route)
-ENGINE_LAST = $(if $(ENGINE_RESIZE),5_5_resize,$(if $(ENGINE_HOLD_MARGIN),5_4_hold))
-TOP_LAST = $(if $(TOP_RESIZE),5_5_resize,$(if $(TOP_HOLD_MARGIN),5_4_hold))
+ENGINE_ROUTED = 5_4_diodes_last
+TOP_ROUTED = 5_4_diodes_last
+ENGINE_LAST = $(if $(ENGINE_RESIZE),5_5_resize,$(ENGINE_ROUTED))
+TOP_LAST = $(if $(TOP_RESIZE),5_5_resize,$(TOP_ROUTED))
 
 define backend_stages
 $(1)_BACKEND_INPUTS = $$(BACKEND_INPUTS) flow/lzmf_$(2)/config.mk $$($(1)_BACKEND_EXTRA)
@@ -249,7 +251,26 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
-# Hold repair (flow/eco_hold.tcl) after the rounds above, with the fast corner timed at sign-off's
+# Antenna diodes (flow/eco_diodes.tcl) beside every SRAM input pin after the rounds above, and
+# again after the hold repair for the pins whose nets a delay cell split from their diodes. The
+# router's antenna check does not see the wire and gates inside a macro, and the project's check
+# on the GDS (make antenna-check) does: in run R45a two gates inside u_history's SRAM read a
+# cumulative ratio of 228.6 on its B_ADDR[1] net, whose only diode joined on Metal4.
+$$($(1)_STAMPS)/diodes.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
+	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_diodes.tcl flow/eco_route.tcl)
+
+$$($(1)_RESULTS)/5_4_diodes.odb: $$($(1)_STAMPS)/diodes.hash $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_4_diodes \
+		ECO_INPUT=5_route ECO_OUTPUT=5_4_diodes
+
+$$($(1)_STAMPS)/diodes_last.hash: FORCE | $$($(1)_RESULTS)/$$(if $$($(1)_HOLD_MARGIN),5_4_hold,5_4_diodes).odb
+	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,diodes).hash flow/eco_diodes.tcl flow/eco_route.tcl)
+
+$$($(1)_RESULTS)/5_4_diodes_last.odb: $$($(1)_STAMPS)/diodes_last.hash $$($(1)_RESULTS)/$$(if $$($(1)_HOLD_MARGIN),5_4_hold,5_4_diodes).odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_4_diodes_last \
+		ECO_INPUT=$$(if $$($(1)_HOLD_MARGIN),5_4_hold,5_4_diodes) ECO_OUTPUT=5_4_diodes_last
+
+# Hold repair (flow/eco_hold.tcl) after the diodes above, with the fast corner timed at sign-off's
 # 0.88 times the extracted capacitance: the extraction for the repair is scaled 1.12 times,
 # sign-off's slow scale, and the copy for the fast corner takes 0.88 / 1.12 as its unit. On R26's
 # routed top, timed so, a block buffer's data pin read +0.001 ns as at sign-off, and the stream
@@ -264,11 +285,11 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 # and 27 fF of coupling went with its old wires. The top's u_ch0_buffer A_DIN[48] fell from +0.124
 # to +0.043 ns the same way. On R31's routed results a second pass finds 2 engine and 7 top
 # endpoints under the margins.
-$$($(1)_STAMPS)/hold.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$($(1)_HOLD_MARGIN) $$(ECO_FAST_CAP_UNIT))
+$$($(1)_STAMPS)/hold.hash: FORCE | $$($(1)_RESULTS)/5_4_diodes.odb
+	$$(call update_stamp,$$($(1)_STAMPS)/diodes.hash flow/eco_hold.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$($(1)_HOLD_MARGIN) $$(ECO_FAST_CAP_UNIT))
 
-$$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_route.odb
-	input=5_route; \
+$$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_4_diodes.odb
+	input=5_4_diodes; \
 	for output in 5_4_hold_1 5_4_hold; do \
 		$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$$$${output}_extract \
 			ECO_INPUT=$$$$input ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/$$$$output.spef && \
@@ -289,7 +310,7 @@ $$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_rout
 # was, left wire6936/X at 300.2 fF against 300 fF at sign-off.
 ECO_SLOW_CAP_UNIT = 1.12
 $$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
-	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,eco).hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$(ECO_SLOW_CAP_UNIT))
+	$$(call update_stamp,$$($(1)_STAMPS)/diodes_last.hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$(ECO_SLOW_CAP_UNIT))
 
 $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_resize_extract \
@@ -301,10 +322,9 @@ $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$
 		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize_slow.spef
 
 # The last repair's result, with its fill, takes the place of the fill stage
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$(if $$($(1)_LAST),$$($(1)_RESULTS)/$$($(1)_LAST).odb)
-	$$(if $$($(1)_LAST),cp $$($(1)_RESULTS)/$$($(1)_LAST).odb $$($(1)_RESULTS)/6_1_fill.odb && \
-		$$($(1)_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report, \
-		$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/$$($(1)_LAST).odb
+	cp $$($(1)_RESULTS)/$$($(1)_LAST).odb $$($(1)_RESULTS)/6_1_fill.odb
+	$$($(1)_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_EXTRA)
 	$$($(1)_ORFS) do-gds
