@@ -87,7 +87,11 @@ proc has_diode {net x y} {
     return 0
 }
 
-set prefix "$::env(ECO_OUTPUT)_antenna_"
+# Instance names start with a letter, as Verilog asks: eco_diodes_antenna_N, eco_diodes_last_antenna_N
+set prefix "[regsub {^5_4_} $::env(ECO_OUTPUT) eco_]_antenna_"
+if {![regexp {^[A-Za-z]} $prefix]} {
+    utl::error FLW 951 "Diode names would start with $prefix."
+}
 set added 0
 proc add_diode {net x y} {
     lassign [site_point $x $y] sx sy orient
