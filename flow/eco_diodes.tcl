@@ -4,10 +4,10 @@
 # The router's antenna check (check_antennas) sees the nets up to a macro's pin, not the metal
 # and gates inside it: an SRAM's own wire behind an input pin takes up to 41% of the limit, so a
 # net that the router passes can break the limit on the GDS (make antenna-check, which counts a
-# driver or diode only from the metal on which it joins the net). Each input pin of an SRAM or of
-# an engine on a signal or clock net therefore gets a diode (sg13g2_antennanp) of its own, three
-# rows out from the edge that holds the pin, and each gate that an engine output drives gets one
-# beside it, unless a diode on the same net already lies within 30 um. At the top the floorplan
+# driver or diode only from the metal on which it joins the net). Each input pin of an SRAM on a
+# signal or clock net, and of an engine on a signal net, therefore gets a diode (sg13g2_antennanp)
+# of its own, three rows out from the edge that holds the pin, and each gate that an engine output
+# drives gets one beside it, unless a diode on the same net already lies within 30 um. At the top the floorplan
 # step puts such diodes at the engines' pins before routing (flow/lzmf_top/antennas.tcl); this
 # stage adds them for the cells that the repairs put on those nets since.
 # The new cells are legalised with every placed cell free to move, since the detailed placer
@@ -136,7 +136,10 @@ foreach inst [$block getInsts] {
             }
             continue
         }
-        if {[$iterm getIoType] ne "INPUT"} {
+        # An engine's clock pin lies in a channel without rows, so its diode would land far off
+        # on the clock branch; as in flow/lzmf_top/antennas.tcl, engine clock pins take none.
+        if {[$iterm getIoType] ne "INPUT"
+            || ([$net getSigType] eq "CLOCK" && ![string match RM_IHPSG13_* [$master getName]])} {
             continue
         }
         incr pins
