@@ -1,4 +1,5 @@
-# Last repair on the routed database: stronger drivers for the pins still over the slew or load limit
+# Last repair on the routed database: stronger drivers for the pins still over the slew or load
+# limit, then larger cells on the paths under the setup margin
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LZMF_ROOT)/flow/eco_route.tcl
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
@@ -180,6 +181,25 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     lappend changed {*}$resized
 }
+
+# Then setup, by sizing only: the diodes stage before the hold repair adds a diode at every SRAM
+# input, and at the top those of the block buffers' SRAMs were legalised up to 105 um from their
+# pins, so the memory test's data trees into them slowed. In run R46 the hold stage's second pass
+# read -0.222 ns at u_ch1_buffer's A_BIST_DIN pins, through a chain of buf_1 from
+# u_mbist_ctrl.u_buffer_mbist.mem_wdata[0]; sizing three cells up, timed on the same extraction,
+# read +0.138 ns. Sizing keeps every net, so the extraction still holds for the nets it touches.
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+        && $name ni $changed} {
+        lappend changed $name
+        incr sized
+    }
+}
+utl::info FLW 952 "Setup: $sized cells sized up."
 set changed [lsort -unique $changed]
 
 # Grown and new cells are legalised, and the nets at their pins routed again. Every other cell
