@@ -2,34 +2,34 @@ name,figure,value
 lzmf_engine,bench_cycles,48977
 lzmf_engine,bench_cycles_per_byte,1.9929
 lzmf_engine,bench_workload_end_ns,430578
-lzmf_engine,cell_area_um2,363564
+lzmf_engine,cell_area_um2,368762
 lzmf_engine,core_area_um2,1.23095e+06
 lzmf_engine,die_area_um2,1.24651e+06
 lzmf_engine,excepted_endpoints,0
 lzmf_engine,exceptions,7
-lzmf_engine,hold_slack_ns,0.045681
+lzmf_engine,hold_slack_ns,0.046575
 lzmf_engine,period_ns,8.695
-lzmf_engine,power_mw,32.8512
-lzmf_engine,setup_slack_ns,0.104136
+lzmf_engine,power_mw,32.8671
+lzmf_engine,setup_slack_ns,0.083443
 lzmf_engine,synth_cells,19720
 lzmf_engine,timed_endpoints,17980
-lzmf_engine,wire_length_um,1.2938e+06
+lzmf_engine,wire_length_um,1.29857e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
-lzmf_top,cell_area_um2,334198
+lzmf_top,cell_area_um2,339688
 lzmf_top,core_area_um2,6.23992e+06
 lzmf_top,die_area_um2,6.66343e+06
 lzmf_top,excepted_endpoints,5872
 lzmf_top,exceptions,19
-lzmf_top,hold_slack_ns,0.077082
+lzmf_top,hold_slack_ns,0.059949
 lzmf_top,max_delays_ns,8.695
 lzmf_top,period_ns,8.695
-lzmf_top,power_mw,145.384
-lzmf_top,setup_slack_ns,0.172437
+lzmf_top,power_mw,145.58
+lzmf_top,setup_slack_ns,0.322105
 lzmf_top,synth_cells,9121
 lzmf_top,timed_endpoints,34754
-lzmf_top,wire_length_um,1.37069e+06
+lzmf_top,wire_length_um,1.40145e+06
 lzmf_top_eco,bench_cycles,48977
 lzmf_top_eco,bench_cycles_per_byte,1.9929
 lzmf_top_eco,bench_workload_end_ns,430578
