@@ -645,6 +645,11 @@ database again, gives each driver of a pin over the slew or load limit the next
 drive strength until none is over, and routes the nets at the resized cells
 again. On R15d's database it changed those two buf_1 to buf_2, and a fresh
 extraction at 1.12 times showed no pin over.
+After that it sizes cells up, and only sizes them, on the paths under 0.1 ns
+of setup (``repair_timing`` with every other move turned off), which keeps
+every net and so the extraction of those nets; on run R46's hold-stage
+extraction three cells sized up took the SRAM data paths of the memory test
+from -0.222 to +0.138 ns.
 
 A driver that has no stronger version hands its net to an ``sg13g2_buf_8``
 beside it and then drives only that buffer. In run R26 six stagger flops,
@@ -703,6 +708,53 @@ delay cell at ``u_reg_clock_reset_sync.release_n``'s SCD (+0.037 ns, 0.349 ns
 of setup with it). In release run R38 it put one at ``u_regs.u_ack_sync.q``'s
 SCD (+0.010 ns, 0.386 ns of setup with it), and the engine's sign-off reads
 +0.046 ns of hold, at ``u_link1`` ``B_DIN[17]``.
+
+Antenna diodes
+==============
+
+The router's antenna count (``check_antennas``) ends at a macro's pin: the
+wire and the gates inside an SRAM or an engine are not in it. The project's
+antenna check on the GDS (``make antenna-check``) sees them, and counts a
+driver or a diode only from the metal on which it joins the gate's net. On
+release 1.6's engine it read 228.6 at two gates inside ``u_history``'s SRAM on
+the net of its ``B_ADDR[1]`` pin, against the limit of 200 (run R45a).
+
+So each level, after the repair rounds, puts an antenna diode
+(``sg13g2_antennanp``) beside every input pin of an SRAM and of an engine, and
+beside every gate that an engine output drives, unless a diode on the same net
+already lies within 30 um (stage ``5_4_diodes``, ``flow/eco_diodes.tcl``). The
+diode of a pin stands three rows out from the macro edge that holds the pin;
+the diode of a gate stands at its cell. The hold repair follows, and the stage
+runs once more after it (``5_4_diodes_last``) for the pins that a delay cell
+took onto a net of its own. At the top the floorplan step has already put
+diodes at the engines' pins and at the gates they drive
+(``flow/lzmf_top/antennas.tcl``), so the stage adds them only where a repair
+changed those nets. The new cells are legalised with every placed cell free
+to move: with the routed cells locked the detailed placer moved none of them
+and ``check_placement`` stopped (trial R45e). Each net whose cells moved or
+that gained a diode is routed again, and the router's antenna repair runs
+after it.
+
+In run R46 the engine's stage put 966 diodes beside its four SRAMs' 1,120
+input pins (the rest share a net with a diode in reach), moved cells by 15.3
+um at most and routed 863 nets again; after the hold repair it added 3 more
+(10 nets). The top's stage put 520 diodes for the 784 input pins of its two SRAMs
+and four engines (an engine's clock pin takes none) and the 202 gates that the
+engines drive, and
+routed 486 nets again. The band below the block buffers' SRAMs is full, so
+their diodes were legalised up to 105 um from their pins, and the memory
+test's data trees into those pins slowed: the hold stage's second pass read
+-0.222 ns at ``u_ch1_buffer``'s ``A_BIST_DIN`` pins. The top's last stage
+therefore also sizes cells up on the paths under 0.1 ns of setup (section
+Timing repair). After the hold repair the top's stage added 216 diodes more
+(264 nets routed again), mostly for pins whose first diode the legalisations
+had moved beyond 30 um. In R46's final top 225 of the first stage's 520
+diodes and 186 of the second's 216 stand more than 30 um from the nearest
+input pin on their net, up to 200 um (a query of the final database, outside
+the flow). A diode that far still joins the net, but only the check on the
+GDS shows whether it protects the gates, and the duplicates are load that the
+first 30 um rule did not intend. Making room for the diodes beside those
+SRAM pins before routing was not tried.
 
 Loop timing
 ===========

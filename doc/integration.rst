@@ -544,6 +544,17 @@ sign-off run, and the runs of release 1.3 that were not released.
        (engine 30, top 32), every own check passes; top setup +0.172 ns,
        hold +0.077 ns; power 145.38 mW and 32.85 mW an engine; flat skew
        0.506 ns and hold +0.045 ns
+   * - 1.6 with antenna diodes, not released
+     - 082ebe7
+     - R46
+     - ``0x64C5A001``
+     - release 1.6's sources with a diode beside every SRAM and engine input
+       pin and every gate an engine drives (``flow/eco_diodes.tcl``); SIGNOFF
+       PASS at both levels in ``--record`` (engine 29 checks, top 31); the
+       antenna check on the GDS passes at both levels (0 gates); engine setup +0.083 ns, hold
+       +0.047 ns; top setup +0.322 ns, hold +0.060 ns; power 145.58 mW and
+       32.87 mW an engine; flat skew 0.587 ns and hold +0.016 ns miss 1.2's
+       margins (0.575 ns, +0.028 ns); ``make release`` not run
 
 Release 1.6 is made from commit ba4780f, run R44 (run record R44), ``make
 release`` in a clean clone with an empty build folder. It mends release 1.5's
@@ -689,9 +700,18 @@ Open items
 ==========
 
 Release 1.6 is signed off at both levels (run R44), and every check of the
-project's own that R44 ran passes on it. The antenna check on the GDS, added
-after it, fails on its engine (below), and ``signoff/pending`` lists it at both
-levels.
+project's own that R44 ran passes on it, but the antenna check on the GDS,
+added after it, fails on its engine: two gates inside ``u_history``'s SRAM on
+the net of its ``B_ADDR[1]`` pin at a cumulative ratio of 228.6 from Metal4
+against the limit of 200 (up to 220 may stand; run R45a,
+``runs/r45_antenna.rst``). ``make antenna-check`` counts antennas on each
+level's GDS with the metal and gates inside the SRAM macros and the engines,
+and lets a driver or a diode protect a gate only from the metal on which it
+joins the net (the kit's deck, edited at run time); sign-off's antenna check
+and the kit's unedited deck pass release 1.6.
+
+Run R46 (commit 082ebe7, run record R46) lays out the mend on release 1.6's
+sources and is not released. The items below are R46's.
 
 .. list-table::
    :header-rows: 1
@@ -700,16 +720,22 @@ levels.
    * - item
      - figure and what it means for integration
    * - antennas on the GDS
-     - ``make antenna-check`` counts antennas on each level's GDS, with the
-       metal and gates inside the SRAM macros and the engines, and lets a
-       driver or a diode protect a gate only from the metal on which it joins
-       the net (the kit's deck, edited at run time). On release 1.6's engine
-       (run R45a, ``runs/r45_antenna.rst``) it fails: two gates inside
-       ``u_history``'s SRAM, on the net of its ``B_ADDR[1]`` pin, at a
-       cumulative ratio of 228.6 from Metal4 against the limit of 200 (up to
-       220 may stand). The top holds four such engines; the check was not run
-       on its GDS. Sign-off's antenna check and the kit's unedited deck pass
-       release 1.6 at both levels. The mend, a diode beside every SRAM input
-       pin, is not in release 1.6. A second probe
-       (``make antenna-probe``) takes only recognised diodes as protection
-       and lists what it finds without judging.
+     - closed in R46: ``make antenna-check`` lists no gate on the engine's
+       GDS or on the top's, engines and macros included
+       (``runs/antenna/r46_*.txt``). The top's diodes beside the block
+       buffers' SRAMs stand up to 200 um from their pins (floorplan and
+       clocking, section Antenna diodes).
+   * - flat skew and hold
+     - ``make flat-timing`` passes its limits (skew 0.7 ns, hold 0), but
+       misses the margins that the design review set at release 1.2: skew
+       0.587 ns at the slow corner (bar 0.575 ns) and a smallest hold of
+       +0.016 ns at the fast corner in ``shift`` and ``capture`` (bar +0.028
+       ns), from ``scan_in[28]`` into ``u_regs.u_done_sync.stage``'s scan
+       input, which the hold stage had given a delay cell. Release 1.6 read
+       0.506 ns and +0.045 ns. The cause of the rise was not examined; the
+       diode stages move every placed cell, clock buffers included.
+   * - release
+     - ``make release`` (``signoff run --release`` at both levels) was not
+       run on R46. Its engine database is the one that gave SIGNOFF PASS with
+       ``--release`` in a first clone at 83c354b (run record R46).
+

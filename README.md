@@ -9,95 +9,83 @@ sent stored. The block is built in IHP SG13G2 at 115 MHz as four identical
 hardened `lzmf_engine` partitions under `lzmf_top`, with 18 SRAM macros, scan
 and a TAP-started March C- memory test.
 
-![lzmf_top of release 1.6 (run R44): the four engines, the band with both block buffers, and the top's spare clusters (green)](runs/pictures/r44_top.png)
+![lzmf_top of run R46: the four engines, the band with both block buffers, and the top's spare clusters (green)](runs/pictures/r46_top.png)
 
 ![The band of release 1.6's top, 1 um a pixel, x 400 um to the east edge and y 1,780 um to the north edge: the output nets of the 30 scan chains' last flops, each with an asynchronous reset, in red; unused spares in green](runs/pictures/r44_top_band.png)
 
 ## Status
 
 **Release 1.6 (commit ba4780f, run R44, `runs/r44_release.rst`) is the
-latest release.** It is `make release` in a clean clone with an empty build
-folder: every stage of both levels was built from the committed files. Both
-levels give SIGNOFF PASS with `--record` (engine 29 checks, top 31) and
-`--release` (engine 30, top 32), and every check of the project's own
-that R44 ran passes. The project's antenna check on the GDS (`make
-antenna-check`), added after release 1.6, fails on its engine (run R45a,
-below); it is listed in `signoff/pending`, and `make signoff` and `make
-release` now fail on it until the flow puts a diode beside every SRAM input
-pin.
+latest release.** Its engine breaks the antenna limit when the metal and gates
+inside the SRAMs are counted (`make antenna-check`, run R45a): two gates inside
+`u_history`'s SRAM at 228.6 on its `B_ADDR[1]` net, against 200.
 
-Release 1.6 mends release 1.5's register port. `reg_ack` is set and cleared
-only at `reg_clk` edges, only while `reg_req` is high and only for a request
-not yet answered, and `rst_n` reaches the `reg_clk` side through a
-synchronizer instead of clearing `reg_ack`. Each request's fields are taken
-into `reg_clk` flops with it, so a request that `reg_rst_n` cuts off is
-served with its own fields or not at all. The requester sees `reg_ack` five
-`reg_clk` edges after its request (three in release 1.5; specification,
-section Registers), and the register inputs are timed at their 18 ns budget
-with hold checked. Every top scan chain ends on a flop with an asynchronous
-reset, so `scan_out` is known after reset in `func` mode. Every pin stays
-where release 1.4 has it, and the engine, built again from its sources, is
-release 1.5's layout to the same GDS. The IDCODE version stays 6
-(`0x64C5A001`), because the package that holds it is also compiled into the
-engine.
+**Run R46 (commit 082ebe7, `runs/r46_antenna_mend.rst`) lays out the mend and
+is not released.** Each level puts a diode beside every SRAM and engine input
+pin and beside every gate that an engine drives, on the routed database
+(`flow/eco_diodes.tcl`; floorplan and clocking, section Antenna diodes).
+`make signoff` in a clean clone (its build folder seeded with the stages of
+the same sources, as the run record states) gives SIGNOFF PASS with
+`--record` at both levels (engine 29 checks, top 31), and the antenna check
+on the GDS passes at both levels with no gate listed.
+Flat timing passes its limits but misses two margins that the design review
+set at release 1.2: skew 0.587 ns at slow (bar 0.575 ns) and smallest hold
++0.016 ns at fast in `shift` and `capture` (bar +0.028 ns, from `scan_in[28]`
+into `u_regs.u_done_sync.stage`). `make release` was not run on R46.
 
-Listed for integration: the fast-corner port window's earlier side is 0.081
-ns (`in1_data[23]`; 0.064 ns in release 1.5) and the slow-corner window's
-later side 0.210 ns (`in1_valid` setup; 0.434 ns in R43), causes not
-examined. Counted on the GDS with a driver or diode protecting a gate only from
-the metal on which it joins the net (`make antenna-check`, a check of the
-project's own that sign-off does not make), release 1.6's engine breaks the
-antenna limit: two gates inside `u_history`'s SRAM on the net of its
-`B_ADDR[1]` pin at a cumulative ratio of 228.6 from Metal4, against 200 and
-the 220 that may stand (run R45a, `runs/r45_antenna.rst`); the top holds four
-such engines. Both are listed misses in `signoff/pending`, and the flow does
-not yet put a diode beside every SRAM input pin. `scripts/rdc/allowed.toml`
-allows three reset-domain crossings of the register port with reasons that
-rest on a flop's aperture at a reset's assertion (`reg_rdata` and `busy`) or
-on a synchronizer (`u_core_up_sync`). The release history, the power of each
-release and the RTL changes since the freeze are in the integration notes,
-section Release history.
+The RTL, constraints and bench are release 1.6's: `reg_ack` comes five
+`reg_clk` edges after a request (specification, section Registers), every top
+scan chain ends on a flop with an asynchronous reset, and every pin stays
+where release 1.4 has it. The IDCODE version stays 6 (`0x64C5A001`), because
+the package that holds it is also compiled into the engine.
+`scripts/rdc/allowed.toml` allows three reset-domain crossings of the register
+port with reasons that rest on a flop's aperture at a reset's assertion
+(`reg_rdata` and `busy`) or on a synchronizer (`u_core_up_sync`). The release
+history, the power of each release and the RTL changes since the freeze are in
+the integration notes, section Release history.
 
 ## Targets and results
 
-Every figure below is from run R44 (release 1.6, commit ba4780f), whose
-engine is release 1.5's layout built again. Routed timing is the sign-off
-command's, at the slow corner with 1.12 times the extracted capacitance.
+The figures below are from run R46 (commit 082ebe7, `make signoff` in a clean
+clone), except the reset-domain crossings, which CI's `make rdc` checks, and
+the last two rows, which no run measures. Routed timing is the sign-off command's, at the slow corner
+with 1.12 times the extracted capacitance.
 
-| target | specification | measured in R44 | source |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.104 ns | `runs/signoff/r44_lzmf_engine_release.txt` |
-| hold, engine | at every corner | +0.046 ns (fast corner) | `runs/signoff/r44_lzmf_engine_release.txt` |
-| core clock, top | 115 MHz | setup WNS +0.172 ns | `runs/signoff/r44_lzmf_top_release.txt` |
-| hold, top | at every corner | +0.077 ns (fast corner) | `runs/signoff/r44_lzmf_top_release.txt` |
-| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r44_lzmf_top_release.txt` |
-| `fault` output | 45% of the `clk` period in every mode | setup +3.759 ns, hold +0.223 ns (fast corner), flat | `runs/flat/r44_watch.txt` |
-| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r44_*_release.txt` |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.942 to 3.523 ns at slow and 1.280 to 1.557 ns at fast, every mode; skew 0.506 ns at slow and 0.245 ns at fast; smallest flat hold +0.045 ns; flat setup +0.104 ns | `runs/flat/r44_watch.txt` |
-| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r44_release.rst` (`make floorplan-checks`) |
-| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r44_*_release.txt` |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r44_*_release.txt` |
-| power, block | at most 150 mW | 145.38 mW on the workload at the typical corner | `runs/signoff/r44_lzmf_top_release.txt` |
-| power, engine | at most 33 mW, heavier channel | 32.85 mW at sign-off for `u_ch0_primary` | `runs/signoff/r44_lzmf_engine_release.txt` |
-| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r44_release.rst` (`make floorplan-checks`) |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r44_release.rst` |
-| channels | at most 40 um | 39.84 and 39.90 um | `runs/r44_release.rst` |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen; every top chain ends on a flop with an asynchronous reset | `runs/r44_release.rst` (`make floorplan-checks acceptance`) |
-| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r44_release.rst` (`make acceptance`) |
-| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads and the SVF's compares pass | `runs/r44_release.rst` |
-| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.856% and 0.822%; 0.770% and 0.761% summed to the worst engine pins | `runs/signoff/r44_summary.txt` (`make ir-drop`) |
-| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels | `runs/signoff/r44_*_release.txt` |
-| antennas on the GDS, macros included | no gate over the limit of 200 (up to 220 may stand) | MISS: engine 2 gates at 228.6 on `u_history`'s `B_ADDR[1]` (run R45a); top not run, it holds four such engines | `runs/r45_antenna.rst` (`make antenna-check`) |
-| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r44_*_release.txt` |
-| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r44_*_release.txt` |
-| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r44_*_release.txt` |
-| four-state reset | no unknown control output after reset | passes on the RTL and on the final netlists: no output unknown after reset (`scan_out` 0 of 19,794 samples) | `runs/signoff/r44_summary.txt` (`make four-state four-state-netlist`) |
+| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.083 ns | `runs/signoff/r46_lzmf_engine.txt` |
+| hold, engine | at every corner | +0.047 ns (fast corner) | `runs/signoff/r46_lzmf_engine.txt` |
+| core clock, top | 115 MHz | setup WNS +0.322 ns | `runs/signoff/r46_lzmf_top.txt` |
+| hold, top | at every corner | +0.060 ns (fast corner) | `runs/signoff/r46_lzmf_top.txt` |
+| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r46_lzmf_top.txt` |
+| `fault` output | 45% of the `clk` period in every mode | setup +3.624 ns, hold +0.264 ns (fast corner), flat | `runs/flat/r46_watch.txt` |
+| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r46_*.txt` |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; design review margins: skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.902 to 3.573 ns at slow and 1.252 to 1.557 ns at fast, every mode; skew 0.587 ns at slow and 0.273 ns at fast; smallest flat hold +0.016 ns; flat setup +0.083 ns. MISS of both margins | `runs/flat/r46_watch.txt` |
+| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r46_antenna_mend.rst` (`make floorplan-checks`) |
+| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r46_*.txt` |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r46_*.txt` |
+| power, block | at most 150 mW | 145.58 mW on the workload at the typical corner | `runs/signoff/r46_lzmf_top.txt` |
+| power, engine | at most 33 mW, heavier channel | 32.87 mW at sign-off for `u_ch0_primary` | `runs/signoff/r46_lzmf_engine.txt` |
+| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r46_antenna_mend.rst` (`make floorplan-checks`) |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r46_antenna_mend.rst` |
+| channels | at most 40 um | 39.84 and 39.90 um | `runs/r46_antenna_mend.rst` |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen; every top chain ends on a flop with an asynchronous reset | `runs/r46_antenna_mend.rst` (`make floorplan-checks acceptance`) |
+| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r46_antenna_mend.rst` (`make acceptance`) |
+| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads pass | `runs/signoff/r46_lzmf_top.txt` |
+| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.850% and 0.816%; 0.772% and 0.763% summed to the worst engine pins | `runs/signoff/r46_summary.txt` (`make ir-drop`) |
+| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels | `runs/signoff/r46_*.txt` |
+| antennas on the GDS, macros included | no gate over the limit of 200 (up to 220 may stand) | engine 0 gates, top 0 gates listed (engines and macros included) | `runs/antenna/r46_*.txt` (`make antenna-check`) |
+| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r46_*.txt` |
+| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r46_*.txt` |
+| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r46_*.txt` |
+| four-state reset | no unknown control output after reset | passes on the RTL and on the final netlists | `runs/signoff/r46_summary.txt` (`make four-state four-state-netlist`) |
 | reset-domain crossings | none unlisted | 411 crossings, each allowed with its reason | `make rdc` (CI) |
-| compare width | 2 to 4 bytes | not measured in R44 (4 bytes, fixed in the RTL) | specification, section Pipeline |
-| replay protocol | model-checked | not measured in R44 | verification plan, section Murphi models |
+| compare width | 2 to 4 bytes | not measured (4 bytes, fixed in the RTL) | specification, section Pipeline |
+| replay protocol | model-checked | not measured in R46 | verification plan, section Murphi models |
 
-No target is missed, and `signoff/pending` lists no open item. The sign-off excerpts
-of the runs are in `runs/signoff/`, and the table of runs is `runs/runs.rst`.
+`signoff/pending` lists one open item, the flat-timing margins of the row "insertion delay, skew"; every
+other target of the table is met. The sign-off excerpts of the runs are in
+`runs/signoff/`, and the table of runs is `runs/runs.rst`.
 
 ## Using the repository
 
