@@ -554,7 +554,8 @@ sign-off run, and the runs of release 1.3 that were not released.
        antenna check on the GDS passes at both levels (0 gates); engine setup +0.083 ns, hold
        +0.047 ns; top setup +0.322 ns, hold +0.060 ns; power 145.58 mW and
        32.87 mW an engine; flat skew 0.587 ns and hold +0.016 ns miss 1.2's
-       margins (0.575 ns, +0.028 ns); ``make release`` not run
+       margins (0.575 ns, +0.028 ns); ``--release`` passes at both levels
+       (engine 30 checks, top 32), ``make release`` as one command not run
 
 Release 1.6 is made from commit ba4780f, run R44 (run record R44), ``make
 release`` in a clean clone with an empty build folder. It mends release 1.5's
@@ -735,7 +736,8 @@ sources and is not released. The items below are R46's.
        0.506 ns and +0.045 ns. The cause of the rise was not examined; the
        diode stages move every placed cell, clock buffers included.
    * - release
-     - ``make release`` (``signoff run --release`` at both levels) was not
-       run on R46. Its engine database is the one that gave SIGNOFF PASS with
-       ``--release`` in a first clone at 83c354b (run record R46).
+     - ``signoff run --release`` passes at both levels on R46 (engine 30
+       checks, top 32), run in the same clone after ``make signoff``.
+       ``make release`` as one command, from an empty build folder, was not
+       run on it, so R46 is not a release.
 

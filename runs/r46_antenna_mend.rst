@@ -61,7 +61,9 @@ top's stages up to ``5_route`` from a first clone at 83c354b whose top had
 reached its diodes stage (the top's stamps up to there hash the same files
 and the same engine views). Every stage from the top's ``5_4_diodes`` on,
 both levels' sign-off runs and every own check ran in this clone.
-``make release`` was not run, so no release is made.
+After it, ``make release-engine release-top`` ran in the same clone, each
+level's ``signoff run --release`` in a folder of its own, side by side.
+``make release`` as one command was not run, so no release is made.
 
 Result
 ======
@@ -89,9 +91,11 @@ four-state, netlist      PASS, PASS
 views                    PASS
 =======================  ==========================================================
 
-The engine's ``signoff run --release`` ran in the first clone at 83c354b on the
-same engine database and passed with 30 checks
-(``runs/signoff/r46_lzmf_engine_release.txt``).
+``signoff run --release`` then passed at both levels: engine 30 checks, top
+32, every figure as the ``--record`` runs wrote it
+(``runs/signoff/r46_lzmf_*_release.txt``). The engine's ``--release`` had
+also passed, with 30 checks, in the first clone at 83c354b on the same engine
+database.
 
 Flat timing misses the two margins that the design review set at release 1.2
 (skew 0.575 ns, hold +0.028 ns), which release 1.6 kept (0.506 ns, +0.045 ns).
@@ -137,5 +141,6 @@ and routed 47 nets again.
 Not run
 =======
 
-``signoff run --release`` at the top; ``make power-breakdown``,
+``make release`` as one command from an empty build folder;
+``make power-breakdown``,
 ``make power-channels``, ``make spare-probe``, typical-corner flat timing.

@@ -31,7 +31,10 @@ on the GDS passes at both levels with no gate listed.
 Flat timing passes its limits but misses two margins that the design review
 set at release 1.2: skew 0.587 ns at slow (bar 0.575 ns) and smallest hold
 +0.016 ns at fast in `shift` and `capture` (bar +0.028 ns, from `scan_in[28]`
-into `u_regs.u_done_sync.stage`). `make release` was not run on R46.
+into `u_regs.u_done_sync.stage`). After it, `make release-engine release-top`
+in the same clone gives SIGNOFF PASS with `--release` at both levels (engine 30
+checks, top 32). `make release` as one command was not run, so no release is
+made from R46.
 
 The RTL, constraints and bench are release 1.6's: `reg_ack` comes five
 `reg_clk` edges after a request (specification, section Registers), every top
