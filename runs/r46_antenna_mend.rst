@@ -29,9 +29,12 @@ version stays 6.
 
 Three commits made the stage what it is, each after a run that showed a fault:
 
-* 83e922a: the first engine run (8 threads, on R45a's routed engine) named
-  the diodes after the stage, ``5_4_diodes_antenna_N``; sign-off's netlist
-  read stopped on a name that starts with a digit (``final.v:26363``). Commit
+* 83e922a: run R46a, the first engine run (8 threads, on R45a's routed
+  engine), named the diodes after the stage, ``5_4_diodes_antenna_N``;
+  ``make signoff-engine`` in a clone of that commit failed (SIGNOFF FAIL on
+  gatesim, equiv, rtl, structure, crossings, power, ir and goals; setup
+  +0.086 ns, hold +0.046 ns) because its netlist read stopped on a name that
+  starts with a digit (``final.v:26363``). Commit
   83c354b names them ``eco_diodes_antenna_N`` and ``eco_diodes_last_antenna_N``.
 * Trial R46t ran the top's stage on a top routed against the engine of
   83c354b: the diodes of the primaries' clock pins, which lie in the channel

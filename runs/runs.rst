@@ -134,6 +134,7 @@ R44    lzmf_engine  routed     +0.104      0           +0.046    \-        0    
 R44    lzmf_top     routed     +0.172      0           +0.077    \-        0      334,200         r44_release.rst
 R45a   lzmf_engine  routed     \-          \-          \-        \-        \-     \-              r45_antenna.rst
 R45e   lzmf_engine  routed     +0.105      0           +0.049    \-        0      \-              r45_antenna.rst
+R46a   lzmf_engine  routed     +0.086      0           +0.046    \-        0      368,790         r46_antenna_mend.rst
 R46t   lzmf_top     routed     \-          \-          \-        \-        0      \-              r46_antenna_mend.rst
 R46    lzmf_engine  routed     +0.083      0           +0.047    \-        0      368,760         r46_antenna_mend.rst
 R46    lzmf_top     routed     +0.322      0           +0.060    \-        0      339,690         r46_antenna_mend.rst
