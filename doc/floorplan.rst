@@ -461,8 +461,19 @@ bar, and across the channel and band gaps. The same probe showed current
 flowing along the engines' strap pins. The south ring bar carries the whole
 current of a rail along the edge from the five taps, about 218 mA at 1.25
 times the heavier load by that first estimate, which took a default activity
-for the top's own cells, so the ring is 12 um wide and the TopMetal2 straps
-20 um.
+for the top's own cells, so the ring is wide and the TopMetal2 straps 20 um.
+
+The ring's TopMetal1 sides are 12 um wide and 2 um apart. Its TopMetal2 bars
+are 10.5 um wide and 5 um apart, the space that the kit's rule TM2.bR asks
+beside a line over 5 um wide over a run of more than 50 um; up to run R46 the
+bars were 12 um wide and 2 um apart, which the sign-off command's DRC did not
+mark (section Wide TopMetal2 lines below). Both layers span 30.5 um out from
+4.5 um off the core, so the outer bar keeps its outer edge and the inner bar
+its inner edge. Each tap is 12 um deep, as before: drawn in metal, flush with
+its bar's edge away from the other rail and 1.5 um deeper than the bar towards
+it, so the ten tap pins keep release 1.3's boxes. The two rails' taps face each
+other 2.0 um apart over their 20 um length, which TM2.b (2.0 um) allows and
+TM2.bR, for runs over 50 um, leaves out.
 
 The channel rows next to an engine's edge take no cells. The grid generator
 puts no via stack onto a rail that close to the engine's obstruction, so the
@@ -755,6 +766,23 @@ the flow). A diode that far still joins the net, but only the check on the
 GDS shows whether it protects the gates, and the duplicates are load that the
 first 30 um rule did not intend. Making room for the diodes beside those
 SRAM pins before routing was not tried.
+
+Wide TopMetal2 lines
+====================
+
+The kit's rule TM2.bR asks 5.0 um between TopMetal2 lines where one of them is
+wider than 5.0 um and their parallel run is longer than 50.0 um. Up to run R46
+the top's ring bars were 12 um wide and 2 um apart along the south and north
+edges, and the sign-off command's DRC passed. The kit's deck makes the rule as
+a separation between TopMetal2 and its wide parts, and on a probe GDS it marks
+a wide line 3 um from a narrow one but not two 12 um lines 2 um apart
+(``make topmetal2-probe``, section Scripts of our own of the verification
+plan). The project's own deck ``signoff/rules/tm2_wide_space.drc`` takes every
+facing pair of TopMetal2 edges under 5.0 um apart over more than 50.0 um and
+keeps those where one edge belongs to a part wider than 5.0 um; the sign-off
+command runs it at both levels (``[decks] own``), and each marker is an item
+``own/tm2_wide_space/TM2.bR``. The ring's bars are now 5 um apart (section
+Power grid). The engine draws no TopMetal2.
 
 Loop timing
 ===========

@@ -225,7 +225,11 @@ Power
 
 ``VDD`` and ``VSS`` enter through five TopMetal2 taps per rail on the south
 edge, joined to the block's core ring. The tap positions are in the block's
-LEF. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
+LEF, and are those of release 1.3: each tap is 20 um long and 12 um deep, and
+a ``VDD`` tap faces a ``VSS`` tap 2.0 um above it. Chip-level TopMetal2 that
+lands on the taps must keep 5.0 um from the other rail's tap and bar wherever
+it runs beside them over more than 50 um with a line over 5 um wide (the kit's
+rule TM2.bR); the block's own bars are 10.5 um wide and 5 um apart. The supply is 1.20 V nominal, with 1.08 V and 1.32 V at the slow and fast
 corners. In run R21 (release 1.2) the block draws 176.32 mW on the sustained
 workload, from the sign-off power check at the typical corner with the bench's
 activity (each engine 38.67 mW), and in run R38 (release 1.3) 146.35 mW (each

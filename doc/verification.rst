@@ -494,6 +494,14 @@ not measure. Each runs in ``make signoff``, and a miss stands in
        metal ratio up to 220 against the limit of 200, which it lists as
        standing; a report it cannot read or a value it cannot parse fails.
      - ``make signoff``
+   * - TopMetal2 space beside a wide line
+     - ``signoff/rules/tm2_wide_space.drc``, a KLayout deck that the sign-off
+       command runs as an own deck at both levels: every facing pair of
+       TopMetal2 edges under 5.0 um apart over a run of more than 50.0 um,
+       where one edge belongs to a part wider than 5.0 um (the kit's rule
+       TM2.bR, which the kit's deck does not mark between two wide lines).
+       Each marker is an item of the sign-off command's drc check.
+     - ``make signoff``
    * - reset-domain crossings
      - Yosys reads the top's RTL in functional mode (``test_mode`` and
        ``scan_en`` at 0, engines and macros as black boxes). For each reset
@@ -522,6 +530,13 @@ Each of these checks can be shown to fail:
 * ``make antenna-check-engine`` on release 1.6's engine GDS, built again
   (run R45a): two gates at 228.6 (``runs/r45_antenna.rst``). The same report
   passes with ``ANTENNA_CHECK_STAND=230``, and an empty report fails.
+* ``make topmetal2-probe`` runs the TopMetal2 deck on a small GDS with five
+  pairs of 200 um lines (``scripts/probes/topmetal2_probe.py``) and requires a
+  marker on the two that break TM2.bR, two 12 um lines 2 um apart and a 12 um
+  line 3 um from a 3 um one, and none on the top's ring bars with their taps,
+  on two 12 um lines 5 um apart or on two 3 um lines 2 um apart. It then runs
+  the kit's deck, TopMetal2 table, on the same GDS and prints its count: one
+  item, the 12 um line beside the 3 um one.
 * ``make scan-shift mbist-gate mbist-svf GATE_FAULT=1``. ``scan-breaks`` and
   ``mbist-faults`` plant their faults themselves.
 * ``make ir-drop IR_SCALE=40``. For the memory-test annotation, the engine's

@@ -195,6 +195,28 @@ antenna-check-engine: $(ANTENNA_CHECK_ENGINE_GDS)
 antenna-check-top: $(ANTENNA_CHECK_TOP_GDS)
 	$(call antenna_check_run,lzmf_top,$<)
 
+# Probe of the own deck signoff/rules/tm2_wide_space.drc, which the sign-off command runs at both
+# levels ([decks] own): the deck on a small GDS of scripts/probes/topmetal2_probe.py must mark the
+# two pairs that break TM2.bR and nothing else, and then the kit's deck is run on the same GDS for
+# comparison (its items are listed, not judged).
+.PHONY: topmetal2-probe
+TOPMETAL2_PROBE_DIR = build/probes/topmetal2
+KIT_DRC_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+topmetal2-probe:
+	rm -rf $(TOPMETAL2_PROBE_DIR)
+	mkdir -p $(TOPMETAL2_PROBE_DIR)
+	$(PYTHON_EXE) scripts/probes/topmetal2_probe.py write $(TOPMETAL2_PROBE_DIR)/probe.gds
+	klayout -b -r signoff/rules/tm2_wide_space.drc -rd input=$(abspath $(TOPMETAL2_PROBE_DIR))/probe.gds \
+		-rd top_cell=topmetal2_probe -rd report=$(abspath $(TOPMETAL2_PROBE_DIR))/own.lyrdb \
+		> $(TOPMETAL2_PROBE_DIR)/own.log 2>&1 || { tail -20 $(TOPMETAL2_PROBE_DIR)/own.log; exit 1; }
+	$(PYTHON) scripts/probes/topmetal2_probe.py judge $(TOPMETAL2_PROBE_DIR)/own.lyrdb
+	klayout -b -r $(KIT_DRC_DECK) -rd input=$(abspath $(TOPMETAL2_PROBE_DIR))/probe.gds -rd topcell=topmetal2_probe \
+		-rd report=$(abspath $(TOPMETAL2_PROBE_DIR))/kit.lyrdb -rd tables=topmetal2 -rd threads=4 \
+		-rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true -rd no_pin=true -rd no_forbidden=true \
+		> $(TOPMETAL2_PROBE_DIR)/kit.log 2>&1 || { tail -20 $(TOPMETAL2_PROBE_DIR)/kit.log; exit 1; }
+	grep -q 'Executing rule TM2.bR' $(TOPMETAL2_PROBE_DIR)/kit.log
+	echo "kit's deck, TopMetal2 table: $$(grep -c '<item>' $(TOPMETAL2_PROBE_DIR)/kit.lyrdb) items"
+
 # clk arrival of each group of the top's clock tree, as flow/lzmf_top/clock_tree.tcl groups its
 # sinks, slow corner. A probe for tuning the tree, not a check. By default the routed top with its
 # extraction; CLOCK_GROUPS_SPEF= gives the placement estimate, with CLOCK_GROUPS_WIRE="R C" as its

@@ -8,6 +8,11 @@ synth = "build/flow/lzmf_engine/results/ihp-sg13g2/lzmf_engine/base/1_2_yosys.v"
 odb = "build/flow/lzmf_engine/results/ihp-sg13g2/lzmf_engine/base/6_final.odb"
 gds = "build/flow/lzmf_engine/results/ihp-sg13g2/lzmf_engine/base/6_final.gds"
 
+# TopMetal2 space beside a wide line (TM2.bR), which the kit's deck as installed does not mark
+# between two wide lines (signoff/rules/tm2_wide_space.drc, make topmetal2-probe)
+[decks]
+own = ["signoff/rules/tm2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -36,12 +36,15 @@ foreach inst [$block getInsts] {
 set strap_offset [expr {fmod($first_vdd + $strap_width / 2.0 - $core_x0, $strap_pitch)}]
 
 # Core grid: ring, Metal1 rails, TopMetal1 straps that continue the engines' straps through the
-# south margin, channels and band, and TopMetal2 straps across the die. The ring and the TopMetal2
-# straps are 12 um and 20 um wide, since the south bar carries all the current from the five taps
-# along the edge (first IR estimate of R12: 218 mA a rail). TopMetal2 is horizontal,
-# so current from the south taps can only travel north on TopMetal1.
+# south margin, channels and band, and TopMetal2 straps across the die. The ring's sides are 12 um
+# (TopMetal1) and its bars 10.5 um (TopMetal2), and the TopMetal2 straps 20 um wide, since the south
+# bar carries all the current from the five taps along the edge (first IR estimate of R12: 218 mA a
+# rail). TopMetal2 is horizontal, so current from the south taps can only travel north on TopMetal1.
+# The bars of the two rails are 5 um apart, the space that the kit's rule TM2.bR asks beside a line
+# over 5 um wide over a run of more than 50 um; the sides keep 2 um. The ring spans 30.5 um out from
+# 4.5 um off the core on both layers, so the taps on the south bars keep their places (taps.tcl).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0 -core_offsets 4.5
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {12.0 10.5} -spacings {2.0 5.0} -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -offset $strap_offset -starts_with POWER -extend_to_core_ring
