@@ -149,6 +149,14 @@ flow-ci: $(ENGINE_RESULTS)/3_3_place_gp.odb
 
 # The routed top's band, where the repairs' cells lie, with the cells of the hold stage and the last
 # stage highlighted
+# The top's south ring bars and its first supply tap on each rail (TopMetal1, TopVia2, TopMetal2)
+.PHONY: ring-picture
+ring-picture: $(TOP_RESULTS)/6_final.odb
+	mkdir -p build/flow/pictures
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=build/flow/pictures/lzmf_top_ring.png \
+		PICTURE_RESOLUTION=0.1 PICTURE_AREA="290 0 390 60" \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/ring_picture.tcl
+
 .PHONY: repair-picture
 repair-picture: $(TOP_RESULTS)/6_final.odb
 	mkdir -p build/flow/pictures

@@ -108,12 +108,14 @@ The test command is `make test`, which `.ci/run` calls.
 | `make ir-drop` | static drop at 1.25 times the heavier of the workload and the memory test, both levels, with a drop map of each rail |
 | `make power-breakdown` | power of each level's sign-off run split into macros, clock network, registers and combinational logic, by unit and by register bank, with each macro's share checked against its access counts and Liberty energies (`POWER_ENGINE_SIGNOFF`, `POWER_TOP_SIGNOFF` name the runs) |
 | `make power-channels` | power of `u_ch0_primary` and `u_ch1_primary` on their own activity: the locked bench's workload run at gate level on the final netlists, each primary's dump on the engine's final database and typical parasitics, in `build/power_channels/summary.txt` |
+| `make ring-picture` | the routed top's south ring bars and its first supply tap of each rail, TopMetal1, TopVia2 and TopMetal2 only (`build/flow/pictures/lzmf_top_ring.png`) |
 | `make repair-picture` | the routed top's band with the hold stage's buffers and the last repair stage's drive buffers highlighted (`build/flow/pictures/lzmf_top_repair.png`) |
 | `make floorplan-checks` | utilisation, macros, keep-outs, pins (every pin of `eco/base_digest.txt` in place, `fault` the one added), channels and chains of the routed levels |
 | `make spare-probe` | wires one spare flop's output to a load in a scratch copy of a routed level and must see the chain check fail on it, then leaves it open and must see it skipped (`SPARE_PROBE_LEVEL`, `SPARE_PROBE_ODB`) |
 | `make clock-groups-probe` | late `clk` arrival at the slow corner of each group that the top's clock tree script balances, on the routed top or with the placement estimate, optionally against another run's; a probe for tuning the tree, not a check (flat timing gives the figures that count) |
 | `make antenna-probe` | the kit's antenna deck with only recognised diodes counted as protection, edited at run time; lists what it finds and does not judge (a probe that sign-off does not make) |
 | `make antenna-check` | the kit's antenna deck edited at run time so that a driver or a diode protects a gate only from the metal on which it joins the net, on each level's GDS with the macros' and engines' own metal; fails on every item except a cumulative metal ratio up to 220 (`ANTENNA_CHECK_STAND`), and lists those; `antenna-check-engine` and `antenna-check-top` run one level; a step of `make signoff` and `make release` |
+| `make topmetal2-probe` | the own deck `signoff/rules/tm2_wide_space.drc` (TopMetal2 space beside a wide line, the kit's rule TM2.bR; the sign-off command runs it at both levels as an own deck) on a small GDS from `scripts/probes/topmetal2_probe.py`: it must mark the two breaking pairs and nothing else; the kit's deck on the same GDS marks one of them |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the Murphi models of the replay protocol (needs Debian's `rumur`) |
 
