@@ -500,7 +500,8 @@ not measure. Each runs in ``make signoff``, and a miss stands in
        TopMetal2 edges under 5.0 um apart over a run of more than 50.0 um,
        where one edge belongs to a part wider than 5.0 um (the kit's rule
        TM2.bR, which the kit's deck does not mark between two wide lines).
-       Each marker is an item of the sign-off command's drc check.
+       It is the item ``own/tm2_wide_space`` of the sign-off command's drc
+       check, which fails on any marker.
      - ``make signoff``
    * - reset-domain crossings
      - Yosys reads the top's RTL in functional mode (``test_mode`` and
