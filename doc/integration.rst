@@ -560,6 +560,15 @@ sign-off run, and the runs of release 1.3 that were not released.
        32.87 mW an engine; flat skew 0.587 ns and hold +0.016 ns miss 1.2's
        margins (0.575 ns, +0.028 ns); ``--release`` passes at both levels
        (engine 30 checks, top 32), ``make release`` as one command not run
+   * - 1.6 with antenna diodes and the ring mended, not released
+     - 49de37a
+     - R47
+     - ``0x64C5A001``
+     - R46's sources with the ring's TopMetal2 bars 10.5 um wide and 5 um
+       apart (TM2.bR), the taps at release 1.3's boxes, and the own
+       TopMetal2 deck in sign-off; built from an empty folder; SIGNOFF PASS at both
+       levels in ``--record`` (engine 29 checks, top 31), the own deck's item
+       passing; figures equal to R46's; ``--release`` not run
 
 Release 1.6 is made from commit ba4780f, run R44 (run record R44), ``make
 release`` in a clean clone with an empty build folder. It mends release 1.5's
@@ -716,7 +725,12 @@ joins the net (the kit's deck, edited at run time); sign-off's antenna check
 and the kit's unedited deck pass release 1.6.
 
 Run R46 (commit 082ebe7, run record R46) lays out the mend on release 1.6's
-sources and is not released. The items below are R46's.
+sources. Its top breaks the kit's rule TM2.bR (5.0 um beside a TopMetal2 line
+over 5.0 um wide, over a run of more than 50.0 um) at the ring's south and
+north bars, 2 um apart, which the sign-off command's DRC did not mark. Run
+R47 (commit 49de37a, run record R47) puts the bars 5 um apart, keeps every
+pin in place, and adds an own deck for the rule to sign-off at both levels.
+Neither run is released. The items below are R47's.
 
 .. list-table::
    :header-rows: 1
@@ -724,10 +738,16 @@ sources and is not released. The items below are R46's.
 
    * - item
      - figure and what it means for integration
+   * - TopMetal2 wide-line space (TM2.bR)
+     - closed in R47: the ring's TopMetal2 bars are 5 um apart, and the
+       own deck (``signoff/rules/tm2_wide_space.drc``) in the sign-off
+       command's drc check marks nothing at either level
+       (``runs/signoff/r47_*.txt``). Chip TopMetal2 beside the block's taps
+       and bars is the chip's to space (section Power).
    * - antennas on the GDS
-     - closed in R46: ``make antenna-check`` lists no gate on the engine's
-       GDS or on the top's, engines and macros included
-       (``runs/antenna/r46_*.txt``). The top's diodes beside the block
+     - closed in R46 and R47: ``make antenna-check`` lists no gate on the
+       engine's GDS or on the top's, engines and macros included
+       (``runs/antenna/r47_*.txt``). The top's diodes beside the block
        buffers' SRAMs stand up to 200 um from their pins (floorplan and
        clocking, section Antenna diodes).
    * - flat skew and hold
@@ -740,8 +760,7 @@ sources and is not released. The items below are R46's.
        0.506 ns and +0.045 ns. The cause of the rise was not examined; the
        diode stages move every placed cell, clock buffers included.
    * - release
-     - ``signoff run --release`` passes at both levels on R46 (engine 30
-       checks, top 32), run in the same clone after ``make signoff``.
-       ``make release`` as one command, from an empty build folder, was not
-       run on it, so R46 is not a release.
+     - ``signoff run --release`` passed at both levels on R46 (engine 30
+       checks, top 32); it was not run on R47, nor ``make release``, so
+       neither run is a release.
 

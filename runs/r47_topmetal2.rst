@@ -44,7 +44,7 @@ What was run
 
 ``make signoff`` at commit 49de37a, 8 threads a stage, in the project's
 working tree with an empty build folder (a new machine): every stage of both
-levels and every check ran in it, 15:05 to RESULT_END UTC. The engine's flow
+levels and every check ran in it, 15:05 to 19:27 UTC. The engine's flow
 (``make engine-final engine-abstract``) ran first, 13:03 to 15:05, in the same
 build folder; ``make signoff`` found it up to date. Commit 681ea85 (the
 picture target and README rows) came in during the run and changes no input
@@ -66,11 +66,14 @@ signoff-top              SIGNOFF PASS, 31 checks with ``--record``; setup +0.322
                          hold +0.060 ns, 145.58 mW; drc 4 of 4 items, among them
                          ``own/tm2_wide_space`` (no marker); the drc check took
                          5,293 s (``runs/signoff/r47_lzmf_top.txt``)
-antenna-check-top        ANT_RESULT
+antenna-check-top        PASS, 0 gates listed, engines and macros included
+                         (``runs/antenna/r47_lzmf_top.txt``)
 flat-timing              PASS; skew 0.587 ns at slow, smallest hold +0.016 ns at
                          fast (``shift``, ``capture``), setup +0.083 ns
                          (``runs/flat/r47_watch.txt``, line for line R46's)
-ir-drop                  IR_RESULT
+ir-drop                  PASS; top 0.874% (VDD) and 0.833% (VSS) against 1.25%, sums
+                         0.796% and 0.780% against 2% (R46: 0.772% and 0.763%; the
+                         bars are 1.5 um narrower)
 floorplan-checks         PASS at both levels (engine 52.6%, 296 base pins in place,
                          five TopMetal2 taps a rail)
 acceptance               PASS

@@ -20,21 +20,26 @@ latest release.** Its engine breaks the antenna limit when the metal and gates
 inside the SRAMs are counted (`make antenna-check`, run R45a): two gates inside
 `u_history`'s SRAM at 228.6 on its `B_ADDR[1]` net, against 200.
 
-**Run R46 (commit 082ebe7, `runs/r46_antenna_mend.rst`) lays out the mend and
-is not released.** Each level puts a diode beside every SRAM and engine input
-pin and beside every gate that an engine drives, on the routed database
-(`flow/eco_diodes.tcl`; floorplan and clocking, section Antenna diodes).
-`make signoff` in a clean clone (its build folder seeded with the stages of
-the same sources, as the run record states) gives SIGNOFF PASS with
-`--record` at both levels (engine 29 checks, top 31), and the antenna check
-on the GDS passes at both levels with no gate listed.
+**Run R46 (commit 082ebe7, `runs/r46_antenna_mend.rst`) lays out the
+antenna mend and is not released.** Each level puts a diode beside every SRAM
+and engine input pin and beside every gate that an engine drives, on the
+routed database (`flow/eco_diodes.tcl`; floorplan and clocking, section
+Antenna diodes). Its top breaks the kit's rule TM2.bR twice (the ring's
+TopMetal2 bars 2 um apart), which the sign-off command's DRC did not mark.
+
+**Run R47 (commit 49de37a, `runs/r47_topmetal2.rst`) lays out the ring mend
+and is not released.** The ring's TopMetal2 bars are 10.5 um wide and 5 um
+apart, the supply taps keep release 1.3's boxes, and an own deck that the
+sign-off command runs at both levels (`signoff/rules/tm2_wide_space.drc`)
+marks TM2.bR (floorplan and clocking, sections Power grid and Wide TopMetal2
+lines). `make signoff` from an empty build folder gives SIGNOFF PASS with `--record`
+at both levels (engine 29 checks, top 31, the own deck's item passing at
+both), with the same figures as R46.
 Flat timing passes its limits but misses two margins that the design review
 set at release 1.2: skew 0.587 ns at slow (bar 0.575 ns) and smallest hold
 +0.016 ns at fast in `shift` and `capture` (bar +0.028 ns, from `scan_in[28]`
-into `u_regs.u_done_sync.stage`). After it, `make release-engine release-top`
-in the same clone gives SIGNOFF PASS with `--release` at both levels (engine 30
-checks, top 32). `make release` as one command was not run, so no release is
-made from R46.
+into `u_regs.u_done_sync.stage`), as in R46. `signoff run --release` and
+`make release` were not run on R47, so no release is made from it.
 
 The RTL, constraints and bench are release 1.6's: `reg_ack` comes five
 `reg_clk` edges after a request (specification, section Registers), every top
@@ -49,42 +54,42 @@ the integration notes, section Release history.
 
 ## Targets and results
 
-The figures below are from run R46 (commit 082ebe7, `make signoff` in a clean
-clone), except the reset-domain crossings, which CI's `make rdc` checks, and
+The figures below are from run R47 (commit 49de37a, `make signoff` from an
+empty build folder), except the reset-domain crossings, which CI's `make rdc` checks, and
 the last two rows, which no run measures. Routed timing is the sign-off command's, at the slow corner
 with 1.12 times the extracted capacitance.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.083 ns | `runs/signoff/r46_lzmf_engine.txt` |
-| hold, engine | at every corner | +0.047 ns (fast corner) | `runs/signoff/r46_lzmf_engine.txt` |
-| core clock, top | 115 MHz | setup WNS +0.322 ns | `runs/signoff/r46_lzmf_top.txt` |
-| hold, top | at every corner | +0.060 ns (fast corner) | `runs/signoff/r46_lzmf_top.txt` |
-| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r46_lzmf_top.txt` |
-| `fault` output | 45% of the `clk` period in every mode | setup +3.624 ns, hold +0.264 ns (fast corner), flat | `runs/flat/r46_watch.txt` |
-| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r46_*.txt` |
-| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; design review margins: skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.902 to 3.573 ns at slow and 1.252 to 1.557 ns at fast, every mode; skew 0.587 ns at slow and 0.273 ns at fast; smallest flat hold +0.016 ns; flat setup +0.083 ns. MISS of both margins | `runs/flat/r46_watch.txt` |
-| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r46_antenna_mend.rst` (`make floorplan-checks`) |
-| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r46_*.txt` |
-| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r46_*.txt` |
-| power, block | at most 150 mW | 145.58 mW on the workload at the typical corner | `runs/signoff/r46_lzmf_top.txt` |
-| power, engine | at most 33 mW, heavier channel | 32.87 mW at sign-off for `u_ch0_primary` | `runs/signoff/r46_lzmf_engine.txt` |
-| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r46_antenna_mend.rst` (`make floorplan-checks`) |
-| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r46_antenna_mend.rst` |
-| channels | at most 40 um | 39.84 and 39.90 um | `runs/r46_antenna_mend.rst` |
-| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen; every top chain ends on a flop with an asynchronous reset | `runs/r46_antenna_mend.rst` (`make floorplan-checks acceptance`) |
-| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r46_antenna_mend.rst` (`make acceptance`) |
-| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads pass | `runs/signoff/r46_lzmf_top.txt` |
-| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.850% and 0.816%; 0.772% and 0.763% summed to the worst engine pins | `runs/signoff/r46_summary.txt` (`make ir-drop`) |
-| DRC, LVS, antennas | clean | sign-off's DRC, LVS and antenna checks pass at both levels | `runs/signoff/r46_*.txt` |
-| antennas on the GDS, macros included | no gate over the limit of 200 (up to 220 may stand) | engine 0 gates, top 0 gates listed (engines and macros included) | `runs/antenna/r46_*.txt` (`make antenna-check`) |
-| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r46_*.txt` |
-| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r46_*.txt` |
-| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r46_*.txt` |
-| four-state reset | no unknown control output after reset | passes on the RTL and on the final netlists | `runs/signoff/r46_summary.txt` (`make four-state four-state-netlist`) |
+| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.083 ns | `runs/signoff/r47_lzmf_engine.txt` |
+| hold, engine | at every corner | +0.047 ns (fast corner) | `runs/signoff/r47_lzmf_engine.txt` |
+| core clock, top | 115 MHz | setup WNS +0.322 ns | `runs/signoff/r47_lzmf_top.txt` |
+| hold, top | at every corner | +0.060 ns (fast corner) | `runs/signoff/r47_lzmf_top.txt` |
+| register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r47_lzmf_top.txt` |
+| `fault` output | 45% of the `clk` period in every mode | setup +3.624 ns, hold +0.264 ns (fast corner), flat | `runs/flat/r47_watch.txt` |
+| slew, capacitance, fanout | within the limits | electrical check passes at both levels | `runs/signoff/r47_*.txt` |
+| insertion delay, skew | at most 5.1 ns and 0.7 ns, flat; design review margins: skew at most 0.575 ns and smallest hold at least +0.028 ns | insertion 2.902 to 3.573 ns at slow and 1.252 to 1.557 ns at fast, every mode; skew 0.587 ns at slow and 0.273 ns at fast; smallest flat hold +0.016 ns; flat setup +0.083 ns. MISS of both margins | `runs/flat/r47_watch.txt` |
+| pins | release 1.4's footprint | every pin of release 1.3 in place, `fault` on Metal4 at x = 1499.04 um | `runs/r47_topmetal2.rst` (`make floorplan-checks`) |
+| throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r47_*.txt` |
+| instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r47_*.txt` |
+| power, block | at most 150 mW | 145.58 mW on the workload at the typical corner | `runs/signoff/r47_lzmf_top.txt` |
+| power, engine | at most 33 mW, heavier channel | 32.87 mW at sign-off for `u_ch0_primary` | `runs/signoff/r47_lzmf_engine.txt` |
+| partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r47_topmetal2.rst` (`make floorplan-checks`) |
+| die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r47_topmetal2.rst` |
+| channels | at most 40 um | 39.84 and 39.90 um | `runs/r47_topmetal2.rst` |
+| scan | 30 chains, longest at most 5% over the mean | 30 chains of 390 or 391 (0.23% over), 29 lockup latches; engine 7 chains of 312 or 313; every chain shifts on the final netlists and every planted break is seen; every top chain ends on a flop with an asynchronous reset | `runs/r47_topmetal2.rst` (`make floorplan-checks acceptance`) |
+| memory test | TAP-started March C- of all 18 macros passes on the final netlists | all 18 fail bits clear, the SVF's 4 compares match | `runs/r47_topmetal2.rst` (`make acceptance`) |
+| revision | IDCODE version movable in metal | version 6 (`0x64C5A001`) from the tie pairs, as release 1.5; the bench's IDCODE reads pass | `runs/signoff/r47_lzmf_top.txt` |
+| static IR drop | 2% a rail at 1.25 times the heavier load; engine share 0.75%, top 1.25% | engine 0.041% (VDD) and 0.053% (VSS); top 0.874% and 0.833%; 0.796% and 0.780% summed to the worst engine pins | `runs/signoff/r47_summary.txt` (`make ir-drop`) |
+| DRC, LVS, antennas | clean | sign-off's DRC (the kit's deck and the own TopMetal2 deck, no marker), LVS and antenna checks pass at both levels | `runs/signoff/r47_*.txt` |
+| antennas on the GDS, macros included | no gate over the limit of 200 (up to 220 may stand) | engine 0 gates, top 0 gates listed (engines and macros included) | `runs/antenna/r47_*.txt` (`make antenna-check`) |
+| testbench | every run passes, on RTL and netlists | bench 15 of 15 (engine) and 17 of 17 (top), gate-level 24 of 24 at both levels | `runs/signoff/r47_*.txt` |
+| coverage | 90% of lines and branches | passes at both levels | `runs/signoff/r47_*.txt` |
+| mutants | 85% of 30, 70% of 20 in control | passes at both levels | `runs/signoff/r47_*.txt` |
+| four-state reset | no unknown control output after reset | passes on the RTL and on the final netlists | `runs/signoff/r47_summary.txt` (`make four-state four-state-netlist`) |
 | reset-domain crossings | none unlisted | 411 crossings, each allowed with its reason | `make rdc` (CI) |
 | compare width | 2 to 4 bytes | not measured (4 bytes, fixed in the RTL) | specification, section Pipeline |
-| replay protocol | model-checked | not measured in R46 | verification plan, section Murphi models |
+| replay protocol | model-checked | not measured in R47 | verification plan, section Murphi models |
 
 `signoff/pending` lists one open item, the flat-timing margins of the row "insertion delay, skew"; every
 other target of the table is met. The sign-off excerpts of the runs are in
@@ -143,6 +148,10 @@ The project needs the installed tools below, used where they lie:
 signed off), OpenROAD-flow-scripts with OpenROAD and OpenSTA, Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and Debian's
 `rumur` for `make model`. The kit is IHP SG13G2 from `$PDK_ROOT`.
+Besides the kit's DRC deck, the sign-off command runs the project's own
+KLayout deck `signoff/rules/tm2_wide_space.drc` at both levels (`[decks] own`):
+the kit's rule TM2.bR, which the kit's deck does not mark between two wide
+TopMetal2 lines (`make topmetal2-probe`).
 
 ## Documents
 
