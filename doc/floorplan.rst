@@ -781,9 +781,11 @@ plan). The project's own deck ``signoff/rules/tm2_wide_space.drc`` takes every
 facing pair of TopMetal2 edges under 5.0 um apart over more than 50.0 um and
 keeps those where one edge belongs to a part wider than 5.0 um; the sign-off
 command runs it at both levels (``[decks] own``) as the item
-``own/tm2_wide_space`` of its drc check, which fails on any marker. The ring's
-bars are now 5 um apart (section Power grid), and in run R47 the item passes
-at both levels. The engine draws no TopMetal2.
+``own/tm2_wide_space`` of its drc check; the command's help gives that the drc
+check allows no marker. The deck's markers were seen on the probe GDS with
+KLayout run directly, not inside the sign-off command. The ring's bars are now
+5 um apart (section Power grid), and in run R47 the item passes at both
+levels. The engine draws no TopMetal2.
 
 Loop timing
 ===========

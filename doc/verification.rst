@@ -501,7 +501,9 @@ not measure. Each runs in ``make signoff``, and a miss stands in
        where one edge belongs to a part wider than 5.0 um (the kit's rule
        TM2.bR, which the kit's deck does not mark between two wide lines).
        It is the item ``own/tm2_wide_space`` of the sign-off command's drc
-       check, which fails on any marker.
+       check, which by the command's help allows no marker (a failing run of
+       it inside the command was not made; the probe below runs the deck in
+       KLayout directly).
      - ``make signoff``
    * - reset-domain crossings
      - Yosys reads the top's RTL in functional mode (``test_mode`` and

@@ -34,10 +34,10 @@ The mend
   TopMetal2 table, marks one item on the same GDS.
 * ``make ring-picture`` (``flow/ring_picture.tcl``).
 
-Before the run, a scratch top floorplan (engine views from the engine's
-global placement, outside the build) held the ten tap pins at the boxes of
-``eco/base_digest.txt``, the bars 5.0 um apart at south and north, and the own
-deck found no marker on its TopMetal2 shapes.
+Before the run, trial R47f, a scratch top floorplan (engine views from the
+engine's global placement, outside the build) held the ten tap pins at the
+boxes of ``eco/base_digest.txt``, the bars 5.0 um apart at south and north,
+and the own deck found no marker on its TopMetal2 shapes.
 
 What was run
 ============

@@ -138,6 +138,7 @@ R46a   lzmf_engine  routed     +0.086      0           +0.046    \-        0    
 R46t   lzmf_top     routed     \-          \-          \-        \-        0      \-              r46_antenna_mend.rst
 R46    lzmf_engine  routed     +0.083      0           +0.047    \-        0      368,760         r46_antenna_mend.rst
 R46    lzmf_top     routed     +0.322      0           +0.060    \-        0      339,690         r46_antenna_mend.rst
+R47f   lzmf_top     floorplan  \-          \-          \-        \-        \-     \-              r47_topmetal2.rst
 R47    lzmf_engine  routed     +0.083      0           +0.047    \-        0      368,760         r47_topmetal2.rst
 R47    lzmf_top     routed     +0.322      0           +0.060    \-        0      339,690         r47_topmetal2.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================
