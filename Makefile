@@ -26,7 +26,7 @@ test: ci
 
 # CI places only the engine, so the top's early check takes the engine views from global placement
 ci:
-	$(MAKE) check-cases model-test designs rdc
+	$(MAKE) check-cases model-test designs rdc flat-margins-probe
 	$(MAKE) function-top function-engine
 	$(MAKE) flow-ci early-engine
 	$(MAKE) early-top ENGINE_ABSTRACT_SOURCE=3_3_place_gp

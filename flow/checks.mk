@@ -56,6 +56,9 @@ four-state-netlist:
 #   make flat-timing FLAT_ENGINE_NETLIST=$(ENGINE_RESULTS)/6_final.v
 # reads the flow's engine netlist instead and must fail on the SPEF lines that find no diode.
 FLAT_DIR = build/flat_timing
+comma := ,
+empty :=
+space := $(empty) $(empty)
 FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 FLAT_ENGINE_ODB ?= $(ENGINE_RESULTS)/6_final.odb
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/lzmf_top.v
@@ -98,7 +101,27 @@ flat-timing:
 	sed -n '/^Port timing/,/^outside clock may arrive earlier/p' $(FLAT_DIR)/report.txt > $(FLAT_DIR)/port_timing.txt; \
 	cat $(FLAT_DIR)/port_timing.txt; \
 	grep -h "^FIGURES\|^FLAT TIMING\|^MISS" $(FLAT_DIR)/report.txt; \
+	$(PYTHON) scripts/flat_timing/margins.py $(FLAT_DIR)/report.txt --modes $(subst $(space),$(comma),$(FLAT_MODES)) \
+		--corners $(subst $(space),$(comma),$(FLAT_CORNERS)) | tee $(FLAT_DIR)/margins.txt; \
+	grep -q '^FLAT MARGINS PASS$$' $(FLAT_DIR)/margins.txt || status=1; \
 	exit $$status
+
+# The margins' judge must fail on run R47's flat timing (skew 0.587 ns at slow, hold +0.016 ns at
+# fast in shift and capture) and pass on release 1.6's, run R44 (0.506 ns, +0.045 ns), each read
+# from the FIGURES lines of its committed excerpt.
+.PHONY: flat-margins-probe
+flat-margins-probe:
+	mkdir -p build
+	! $(PYTHON) scripts/flat_timing/margins.py runs/flat/r47_watch.txt > build/flat_margins_r47.txt
+	test $$(grep -c '^MISS: .* slow: skew 0.587 ns over' build/flat_margins_r47.txt) -eq 4
+	test $$(grep -c '^MISS: .* fast: hold +0.016 ns under' build/flat_margins_r47.txt) -eq 2
+	test $$(grep -c '^MISS' build/flat_margins_r47.txt) -eq 6
+	$(PYTHON) scripts/flat_timing/margins.py runs/flat/r44_watch.txt > build/flat_margins_r44.txt
+	grep -q '^FLAT MARGINS PASS$$' build/flat_margins_r44.txt
+	grep -v '^FIGURES shift *fast' runs/flat/r44_watch.txt > build/flat_margins_short.txt
+	! $(PYTHON) scripts/flat_timing/margins.py build/flat_margins_short.txt > build/flat_margins_short_out.txt
+	grep -q '^MISS: shift fast: no FIGURES line' build/flat_margins_short_out.txt
+	@echo "flat-margins-probe: R47 fails on 6 misses, R44 passes, a missing session fails"
 
 flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_DIR)/report_%.txt)
 

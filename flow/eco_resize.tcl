@@ -1,12 +1,27 @@
 # Last repair on the routed database: stronger drivers for the pins still over the slew or load
-# limit, then larger cells on the paths under the setup margin
+# limit, then larger cells on the paths under the setup margin. The clock network's cells, locked
+# since the clock tree stage (flow/post_cts.tcl), keep their sizes, and no hold path that the hold
+# stage repaired may fall under its margin (ECO_HOLD_MARGIN) at the fast corner (ECO_FAST_SPEF).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(LZMF_ROOT)/flow/eco_route.tcl
 load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-read_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+# Hold slack at each endpoint within 0.2 ns of the margin, before any change
+proc hold_endpoints {limit} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $limit -sort_by_slack] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+set hold_before [hold_endpoints [expr {$::env(ECO_HOLD_MARGIN) + 0.2}]]
+utl::info FLW 1006 "[dict size $hold_before] endpoints within 0.2 ns of the hold margin before the repair."
 
 # The repair rounds time the nets that they create without wires, since the extracted parasitics
 # know only the nets that existed, and a buffer that they add can come out too weak once routed
@@ -150,6 +165,7 @@ remove_fillers
 global_route -start_incremental
 set changed {}
 set handed {}
+set handed_drivers {}
 set ::drive_buffers 0
 for {set pass 0} {$pass < 4} {incr pass} {
     set pins [violators]
@@ -161,6 +177,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
             utl::warn FLW 951 "$pin: no cell driver to resize."
             continue
         }
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            utl::warn FLW 1007 "$pin: [$inst getName] is a locked clock network cell, left as it is."
+            continue
+        }
         if {[$inst getName] in $resized} {
             continue
         }
@@ -169,6 +189,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             set nets [hand_to_buffer $inst $pin]
             utl::info FLW 958 "$pin: [[$inst getMaster] getName] has no stronger version; [$inst getName] drives [[lindex $nets 1] getName] through sg13g2_buf_8 eco_drive_$::drive_buffers\_buffer."
             lappend handed {*}$nets
+            lappend handed_drivers [$inst getName]
             lappend resized [$inst getName]
             continue
         }
@@ -188,8 +209,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # read -0.222 ns at u_ch1_buffer's A_BIST_DIN pins, through a chain of buf_1 from
 # u_mbist_ctrl.u_buffer_mbist.mem_wdata[0]; sizing three cells up, timed on the same extraction,
 # read +0.138 ns. Sizing keeps every net, so the extraction still holds for the nets it touches.
+set held_clock {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch true
+        lappend held_clock $inst
+    }
+}
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+foreach inst $held_clock {
+    $inst setDoNotTouch false
+}
 set sized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -201,6 +232,72 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 952 "Setup: $sized cells sized up."
 set changed [lsort -unique $changed]
+
+# Hold: an endpoint under the margin whose slack fell gets back the sizes of the resized cells on
+# its path, until none is left. A drive buffer stays, and an endpoint with no resized cell on its
+# path stops the stage.
+for {set round 0} {$round < 5} {incr round} {
+    # Endpoints, slacks and resized cells are read out of the paths before any cell changes, which
+    # would leave the paths stale
+    set lost {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_MARGIN) -sort_by_slack] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {[dict exists $hold_before $endpoint] && $slack >= [dict get $hold_before $endpoint] - 0.001} {
+            continue
+        }
+        set cells {}
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {[llength $cell] != 1} {
+                continue
+            }
+            # A bus bit's brackets come bare from the timer and escaped in the database
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] [get_full_name $cell]]]
+            }
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set name [$inst getName]
+            if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+                lappend cells $name
+            }
+        }
+        lappend lost [list $endpoint $slack [lsort -unique $cells]]
+    }
+    if {[llength $lost] == 0} {
+        break
+    }
+    set restored 0
+    foreach item $lost {
+        lassign $item endpoint slack cells
+        set before [expr {[dict exists $hold_before $endpoint] ? [format %.3f [dict get $hold_before $endpoint]] : "over the margin"}]
+        foreach name $cells {
+            set inst [$block findInst $name]
+            if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+                replace_cell $name [dict get $masters $name]
+                incr restored
+            }
+        }
+        utl::warn FLW 1008 "Hold at $endpoint fell to [format %.3f $slack] ns (before: $before): [llength $cells] cells given back their sizes."
+    }
+    if {$restored == 0} {
+        utl::warn FLW 1009 "[llength $lost] hold endpoints under $::env(ECO_HOLD_MARGIN) ns fell with no resized cell on their paths; left to sign-off and flat timing."
+        break
+    }
+}
+set kept {}
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$name in $handed_drivers || ($inst ne "NULL" && [dict get $masters $name] ne [[$inst getMaster] getName])} {
+        lappend kept $name
+    }
+}
+set changed $kept
+utl::info FLW 1010 "Hold: [dict size [hold_endpoints $::env(ECO_HOLD_MARGIN)]] endpoints under the margin of $::env(ECO_HOLD_MARGIN) ns at the end, after $round rounds."
 
 # Grown and new cells are legalised, and the nets at their pins routed again. Every other cell
 # stays where it is, so that no net of a neighbour loses its connection.

@@ -191,7 +191,7 @@ $(TOP_CHAINS): $(TOP_RESULTS)/3_place.odb $(ENGINE_CHAINS) scripts/scan_chains.t
 # Clock tree, routing and finishing, the same stages at both levels. A stage's stamp holds the
 # previous stage's stamp and the hash of its own settings, so a changed placement or a changed
 # setting reruns it and everything after it. $(1): ENGINE or TOP, $(2): engine or top
-BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/fastroute.tcl
+BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/clock_diodes.tcl flow/diodes.tcl flow/fastroute.tcl
 # Repair on the routed database with extracted parasitics, then the router again on what changed.
 # The first round repairs on the first routing's wires, each later one on the wires of the nets
 # that the round before changed. The engine takes three: in trial R23c the walk's window update
@@ -199,10 +199,12 @@ BACKEND_INPUTS = flow/common.mk flow/backend.mk flow/post_cts.tcl flow/fastroute
 # again the nets that the router left on TopMetal2 (step layers, flow/lzmf_top/fastroute.tcl), which also sets TopMetal1
 # as the top layer in the database, and repairs twice more below it: routing again the nets that the
 # third round changed left a few long checker nets over the slew and load limits (run R14).
-# Each level then puts a diode beside every SRAM input pin (stage 5_4_diodes), repairs hold once
-# more, with the fast corner at its own capacitance (stage 5_4_hold, margins here), and puts diodes
-# beside the SRAM pins that a delay cell took from theirs (5_4_diodes_last); the top's last stage
-# resizes or buffers drivers (5_5_resize).
+# Each level then puts a diode beside every SRAM signal input pin (stage 5_4_diodes), repairs hold
+# once more, with the fast corner at its own capacitance (stage 5_4_hold, margins here), and puts
+# diodes beside the SRAM pins that a delay cell took from theirs (5_4_diodes_last); the top's last
+# stage resizes or buffers drivers (5_5_resize). The SRAM clock pins take their diodes in the clock
+# tree stage, whose cells are locked from its end on (flow/post_cts.tcl). The diode stages move no
+# cell, and the last stage keeps the clock cells' sizes and the hold stage's margin.
 ENGINE_ECO_STEPS = 1 2 3
 TOP_ECO_STEPS = 1 2 layers 3 4
 TOP_SIGNAL_TOP_LAYER = TopMetal1
@@ -259,20 +261,20 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/eco.hash $$($(1)_RESULTS)/5_3_fill
 	cp $$($(1)_RESULTS)/$$$$input.odb $$@
 	$$($(1)_ORFS) do-5_route.sdc
 
-# Antenna diodes (flow/eco_diodes.tcl) beside every SRAM input pin after the rounds above, and
+# Antenna diodes (flow/eco_diodes.tcl) beside every SRAM signal input pin after the rounds above, and
 # again after the hold repair for the pins whose nets a delay cell split from their diodes. The
 # router's antenna check does not see the wire and gates inside a macro, and the project's check
 # on the GDS (make antenna-check) does: in run R45a two gates inside u_history's SRAM read a
 # cumulative ratio of 228.6 on its B_ADDR[1] net, whose only diode joined on Metal4.
 $$($(1)_STAMPS)/diodes.hash: FORCE | $$($(1)_RESULTS)/5_route.odb
-	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_diodes.tcl flow/eco_route.tcl)
+	$$(call update_stamp,$$($(1)_STAMPS)/eco.hash flow/eco_diodes.tcl flow/diodes.tcl flow/eco_route.tcl)
 
 $$($(1)_RESULTS)/5_4_diodes.odb: $$($(1)_STAMPS)/diodes.hash $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_4_diodes \
 		ECO_INPUT=5_route ECO_OUTPUT=5_4_diodes
 
 $$($(1)_STAMPS)/diodes_last.hash: FORCE | $$($(1)_RESULTS)/$$(if $$($(1)_HOLD_MARGIN),5_4_hold,5_4_diodes).odb
-	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,diodes).hash flow/eco_diodes.tcl flow/eco_route.tcl)
+	$$(call update_stamp,$$($(1)_STAMPS)/$$(if $$($(1)_HOLD_MARGIN),hold,diodes).hash flow/eco_diodes.tcl flow/diodes.tcl flow/eco_route.tcl)
 
 $$($(1)_RESULTS)/5_4_diodes_last.odb: $$($(1)_STAMPS)/diodes_last.hash $$($(1)_RESULTS)/$$(if $$($(1)_HOLD_MARGIN),5_4_hold,5_4_diodes).odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_diodes.tcl RUN_LOG_NAME_STEM=5_4_diodes_last \
@@ -315,10 +317,11 @@ $$($(1)_RESULTS)/5_4_hold.odb: $$($(1)_STAMPS)/hold.hash $$($(1)_RESULTS)/5_4_di
 # (flow/eco_resize.tcl). Its result takes the place of the fill stage, which only copies the
 # database when no fill rules are set. The extraction is read at sign-off's slow capacitance, 1.12
 # times, since the limits bind there: in run R40 the resize stage, timed on the extraction as it
-# was, left wire6936/X at 300.2 fF against 300 fF at sign-off.
+# was, left wire6936/X at 300.2 fF against 300 fF at sign-off. The fast corner is timed as in the
+# hold stage, so that the stage can keep the hold stage's margin (flow/eco_resize.tcl).
 ECO_SLOW_CAP_UNIT = 1.12
 $$($(1)_STAMPS)/resize.hash: FORCE | $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
-	$$(call update_stamp,$$($(1)_STAMPS)/diodes_last.hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$(ECO_SLOW_CAP_UNIT))
+	$$(call update_stamp,$$($(1)_STAMPS)/diodes_last.hash flow/eco_resize.tcl flow/eco_route.tcl flow/eco_extract.tcl,$$(ECO_SLOW_CAP_UNIT) $$(ECO_FAST_CAP_UNIT) $$($(1)_HOLD_MARGIN))
 
 $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$($(1)_ROUTED).odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_resize_extract \
@@ -326,8 +329,12 @@ $$($(1)_RESULTS)/5_5_resize.odb: $$($(1)_STAMPS)/resize.hash $$($(1)_RESULTS)/$$
 	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(ECO_SLOW_CAP_UNIT) PF/' $$($(1)_RESULTS)/5_5_resize.spef \
 		> $$($(1)_RESULTS)/5_5_resize_slow.spef
 	grep -q '^\*C_UNIT $$(ECO_SLOW_CAP_UNIT) PF$$$$' $$($(1)_RESULTS)/5_5_resize_slow.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(ECO_FAST_CAP_UNIT) PF/' $$($(1)_RESULTS)/5_5_resize.spef \
+		> $$($(1)_RESULTS)/5_5_resize_fast.spef
+	grep -q '^\*C_UNIT $$(ECO_FAST_CAP_UNIT) PF$$$$' $$($(1)_RESULTS)/5_5_resize_fast.spef
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(LZMF_ROOT)/flow/eco_resize.tcl RUN_LOG_NAME_STEM=5_5_resize \
-		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize_slow.spef
+		ECO_INPUT=$$($(1)_ROUTED) ECO_OUTPUT=5_5_resize ECO_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize_slow.spef \
+		ECO_FAST_SPEF=$$(LZMF_ROOT)/$$($(1)_RESULTS)/5_5_resize_fast.spef ECO_HOLD_MARGIN=$$($(1)_HOLD_MARGIN)
 
 # The last repair's result, with its fill, takes the place of the fill stage
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/$$($(1)_LAST).odb
