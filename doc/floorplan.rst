@@ -465,11 +465,10 @@ for the top's own cells, so the ring is wide and the TopMetal2 straps 20 um.
 
 The ring's TopMetal1 sides are 12 um wide and 2 um apart. Its TopMetal2 bars
 are 10.5 um wide and 5 um apart, the space that the kit's rule TM2.bR asks
-beside a line over 5 um wide over a run of more than 50 um; up to run R46 the
-bars were 12 um wide and 2 um apart, which the sign-off command's DRC did not
-mark (section Wide TopMetal2 lines below). Both layers span 30.5 um out from
+beside a line over 5 um wide over a run of more than 50 um (section Wide
+TopMetal2 lines below). Both layers span 30.5 um out from
 4.5 um off the core, so the outer bar keeps its outer edge and the inner bar
-its inner edge. Each tap is 12 um deep, as before: drawn in metal, flush with
+its inner edge. Each tap is 12 um deep: drawn in metal, flush with
 its bar's edge away from the other rail and 1.5 um deeper than the bar towards
 it, so the ten tap pins keep release 1.3's boxes. The two rails' taps face each
 other 2.0 um apart over their 20 um length, which TM2.b (2.0 um) allows and
@@ -660,7 +659,21 @@ After that it sizes cells up, and only sizes them, on the paths under 0.1 ns
 of setup (``repair_timing`` with every other move turned off), which keeps
 every net and so the extraction of those nets; on run R46's hold-stage
 extraction three cells sized up took the SRAM data paths of the memory test
-from -0.222 to +0.138 ns.
+from -0.222 to +0.138 ns. The stage leaves the clock network's cells at their
+sizes, and it times the fast corner as the hold stage does: every endpoint
+that the sizing takes under the hold stage's margin (0.08 ns), lower than
+before, gets back the old sizes of the resized cells on its path, and the
+stage logs any such endpoint with no resized cell on its path
+(FLW-1008, FLW-1009).
+
+The clock tree stage locks the tree's cells once the tree is built, balanced,
+repaired and legal: every cell that drives a clock net, and the SRAM clock
+pins' diodes (``flow/post_cts.tcl``). No later legalisation, at global routing,
+in the routed rounds or in the diode, hold and last stages, moves them; the
+top's clock trim in the routed rounds may still take pad buffers out of a late
+engine's branch (section Clock). The diode stages move no cell at all (section
+Antenna diodes), so after the hold repair only the last stage's resized and
+new cells move.
 
 A driver that has no stronger version hands its net to an ``sg13g2_buf_8``
 beside it and then drives only that buffer. In run R26 six stagger flops,
@@ -730,62 +743,51 @@ driver or a diode only from the metal on which it joins the gate's net. On
 release 1.6's engine it read 228.6 at two gates inside ``u_history``'s SRAM on
 the net of its ``B_ADDR[1]`` pin, against the limit of 200 (run R45a).
 
-So each level, after the repair rounds, puts an antenna diode
-(``sg13g2_antennanp``) beside every input pin of an SRAM and of an engine, and
-beside every gate that an engine output drives, unless a diode on the same net
-already lies within 30 um (stage ``5_4_diodes``, ``flow/eco_diodes.tcl``). The
-diode of a pin stands three rows out from the macro edge that holds the pin;
-the diode of a gate stands at its cell. The hold repair follows, and the stage
-runs once more after it (``5_4_diodes_last``) for the pins that a delay cell
-took onto a net of its own. At the top the floorplan step has already put
-diodes at the engines' pins and at the gates they drive
-(``flow/lzmf_top/antennas.tcl``), so the stage adds them only where a repair
-changed those nets. The new cells are legalised with every placed cell free
-to move: with the routed cells locked the detailed placer moved none of them
-and ``check_placement`` stopped (trial R45e). Each net whose cells moved or
-that gained a diode is routed again, and the router's antenna repair runs
-after it.
+Every SRAM input pin therefore has an antenna diode (``sg13g2_antennanp``) of
+its own within 30 um, and so has every engine input pin and every gate that an
+engine output drives, except the engines' clock pins, which lie in the
+channel between the engines without rows. The diodes come in three places:
 
-In run R46 the engine's stage put 966 diodes beside its four SRAMs' 1,120
-input pins (the rest share a net with a diode in reach), moved cells by 15.3
-um at most and routed 863 nets again; after the hold repair it added 3 more
-(10 nets). The top's stage put 520 diodes for the 784 input pins of its two SRAMs
-and four engines (an engine's clock pin takes none) and the 202 gates that the
-engines drive, and
-routed 486 nets again. The band below the block buffers' SRAMs is full, so
-their diodes were legalised up to 105 um from their pins, and the memory
-test's data trees into those pins slowed: the hold stage's second pass read
--0.222 ns at ``u_ch1_buffer``'s ``A_BIST_DIN`` pins. The top's last stage
-therefore also sizes cells up on the paths under 0.1 ns of setup (section
-Timing repair). After the hold repair the top's stage added 216 diodes more
-(264 nets routed again), mostly for pins whose first diode the legalisations
-had moved beyond 30 um. In R46's final top 225 of the first stage's 520
-diodes and 186 of the second's 216 stand more than 30 um from the nearest
-input pin on their net, up to 200 um (a query of the final database, outside
-the flow). A diode that far still joins the net, but only the check on the
-GDS shows whether it protects the gates, and the duplicates are load that the
-first 30 um rule did not intend. Making room for the diodes beside those
-SRAM pins before routing was not tried.
+* The clock tree stage gives each SRAM clock pin its diode as soon as the
+  tree is built, before the engine's tree corrections, the repair and the
+  legalisation of that stage (``flow/clock_diodes.tcl``). The diode is a load
+  of the leaf net whenever the tree is timed or balanced.
+* At the top, the step before global routing puts a diode at each engine
+  input pin and at each gate that an engine output drives, and legalises
+  (``flow/lzmf_top/antennas.tcl``).
+* After the routed repair rounds, stage ``5_4_diodes`` gives every SRAM and
+  engine signal input pin, and every gate that an engine drives, a diode where
+  none on its net lies within 30 um, and stage ``5_4_diodes_last`` does the
+  same after the hold repair for the pins that a delay cell took onto a net of
+  its own (``flow/eco_diodes.tcl``). A pin's diode goes on the free site
+  nearest to a point three rows out from the macro edge that holds the pin; a
+  gate's diode on the free site nearest to its cell. No other cell moves
+  (``flow/diodes.tcl``), so only the nets that gained a diode are routed
+  again, with the router's antenna repair after. These stages put no diode on
+  a clock net, and stop if an SRAM clock pin has none within 30 um.
+
+The detailed placer cannot place the diodes alone: with every other cell
+locked it considered none of them and ``check_placement`` stopped (trial
+R45e), hence the project's own search for free sites, which takes a site as
+used where any placed cell, a macro with its halo or a placement blockage
+covers it; ``check_placement`` judges the result.
 
 Wide TopMetal2 lines
 ====================
 
 The kit's rule TM2.bR asks 5.0 um between TopMetal2 lines where one of them is
-wider than 5.0 um and their parallel run is longer than 50.0 um. Up to run R46
-the top's ring bars were 12 um wide and 2 um apart along the south and north
-edges, and the sign-off command's DRC passed. The kit's deck makes the rule as
-a separation between TopMetal2 and its wide parts, and on a probe GDS it marks
-a wide line 3 um from a narrow one but not two 12 um lines 2 um apart
-(``make topmetal2-probe``, section Scripts of our own of the verification
-plan). The project's own deck ``signoff/rules/tm2_wide_space.drc`` takes every
-facing pair of TopMetal2 edges under 5.0 um apart over more than 50.0 um and
-keeps those where one edge belongs to a part wider than 5.0 um; the sign-off
-command runs it at both levels (``[decks] own``) as the item
-``own/tm2_wide_space`` of its drc check; the command's help gives that the drc
-check allows no marker. The deck's markers were seen on the probe GDS with
-KLayout run directly, not inside the sign-off command. The ring's bars are now
-5 um apart (section Power grid), and in run R47 the item passes at both
-levels. The engine draws no TopMetal2.
+wider than 5.0 um and their parallel run is longer than 50.0 um. The kit's
+deck makes the rule as a separation between TopMetal2 and its wide parts, and
+on a probe GDS it marks a wide line 3 um from a narrow one but not two 12 um
+lines 2 um apart (``make topmetal2-probe``, section Scripts of our own of the
+verification plan). The project's own deck ``signoff/rules/tm2_wide_space.drc``
+takes every facing pair of TopMetal2 edges under 5.0 um apart over more than
+50.0 um and keeps those where one edge belongs to a part wider than 5.0 um;
+the sign-off command runs it at both levels (``[decks] own``) as the item
+``own/tm2_wide_space`` of its drc check, which the command's help says allows
+no marker. The deck's markers were seen on the probe GDS with KLayout run
+directly, not inside the sign-off command. The top's ring bars are 5 um apart
+(section Power grid); the engine draws no TopMetal2.
 
 Loop timing
 ===========

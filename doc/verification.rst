@@ -470,7 +470,11 @@ not measure. Each runs in ``make signoff``, and a miss stands in
      - OpenSTA on the final netlists of both levels with each level's
        parasitics, every mode at the slow and fast corners. Reports setup and
        hold slack across the hierarchy, insertion (at most 5.1 ns), skew over
-       engines and top (at most 0.7 ns) and the loop path.
+       engines and top (at most 0.7 ns) and the loop path. Then
+       ``scripts/flat_timing/margins.py`` holds each session's FIGURES line
+       to the design review's margins (finding P5): skew at most 0.575 ns at
+       the slow corner and hold at least +0.028 ns in every session; a
+       missing, doubled or unparsed line fails.
      - ``make signoff``
    * - ``check_floorplan``
      - Holds the placed design and the flow settings to the floorplan and
@@ -547,6 +551,12 @@ Each of these checks can be shown to fail:
   R26's data fails with 47,468 pins unannotated.
 * ``make flat-timing FLAT_ENGINE_NETLIST=<the flow's 6_final.v>``, which lacks
   the antenna diodes that the SPEF names.
+* ``make flat-margins-probe``, in CI: the margins' judge must fail on run
+  R47's FIGURES lines (``runs/flat/r47_watch.txt``) with exactly six misses,
+  skew 0.587 ns in the four slow sessions and hold +0.016 ns in ``shift`` and
+  ``capture`` at the fast corner, pass on release 1.6's (run R44,
+  ``runs/flat/r44_watch.txt``), and fail on R44's lines with one session's
+  line taken out.
 * ``make rdc`` on the sources of commit 40e8d69, where ``reg_rst_n`` cleared the
   ``clk`` side of the register handshake, fails on twelve crossings from
   ``u_regs.ack_core`` and ``u_regs.u_request_sync.q`` into ``cfg_depth`` and

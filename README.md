@@ -101,11 +101,12 @@ The test command is `make test`, which `.ci/run` calls.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: case and model checks, the reset-domain crossing check of the top's RTL (`make rdc`), `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
+| `make test` | what CI runs: case and model checks, the flat-margins probe, the reset-domain crossing check of the top's RTL (`make rdc`), `signoff` on the sources (lock, design, bench, coverage, mutants) at both levels, the engine flow through global placement with its constraint and floorplan checks, and `signoff --early` at both levels |
 | `make signoff` | rebuilds every level from a clean checkout to GDS (engine, its views, then the top), runs `signoff run` in full with `--record` at both levels, and the project's own checks; steps run side by side where their inputs allow (`SIGNOFF_JOBS`, 3), each step's output comes when it ends, and `build/signoff.summary` gives each step's result and time; a step after a failed flow step is not run and counts as failed |
 | `make release` | the same, with `signoff run --release` at both levels (folders `build/signoff/*.release`) |
 | `make engine-final`, `make top-final` | the flow of one level to GDS; `flow/flow.mk` lists every stage (`-place`, `-cts`, `-grt`, `-route`, `-eco`) |
-| `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, every mode at the slow and fast corners with sign-off's capacitance factors, with insertion delay and skew of `clk` across the engines and the top, and the port timing table |
+| `make flat-timing` | flat timing of both levels' final netlists and SPEF in OpenSTA, every mode at the slow and fast corners with sign-off's capacitance factors, with insertion delay and skew of `clk` across the engines and the top, and the port timing table; fails on the requirements' limits and on the design review's margins (skew at most 0.575 ns at slow, hold at least +0.028 ns, `scripts/flat_timing/margins.py`) |
+| `make flat-margins-probe` | in CI: the margins' judge must fail on run R47's flat-timing figures (`runs/flat/r47_watch.txt`, six misses), pass on release 1.6's (`runs/flat/r44_watch.txt`) and fail when a session's line is missing |
 | `make acceptance` | on the final netlists (Verilator): shift through every chain at both levels, the TAP-started memory test of all 18 macros, the same test played from the handed-off SVF, and each chain and each macro seen to fail on a planted break or fault |
 | `make views` | the hand-off views of both levels from their final databases (GDS, LEF, Liberty, netlists, SPEF, SDC, scan chains and the memory test's SVF) in `build/handoff`, with a manifest |
 | `make four-state`, `make four-state-netlist` | four-state reset simulation of the top in Icarus, on the RTL and on the final netlists |
