@@ -346,7 +346,7 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_GDS_EXTRA)
 endef
 
 ENGINE_BACKEND_EXTRA = flow/lzmf_engine/backend.mk flow/lzmf_engine/post_cts.tcl flow/lzmf_engine/clock_balance.tcl flow/lzmf_engine/useful_skew.tcl
-TOP_BACKEND_EXTRA = flow/lzmf_top/backend.mk flow/lzmf_top/antennas.tcl flow/lzmf_top/clock_tree.tcl flow/lzmf_top/clock_trim.tcl
+TOP_BACKEND_EXTRA = flow/lzmf_top/backend.mk flow/lzmf_top/post_cts.tcl flow/lzmf_top/antennas.tcl flow/lzmf_top/clock_tree.tcl flow/lzmf_top/clock_trim.tcl
 # The top's GDS takes in the engine's
 TOP_GDS_EXTRA = $(ENGINE_RESULTS)/6_final.gds
 $(eval $(call backend_stages,ENGINE,engine))

@@ -4,6 +4,9 @@
 # Clock tree: own trunk and branches, then the tree builder on the leaf nets
 export PRE_CTS_TCL = $(FLOW_DIR)/lzmf_top/clock_tree.tcl
 
+# After the tree builder: the SRAM clock pins' diodes, then the shared repair (flow/post_cts.tcl)
+export POST_CTS_TCL = $(FLOW_DIR)/lzmf_top/post_cts.tcl
+
 # Global routing: diodes at the engines' pins first. Repair waits for the routed database,
 # where the repair stage works on extracted parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lzmf_top/antennas.tcl
