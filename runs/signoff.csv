@@ -2,18 +2,18 @@ name,figure,value
 lzmf_engine,bench_cycles,48977
 lzmf_engine,bench_cycles_per_byte,1.9929
 lzmf_engine,bench_workload_end_ns,430578
-lzmf_engine,cell_area_um2,368762
+lzmf_engine,cell_area_um2,369154
 lzmf_engine,core_area_um2,1.23095e+06
 lzmf_engine,die_area_um2,1.24651e+06
 lzmf_engine,excepted_endpoints,0
 lzmf_engine,exceptions,7
-lzmf_engine,hold_slack_ns,0.046575
+lzmf_engine,hold_slack_ns,0.047171
 lzmf_engine,period_ns,8.695
-lzmf_engine,power_mw,32.8671
-lzmf_engine,setup_slack_ns,0.083443
+lzmf_engine,power_mw,32.8793
+lzmf_engine,setup_slack_ns,0.156046
 lzmf_engine,synth_cells,19720
 lzmf_engine,timed_endpoints,17980
-lzmf_engine,wire_length_um,1.29857e+06
+lzmf_engine,wire_length_um,1.29807e+06
 lzmf_top,bench_cycles,48977
 lzmf_top,bench_cycles_per_byte,1.9929
 lzmf_top,bench_workload_end_ns,430578
