@@ -505,7 +505,7 @@ before them (R22 to R23c, mutant runs M1 to M4).
      - moderate
      - The bars are R21's figures, and the top's balancing stays as in R21.
      - ``make flat-timing`` of the 1.3 release run.
-     - closed: run R31's ``make flat-timing`` reads a skew of 0.478 ns at slow in shift and capture and 0.473 ns in func and bist (bar 0.575 ns; R29 0.642 ns) and a smallest hold of +0.034 ns at fast (bar +0.028 ns), and every sign-off slack is positive (engine setup +0.012 ns, hold +0.031 ns; top +0.402 and +0.043 ns). Each engine's own skew fell from 0.483 to 0.304 ns once its tree was corrected after the builder (``flow/lzmf_engine/clock_balance.tcl``: eleven flops from inner nets to leaves, one balancing buffer out); the top's balancing ran as in R21 (run record R31)
+     - open: run R47's ``make flat-timing`` reads a skew of 0.587 ns at slow (bar 0.575 ns) and a smallest hold of +0.016 ns at fast in ``shift`` and ``capture`` (bar +0.028 ns), where release 1.6 (R44) read 0.506 ns and +0.045 ns; R47's diode stages legalised every placed cell after the clock tree and the hold repair. ``make flat-timing`` now fails on these margins (``scripts/flat_timing/margins.py``, seen to fail on R47's figures by ``make flat-margins-probe``). The flow of commit 0044c80 locks the tree's cells and moves no cell in the diode stages; its top was not laid out to the end in run R48, so it is not measured
 
 Later changes to the architecture get the same review, and their findings are
 added to a table of their own.

@@ -569,6 +569,16 @@ sign-off run, and the runs of release 1.3 that were not released.
        TopMetal2 deck in sign-off; built from an empty folder; SIGNOFF PASS at both
        levels in ``--record`` (engine 29 checks, top 31), the own deck's item
        passing; figures equal to R46's; ``--release`` not run
+   * - 1.6 with the clock tree and hold paths kept, not released
+     - 0044c80
+     - R48
+     - ``0x64C5A001``
+     - R47's sources with the SRAM clock pins' diodes in the clock tree
+       stage, the tree's cells locked from there on, diode stages that move
+       no cell, and a last stage that keeps the hold stage's margin; built from
+       an empty folder; engine SIGNOFF PASS in ``--record`` (29 checks, setup
+       +0.156 ns, hold +0.047 ns, 32.88 mW) and antenna check 0 gates; the top
+       not laid out to the end
 
 Release 1.6 is made from commit ba4780f, run R44 (run record R44), ``make
 release`` in a clean clone with an empty build folder. It mends release 1.5's
@@ -713,24 +723,17 @@ R26).
 Open items
 ==========
 
-Release 1.6 is signed off at both levels (run R44), and every check of the
-project's own that R44 ran passes on it, but the antenna check on the GDS,
-added after it, fails on its engine: two gates inside ``u_history``'s SRAM on
-the net of its ``B_ADDR[1]`` pin at a cumulative ratio of 228.6 from Metal4
-against the limit of 200 (up to 220 may stand; run R45a,
-``runs/r45_antenna.rst``). ``make antenna-check`` counts antennas on each
-level's GDS with the metal and gates inside the SRAM macros and the engines,
-and lets a driver or a diode protect a gate only from the metal on which it
-joins the net (the kit's deck, edited at run time); sign-off's antenna check
-and the kit's unedited deck pass release 1.6.
+Release 1.6 (run R44) is the latest release. The antenna check on the GDS
+(``make antenna-check``), which counts the metal and gates inside the SRAM
+macros and the engines and lets a driver or a diode protect a gate only from
+the metal on which it joins the net, fails on its engine: two gates inside
+``u_history``'s SRAM on the net of its ``B_ADDR[1]`` pin at a cumulative ratio
+of 228.6 from Metal4 against the limit of 200 (up to 220 may stand; run R45a,
+``runs/r45_antenna.rst``). Sign-off's antenna check and the kit's unedited
+deck pass release 1.6.
 
-Run R46 (commit 082ebe7, run record R46) lays out the mend on release 1.6's
-sources. Its top breaks the kit's rule TM2.bR (5.0 um beside a TopMetal2 line
-over 5.0 um wide, over a run of more than 50.0 um) at the ring's south and
-north bars, 2 um apart, which the sign-off command's DRC did not mark. Run
-R47 (commit 49de37a, run record R47) puts the bars 5 um apart, keeps every
-pin in place, and adds an own deck for the rule to sign-off at both levels.
-Neither run is released. The items below are R47's.
+The flow of the current commit mends that and is not released. The items
+below state where it stands.
 
 .. list-table::
    :header-rows: 1
@@ -738,29 +741,32 @@ Neither run is released. The items below are R47's.
 
    * - item
      - figure and what it means for integration
-   * - TopMetal2 wide-line space (TM2.bR)
-     - closed in R47: the ring's TopMetal2 bars are 5 um apart, and the
-       own deck (``signoff/rules/tm2_wide_space.drc``) in the sign-off
-       command's drc check marks nothing at either level
-       (``runs/signoff/r47_*.txt``). Chip TopMetal2 beside the block's taps
-       and bars is the chip's to space (section Power).
    * - antennas on the GDS
-     - closed in R46 and R47: ``make antenna-check`` lists no gate on the
-       engine's GDS or on the top's, engines and macros included
-       (``runs/antenna/r47_*.txt``). The top's diodes beside the block
-       buffers' SRAMs stand up to 200 um from their pins (floorplan and
-       clocking, section Antenna diodes).
+     - the current flow's engine (run R48) passes ``make antenna-check`` with
+       no gate listed (``runs/antenna/r48_lzmf_engine.txt``); its top has not
+       been checked. On the flow before it, run R47's top passed with no gate
+       listed, engines and macros included (``runs/antenna/r47_*.txt``).
+   * - top layout of the current flow
+     - not finished: in run R48 the top's flow had not reached its final stage
+       when the run ended, so the top's sign-off, flat timing and the checks
+       of the top's layout have not been run on it (run record R48).
    * - flat skew and hold
-     - ``make flat-timing`` passes its limits (skew 0.7 ns, hold 0), but
-       misses the margins that the design review set at release 1.2: skew
-       0.587 ns at the slow corner (bar 0.575 ns) and a smallest hold of
-       +0.016 ns at the fast corner in ``shift`` and ``capture`` (bar +0.028
-       ns), from ``scan_in[28]`` into ``u_regs.u_done_sync.stage``'s scan
-       input, which the hold stage had given a delay cell. Release 1.6 read
-       0.506 ns and +0.045 ns. The cause of the rise was not examined; the
-       diode stages move every placed cell, clock buffers included.
+     - on run R47's layout ``make flat-timing`` meets its limits (skew 0.7
+       ns, hold 0) and misses the design review's margins: skew 0.587 ns at
+       the slow corner (bar 0.575 ns) and a smallest hold of +0.016 ns at the
+       fast corner in ``shift`` and ``capture`` (bar +0.028 ns), from
+       ``scan_in[28]`` into ``u_regs.u_done_sync.stage``'s scan input. Release
+       1.6 read 0.506 ns and +0.045 ns. ``make flat-timing`` now fails on the
+       margins too. The current flow keeps the clock tree's cells and the
+       hold-repaired paths in place after their stages (floorplan and
+       clocking, sections Antenna diodes and Timing repair); its figures are
+       not measured yet.
+   * - TopMetal2 wide-line space (TM2.bR)
+     - met: the ring's TopMetal2 bars are 5 um apart, and the own deck
+       (``signoff/rules/tm2_wide_space.drc``) in the sign-off command's drc
+       check marks nothing at either level in R47 and at the engine in R48.
+       Chip TopMetal2 beside the block's taps and bars is the chip's to space
+       (section Power).
    * - release
-     - ``signoff run --release`` passed at both levels on R46 (engine 30
-       checks, top 32); it was not run on R47, nor ``make release``, so
-       neither run is a release.
-
+     - no ``signoff run --release`` or ``make release`` has been run on the
+       current flow.

@@ -141,4 +141,6 @@ R46    lzmf_top     routed     +0.322      0           +0.060    \-        0    
 R47f   lzmf_top     floorplan  \-          \-          \-        \-        \-     \-              r47_topmetal2.rst
 R47    lzmf_engine  routed     +0.083      0           +0.047    \-        0      368,760         r47_topmetal2.rst
 R47    lzmf_top     routed     +0.322      0           +0.060    \-        0      339,690         r47_topmetal2.rst
+R48    lzmf_engine  routed     +0.156      0           +0.047    \-        0      369,154         r48_clock_hold.rst
+R48    lzmf_top     eco        \-          \-          \-        \-        \-     \-              r48_clock_hold.rst
 =====  ===========  =========  ==========  ==========  ========  ========  =====  ==============  ===================================

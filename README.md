@@ -20,26 +20,25 @@ latest release.** Its engine breaks the antenna limit when the metal and gates
 inside the SRAMs are counted (`make antenna-check`, run R45a): two gates inside
 `u_history`'s SRAM at 228.6 on its `B_ADDR[1]` net, against 200.
 
-**Run R46 (commit 082ebe7, `runs/r46_antenna_mend.rst`) lays out the
-antenna mend and is not released.** Each level puts a diode beside every SRAM
-and engine input pin and beside every gate that an engine drives, on the
-routed database (`flow/eco_diodes.tcl`; floorplan and clocking, section
-Antenna diodes). Its top breaks the kit's rule TM2.bR twice (the ring's
-TopMetal2 bars 2 um apart), which the sign-off command's DRC did not mark.
+**The flow of this commit is laid out and signed off at the engine, not yet at
+the top, and is not released.** It puts an antenna diode at every SRAM and
+engine input pin and every gate that an engine drives, SRAM clock pins in the
+clock tree stage (floorplan and clocking, section Antenna diodes); it locks
+the clock tree's cells once the tree is built, moves no cell in the diode
+stages, and keeps the hold stage's margin in the top's last stage (section
+Timing repair); and the top's ring has its TopMetal2 bars 5 um apart (sections
+Power grid and Wide TopMetal2 lines). In run R48 (`runs/r48_clock_hold.rst`)
+the engine gives SIGNOFF PASS with `--record` and passes the antenna check on
+its GDS; the top's flow did not reach its final stage, so no top sign-off,
+flat timing or check of the top's layout has been run on this flow.
 
-**Run R47 (commit 49de37a, `runs/r47_topmetal2.rst`) lays out the ring mend
-and is not released.** The ring's TopMetal2 bars are 10.5 um wide and 5 um
-apart, the supply taps keep release 1.3's boxes, and an own deck that the
-sign-off command runs at both levels (`signoff/rules/tm2_wide_space.drc`)
-marks TM2.bR (floorplan and clocking, sections Power grid and Wide TopMetal2
-lines). `make signoff` from an empty build folder gives SIGNOFF PASS with `--record`
-at both levels (engine 29 checks, top 31, the own deck's item passing at
-both), with the same figures as R46.
-Flat timing passes its limits but misses two margins that the design review
-set at release 1.2: skew 0.587 ns at slow (bar 0.575 ns) and smallest hold
-+0.016 ns at fast in `shift` and `capture` (bar +0.028 ns, from `scan_in[28]`
-into `u_regs.u_done_sync.stage`), as in R46. `signoff run --release` and
-`make release` were not run on R47, so no release is made from it.
+The top's figures in the table below are therefore run R47's (commit 49de37a),
+whose flow let the diode stages move every placed cell after the clock tree
+and the hold repair. R47 gives SIGNOFF PASS with `--record` at both levels and
+passes every own check but one: flat timing misses the design review's
+margins (skew 0.587 ns at slow against 0.575 ns, smallest hold +0.016 ns
+against +0.028 ns), which `make flat-timing` now fails on
+(`make flat-margins-probe`) and `signoff/pending` lists.
 
 The RTL, constraints and bench are release 1.6's: `reg_ack` comes five
 `reg_clk` edges after a request (specification, section Registers), every top
@@ -55,14 +54,16 @@ the integration notes, section Release history.
 ## Targets and results
 
 The figures below are from run R47 (commit 49de37a, `make signoff` from an
-empty build folder), except the reset-domain crossings, which CI's `make rdc` checks, and
+empty build folder, the flow before this commit's clock and hold change),
+except the engine's setup, hold and power, which are from run R48 (this
+commit's flow), the reset-domain crossings, which CI's `make rdc` checks, and
 the last two rows, which no run measures. Routed timing is the sign-off command's, at the slow corner
 with 1.12 times the extracted capacitance.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.083 ns | `runs/signoff/r47_lzmf_engine.txt` |
-| hold, engine | at every corner | +0.047 ns (fast corner) | `runs/signoff/r47_lzmf_engine.txt` |
+| core clock, engine | 115 MHz (8.695 ns), setup at least +0.05 ns | setup WNS +0.156 ns | `runs/signoff/r48_lzmf_engine.txt` |
+| hold, engine | at every corner | +0.047 ns (fast corner) | `runs/signoff/r48_lzmf_engine.txt` |
 | core clock, top | 115 MHz | setup WNS +0.322 ns | `runs/signoff/r47_lzmf_top.txt` |
 | hold, top | at every corner | +0.060 ns (fast corner) | `runs/signoff/r47_lzmf_top.txt` |
 | register port inputs | 45% of the `reg_clk` period, hold checked | timed at 18 ns on `reg_clk` (45% of the `clk` period in `shift` and `capture`); the slack check passes in every mode and corner | `runs/signoff/r47_lzmf_top.txt` |
@@ -73,7 +74,7 @@ with 1.12 times the extracted capacitance.
 | throughput | at most 2 cycles a byte a channel | 1.993 cycles a byte (48,977 cycles on the workload) | `runs/signoff/r47_*.txt` |
 | instances | about 84,000; 18,000 an engine, 12,000 top | synthesis: 19,720 an engine, 9,121 top | `runs/signoff/r47_*.txt` |
 | power, block | at most 150 mW | 145.58 mW on the workload at the typical corner | `runs/signoff/r47_lzmf_top.txt` |
-| power, engine | at most 33 mW, heavier channel | 32.87 mW at sign-off for `u_ch0_primary` | `runs/signoff/r47_lzmf_engine.txt` |
+| power, engine | at most 33 mW, heavier channel | 32.88 mW at sign-off for `u_ch0_primary` | `runs/signoff/r48_lzmf_engine.txt` |
 | partition utilisation | 51.0 to 53.0% in the 1.3 outline | 52.6% in 222 rows | `runs/r47_topmetal2.rst` (`make floorplan-checks`) |
 | die | rectangle near 1.4:1 | 3,065.76 x 2,173.50 um, 1.41:1 (engine 1,472.16 x 846.72 um) | `runs/r47_topmetal2.rst` |
 | channels | at most 40 um | 39.84 and 39.90 um | `runs/r47_topmetal2.rst` |
@@ -91,8 +92,9 @@ with 1.12 times the extracted capacitance.
 | compare width | 2 to 4 bytes | not measured (4 bytes, fixed in the RTL) | specification, section Pipeline |
 | replay protocol | model-checked | not measured in R47 | verification plan, section Murphi models |
 
-`signoff/pending` lists one open item, the flat-timing margins of the row "insertion delay, skew"; every
-other target of the table is met. The sign-off excerpts of the runs are in
+`signoff/pending` lists one open item, the flat-timing margins of the row
+"insertion delay, skew", measured on R47; every other target of the table is
+met. The top of this commit's flow has not been measured. The sign-off excerpts of the runs are in
 `runs/signoff/`, and the table of runs is `runs/runs.rst`.
 
 ## Using the repository
