@@ -57,6 +57,13 @@ database with the placement's estimate: with a cell on a hold path sized up
 and its recorded slack raised, the guard gave the cell its old size back
 (FLW-1008), and for endpoints with no resized cell on their paths it logged
 FLW-1009 and stopped looking.
+During the run the same code was tried again, outside the flow, on the top's
+routed database after its first repair round (``5_4_eco_1.odb`` with the
+extraction for the second round read at both corners and this run's engine
+views): it read 3,954 endpoints within 0.28 ns of hold, ran its first round in
+2 s without an error, and found 1,311 locked cells. With one extraction at
+both corners, its slacks are not the flow's; it tried the code, not the
+margin.
 
 What was run
 ============
