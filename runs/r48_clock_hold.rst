@@ -112,7 +112,14 @@ Engine (``runs/signoff/r48_lzmf_engine.txt``,
 
 Top: the clock tree stage put 4 diodes at its 4 SRAM clock pins and locked
 1,310 clock network cells; the step before global routing put 418 diodes at
-the engines' pins. The routed repair rounds were still running when the
+the engines' pins. Flat timing was run, outside the flow, on the top's
+routed database after the layer stage (``make flat-timing`` with
+``FLAT_TOP_ODB`` at ``5_4_eco_layers.odb`` and ``FLAT_TOP_SPEF`` at the
+extraction for the third round, engine final): before the last two repair
+rounds and the hold repair it read a skew of 0.540 ns at slow and 0.294 ns at
+fast in every mode (insertion 2.980 to 3.598 ns at slow), flat setup -0.098 ns
+in ``func`` and ``bist`` and hold -0.044 ns at fast, which the later stages
+repair. The routed repair rounds were still running when the
 session ended, so the top has no final database from this run.
 
 Not run
