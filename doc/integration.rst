@@ -747,9 +747,10 @@ below state where it stands.
        been checked. On the flow before it, run R47's top passed with no gate
        listed, engines and macros included (``runs/antenna/r47_*.txt``).
    * - top layout of the current flow
-     - not finished: in run R48 the top's flow had not reached its final stage
-       when the run ended, so the top's sign-off, flat timing and the checks
-       of the top's layout have not been run on it (run record R48).
+     - not finished: in run R48 the top's flow stopped at its first routed
+       diode stage (four pairs of overlapping diodes, mended since), so the
+       top's sign-off, flat timing and the checks of the top's layout have
+       not been run on it (run record R48).
    * - flat skew and hold
      - on run R47's layout ``make flat-timing`` meets its limits (skew 0.7
        ns, hold 0) and misses the design review's margins: skew 0.587 ns at

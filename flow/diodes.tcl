@@ -145,9 +145,12 @@ proc diode_place {name net x y} {
     $diode setLocation $sx $row_y
     $diode setPlacementStatus PLACED
     odb::dbITerm_connect [$diode findITerm A] $net
-    set spans [dict get $::diode_taken $best_index]
-    lappend spans [list $sx [expr {$sx + $::diode_width}]]
-    dict set ::diode_taken $best_index [lsort -integer -index 0 $spans]
+    # Every row at this height takes the site: the top has rows that share a height and overlap
+    # (run R48's first top diode stage put four pairs of diodes on one another)
+    diode_take $sx $row_y [expr {$sx + $::diode_width}] [expr {$row_y + $::diode_row_height}]
+    foreach index [dict get $::diode_rows_at $row_y] {
+        dict set ::diode_taken $index [lsort -integer -index 0 [dict get $::diode_taken $index]]
+    }
     return $diode
 }
 

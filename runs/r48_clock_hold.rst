@@ -80,7 +80,7 @@ step                                     result        seconds  UTC
 ``make signoff-engine SIGNOFF_CORES=6``  pass          2,459    09:36 to 10:17
 ``make antenna-check-engine``            pass          718      10:17 to 10:29
 ``make four-state``                      pass          39       10:29 to 10:30
-``make top-final``                       not finished  \-       09:36 to the session's end
+``make top-final``                       FAIL          7,857    09:36 to 11:47
 =======================================  ============  =======  ==========================
 
 Two starts of the top were stopped before the one above. The first rebuilt
@@ -119,8 +119,17 @@ extraction for the third round, engine final): before the last two repair
 rounds and the hold repair it read a skew of 0.540 ns at slow and 0.294 ns at
 fast in every mode (insertion 2.980 to 3.598 ns at slow), flat setup -0.098 ns
 in ``func`` and ``bist`` and hold -0.044 ns at fast, which the later stages
-repair. The routed repair rounds were still running when the
-session ended, so the top has no final database from this run.
+repair. The top's flow stopped at 11:47 in its first routed diode
+stage (``5_4_diodes``, 529 diodes for 780 signal input pins and 202 gates):
+``check_placement`` found four pairs of new diodes on one another (DPL-0005,
+DPL-0011, DPL-0033), because the top has rows that share a height and overlap,
+and the free-site search marked a taken site in one of them only. The next
+commit marks it in every row at that height; its stage code, run outside the
+flow on this run's ``5_route.odb``, then adds the same 529 diodes and
+``check_placement`` passes. That change alters ``flow/diodes.tcl``, an input
+of both levels' clock tree and diode stages, so the engine of this run is that
+of commit 0044c80 and has not been built again with it. The top has no final
+database from this run.
 
 Not run
 =======

@@ -29,8 +29,11 @@ stages, and keeps the hold stage's margin in the top's last stage (section
 Timing repair); and the top's ring has its TopMetal2 bars 5 um apart (sections
 Power grid and Wide TopMetal2 lines). In run R48 (`runs/r48_clock_hold.rst`)
 the engine gives SIGNOFF PASS with `--record` and passes the antenna check on
-its GDS; the top's flow did not reach its final stage, so no top sign-off,
-flat timing or check of the top's layout has been run on this flow.
+its GDS (engine built with commit 0044c80's flow, whose diode placement this
+commit corrects for rows that share a height); the top's flow stopped at its
+first routed diode stage on four pairs of overlapping diodes, which this
+commit mends, so no top sign-off, flat timing or check of the top's layout
+has been run on this flow.
 
 The top's figures in the table below are therefore run R47's (commit 49de37a),
 whose flow let the diode stages move every placed cell after the clock tree
