@@ -110,6 +110,12 @@ Engine (``runs/signoff/r48_lzmf_engine.txt``,
   again, ``check_placement`` passed; hold stage: 4 delay cells at link macro
   data pins; ``5_4_diodes_last``: 5 diodes, 5 nets.
 
+.. figure:: pictures/r48_engine.png
+
+   R48's final engine, 1 um a pixel (``flow/spare_picture.tcl`` on
+   ``6_final.odb``): antenna diodes in red along the macros' pin edges, spare
+   clusters in green.
+
 Top: the clock tree stage put 4 diodes at its 4 SRAM clock pins and locked
 1,310 clock network cells; the step before global routing put 418 diodes at
 the engines' pins. Flat timing was run, outside the flow, on the top's
